@@ -1,0 +1,485 @@
+Indravati-CPR specification
+===========================
+
+Indravati-CPR is the carrier-recovery block of a cable demodulator. It takes
+equalized 1024- or 4096-QAM symbols, two per ``clk`` cycle, and removes
+residual phase noise in two stages. A second-order decision-directed PLL at the
+top derotates each input pair with an NCO. The derotated pair is broadcast to
+``N_TILES`` identical tiles, which run a blind phase search over ``2*N_TILES``
+test phases in a narrow window around the PLL phase. A reduction at the centre
+picks, per symbol, the test phase with the least 32-symbol window distance,
+sends that phase's rotated symbol to the output, and turns the two winning
+offsets of the pair into the PLL's phase error.
+
+The test-phase and window structure follows "Low complexity blind carrier phase
+recovery for probabilistically shaped QAM" (section 1 of the reference
+deliverable on digital signal processing for wideband optical networks). The
+phase-noise stimulus is the Wiener model of "Cycle-slip-less low complexity
+phase recovery algorithm for coherent optical receivers" (its opening
+discussion of laser phase noise).
+
+Every figure below is normative. The Python model (``model/``) implements this
+document bit for bit and cycle for cycle, and the benches compare the RTL with
+it.
+
+Targets
+-------
+
+============================  ==========================================================
+item                          target
+============================  ==========================================================
+core clock ``clk``            1.0625 GHz (941 ps) at SS, 0.63 V, 100 C; hold met at FF
+APB clock ``pclk``            100 MHz, asynchronous to ``clk``
+uncertainty                   28 ps setup, 8 ps hold, both clocks
+input delay                   376 ps (``s_axis_*``), 5.0 ns (APB)
+output delay                  470 ps (``m_axis_*``), 5.0 ns (APB)
+modes                         ``func``; ``shift`` (scan shift, both clocks at 100 MHz)
+throughput                    2 symbols per ``clk`` cycle, sustained
+loop latency                  at most 20 cycles (planned 15)
+tile                          square, 58 % starting utilization, M1 to M5
+top                           M1 to M7 signals, M8 and M9 power, channels at most 12 um
+outline                       rectangle, aspect ratio at most 1.2:1
+clock tree                    skew at most 100 ps across the hierarchy, insertion at most 590 ps
+Vt mix                        SLVT at most 32 % of cells, LVT unrestricted
+static IR drop                at most 3 % per rail (2 % top grid, 1 % inside the tile)
+cycle slips                   zero over the sustained workload at the reference level
+size                          about 434,000 placed cells (estimate); tile about 26,000, top about 18,000
+============================  ==========================================================
+
+Parameters
+----------
+
+``N_TILES`` is 12 to 16 (plan 16). ``N_PH = 2*N_TILES`` is the number of test
+phases. Tile ``t`` holds test phases ``2t`` (phase 0 of the tile) and ``2t+1``
+(phase 1). Scan chains: ``TILE_CHAINS = 3`` per tile and ``TOP_CHAINS = 4`` at
+the top (three on ``clk``, one on ``pclk``), so the top has
+``SCAN_CHAINS = 3*N_TILES + 4`` scan inputs and outputs.
+
+Arithmetic conventions
+----------------------
+
+All data are two's complement. Two operators are used throughout.
+
+* ``rnd(x, s)`` rounds half up and divides by ``2**s``:
+  ``(x + 2**(s-1)) >> s`` with an arithmetic shift, and ``rnd(x, 0) = x``.
+* ``sat_w(x)`` saturates to a ``w``-bit signed range
+  ``[-2**(w-1), 2**(w-1)-1]``; ``usat_w`` to ``[0, 2**w - 1]``.
+
+Every rounding is ``rnd`` and every narrowing of a value that can overflow is
+``sat``, unless the text says the value is modular (phases).
+
+Phases
+~~~~~~
+
+The NCO phase is 24 bits, unsigned modular, with ``2**24`` equal to 2 pi. Offsets
+are 12-bit two's complement in units of 2 pi / 4096 (0.088 degrees). An offset
+``o`` is the NCO phase ``o * 2**12``.
+
+Sine and cosine table
+~~~~~~~~~~~~~~~~~~~~~
+
+``cpr_sincos`` maps a 12-bit phase address ``a`` (0 to 4095) to 12-bit
+``cos(a)`` and ``sin(a)``. It is a quarter-wave table. With
+
+``T[k] = min(2047, floor(sin(2*pi*k/4096) * 2048 + 0.5))`` for ``k = 0..1024``,
+``q = a >> 10`` and ``r = a & 1023``:
+
+=====  ================  ================
+q      sin(a)            cos(a)
+=====  ================  ================
+0      ``T[r]``          ``T[1024-r]``
+1      ``T[1024-r]``     ``-T[r]``
+2      ``-T[r]``         ``-T[1024-r]``
+3      ``-T[1024-r]``    ``T[r]``
+=====  ================  ================
+
+So +1.0 is 2047 and -1.0 is -2047. No entry is -2048. The NCO addresses the
+table with the top 12 bits of its phase (truncation).
+
+Rotation
+~~~~~~~~
+
+Every rotation, by the NCO phase or by a test-phase offset, multiplies by
+``e^(-j*phase)``. With ``c = cos(a)`` and ``s = sin(a)`` from the table:
+
+* ``I' = sat_14(rnd(I*c + Q*s, 11))``
+* ``Q' = sat_14(rnd(Q*c - I*s, 11))``
+
+A positive residual phase therefore gives a positive winning offset and a
+positive NCO correction. The phase error is ``+o`` and the recovered phase is
+the NCO phase plus ``o``.
+
+Symbols
+~~~~~~~
+
+TDATA carries two symbols. Symbol 0 (the earlier) is ``[27:0]`` with I in
+``[13:0]`` and Q in ``[27:14]``; symbol 1 is ``[55:28]`` with the same layout.
+Components are 14-bit two's complement.
+
+Slicer and distance
+~~~~~~~~~~~~~~~~~~~
+
+For each component ``x`` of a rotated symbol:
+
+* 4096-QAM: ``p = clamp(floor(x/128)*128 + 64, -4032, 4032)``, ``e = sat_7(x - p)``.
+* 1024-QAM: ``p = clamp(floor(x/256)*256 + 128, -3968, 3968)``, ``e = sat_7(rnd(x - p, 1))``.
+
+The distance is ``d = eI*eI + eQ*eQ``, at most 8192 (14 bits unsigned).
+
+Window
+~~~~~~
+
+Symbols are numbered in arrival order over valid pairs only: pair ``n`` holds
+symbols ``2n`` (symbol 0) and ``2n+1`` (symbol 1). For each test phase the
+window of symbol ``k`` is the exact sum ``W(k) = d(k-15) + ... + d(k+16)`` of
+32 distances (19 bits unsigned). Distances of symbols before the last reset
+count as zero. The value sent to the reduction is ``usat_16(rnd(W, 3))``.
+
+When pair ``n`` arrives, the windows of the two symbols of pair ``n-8`` are
+complete: symbol ``j`` of pair ``n-8`` has the window that ends with symbol
+``j`` of pair ``n``. These two symbols are the delayed pair that the tile sends
+out with the window sums.
+
+Test phases
+~~~~~~~~~~~
+
+Test phases are numbered outward from the centre. The default offset of phase
+``p`` is 0 for ``p = 0``, ``-(p+1)`` for odd ``p`` and ``+p`` for even
+``p > 0``: 0, -2, +2, -4, +4, and so on to ``-2*N_TILES`` at ``p = N_PH-1``.
+Offsets are programmable (``OFFSET[p]``).
+
+Reduction
+~~~~~~~~~
+
+For each symbol slot ``j`` of a delayed pair the reduction takes the index
+``p`` with the least rounded window sum; ties go to the lowest index. The
+output symbol in slot ``j`` is the rotated symbol of test phase ``p``. The
+winning offset ``o_j`` is ``OFFSET[p]`` from the centre's active table.
+
+Phase error and loop filter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``unwrap(o) = ((o + 512) mod 1024) - 512`` maps an offset into one quadrant
+(-pi/4 to pi/4), because the constellation repeats every pi/2. For each
+delayed pair that reaches the loop (a loop update):
+
+* ``e = unwrap(o_0) + unwrap(o_1)`` (12 bits signed)
+* ``e_loop = 0`` if ``CTRL.hold`` else ``e``
+* ``prop = e_loop * KP`` and ``iprod = e_loop * KI`` (``KP`` and ``KI`` unsigned 16 bits)
+* ``integ = FREQ_INIT * 256`` if ``CTRL.int_clear``, else ``sat_32(integ + iprod)``
+  (``FREQ_INIT`` is 24-bit signed, ``integ`` 32-bit signed with 8 fraction bits)
+* ``fw = (rnd(integ, 8) + prop) mod 2**24``, using the new ``integ``
+* ``nco = (nco + fw) mod 2**24``
+
+The effective gains are ``KP / 2048`` and ``KI / 2**19`` in NCO phase per unit
+of phase error. The defaults (``KP`` 40, ``KI`` 48) are set from the model's
+closed-loop runs at the reference level.
+
+Pipeline and latency
+--------------------
+
+Cycle 0 is the ``clk`` cycle in which ``cpr_in`` holds the pair that it sampled
+at the rising edge that starts cycle 0 (the pair "captured at cycle 0").
+Every stage moves every cycle and carries a valid bit; registers with state
+(window sums, delay lines, integrator, NCO, detectors) change only when the
+valid bit of their stage is set.
+
+=====  ============================================================  ========
+cycle  stage                                                         unit
+=====  ============================================================  ========
+0      input register                                                cpr_in
+1      derotation products (carry-save)                              cpr_derot
+2      derotation sums, round, saturate; broadcast register          cpr_derot, cpr_bcast
+3      tile input register                                           tile
+4      rotation products (carry-save)                                tile_rot
+5      rotation sums, round, saturate                                tile_rot
+6      slice and error                                               tile_slice
+7      squared distance                                              tile_slice
+8      window sums updated; tile output register                     tile_wsum, tile_dly
+9      tree levels 1 and 2 (row nodes)                               cpr_reduce
+10     tree levels 3 and 4                                           cpr_reduce
+11     tree level 5; winning offsets registered                      cpr_reduce
+12     pair error and unwrap                                         cpr_perr
+13     gain products                                                 cpr_loop
+14     integrator and frequency word                                 cpr_loop
+15     NCO phase register holds the update                           cpr_nco
+=====  ============================================================  ========
+
+The pair captured at cycle ``c`` is derotated with the table output of the NCO
+phase held in cycle ``c-1`` (the sine/cosine register sits between them). So
+the pair captured at cycle 16 is the first derotated with the estimate of the
+window whose newest pair was captured at cycle 0. The loop latency, counted as
+the requirements do (from the newest symbol registered at the input to the NCO
+phase that includes the estimate), is 15 cycles. With fewer than 16 tiles the
+tree keeps the same stages.
+
+The tile sees the derotated pair at its ``sym_in_*`` pins in cycle 2 and
+drives ``res_*`` from its output registers in cycle 8 (six cycles pin to pin).
+``m_axis_*`` is driven from the ``cpr_out`` register in cycle 13 with the pair
+selected from the tile outputs of cycle 8.
+
+A tile result is valid (``res_valid``) when the pair at its input was valid
+and a pair was stored eight valid pairs earlier since the last reset. After a
+reset the first eight valid pairs therefore give no output and no loop update;
+the output pairs then follow the input pairs, eight valid pairs behind.
+``m_axis_tdata`` is zero in every cycle where ``m_axis_tvalid`` is low. The
+tile's ``res_wsum`` and ``res_sym`` load only with ``res_valid`` and hold
+otherwise; reset clears them.
+
+Loop updates happen in the cycles where the valid bit of the winning offsets
+reaches the loop. Idle input cycles move nothing but the valid bits.
+
+Control
+-------
+
+Register map
+~~~~~~~~~~~~
+
+APB3, 32-bit data, 12-bit byte address. Registers are word aligned. ``RW``
+registers are shadows in the ``pclk`` domain; they take effect only at the
+next APPLY and read back as written. Unused bits read 0.
+
+=======  ===========  ====  ============  =================================================
+address  name         type  reset         fields
+=======  ===========  ====  ============  =================================================
+0x000    ID           RO    0x435052NN    ``NN`` is ``N_TILES``
+0x004    CTRL         RW    0x00000003    [0] enable, [1] qam4096 (1: 4096, 0: 1024),
+                                          [2] hold, [3] int_clear
+0x008    KP           RW    0x00000028    [15:0] proportional gain
+0x00C    KI           RW    0x00000030    [15:0] integral gain
+0x010    FREQ_INIT    RW    0x00000000    [23:0] signed frequency, NCO units per pair
+0x014    LOCK_CFG     RW    0x18000400    [15:0] pairs, [31:16] sum threshold
+0x018    SLIP_CFG     RW    0x0000100C    [4:0] tracker phase shift A, [12:8] frequency shift B
+0x01C    APPLY        WO    -             any write requests an apply; a read returns [0] busy
+0x020    STATUS       RO    0x00000000    [0] ready, [1] lock, [2] core in reset
+0x024    SLIP_COUNT   RO    0x00000000    [15:0] slips, saturating; any write clears
+0x100+4p OFFSET[p]    RW    see above     [11:0] offset of test phase ``p``, ``p < N_PH``
+=======  ===========  ====  ============  =================================================
+
+Errors. ``PSLVERR`` is set, with ``PRDATA`` 0, for an unmapped or unaligned
+address, an ``OFFSET`` index at or above ``N_PH``, and a write to ID or
+STATUS. While the core is in reset (``STATUS`` bit 2), accesses to APPLY,
+STATUS and SLIP_COUNT answer ``PSLVERR``; such a STATUS read returns
+``PRDATA = 0x4``. An erroring write changes nothing.
+
+Timing at the port. ``PRDATA`` and ``PSLVERR`` are registered at the rising
+edge that ends the setup phase, from the state at that edge. A write takes
+effect at the edge that ends the access phase with ``PREADY`` high.
+``PREADY`` is high in the access phase except in these cases, where it stays
+low until the cause clears:
+
+* the ``pclk`` domain is still in reset (``presetn`` released but not yet
+  through its synchroniser),
+* a write to APPLY or to a shadow register while an apply is in flight
+  (``APPLY`` busy), so the shadows never change while the core copies them,
+* a write to SLIP_COUNT while the previous clear is in flight.
+
+Reads never wait, apart from the first case.
+
+Apply
+~~~~~
+
+An APPLY write sets a request flag ``apply_req`` (``pclk``). The core sees it
+through a two-flop synchroniser. The handshake has four phases: the core copies
+the shadows and switches, then sets ``apply_ack``; ``pclk`` sees the
+acknowledge and clears the request; the core sees the request low and clears
+the acknowledge. APPLY is busy while ``apply_req`` or the synchronised
+acknowledge is set. The shadows are the held data of a qualified crossing.
+
+Let ``R`` be the first ``clk`` cycle in which the synchroniser's second flop
+holds the request (the second rising edge of ``clk`` after the ``pclk`` edge
+that set it). Every setting switches for pairs captured at cycle
+``C = R + N_PH + 8`` and later, whether or not a pair is valid in that cycle.
+Earlier pairs finish under the old setting through the whole pipeline: the
+tiles' offsets and QAM mode, the centre's offset table, the loop gains and
+modes, and the detector settings follow the pair. ``cpr_cfg`` reaches this by
+loading the tiles' shadow copies over ``cfg_*`` (one test phase per cycle)
+and then raising ``cfg_apply`` at the tile pins in cycle ``C + 1``. A tile
+rotates the pair at its ``sym_in_*`` pins in cycle ``X + 1`` and later with
+the setting applied at its pins in cycle ``X``. The acknowledge is set at the
+rising edge that starts cycle ``C + 2``.
+
+Resets
+~~~~~~
+
+``rst_n`` (core) and ``presetn`` (APB) are asserted asynchronously and released
+through two-flop synchronisers in their own domain, each followed by one plain
+flop. Every synchronous reset and every clock-gate enable is taken from that
+flop, so reset assertion is also timed to the clock. ``test_mode`` bypasses
+the synchronisers. Only the synchronisers' flops have an asynchronous reset.
+The tile's ``rst_n`` is synchronous and comes from the top.
+
+Core reset. The core is in reset from the first rising edge of ``clk`` after
+``rst_n`` falls (cycle ``Q0``); registers clear at the edge that starts cycle
+``Q0 + 1``, so ``m_axis_*`` is zero from that cycle. Let ``Q`` be the first
+cycle in which the plain flop shows the reset released (the third rising edge
+after ``rst_n`` rises). The core then loads the default offsets into every
+tile as for an apply with ``R = Q``, and accepts input pairs captured at
+``C = Q + N_PH + 8`` and later (``STATUS.ready``). After a core reset alone
+the core runs with the reset values of every setting until the next APPLY.
+
+APB reset. ``presetn`` resets the shadows, the request flag and the ``pclk``
+side of every handshake. It does not touch the core or the symbol stream.
+
+One domain alone. Neither reset alone makes or loses an event, and busy always
+clears:
+
+* ``rst_n`` during an apply: the acknowledge clears with the core. After the
+  reset the core sees the request still set, serves it from the shadows, and
+  acknowledges it.
+* ``presetn`` during an apply: the request clears. If the core has already
+  copied the shadows it finishes and acknowledges; it then sees the request
+  low and clears the acknowledge. If it has not, the request is dropped with
+  the rest of the APB state, and no apply of reset shadows takes place.
+* Status snapshots use the same four-phase handshake in the other direction,
+  so a ``presetn`` pulse or a core reset never freezes STATUS or SLIP_COUNT.
+
+A core-in-reset flag, the core's reset synchronised into ``pclk``, drives
+STATUS bit 2 and the errors above.
+
+Status and slip-count clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core continually sends ``{slip count, lock, ready}`` to ``pclk`` as a held
+snapshot with a four-phase handshake. A write to SLIP_COUNT sends a clear
+request to the core with a four-phase handshake; the count clears when the
+core sees it.
+
+Lock detector
+~~~~~~~~~~~~~
+
+At each loop update a pair is good when ``|unwrap(o_0)|`` and ``|unwrap(o_1)|``
+are at most ``N_TILES`` (the inner half of the default window) and both winning
+rounded sums are at most ``LOCK_CFG[31:16]``. A run counter (16 bits,
+saturating) counts consecutive good pairs and clears on a bad one. ``lock`` is
+set while the run is at least ``LOCK_CFG[15:0]``. The sum threshold keeps lock
+low for zero or railed input, where every window sum is the same and large
+(262,144 exact, 32,768 rounded, for zero input) while a locked 4096-QAM window
+at 42 dB is about 23,000 exact.
+
+Slip detector
+~~~~~~~~~~~~~
+
+A tracker follows the recovered phase ``phr = (nco + e * 2**11) mod 2**24``,
+where ``nco`` is the NCO phase before the update's addition. The tracker has
+a phase ``th`` (24 bits) and a slow frequency average ``fa`` (32-bit signed,
+8 fraction bits). It is advanced by ``fa``, never by the word ``fw`` that the
+NCO adds, so a slip moves the recovered phase away from it. At each update,
+with ``A = SLIP_CFG[4:0]`` and ``B = SLIP_CFG[12:8]``:
+
+1. ``d = signed_24(phr - th)``.
+2. If ``CTRL.int_clear``: ``th = phr``, ``fa = FREQ_INIT * 256``, armed; stop.
+3. If armed and ``|d| > 2**21`` (pi/4): the count adds one (saturating at
+   65,535), ``th`` moves by ``2**22`` (pi/2) toward ``phr``, the detector
+   disarms, and ``d`` is taken again from the moved ``th``. Otherwise, if
+   disarmed and ``|d| < 2**20`` (pi/8), the detector re-arms.
+4. ``th = (th + rnd(fa, 8) + rnd(d, A)) mod 2**24``.
+5. ``fa = sat_32(fa + rnd(signed_24(fw) * 256 - fa, B))``.
+
+Time constants. The phase correction has a time constant of ``2**A`` pairs and
+the frequency average ``2**B`` pairs. A slip that moves the recovered phase by
+pi/2 over ``T`` pairs reaches a tracker lag of pi/4 when
+``(2**A / T) * (1 - exp(-T / 2**A)) > 0.5``, that is ``T < 1.59 * 2**A``; with
+``A = 12`` every slip faster than 6,500 pairs is counted. A step of ``df``
+cycles per pair in the frequency that the loop follows gives a lag of at most
+``2*pi*df*2**A`` while ``fa`` catches up, which must stay below pi/8 (so that
+the detector neither counts nor stays disarmed): ``df < 1/(16 * 2**A)``, that is
+``1.5e-5`` cycles per pair for ``A = 12``. The reference frequency offset
+(1e-6 cycles per symbol, 2e-6 per pair) is well inside. Larger offsets are
+acquired with ``CTRL.int_clear`` and ``FREQ_INIT`` near the offset, which also
+aligns the tracker. ``B`` (16) keeps ``fa`` much slower than any slip, so a
+slip driven by the integrator is also counted.
+
+Interfaces
+----------
+
+Top ports
+~~~~~~~~~
+
+================================  =====  ==========================================  ===========
+port                              dir    meaning                                     edge
+================================  =====  ==========================================  ===========
+``clk``                           in     core clock, 941 ps                          SW corner
+``rst_n``                         in     core reset, asynchronous assertion          south
+``s_axis_tdata[55:0]``            in     input pair                                  west
+``s_axis_tvalid``                 in     input pair valid (no TREADY)                west
+``m_axis_tdata[55:0]``            out    output pair, zero when not valid            east
+``m_axis_tvalid``                 out    output pair valid                           east
+``pclk``                          in     APB clock, 10 ns                            north
+``presetn``                       in     APB reset, asynchronous assertion           north
+``psel penable pwrite``           in     APB3 control                                north
+``paddr[11:0] pwdata[31:0]``      in     APB3 address and write data                 north
+``prdata[31:0]``                  out    APB3 read data                              north
+``pready pslverr``                out    APB3 ready and error                        north
+``scan_en``                       in     scan shift enable (static in ``func``)      south
+``test_mode``                     in     reset bypass (static, 0 in ``func``)        south
+``scan_in[SCAN_CHAINS-1:0]``      in     scan chain inputs                           south
+``scan_out[SCAN_CHAINS-1:0]``     out    scan chain outputs                          south
+================================  =====  ==========================================  ===========
+
+Scan outputs are tied low in the RTL; the flow stitches the chains.
+
+Tile ports
+~~~~~~~~~~
+
+All tile inputs are captured in flops at the tile edge and all outputs leave
+from flops.
+
+=====================  =====  ======================================================
+port                   dir    meaning
+=====================  =====  ======================================================
+``clk``                in     core clock
+``rst_n``              in     synchronous reset from the top
+``scan_en``            in     scan shift enable
+``scan_in[2:0]``       in     scan inputs
+``scan_out[2:0]``      out    scan outputs (tied low in the RTL)
+``tile_id[3:0]``       in     strap, tied at the top
+``sym_in_valid``       in     derotated pair valid
+``sym_in_data[55:0]``  in     derotated pair
+``cfg_wr``             in     write one test phase's shadow copy
+``cfg_tile[3:0]``      in     tile addressed by ``cfg_wr``
+``cfg_phase``          in     test phase within the tile (0 or 1)
+``cfg_cos[11:0]``      in     cosine of the offset
+``cfg_sin[11:0]``      in     sine of the offset
+``cfg_apply``          in     shadow copies and ``cfg_qam`` become active
+``cfg_qam``            in     1 for 4096-QAM, 0 for 1024-QAM, taken with ``cfg_apply``
+``res_valid``          out    results valid
+``res_wsum[63:0]``     out    rounded window sums, 16 bits each
+``res_sym[111:0]``     out    rotated delayed symbols, 28 bits each
+=====================  =====  ======================================================
+
+``res_wsum`` holds four 16-bit fields and ``res_sym`` four 28-bit fields, in
+the order (from the least significant) phase 0 symbol 0, phase 0 symbol 1,
+phase 1 symbol 0, phase 1 symbol 1. Reset sets both active and shadow copies
+to offset 0 (cos 2047, sin 0) and the mode to 4096-QAM. A write takes effect at
+the tile when ``cfg_tile`` equals ``tile_id``; ``cfg_apply`` is for every tile.
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+``cpr_sincos``: ``clk``, ``phase[11:0]`` in, ``cos[11:0]`` and ``sin[11:0]``
+out, registered (one cycle). Used by ``cpr_nco`` and ``cpr_cfg``.
+
+``cpr_cg``: ``clk``, ``en``, ``test_en`` in, ``gclk`` out; the kit's
+integrated clock gate behind a wrapper.
+
+``cpr_rst_sync``: ``clk``, ``rst_n`` (port), ``test_mode`` in; ``rst``
+(active high, from the plain flop) out.
+
+The settings that ``cpr_cfg`` hands to the datapath each switch when the pair
+captured at cycle ``C`` reaches the unit that uses them.
+
+Verification
+------------
+
+Reference stimulus: 4096-QAM at 42 dB SNR and 1024-QAM at 36 dB, uniform
+symbols, Wiener phase noise with a combined linewidth-symbol-time product of
+1e-7 (increment variance ``2*pi*1e-7`` per symbol), frequency offset 1e-6
+cycles per symbol. The model counts true slips against its known carrier: a
+change of quadrant of carrier phase minus recovered phase that holds for 1,024
+pairs.
+
+The benches run the bench clocks from one time base with a precision of
+100 fs, so that ``clk`` and ``pclk`` edges never coincide and the model can
+place every crossing exactly: ``clk`` rises at ``470 + 941*k`` ps and ``pclk``
+at ``5000.5 + 10000*m`` ps.
