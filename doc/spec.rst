@@ -239,22 +239,22 @@ APB3, 32-bit data, 12-bit byte address. Registers are word aligned. ``RW``
 registers are shadows in the ``pclk`` domain; they take effect only at the
 next APPLY and read back as written. Unused bits read 0.
 
-=======  ===========  ====  ============  =================================================
-address  name         type  reset         fields
-=======  ===========  ====  ============  =================================================
-0x000    ID           RO    0x435052NN    ``NN`` is ``N_TILES``
-0x004    CTRL         RW    0x00000003    [0] enable, [1] qam4096 (1: 4096, 0: 1024),
-                                          [2] hold, [3] int_clear
-0x008    KP           RW    0x00000028    [15:0] proportional gain
-0x00C    KI           RW    0x00000030    [15:0] integral gain
-0x010    FREQ_INIT    RW    0x00000000    [23:0] signed frequency, NCO units per pair
-0x014    LOCK_CFG     RW    0x18000400    [15:0] pairs, [31:16] sum threshold
-0x018    SLIP_CFG     RW    0x0000100C    [4:0] tracker phase shift A, [12:8] frequency shift B
-0x01C    APPLY        WO    -             any write requests an apply; a read returns [0] busy
-0x020    STATUS       RO    0x00000000    [0] ready, [1] lock, [2] core in reset
-0x024    SLIP_COUNT   RO    0x00000000    [15:0] slips, saturating; any write clears
-0x100+4p OFFSET[p]    RW    see above     [11:0] offset of test phase ``p``, ``p < N_PH``
-=======  ===========  ====  ============  =================================================
+=========  ===========  ====  ============  =================================================
+address    name         type  reset         fields
+=========  ===========  ====  ============  =================================================
+0x000      ID           RO    0x435052NN    ``NN`` is ``N_TILES``
+0x004      CTRL         RW    0x00000003    [0] enable, [1] qam4096 (1: 4096, 0: 1024),
+                                            [2] hold, [3] int_clear
+0x008      KP           RW    0x00000028    [15:0] proportional gain
+0x00C      KI           RW    0x00000030    [15:0] integral gain
+0x010      FREQ_INIT    RW    0x00000000    [23:0] signed frequency, NCO units per pair
+0x014      LOCK_CFG     RW    0x18000400    [15:0] pairs, [31:16] sum threshold
+0x018      SLIP_CFG     RW    0x0000100C    [4:0] tracker phase shift A, [12:8] frequency shift B
+0x01C      APPLY        WO    -             any write requests an apply; a read returns [0] busy
+0x020      STATUS       RO    0x00000000    [0] ready, [1] lock, [2] core in reset
+0x024      SLIP_COUNT   RO    0x00000000    [15:0] slips, saturating; any write clears
+0x100+4p   OFFSET[p]    RW    see above     [11:0] offset of test phase ``p``, ``p < N_PH``
+=========  ===========  ====  ============  =================================================
 
 Errors. ``PSLVERR`` is set, with ``PRDATA`` 0, for an unmapped or unaligned
 address, an ``OFFSET`` index at or above ``N_PH``, and a write to ID or
@@ -483,3 +483,128 @@ The benches run the bench clocks from one time base with a precision of
 100 fs, so that ``clk`` and ``pclk`` edges never coincide and the model can
 place every crossing exactly: ``clk`` rises at ``470 + 941*k`` ps and ``pclk``
 at ``5000.5 + 10000*m`` ps.
+
+Timing budgets
+--------------
+
+The SDC is in ps and fF. Port delays count from the mean clock arrival at the
+registers (``at_mean_arrival``). Derates are 5 % early and late on cells and
+nets. SS (0.63 V, 100 C) is the setup corner, FF the hold corner and TT the
+power corner.
+
+=====================  ==========  ==========  =====================================
+ports                  input       output      reason
+=====================  ==========  ==========  =====================================
+``s_axis_*``           376 ps      -           equalizer
+``m_axis_*``           -           470 ps      demapper
+APB                    5.0 ns      5.0 ns      APB master on ``pclk``
+``scan_*, test_mode``  50 %        50 %        in ``func``, where timed
+every port (shift)     5.0 ns      5.0 ns      half of the 10 ns shift period
+=====================  ==========  ==========  =====================================
+
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output loads 10 fF.
+Crossings between ``clk`` and ``pclk`` and the asynchronous reset inputs are
+bounded to one ``clk`` period (941 ps) by ``set_max_delay
+-ignore_clock_latency`` with ``set_false_path -hold``.
+
+Tile port budgets. Each tile port has a written budget. The tile is signed off
+against it alone, and the whole block is timed flat against it again.
+
+==============================================  ==================  ==================================
+tile ports                                      budget              what the other side gets
+==============================================  ==================  ==================================
+inputs (``sym_in_*``, ``cfg_*``, ``rst_n``)     input delay 70 %    the top's broadcast has 659 ps
+outputs (``res_*``)                             output delay 80 %   the tile drives within 188 ps, the
+                                                                    top has 753 ps for the wire and
+                                                                    two tree levels
+``scan_*`` (``func``)                           50 % each way       static in ``func``
+==============================================  ==================  ==================================
+
+Floorplan
+---------
+
+Tile. The tile is square, sized from 58 % utilization of its placed cells with
+the scan flops in. All signal pins lie on one edge (the spine edge): the inputs
+in the middle, each test phase's outputs in its own half, the clock pin at the
+middle. The two test phases flow from the pin edge inward and back. It routes
+on M1 to M5 and has its power pins on M5.
+
+Top. Two banks of tiles lie either side of a vertical spine that holds all top
+logic. West-bank tiles are placed R0 and east-bank tiles MY, so every tile's
+pin edge faces the spine. Outer-column tiles reach the spine over the inner
+column on M6 and M7. Plain channels between tiles are at most 12 um and the
+die margin is 10 um. The reduction's row nodes sit at the spine edge beside
+their row; the last tree levels, ``cpr_perr``, ``cpr_loop``, ``cpr_nco`` and
+``cpr_derot`` sit at the centre of the spine, and ``cpr_apb`` and ``cpr_cdc``
+at its north end. Input and output cross the banks along the middle horizontal
+channel. The spine's width is set by its routing, measured at global route.
+
+With tile side ``T`` and spine width ``S``, every ``N_TILES`` keeps four rows:
+
+=========  =====================  ==============================  ======================  =====================
+N_TILES    columns (west + east)  width                           height                  plan (T 80, S 65 um)
+=========  =====================  ==============================  ======================  =====================
+13 to 16   2 + 2                  ``4T + 2*12 + S + 2*10``        ``4T + 3*12 + 2*10``    429 x 376 um, 1.14:1
+12         2 + 1                  ``3T + 12 + S + 2*10``          ``4T + 3*12 + 2*10``    337 x 376 um, 1.12:1
+=========  =====================  ==============================  ======================  =====================
+
+With 13 to 15 tiles the empty slots are at the bank ends. The floorplan
+script takes ``N_TILES`` and builds only the chosen one. The measured figures
+are in the README.
+
+Pins. ``s_axis_*`` on the west edge and ``m_axis_*`` on the east edge, each
+centred on the middle channel; APB on the north edge above the spine; ``clk``
+at the south-west corner with ``rst_n`` beside it; ``scan_en``,
+``test_mode``, ``scan_in*`` and ``scan_out*`` on the south edge.
+
+Clocking
+--------
+
+From the corner pin, a buffered trunk runs along the south margin to the foot
+of the spine and up the spine, then a balanced tree reaches the tile clock
+pins and the spine's own flops. The spine's flops are delayed by the tile's
+internal insertion delay so that both levels see one clock.
+
+===============================  ===========
+insertion delay at SS, derated   budget
+===============================  ===========
+tile tree (measured first)       230 ps
+top trunk and distribution       290 ps
+reserve                          70 ps
+total, corner pin to register    590 ps
+skew across the hierarchy        100 ps
+===============================  ===========
+
+The top's trunk runs on M6 and M7 at double width and spacing.
+
+Power
+-----
+
+Static drop is at most 3 % per rail from feed point to any cell, split as at
+most 2 % in the top grid (to every tile pin and top cell) and at most 1 %
+inside the tile; the project's script adds the top's drop at the worst tile
+pin to the tile's own drop. The tile grid runs on M1 to M5 with its pins on
+M5. The top's mesh runs on M8 and M9 over the whole die, joined to the tiles'
+M5 pins and to the spine's rails. The top is fed from bump arrays of 50 um
+pitch per rail (VDD and VSS offset by 25 um) on M9, which sign-off takes as
+the power sources.
+
+Test
+----
+
+Every flop but the synchronisers' is a muxed-D scan flop, swapped by the flow
+after the floorplan and stitched by location after global placement. Each
+tile has three chains, the top three on ``clk`` and one on ``pclk``; no chain
+mixes clocks or exceeds 2,000 flops, and none ends on a synchroniser's first
+stage. The kit has no scan flop with an asynchronous reset, so the reset
+synchronisers' flops stay off the chains and are listed, and ``test_mode``
+bypasses them. Clock gates take ``scan_en`` on their test enable.
+
+Size
+----
+
+The plan estimates the tile at 26,000 cells and the top's own logic at
+18,000, about 434,000 placed cells with 16 tiles. The trial placement's counts
+(synthesis count times the measured growth from scan, repair, hold and clock
+buffers) set ``N_TILES`` within 12 to 16, nearest to 434,000 placed cells.
+The design is never padded or cut to reach a size.
