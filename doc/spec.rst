@@ -343,7 +343,9 @@ Status and slip-count clear
 The core continually sends ``{slip count, lock, ready}`` to ``pclk`` as a held
 snapshot with a four-phase handshake. A write to SLIP_COUNT sends a clear
 request to the core with a four-phase handshake; the count clears when the
-core sees it.
+core sees it. A slip counted in the same cycle as the clear is kept: the count
+becomes 1. Snapshots and clears are independent; a STATUS or SLIP_COUNT read
+returns the snapshot held at the edge that ends its setup phase.
 
 Lock detector
 ~~~~~~~~~~~~~
