@@ -1,0 +1,93 @@
+Interface
+=========
+
+This page specifies what is seen at the ports of ``cpr_top`` and at its
+registers, fully enough to verify the block from outside. Formats, the
+register map and the pipeline are in the specification (sections
+"Arithmetic conventions", "Register map" and "Pipeline and latency"); this
+page adds the behaviour at the ports and the outcome wherever two requests can
+meet on one address or resource.
+
+Symbol stream
+-------------
+
+``s_axis`` has no TREADY. A pair is sampled at every rising edge of ``clk``
+and enters the pipeline when ``s_axis_tvalid`` is high, the block is ready
+(STATUS.ready) and CTRL.enable of the pair's setting is set. Other pairs are
+discarded without a trace. Symbol order within TDATA is symbol 0 in
+``[27:0]``, then symbol 1.
+
+``m_axis`` carries one pair for each accepted pair, in order, after the first
+eight accepted pairs since the last core reset. A pair leaves in the cycle in
+which the pair eight accepted pairs later reaches the output stage, so the
+output follows the input's valid pattern and the last eight pairs of a burst
+stay inside until more input arrives. ``m_axis_tdata`` is zero in every cycle
+where ``m_axis_tvalid`` is low, and during core reset.
+
+============================================  ===========================================
+event                                          outcome at ``m_axis``
+============================================  ===========================================
+continuous input                               one pair every cycle (2 symbols per cycle)
+idle input cycles                              idle output cycles, the same pattern 13
+                                               cycles and eight accepted pairs later
+``rst_n`` falls                                outputs go to zero from the second rising
+                                               edge after it; pairs in flight are lost
+``rst_n`` rises                                no pair is accepted until STATUS.ready;
+                                               the first eight accepted pairs give no
+                                               output
+``presetn`` alone                              no effect on the stream
+APPLY                                          pairs captured from cycle ``C`` on use the
+                                               new setting everywhere; earlier pairs the
+                                               old one
+============================================  ===========================================
+
+APB
+---
+
+APB3 with zero wait states in the normal case. ``PRDATA`` and ``PSLVERR`` are
+registered at the edge that ends the setup phase, so a read returns the state
+at that edge. A write takes effect at the edge that ends its access phase.
+
+====================================================  ====================================================
+requests that meet                                     outcome
+====================================================  ====================================================
+APPLY written while the previous apply is busy         PREADY low until busy clears; then the new
+                                                       apply starts with the shadows of that moment
+shadow register written while an apply is busy         PREADY low until busy clears, then the write
+                                                       lands; the apply in flight never sees it
+APPLY with no input pairs arriving                     completes: the switch is tied to a clock cycle,
+                                                       not to a valid pair
+two APPLYs with no input                               both complete; the second waits for the first
+SLIP_COUNT written while a clear is in flight          PREADY low until the first clear has completed
+slip counted in the cycle the clear arrives            the count reads 1 afterwards
+STATUS or SLIP_COUNT read while a snapshot changes     the snapshot held at the setup edge: the old or
+                                                       the new one, each consistent in itself
+``rst_n`` asserted during an apply in flight           the core serves the request after its reset and
+                                                       acknowledges it; busy clears
+``presetn`` asserted during an apply in flight         request cleared; if the core had copied the
+                                                       shadows it finishes that apply, otherwise no
+                                                       apply takes place; busy clears
+access while ``pclk`` logic is still in reset          PREADY low until the reset synchroniser releases
+APPLY, STATUS or SLIP_COUNT while the core is in reset PSLVERR (STATUS returns 0x4); nothing changes
+APPLY written just before the core-in-reset flag rises the request stands and is served after the reset
+====================================================  ====================================================
+
+Register writes are in program order. The order of writes between two APPLYs
+is free: only the shadow values at the APPLY matter.
+
+Configuration after reset
+-------------------------
+
+After a core reset the core runs with the reset value of every register until
+the next APPLY, whatever the shadows hold. Software that needs its own
+settings after a core reset waits for STATUS.ready (or for STATUS to stop
+answering PSLVERR) and writes APPLY. After ``presetn`` alone the shadows read
+their reset values while the core keeps the last applied setting.
+
+Integration
+-----------
+
+The block has two clocks. ``clk`` enters at the south-west corner pin and
+``pclk`` on the north edge. Both resets are asserted asynchronously and
+released synchronously inside the block; they may be released in either order.
+``scan_en`` and ``test_mode`` are static and low in functional operation.
