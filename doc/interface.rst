@@ -68,8 +68,8 @@ STATUS or SLIP_COUNT read while a snapshot changes     the snapshot held at the 
                                                        shadows it finishes that apply, otherwise no
                                                        apply takes place; busy clears
 access while ``pclk`` logic is still in reset          PREADY low until the reset synchroniser releases
-APPLY, STATUS or SLIP_COUNT while the core is in reset PSLVERR (STATUS returns 0x4); nothing changes
-APPLY written just before the core-in-reset flag rises the request stands and is served after the reset
+APPLY, STATUS or SLIP_COUNT in core reset             PSLVERR (STATUS returns 0x4); nothing changes
+APPLY just before the core-in-reset flag rises        the request stands and is served after the reset
 ====================================================  ====================================================
 
 Register writes are in program order. The order of writes between two APPLYs
