@@ -424,8 +424,14 @@ Scan outputs are tied low in the RTL; the flow stitches the chains.
 Tile ports
 ~~~~~~~~~~
 
-All tile inputs are captured in flops at the tile edge and all outputs leave
-from flops.
+All functional tile inputs (``rst_n`` and ``tile_id`` too) are captured in
+flops at the tile edge and all outputs leave from flops. ``scan_en`` is static
+and goes straight to the clock gates' test enables. The edge registers are
+not clock-gated, so that ``sym_in_valid`` never drives a gate enable directly.
+A pair at the pins while the captured ``rst_n`` is low is dropped. When
+``cfg_wr`` and ``cfg_apply`` meet in one cycle, the apply copies the shadow as
+it was before that write. ``cfg_qam`` has no shadow and is taken only with
+``cfg_apply``.
 
 =====================  =====  ======================================================
 port                   dir    meaning
