@@ -59,7 +59,7 @@ APPLY with no input pairs arriving                     completes: the switch is 
                                                        not to a valid pair
 two APPLYs with no input                               both complete; the second waits for the first
 SLIP_COUNT written while a clear is in flight          PREADY low until the first clear has completed
-slip counted in the cycle the clear arrives            the count reads 1 afterwards
+slip counted in the cycle the clear arrives            the clear wins: the count reads 0
 STATUS or SLIP_COUNT read while a snapshot changes     the snapshot held at the setup edge: the old or
                                                        the new one, each consistent in itself
 ``rst_n`` asserted during an apply in flight           the core serves the request after its reset and

@@ -343,8 +343,8 @@ Status and slip-count clear
 The core continually sends ``{slip count, lock, ready}`` to ``pclk`` as a held
 snapshot with a four-phase handshake. A write to SLIP_COUNT sends a clear
 request to the core with a four-phase handshake; the count clears when the
-core sees it. A slip counted in the same cycle as the clear is kept: the count
-becomes 1. Snapshots and clears are independent; a STATUS or SLIP_COUNT read
+core sees it. A clear in the same cycle as a counted slip wins: the count
+reads 0 and that slip is not counted. Snapshots and clears are independent; a STATUS or SLIP_COUNT read
 returns the snapshot held at the edge that ends its setup phase.
 
 Lock detector
@@ -353,8 +353,14 @@ Lock detector
 At each loop update a pair is good when ``|unwrap(o_0)|`` and ``|unwrap(o_1)|``
 are at most ``N_TILES`` (the inner half of the default window) and both winning
 rounded sums are at most ``LOCK_CFG[31:16]``. A run counter (16 bits,
-saturating) counts consecutive good pairs and clears on a bad one. ``lock`` is
-set while the run is at least ``LOCK_CFG[15:0]``. The sum threshold keeps lock
+saturating) counts consecutive good pairs and clears on a bad one; a miss
+counter (7 bits, saturating) counts consecutive bad pairs and clears on a good
+one. ``lock`` sets when the run, after the update, is at least
+``LOCK_CFG[15:0]``, and once set it clears only when the miss count, after the
+update, reaches 64. One outlier symbol can push the winning offset outside the
+inner half for the 16 pairs whose windows hold it, and the model saw this 3 to
+8 times per 100,000 pairs at the reference level; 64 consecutive bad pairs
+(four windows) is therefore a loss of lock and not noise. The sum threshold keeps lock
 low for zero or railed input, where every window sum is the same and large
 (262,144 exact, 32,768 rounded, for zero input) while a locked 4096-QAM window
 at 42 dB is about 23,000 exact.

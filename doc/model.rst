@@ -1,0 +1,307 @@
+Reference model
+===============
+
+The Python model in ``model/`` is the bit-exact, cycle-accurate reference
+for ``cpr_tile`` at its pins and for ``cpr_top`` at its ports. It makes the
+stimulus, the expected outputs of both benches and the closed-loop figures
+below. It needs Python 3.11 and numpy, and nothing else.
+
+=====================  ==========================================================
+file                   contents
+=====================  ==========================================================
+``fixed.py``           ``rnd``, ``sat``, sine and cosine table, rotation, slicer
+``window.py``          exact 32-symbol running sums and the 8-pair delay line
+``tile.py``            the tile at its pins, one rising edge at a time
+``settings.py``        register map, reset values, the settings an APPLY copies
+``loop.py``            loop filter, NCO, lock and slip detectors, true-slip count
+``top.py``             the top: datapath, loop, APB slave, crossings, resets
+``stimulus.py``        QAM symbols, Wiener phase noise, frequency offset, AWGN
+``streams.py``         input streams and APB script helpers
+``tile_runs.py``       pin-level stimulus of the tile bench runs
+``top_runs.py``        the top bench runs and the checks each must pass
+``gen_cases.py``       writes ``tests/cases`` (``make cases``)
+``loopcheck.py``       closed-loop checks of gains and detectors
+``test_model.py``      unit tests (``python3 -m unittest discover model``)
+``mutations.py``       breaks the model on purpose and checks that each test fails
+=====================  ==========================================================
+
+Tile model
+----------
+
+``TileModel.edge()`` takes the pin values sampled at one rising edge and
+returns the outputs held in the cycle that this edge starts. In the tile bench,
+word ``k`` of ``in.hex`` is sampled at the edge that starts cycle ``k``. The
+pair in word ``k`` is rotated in cycle ``k+1`` and reaches ``res_*`` in cycle
+``k+5``. This is the same six cycles pin to pin as the specification's
+pipeline, counted from the cycle in which the bench drives the pins.
+
+Every stage carries its pair's setting (cos and sin of both phases and the
+QAM mode), so a setting follows the pair down the pipeline. ``res_sym`` uses
+the TDATA symbol layout in each 28-bit field: I in ``[13:0]`` and Q in
+``[27:14]``.
+
+Top model
+---------
+
+The two clocks run from one time base in units of 0.1 ps. ``clk`` rises at
+470 + 941k ps, ``pclk`` at 5000.5 + 10000m ps, and the resets change at
+10000.5 + 10000m ps, the ``pclk`` falling edge inside cycle ``m``. Edges are
+processed in time order. Each edge computes its flops from the values held
+before it. A ``clk`` flop that samples a ``pclk`` flop sees that flop's value
+at the time of the ``clk`` edge, and the other way round.
+
+The datapath of a pair is computed at the edge that captures it, with the NCO
+phase held in the cycle before. Derotation, the tile rotations and the
+slicer, the window sums, the reduction and the loop update all happen then.
+The register results are scheduled. ``m_axis`` holds the pair in cycle
+``c + 13``. The NCO, the slip count and the lock flag hold the update in cycle
+``c + loop_latency``. A core reset drops every scheduled result after its
+first clearing edge, which is the same as clearing the valid bits of the
+pipeline. ``loop_latency`` is a parameter from 10 to 24 (default 15), and
+``N_TILES`` is a parameter from 12 to 16.
+
+The control path is modelled flop by flop:
+
+=====================  ==========================================================
+group                  flops and rules
+=====================  ==========================================================
+reset synchronisers    two flops cleared asynchronously, then a plain flop;
+                       ``core_rst`` and ``apb_rst`` come from the plain flops
+apply, ``pclk`` side   ``apply_req`` set by a completed APPLY write, cleared by
+                       ``presetn`` or when the acknowledge's second synchroniser
+                       flop is high; busy = ``apply_req`` or that flop
+apply, ``clk`` side    request synchroniser (two flops, no reset); sequencer
+                       with R, C = R + N_PH + 8, ``apply_ack`` set at C + 2 and
+                       cleared after the core sees the request low
+status snapshot        core loads ``{count, lock, ready}`` and raises its
+                       request; ``pclk`` captures and acknowledges; level
+                       four-phase, one refresh every 6 ``pclk`` cycles
+slip-count clear       level four-phase from ``pclk``; the count clears at the
+                       edge after the core sees the request
+core-in-reset flag     ``core_rst`` through two ``pclk`` flops with no reset
+APB slave              registered PREADY, PRDATA and PSLVERR
+=====================  ==========================================================
+
+No synchroniser data flop has a reset. Each receiver therefore follows the
+sender again within two edges after either reset, and a reset of one domain
+alone neither makes nor loses a request.
+
+Readings of open points
+-----------------------
+
+The specification leaves the points below open. The model takes the reading
+given, and the bench vectors depend on the readings marked (V).
+
+#. ``CTRL.enable`` has no stated function. With enable 0, input pairs captured
+   at C and later are discarded at ``cpr_in``, as before STATUS.ready. The
+   stream and the loop stand still, and the outputs are zero. (V: none of the
+   runs clears enable.)
+#. Tile, ``cfg_wr`` and ``cfg_apply`` in the same cycle: the apply copies the
+   shadow as it was before that write, and the write lands in the shadow
+   only. (V: tile ``config``.)
+#. Tile reset: every tile input is captured in a flop. A word with ``rst_n``
+   low clears all other state at the next edge, so ``res_*`` are zero one
+   cycle after that word. A pair, write or apply in a word with ``rst_n`` low
+   is lost. The pair in the first word with ``rst_n`` high is processed.
+   (V: tile ``reset``, ``config``, ``random``.)
+#. Tile apply in bench words: an apply in word ``a`` takes effect for the
+   pair in word ``a+1`` and later. This is the specification's X and X + 1
+   with X = ``a - 1``. (V)
+#. Settings follow the pair in the top. A result whose newest pair was
+   captured at cycle ``c`` is reduced with the offset table, gains, modes and
+   detector settings in force at ``c``. Its delayed symbols keep the rotation
+   of their own capture cycle. (V: ``apply``.)
+#. An APPLY seen while the sequencer is busy (after a core reset, the default
+   load runs first) starts when the sequencer is idle. The sequencer is busy
+   from R to C + 1, so a request pending over a core reset has
+   R = Q + N_PH + 10. The shadows are copied at the edge that ends cycle R.
+   (V: ``reset_core``.)
+#. The acknowledge clears at the edge after the first cycle, from C + 2 on, in
+   which the request synchroniser shows the request low. (V: APPLY busy reads
+   only away from the end of busy.)
+#. APB slave: PREADY, PRDATA and PSLVERR are registered at the edge that ends
+   the setup phase, from the state before that edge. While PREADY is low they
+   are registered again at every access-phase edge until PREADY rises. The
+   transfer completes at the next edge, where the write takes effect. A setup
+   phase while the ``pclk`` domain is in reset is evaluated at the first edge
+   out of reset. (V)
+#. An access that errors never waits, even if busy: for example an APPLY
+   write while the core is in reset answers PSLVERR at once. Error responses
+   return PRDATA 0, except the STATUS read in core reset (0x4). An APPLY read
+   in core reset answers PSLVERR. (V: ``apb``, ``reset_core``.)
+#. The core-in-reset flag lags by two ``pclk`` edges. An access in the first
+   ``pclk`` cycle after ``rst_n`` falls is not yet refused, and an APPLY
+   written then is served after the core reset, or dropped by a ``presetn``
+   pulse. An access in the first cycle after ``rst_n`` rises still answers
+   PSLVERR. (V: ``reset_apb``, ``reset_core``, ``apb``.)
+#. A core reset clears every core register, SLIP_COUNT, the lock run, the
+   NCO, the integrator and the tracker (``th`` 0, ``fa`` 0, armed) included.
+   (V)
+#. The lock flag and the slip count hold a loop update in the same cycle as
+   the NCO, ``c + loop_latency``. Lock is ``run >= LOCK_CFG[15:0]``. A clear
+   of SLIP_COUNT wins over an increment at the same edge. (V: only through
+   STATUS and SLIP_COUNT reads, which the generator places at least 250
+   ``clk`` cycles after the value last changed.)
+#. Unused register bits are dropped on write. ``ID`` is ``0x43505200 +
+   N_TILES`` (0x43505210 for 16 tiles). (V: ``apb``.)
+#. ``out.hex`` skips cycles 0 to 2, so a simulator that misses the
+   asynchronous reset at time 0 still checks every cycle after the reset has
+   acted. The tile's ``out.hex`` skips until the first word with ``rst_n`` low
+   has acted.
+#. APB script timing: a line starts at least two ``pclk`` cycles after the
+   previous transaction completed, or four after one that waited. A reset
+   line starts at least one cycle after the line before. Operation 0x07 marks
+   every write whose PREADY is low in the first access cycle.
+
+True slips are counted against the stimulus carrier. The recovered phase of a
+delayed pair is the NCO phase that derotated it plus the mean of its two
+winning offsets. The carrier phase of the pair is the mean over its two
+symbols. The quadrant is ``round(4 * difference)`` with the difference in
+cycles, unwrapped from pair to pair. A new quadrant counts its distance from
+the old one once it has held for 1,024 loop updates. The reference is taken
+again at the first update after a reset and at every update with
+``int_clear``, when the detector also realigns.
+
+Stimulus
+--------
+
+Symbols are uniform on the specification's grid. For 4096-QAM the levels are
+the odd multiples of 64 up to 4032, and for 1024-QAM the odd multiples of 128
+up to 3968. The carrier phase is the discrete Wiener model of "Cycle-slip-less
+low complexity phase recovery algorithm for coherent optical receivers" (its
+opening discussion of laser phase noise), with independent normal increments
+of variance 2 pi x 1e-7 per symbol at the reference level. A frequency offset
+of 1e-6 cycles per symbol is added to it. The noise is complex AWGN at the
+SNR Es/N0, which is 42 dB for 4096-QAM and 36 dB for 1024-QAM. Components are
+rounded half up and saturated to 14 bits. Every run has a fixed seed.
+
+Loop checks
+-----------
+
+Each figure below comes from ``python3 model/loopcheck.py``, with the
+scenario and seed named. The lock cycle is measured from a stream that starts
+at ``clk`` cycle 300. RMS and peak are the carrier-minus-recovered error after
+the first 2,000 updates.
+
+======================================  =======  ======  ==========  ============  =============  ==========
+run (``loopcheck.py``)                  pairs    slips   true slips  lock at       RMS            lock drops
+======================================  =======  ======  ==========  ============  =============  ==========
+``ref4096 --seeds 1,2,3``               100,000  0       0           1,346         0.112-0.113°   5, 4, 3
+``ref1024 --seeds 1,2,3``               100,000  0       0           1,346         0.149-0.150°   8, 7, 7
+``freq --seeds 1`` (3e-5, 6e-5, 1e-4)   30,000   0       0           1,446-1,492   0.111-0.112°   1, 1, 2
+``freq --seeds 2`` (3e-5, 6e-5, 1e-4)   30,000   0       0           1,446-1,484   0.113°         1, 1, 2
+``pullin --seeds 1`` (2, 5, 10, 20°)    15,000   0       0           1,394-4,100   see below      1 each
+======================================  =======  ======  ==========  ============  =============  ==========
+
+The slip columns give the detector count and then the true-slip count. The
+peak error is at most 0.54° at 4096-QAM and 0.73° at 1024-QAM. From 2° to 10°
+of initial phase the RMS is 0.112° to 0.113°. From 20° it is 2.7°, because
+the slower pull-in falls inside the measured span. The default gains (KP 40,
+KI 48), LOCK_CFG (0x18000400) and SLIP_CFG (0x0000100C) are unchanged.
+
+The frequency runs apply FREQ_INIT at 1.02 times the offset with
+``int_clear``. The valid stream starts after that APPLY, ``int_clear`` is
+released after 2,000 pairs, and the offset is then held without a count.
+
+The lock flag drops 3 to 8 times per 100,000 pairs at the reference level,
+each time for 1,024 pairs. In ``ref4096 --seeds 1`` the first drop is at
+update 24,812. There, about 30 consecutive pairs win at offsets -18 and -20
+with rounded sums of 2,100 to 4,000, while the loop error stays within 0.5°.
+One outlier symbol in a 32-symbol window moves the argmin out of the inner
+half of the window. No LOCK_CFG value prevents this, because the offset bound
+is N_TILES. A smaller LOCK_CFG pair count only shortens the drop.
+
+Slips
+-----
+
+The detector follows the recovered phase, so it counts fast moves of the
+loop. It counts slips against the carrier only while the carrier is smooth.
+The ``freq`` run shows the difference. A 70° carrier excursion over 2,500
+pairs that the loop follows counts once on the detector (as the
+specification asks) and zero true slips.
+
+Slips were provoked with a stretch of low SNR (29 dB on 4096-QAM) on the
+reference carrier, followed by the reference SNR. The table gives every
+seed tried. Runs whose slips continue into the quiet tail can end before the
+last one has held for 1,024 pairs, so some counts differ by one or more at
+the end of the run.
+
+==================================================  =================  ==============================
+noisy stretch, quiet tail (pairs)                   seeds              detector / true
+==================================================  =================  ==============================
+6,000 at 29 dB after 1,500, tail 4,000              1 to 8             0/0 x5, 2/2, 1/1, 1/1
+6,000 at 28 dB after 1,500, tail 4,000              1 to 4             0/0 x3, 0/1
+8,000 at 29 dB after 1,500, tail 3,500              3, 9 to 17         0/0 x7, 1/1, 6/6, 2/2
+7,000 at 29 dB after 1,000, tail 3,800              3, 6, 8, 10, 11,   0/0 x6, 6/3, 2/2, 3/2, 5/5
+                                                    14, 18 to 21
+==================================================  =================  ==============================
+
+The ``stress`` bench run is the last case with seed 6: 5 slips on the
+detector, read as SLIP_COUNT 5, and 5 true slips. It was chosen from this
+table, and the table is the fairer figure. Once a burst has thrown the
+integrator off, the loop can keep slipping after the SNR recovers, and the
+run ends unlocked.
+
+Bench vectors
+-------------
+
+``python3 model/gen_cases.py`` writes all runs in 89 s, deterministically.
+It stops with an error when a run does not show what it must. The tree is
+6.8 MB.
+
+===========  ======  ================================================================
+top run      cycles  contents and checks
+===========  ======  ================================================================
+workload     30,000  4096-QAM reference, valid every cycle; SLIP_COUNT (0x06) 0, true
+                     slips 0, detector 0; output valid in every cycle from 2,000 to
+                     29,900 (2 symbols per cycle)
+qam1024      10,000  1024-QAM reference after an APPLY of CTRL 0x1; no slips, locked
+gaps          9,000  random valid gaps and an idle stretch; no slips, locked
+latency       4,000  1.5° phase step at pair 2,000; ``lat_10`` to ``lat_24`` all
+                     differ (first difference at cycle 212); ``out.hex`` is ``lat_15``
+apply        12,000  gains, offset table and QAM mode changed mid-stream; APPLY while
+                     busy (0x07); shadow write while busy (0x07); APPLYs and writes
+                     with no valid input complete; hold on and off
+reset_core   12,000  ``rst_n`` after one and after two APPLYs, during an APPLY in
+                     flight (served after the reset), and during the post-reset
+                     load; accesses in reset and in the first cycle after
+reset_apb    10,000  ``presetn`` after one, two and four APPLYs, during an APPLY the
+                     core has copied, and with an APPLY the core could not serve
+                     (dropped); the first access after each pulse waits
+flat          8,000  400 pairs of zeros and 400 of railed pairs: phase error 0 inside
+                     each burst, lock low during it, no slip
+freq         16,000  5e-5 cycles per symbol acquired with ``int_clear`` and FREQ_INIT:
+                     SLIP_COUNT 0; then a 70° excursion over 2,500 pairs: SLIP_COUNT 1
+stress       12,000  29 dB stretch: SLIP_COUNT 5 = detector 5 = true 5; then a
+                     clear, which reads back 0
+apb           6,000  reset values, read-back with unused bits, unmapped, unaligned,
+                     out-of-range OFFSET and read-only errors, core registers in core
+                     reset, the SLIP_COUNT clear that waits
+===========  ======  ================================================================
+
+The top runs add up to 129,000 ``clk`` cycles. The tile runs are ``config``,
+``ties``, ``saturation``, ``qam``, ``gaps``, ``reset`` and ``random``, 2,500 to
+6,000 cycles each, 24,000 in all.
+
+Tests
+-----
+
+``python3 -m unittest discover model`` runs 19 tests in 11 s. They cover the
+sine and cosine table, the rotation sign, the slicer in both modes with
+saturation, the window against a brute-force sum, ties, the outward offset
+order, zero and railed input, the slip detector (90° over 500 and 2,000
+pairs, hysteresis, a slow drift that must not count), APPLY under ``rst_n``
+alone and under ``presetn`` alone, and the fact that latencies 10 to 24 all
+give different outputs. ``python3 model/mutations.py`` applies 18 deliberate
+faults to a copy of the package. Each of the 19 tests fails under at least one
+of them, and no fault went uncaught in the last run.
+
+Not done
+--------
+
+* The model was not run against any RTL. No RTL exists yet.
+* ``N_TILES`` other than 16 and ``CTRL.enable`` 0 are modelled but not
+  covered by a bench run.
+* The exact ``pclk`` cycle at which the end of busy and a snapshot refresh
+  appear is a reading of this model. The vectors avoid reading there, so they
+  do not check it.

@@ -1,0 +1,1 @@
+"""Bit-exact, cycle-accurate model of Indravati-CPR."""

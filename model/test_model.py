@@ -1,0 +1,262 @@
+"""Unit tests of the model; run with python3 -m unittest discover model.
+
+Reads nothing and writes nothing.
+"""
+
+import math
+import unittest
+
+import numpy as np
+
+from model.fixed import (COS_TABLE, QUARTER, SIN_TABLE, default_offset, distance, offset_cos_sin,
+                         pack_pair, rotate, slice_error)
+from model.loop import SlipDetector
+from model.settings import APPLY, KI, KP, SHADOW_RESET, offset_address, reset_shadows, settings_from_shadows
+from model.stimulus import Stimulus, qam_levels
+from model.streams import Script, Stream, continuous
+from model.top import TopModel, select_winners
+from model.window import WindowBank
+
+
+def run_top(cycles, stream, script, latency=15):
+    model = TopModel(16, latency)
+    result = model.run(cycles, stream.valid, stream.data, script.lines, stream.carrier)
+    return model, result
+
+
+class SineCosineTable(unittest.TestCase):
+    def test_quarter_wave(self):
+        for k in range(1025):
+            self.assertEqual(QUARTER[k], min(2047, math.floor(math.sin(2 * math.pi * k / 4096) * 2048 + 0.5)))
+        for a in range(1024):
+            self.assertEqual(SIN_TABLE[a], QUARTER[a])
+            self.assertEqual(COS_TABLE[a], QUARTER[1024 - a])
+
+    def test_no_minus_2048(self):
+        self.assertEqual(int(COS_TABLE.min()), -2047)
+        self.assertEqual(int(SIN_TABLE.min()), -2047)
+        self.assertEqual(int(COS_TABLE.max()), 2047)
+
+    def test_symmetry(self):
+        for a in range(4096):
+            self.assertEqual(SIN_TABLE[(-a) % 4096], -SIN_TABLE[a])
+            self.assertEqual(COS_TABLE[(-a) % 4096], COS_TABLE[a])
+            self.assertEqual(SIN_TABLE[(a + 1024) % 4096], COS_TABLE[a])
+            self.assertEqual(SIN_TABLE[(a + 2048) % 4096], -SIN_TABLE[a])
+
+
+class Rotation(unittest.TestCase):
+    def test_rotation_by_minus_phase(self):
+        c, s = offset_cos_sin(1024)
+        self.assertEqual(rotate(1000, 0, c, s), (0, -1000))
+        c, s = offset_cos_sin(-1024)
+        self.assertEqual(rotate(1000, 0, c, s), (0, 1000))
+
+    def test_positive_residual_positive_offset_and_correction(self):
+        cycles = 1500
+        stream = Stream(cycles)
+        stimulus = Stimulus(2 * cycles, seed=3, snr_db=60.0, linewidth_t=0.0, frequency=0.0,
+                            phase0=math.radians(1.0))
+        stream.place(stimulus, continuous(150, cycles))
+        script = Script()
+        script.release_resets()
+        script.end()
+        model, _ = run_top(cycles, stream, script)
+        first = [e for _, e in model.update_log[:40]]
+        self.assertTrue(all(e > 0 for e in first), first)
+        target = int(round(math.radians(1.0) / (2 * math.pi) * (1 << 24)))
+        self.assertTrue(0 < model.nco_reg and abs(model.nco_reg - target) < 2 * 4096, model.nco_reg)
+
+
+class Slicer(unittest.TestCase):
+    def brute(self, x, qam4096):
+        levels = qam_levels(qam4096)
+        point = int(levels[np.argmin(np.abs(levels - x) * 2 - (levels > x))])
+        error = x - point if qam4096 else (x - point + 1) >> 1
+        return max(-64, min(63, error))
+
+    def test_both_modes(self):
+        for qam4096 in (1, 0):
+            for x in range(-8192, 8192, 7):
+                self.assertEqual(int(slice_error(np.int64(x), qam4096)), self.brute(x, qam4096), (x, qam4096))
+
+    def test_saturation(self):
+        self.assertEqual(int(slice_error(np.int64(8191), 1)), 63)
+        self.assertEqual(int(slice_error(np.int64(-8192), 1)), -64)
+        self.assertEqual(int(slice_error(np.int64(8191), 0)), 63)
+        self.assertEqual(int(slice_error(np.int64(-8192), 0)), -64)
+        self.assertEqual(int(distance(np.int64(0), np.int64(0), 1)), 8192)
+        self.assertEqual(rotate(-8192, -8192, -2048, -2048), (8191, 0))
+        self.assertEqual(rotate(8191, -8192, 2047, 2047), (-1, -8192))
+
+
+class Window(unittest.TestCase):
+    def test_against_brute_force(self):
+        rng = np.random.default_rng(4)
+        bank = WindowBank(3)
+        distances = []
+        rotated = []
+        for n in range(200):
+            d = rng.integers(0, 8193, size=(3, 2))
+            r = rng.integers(-8192, 8192, size=(3, 2, 2))
+            distances.append(d)
+            rotated.append(r)
+            result = bank.push(r, d)
+            if n < 8:
+                self.assertIsNone(result)
+                continue
+            exact, rounded, delayed = result
+            flat = np.concatenate([x.T for x in distances], axis=0)  # (symbols, phases)
+            for j in range(2):
+                newest = 2 * n + j
+                window = flat[max(0, newest - 31):newest + 1].sum(axis=0)
+                np.testing.assert_array_equal(exact[:, j], window)
+                np.testing.assert_array_equal(rounded[:, j], np.minimum((window + 4) >> 3, 65535))
+                np.testing.assert_array_equal(delayed[:, j], rotated[n - 8][:, j])
+
+
+class Reduction(unittest.TestCase):
+    def test_ties_to_lowest_index(self):
+        rounded = np.full((32, 2), 500, dtype=np.int64)
+        self.assertEqual(select_winners(rounded), [0, 0])
+        rounded[5, 0] = 100
+        rounded[9, 0] = 100
+        rounded[31, 1] = 7
+        rounded[30, 1] = 7
+        self.assertEqual(select_winners(rounded), [5, 30])
+
+    def test_outward_offset_order(self):
+        self.assertEqual([default_offset(p) for p in range(7)], [0, -2, 2, -4, 4, -6, 6])
+        self.assertEqual(default_offset(31), -32)
+        shadows = reset_shadows(16)
+        self.assertEqual(shadows[offset_address(1)], 0xFFE)
+        self.assertEqual(settings_from_shadows(shadows, 16).offsets[:3], [0, -2, 2])
+
+
+class FlatInput(unittest.TestCase):
+    def run_flat(self, pair):
+        cycles = 1400
+        stream = Stream(cycles)
+        for k in range(100, cycles):
+            stream.valid[k] = 1
+            stream.data[k] = pack_pair(pair)
+        script = Script()
+        script.release_resets()
+        script.end()
+        return run_top(cycles, stream, script)
+
+    def test_zero_input(self):
+        model, result = self.run_flat(((0, 0), (0, 0)))
+        self.assertTrue(len(model.update_log) > 1000)
+        self.assertTrue(all(e == 0 for _, e in model.update_log))
+        self.assertEqual(model.nco_reg, 0)
+        self.assertEqual(result["lock"], 0)
+        self.assertEqual(result["count"], 0)
+
+    def test_railed_input(self):
+        model, result = self.run_flat(((8191, -8192), (-8192, -8192)))
+        self.assertTrue(all(e == 0 for _, e in model.update_log))
+        self.assertEqual(model.nco_reg, 0)
+        self.assertEqual(result["lock"], 0)
+
+
+class SlipDetectorTest(unittest.TestCase):
+    def drive(self, slip_pairs, total=20000):
+        settings = settings_from_shadows(reset_shadows(16), 16)
+        detector = SlipDetector()
+        count = 0
+        for n in range(total):
+            progress = min(max(n - 2000, 0) / slip_pairs, 1.0)
+            phr = int(round(progress * (1 << 22))) & 0xFFFFFF
+            count += detector.update(phr, 0, settings)
+        return count
+
+    def test_slip_over_500_pairs(self):
+        self.assertEqual(self.drive(500), 1)
+
+    def test_slip_over_2000_pairs(self):
+        self.assertEqual(self.drive(2000), 1)
+
+    def test_hysteresis(self):
+        settings = settings_from_shadows(reset_shadows(16), 16)
+        detector = SlipDetector()
+        step = int(round(45.05 / 360.0 * (1 << 24)))
+        dither = 8192  # 0.18 degrees, one offset step of 2 units
+        count = 0
+        for n in range(3000):
+            phr = 0 if n < 100 else step + (dither if n % 2 else -dither)
+            count += detector.update(phr & 0xFFFFFF, 0, settings)
+        self.assertEqual(count, 1)
+
+    def test_slow_drift_is_not_a_slip(self):
+        self.assertEqual(self.drive(12000, total=30000), 0)
+
+
+class ApplyUnderResets(unittest.TestCase):
+    def setUp(self):
+        self.cycles = 3000
+        self.stream = Stream(self.cycles)
+        self.stream.place(Stimulus(2 * self.cycles, seed=9), continuous(150, self.cycles))
+
+    def test_rst_n_alone(self):
+        script = Script()
+        script.release_resets()
+        script.write(10, KP, 44)
+        script.apply(0)
+        script.write(100, KI, 60)
+        script.apply(0)
+        script.rst_n(0, 0)
+        script.rst_n(0, 1)
+        script.after(3)
+        busy = script.read(200, APPLY)
+        script.end()
+        model, _ = run_top(self.cycles, self.stream, script)
+        self.assertEqual((busy.prdata, busy.pslverr), (0, 0))
+        self.assertEqual(model.apply_ack, 0)
+        self.assertEqual([(a["settings"].kp, a["settings"].ki) for a in model.applies],
+                         [(44, 48), (44, 60), (44, 60)])
+        self.assertEqual(model.settings.ki, 60)
+
+    def test_presetn_alone(self):
+        script = Script()
+        script.release_resets()
+        script.write(10, KP, 44)
+        script.apply(0)
+        script.presetn(60, 0)
+        script.presetn(0, 1)
+        script.write(100, KI, 60)
+        script.apply(0)
+        script.presetn(0, 0)
+        script.presetn(0, 1)
+        busy = script.read(200, APPLY)
+        kp = script.read(0, KP)
+        script.end()
+        model, _ = run_top(self.cycles, self.stream, script)
+        self.assertEqual((busy.prdata, busy.pslverr), (0, 0))
+        self.assertEqual(kp.prdata, SHADOW_RESET[KP])
+        self.assertEqual([(a["settings"].kp, a["settings"].ki) for a in model.applies],
+                         [(44, 48), (40, 60)])
+        self.assertEqual(model.apply_req, 0)
+
+
+class LatencyCandidates(unittest.TestCase):
+    def test_all_differ(self):
+        cycles = 1300
+        stream = Stream(cycles)
+        stimulus = Stimulus(2 * cycles, seed=10)
+        stimulus.add_phase(2 * 800, np.full(1, math.radians(1.5)))
+        stream.place(stimulus, continuous(150, cycles))
+        outputs = []
+        for latency in range(10, 25):
+            script = Script()
+            script.release_resets()
+            script.end()
+            _, result = run_top(cycles, stream, script, latency)
+            outputs.append(list(result["out_data"]))
+        for a in range(len(outputs)):
+            for b in range(a + 1, len(outputs)):
+                self.assertNotEqual(outputs[a], outputs[b], (a + 10, b + 10))
+
+
+if __name__ == "__main__":
+    unittest.main()

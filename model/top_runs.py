@@ -1,0 +1,613 @@
+"""Top-level bench runs: stimulus, APB scripts, expected outputs and their checks.
+
+Reads nothing; write_top_runs() writes tests/cases/top/<run>/ (len.hex,
+in.hex, out.hex, apb.hex, and lat_NN.hex for the latency run). Each run
+checks what it must show and raises RunCheckFailed otherwise.
+"""
+
+import math
+import os
+
+import numpy as np
+
+from model.fixed import default_offset
+from model.settings import (APPLY, CTRL, FREQ_INIT, ID, KI, KP, LOCK_CFG, SHADOW_RESET, SLIP_CFG,
+                            SLIP_COUNT, STATUS, offset_address)
+from model.stimulus import Stimulus
+from model.streams import (Script, Stream, clk_of_pclk, continuous, freq_init_for, gapped,
+                           pclk_of_clk)
+from model.top import DEFAULT_LATENCY, TopModel, pclk_time, clk_time
+from model.vectors import apb_word, top_in_word, top_out_word, write_words
+
+N_TILES = 16
+N_PH = 2 * N_TILES
+STREAM_START = 150
+SETTLED_CLK = 250  # a STATUS or SLIP_COUNT read needs its value this long unchanged
+BUSY_MARGIN = 3  # an APPLY read needs busy unchanged this many pclk edges either side
+LATENCIES = range(10, 25)
+
+
+class RunCheckFailed(Exception):
+    pass
+
+
+def check(condition, message):
+    if not condition:
+        raise RunCheckFailed(message)
+
+
+# OPERATIONS
+
+
+def line_operation(line):
+    if line.kind == "write":
+        if line.pslverr:
+            return 0x02
+        return 0x07 if line.waited else 0x01
+    if line.kind == "read":
+        if line.slip_figure:
+            check(not line.pslverr, "final SLIP_COUNT read errored")
+            return 0x06
+        if not line.compare:
+            return 0x05
+        return 0x04 if line.pslverr else 0x03
+    if line.kind == "rst_n":
+        return 0x11 if line.level else 0x10
+    if line.kind == "presetn":
+        return 0x13 if line.level else 0x12
+    if line.kind == "figure":
+        return 0x20
+    return 0xFF
+
+
+def apb_words(lines):
+    words = []
+    for line in lines:
+        operation = line_operation(line)
+        if line.kind in ("write", "read"):
+            check(line.completed is not None, f"APB line at {line.start} did not complete")
+            words.append(apb_word(line.start, operation, line.address, line.data if line.kind == "write" else 0,
+                                  line.prdata if line.kind == "read" else 0))
+        elif line.kind == "figure":
+            words.append(apb_word(line.start, operation, 0, line.data, line.level))
+        else:
+            words.append(apb_word(line.start, operation))
+    return words
+
+
+def timing_checks(model, lines):
+    """Reads must not sit on a transition that the specification leaves open."""
+    changes = np.array(model.status_changes, dtype=np.int64)
+    for line in lines:
+        if line.kind != "read" or line.pslverr or not line.compare:
+            continue
+        setup_time = pclk_time(line.start)
+        if line.address in (STATUS, SLIP_COUNT):
+            before = changes[[clk_time(int(k)) < setup_time for k in changes]] if len(changes) else changes
+            if len(before):
+                age = (setup_time - clk_time(int(before[-1]))) / 9410.0
+                check(age >= SETTLED_CLK,
+                      f"read of {line.address:#x} at pclk {line.start} is {age:.0f} clk cycles after a change")
+        if line.address == APPLY:
+            # the end of busy depends on the crossings, its start does not
+            if line.prdata:
+                window = model.busy_history[line.start:line.start + BUSY_MARGIN + 1]
+            else:
+                window = model.busy_history[max(0, line.start - BUSY_MARGIN):line.start + 1]
+            check(len(set(window)) == 1, f"APPLY read at pclk {line.start} is next to the end of busy")
+
+
+def expect(line, prdata=None, pslverr=None, waited=None):
+    """Record what a line must give; checked after the run."""
+    line.extra["expect"] = (prdata, pslverr, waited)
+    return line
+
+
+def check_expectations(lines):
+    for line in lines:
+        if "expect" not in line.extra:
+            continue
+        prdata, pslverr, waited = line.extra["expect"]
+        where = f"{line.kind} {line.address:#05x} at pclk {line.start}"
+        if prdata is not None:
+            check(line.prdata == prdata, f"{where}: PRDATA {line.prdata:#x}, expected {prdata:#x}")
+        if pslverr is not None:
+            check(line.pslverr == pslverr, f"{where}: PSLVERR {line.pslverr}, expected {pslverr}")
+        if waited is not None:
+            check(line.waited == waited, f"{where}: waited {line.waited}, expected {waited}")
+
+
+# RUNNING
+
+
+class TopRun:
+    def __init__(self, name, cycles):
+        self.name = name
+        self.cycles = cycles
+        self.stream = Stream(cycles)
+        self.script = Script()
+        self.script.release_resets()
+        self.figures = {}
+
+    def simulate(self, latency=DEFAULT_LATENCY):
+        model = TopModel(N_TILES, latency)
+        for line in self.script.lines:
+            line.start = line.completed = line.prdata = line.pslverr = line.waited = None
+        result = model.run(self.cycles, self.stream.valid, self.stream.data, self.script.lines,
+                           self.stream.carrier)
+        return model, result
+
+    def out_words(self, result):
+        return [top_out_word(int(v), d, int(s))
+                for v, d, s in zip(result["out_valid"], result["out_data"], result["skip"])]
+
+    def write(self, folder, result, extra_outputs=None):
+        os.makedirs(folder, exist_ok=True)
+        lines = self.script.lines
+        write_words(os.path.join(folder, "len.hex"),
+                    [self.cycles, len(lines), len(extra_outputs) if extra_outputs else 0], 32)
+        write_words(os.path.join(folder, "in.hex"),
+                    [top_in_word(int(v), d) for v, d in zip(self.stream.valid, self.stream.data)], 60)
+        write_words(os.path.join(folder, "out.hex"), self.out_words(result), 60)
+        write_words(os.path.join(folder, "apb.hex"), apb_words(lines), 128)
+        if extra_outputs:
+            for latency, words in extra_outputs.items():
+                write_words(os.path.join(folder, f"lat_{latency:02d}.hex"), words, 60)
+
+
+def standard_checks(run, model, result):
+    check_expectations(run.script.lines)
+    timing_checks(model, run.script.lines)
+    for line in run.script.lines:
+        if line.kind in ("read", "write"):
+            check(line.completed is not None and line.completed < pclk_of_clk(run.cycles) - 2,
+                  f"{run.name}: line at {line.start} does not complete inside the run")
+    run.figures.update(detector=result["count"], true_slips=result["true_slips"],
+                       lock=result["lock"], cycles=run.cycles,
+                       pclk_lines=len(run.script.lines))
+
+
+def final_reads(run, slip_figure=False, status=0x3):
+    last = pclk_of_clk(run.cycles) - 40
+    expect(run.script.read(last, STATUS), prdata=status, pslverr=0)
+    if slip_figure:
+        run.script.slip_figure(last + 6)
+    else:
+        run.script.read(last + 6, SLIP_COUNT)
+
+
+def reference_pairs(run, start, end, seed, qam4096=True, **kwargs):
+    stimulus = Stimulus(2 * (end - start), qam4096=qam4096, seed=seed, **kwargs)
+    run.stream.place(stimulus, continuous(start, end))
+    return stimulus
+
+
+# RUNS
+
+
+def run_workload(cycles=30000):
+    run = TopRun("workload", cycles)
+    reference_pairs(run, STREAM_START, cycles, seed=101)
+    expect(run.script.read(6, ID), prdata=0x43505200 | N_TILES, pslverr=0)
+    expect(run.script.read(0, CTRL), prdata=0x3)
+    final_reads(run, slip_figure=True)
+    run.script.figure(pclk_of_clk(cycles) - 20, 2000, cycles - 100)
+    run.script.end()
+    model, result = run.simulate()
+    standard_checks(run, model, result)
+    check(result["true_slips"] == 0, f"workload: true slips {result['true_slips']}")
+    check(result["count"] == 0, f"workload: detector count {result['count']}")
+    window = result["out_valid"][2000:cycles - 100]
+    check(int(window.sum()) == len(window), "workload: output not valid in every cycle of the window")
+    run.figures["symbols_per_cycle"] = 2.0 * window.sum() / len(window)
+    return run, result, None
+
+
+def run_qam1024(cycles=10000):
+    run = TopRun("qam1024", cycles)
+    reference_pairs(run, 400, cycles, seed=102, qam4096=False)
+    run.script.write(6, CTRL, 0x1)
+    run.script.apply(0)
+    expect(run.script.read(0, CTRL), prdata=0x1)
+    final_reads(run)
+    run.script.end()
+    model, result = run.simulate()
+    standard_checks(run, model, result)
+    check(result["true_slips"] == 0 and result["count"] == 0, "qam1024: slips at the reference level")
+    return run, result, None
+
+
+def run_gaps(cycles=9000):
+    run = TopRun("gaps", cycles)
+    rng = np.random.default_rng(103)
+    cycle_list = gapped(rng, STREAM_START, 4000, on_probability=0.7, mean_burst=10)
+    cycle_list += gapped(rng, 4600, cycles, on_probability=0.5, mean_burst=3)
+    stimulus = Stimulus(2 * len(cycle_list), seed=103)
+    run.stream.place(stimulus, cycle_list)
+    final_reads(run)
+    run.script.end()
+    model, result = run.simulate()
+    standard_checks(run, model, result)
+    check(result["true_slips"] == 0 and result["count"] == 0, "gaps: slips")
+    check(result["lock"] == 1, "gaps: not locked at the end")
+    return run, result, None
+
+
+def run_latency(cycles=4000):
+    run = TopRun("latency", cycles)
+    pairs = cycles - STREAM_START
+    stimulus = Stimulus(2 * pairs, seed=104)
+    step_pair = 2000
+    stimulus.add_phase(2 * step_pair, np.full(1, math.radians(1.5)))
+    run.stream.place(stimulus, continuous(STREAM_START, cycles))
+    final_reads(run)
+    run.script.end()
+    outputs = {}
+    results = {}
+    for latency in LATENCIES:
+        model, result = run.simulate(latency)
+        outputs[latency] = run.out_words(result)
+        results[latency] = (model, result)
+    for a in LATENCIES:
+        for b in LATENCIES:
+            if a < b:
+                check(outputs[a] != outputs[b], f"latency: outputs of {a} and {b} are equal")
+    model, result = results[DEFAULT_LATENCY]
+    standard_checks(run, model, result)
+    check(result["lock"] == 1, "latency: not locked")
+    first_difference = min(next(k for k, (x, y) in enumerate(zip(outputs[a], outputs[a + 1])) if x != y)
+                           for a in range(10, 24))
+    run.figures["first_difference_cycle"] = first_difference
+    return run, result, outputs
+
+
+def restore_offsets(script):
+    for p in range(N_PH):
+        script.write(0, offset_address(p), default_offset(p) & 0xFFF)
+
+
+def run_apply(cycles=12000):
+    run = TopRun("apply", cycles)
+    stimulus = Stimulus(2 * cycles, seed=105)
+    used = run.stream.place(stimulus, continuous(STREAM_START, 5000))
+    run.stream.place(stimulus, continuous(7800, cycles), first_pair=used)
+    s = run.script
+    # gains mid-stream
+    s.write(100, KP, 60)
+    s.write(0, KI, 40)
+    s.apply(0)
+    # offset table moved by one unit, then two APPLYs back to back and a write while busy
+    for p in range(1, N_PH):
+        s.write(150 if p == 1 else 0, offset_address(p), (default_offset(p) + 1) & 0xFFF)
+    s.apply(0)
+    expect(s.read(0, APPLY), prdata=1)
+    expect(s.apply(0), pslverr=0, waited=1)
+    expect(s.write(0, KP, 50), pslverr=0, waited=1)
+    expect(s.read(0, APPLY), prdata=0)
+    s.apply(0)
+    expect(s.read(0, APPLY), prdata=1)
+    expect(s.read(0, KP), prdata=50)
+    # QAM mode switched mid-stream on 4096 data, then back
+    s.write(380, CTRL, 0x1)
+    s.apply(0)
+    s.write(430, CTRL, 0x3)
+    s.apply(0)
+    # APPLY and shadow writes with no valid input
+    s.write(pclk_of_clk(5050), KP, 40)
+    s.write(0, KI, 48)
+    restore_offsets(s)
+    s.apply(0)
+    expect(s.read(0, APPLY), prdata=1)
+    expect(s.read(0, APPLY), prdata=0)
+    s.after(30)
+    s.write(0, CTRL, 0x7)
+    s.apply(0)
+    expect(s.read(0, CTRL), prdata=0x7)
+    expect(s.read(0, APPLY), prdata=0)
+    s.after(40)
+    # hold released with the stream running again
+    s.write(pclk_of_clk(9000), CTRL, 0x3)
+    s.apply(0)
+    final_reads(run, status=None)
+    s.end()
+    model, result = run.simulate()
+    standard_checks(run, model, result)
+    check(len(model.applies) == 9, f"apply: {len(model.applies)} applies served")
+    idle_applies = [a for a in model.applies if 5000 + 20 < a["C"] < 7800]
+    check(len(idle_applies) == 2, "apply: the APPLYs without valid input did not complete")
+    return run, result, None
+
+
+def reset_pulse(script, kind, low, high):
+    if kind == "rst_n":
+        script.rst_n(low, 0)
+        return script.rst_n(high, 1)
+    script.presetn(low, 0)
+    return script.presetn(high, 1)
+
+
+def run_reset_core(cycles=12000):
+    run = TopRun("reset_core", cycles)
+    reference_pairs(run, STREAM_START, cycles, seed=106)
+    s = run.script
+    s.write(10, KP, 44)
+    s.apply(0)
+    # rst_n after one APPLY, with accesses while in reset and in the first cycle after it
+    s.rst_n(200, 0)
+    expect(s.read(0, STATUS), prdata=0x4, pslverr=1)
+    s.after(3)
+    expect(s.read(0, SLIP_COUNT), prdata=0, pslverr=1)
+    expect(s.read(0, APPLY), prdata=0, pslverr=1)
+    expect(s.write(0, APPLY, 1), pslverr=1)
+    expect(s.write(0, SLIP_COUNT, 1), pslverr=1)
+    expect(s.read(0, KP), prdata=44, pslverr=0)
+    expect(s.write(0, KI, 52), pslverr=0)
+    s.rst_n(0, 1)
+    expect(s.read(0, STATUS), prdata=0x4, pslverr=1)
+    expect(s.read(0, KI), prdata=52, pslverr=0)
+    expect(s.read(0, STATUS), prdata=0x1, pslverr=0)
+    s.after(30)
+    # rst_n after a second APPLY (an even count)
+    s.apply(400)
+    s.rst_n(600, 0)
+    s.rst_n(0, 1)
+    s.after(3)
+    expect(s.read(0, APPLY), pslverr=1)
+    expect(s.read(0, APPLY), prdata=0, pslverr=0)
+    s.after(30)
+    # rst_n with an APPLY in flight: the request is served after the reset
+    s.write(900, KI, 60)
+    s.apply(0)
+    in_flight = s.rst_n(0, 0)
+    s.rst_n(0, 1)
+    s.after(3)
+    expect(s.read(0, APPLY), prdata=0, pslverr=1)
+    expect(s.read(0, APPLY), prdata=0, pslverr=0)
+    s.after(40)
+    # a short pulse during the post-reset load
+    s.rst_n(1000, 0)
+    s.rst_n(1001, 1)
+    s.rst_n(1004, 0)
+    s.rst_n(1005, 1)
+    final_reads(run, status=None)
+    s.end()
+    model, result = run.simulate()
+    standard_checks(run, model, result)
+    in_flight_reset = clk_of_pclk(in_flight.start)
+    served = [a for a in model.applies if a["R"] > in_flight_reset]
+    check(len(served) == 1 and served[0]["settings"].ki == 60,
+          "reset_core: the APPLY in flight was not served after the reset")
+    check(len(model.applies) == 4, f"reset_core: {len(model.applies)} applies started, expected 4")
+    return run, result, None
+
+
+def run_reset_apb(cycles=10000):
+    run = TopRun("reset_apb", cycles)
+    reference_pairs(run, STREAM_START, cycles, seed=107)
+    s = run.script
+    s.write(10, KP, 44)
+    s.write(0, LOCK_CFG, 0x20000200)
+    s.apply(0)
+    # presetn after one APPLY; the first access after it waits for the synchroniser
+    s.presetn(200, 0)
+    s.presetn(0, 1)
+    s.after(3)
+    expect(s.read(0, KP), prdata=SHADOW_RESET[KP], pslverr=0, waited=1)
+    expect(s.read(0, LOCK_CFG), prdata=SHADOW_RESET[LOCK_CFG], pslverr=0, waited=0)
+    s.read(0, STATUS, compare=False)
+    expect(s.read(0, STATUS), prdata=0x3, pslverr=0)
+    s.after(30)
+    # presetn after a second and a third APPLY (odd and even counts)
+    s.write(300, KP, 36)
+    s.apply(0)
+    s.presetn(400, 0)
+    s.presetn(0, 1)
+    s.write(0, KI, 44)
+    s.write(0, KP, 36)
+    s.apply(0)
+    s.apply(0)
+    s.presetn(500, 0)
+    s.presetn(0, 1)
+    s.after(4)
+    expect(s.read(0, KI), prdata=SHADOW_RESET[KI], waited=1)
+    # presetn with an APPLY in flight after the core copied the shadows
+    s.write(600, KI, 40)
+    s.apply(0)
+    s.presetn(0, 0)
+    s.presetn(0, 1)
+    expect(s.read(0, KI), prdata=SHADOW_RESET[KI], waited=1)
+    expect(s.read(0, APPLY), prdata=0)
+    s.after(40)
+    # presetn with an APPLY that the core cannot serve because it is in reset
+    dropped = s.write(700, KP, 100)
+    s.rst_n(720, 0)
+    expect(s.apply(0), pslverr=0)
+    s.presetn(0, 0)
+    s.presetn(0, 1)
+    s.after(3)
+    s.rst_n(0, 1)
+    s.after(10)
+    expect(s.read(0, APPLY), prdata=0)
+    s.after(40)
+    expect(s.read(0, KP), prdata=SHADOW_RESET[KP])
+    final_reads(run, status=None)
+    s.end()
+    model, result = run.simulate()
+    standard_checks(run, model, result)
+    check(all(a["R"] < clk_of_pclk(dropped.start) for a in model.applies),
+          "reset_apb: an apply was served after the presetn pulse that dropped it")
+    run.figures["applies"] = [(a["R"], a["settings"].kp, a["settings"].ki) for a in model.applies]
+    return run, result, None
+
+
+def run_flat(cycles=8000):
+    run = TopRun("flat", cycles)
+    stimulus = reference_pairs(run, STREAM_START, cycles, seed=108)
+    rng = np.random.default_rng(108)
+    zero_start, zero_end = STREAM_START + 2500, STREAM_START + 2900
+    rail_start, rail_end = STREAM_START + 4500, STREAM_START + 4900
+    for k in range(zero_start, zero_end):
+        run.stream.overwrite(k, ((0, 0), (0, 0)))
+    for k in range(rail_start, rail_end):
+        v = [int(x) for x in rng.choice([-8192, 8191], size=4)]
+        run.stream.overwrite(k, ((v[0], v[1]), (v[2], v[3])))
+    expect(run.script.read(pclk_of_clk(zero_end) - 5, STATUS), prdata=0x1)
+    expect(run.script.read(pclk_of_clk(rail_end) - 5, STATUS), prdata=0x1)
+    final_reads(run)
+    run.script.end()
+    model, result = run.simulate()
+    standard_checks(run, model, result)
+    for first, last in ((zero_start, zero_end), (rail_start, rail_end)):
+        inside = [e for k, e in model.update_log if first + 17 <= k < last]
+        check(len(inside) > 300 and all(e == 0 for e in inside), "flat: phase error inside a flat burst")
+    check(result["true_slips"] == 0 and result["count"] == 0, "flat: slips")
+    del stimulus
+    return run, result, None
+
+
+def run_freq(cycles=16000):
+    run = TopRun("freq", cycles)
+    frequency = 5e-5
+    pairs = cycles - 400
+    stimulus = Stimulus(2 * pairs, seed=109, frequency=frequency)
+    excursion_pair = 10000
+    ramp = np.linspace(0.0, math.radians(70.0), 2 * 2500)
+    stimulus.add_phase(2 * excursion_pair, ramp)
+    run.stream.place(stimulus, continuous(400, cycles))
+    s = run.script
+    s.acquire(6, freq_init_for(frequency * 1.02))
+    s.write(pclk_of_clk(2400), CTRL, 0x3)
+    s.apply(0)
+    expect(s.read(pclk_of_clk(400 + excursion_pair) - 10, SLIP_COUNT), prdata=0)
+    expect(s.read(0, STATUS), prdata=0x3)
+    final_reads(run, status=None)
+    s.end()
+    model, result = run.simulate()
+    standard_checks(run, model, result)
+    check(result["count"] == 1, f"freq: the excursion counted {result['count']} times")
+    check(result["true_slips"] == 0, f"freq: true slips {result['true_slips']}")
+    return run, result, None
+
+
+def run_apb(cycles=6000):
+    run = TopRun("apb", cycles)
+    reference_pairs(run, STREAM_START, cycles, seed=110)
+    s = run.script
+    # reset values
+    expect(s.read(8, ID), prdata=0x43505200 | N_TILES, pslverr=0)
+    for address, value in SHADOW_RESET.items():
+        expect(s.read(0, address), prdata=value, pslverr=0)
+    expect(s.read(0, APPLY), prdata=0, pslverr=0)
+    expect(s.read(0, STATUS), prdata=0x1, pslverr=0)
+    expect(s.read(0, SLIP_COUNT), prdata=0, pslverr=0)
+    for p in range(N_PH):
+        expect(s.read(0, offset_address(p)), prdata=default_offset(p) & 0xFFF, pslverr=0)
+    # write and read back, unused bits read 0
+    masks = {CTRL: 0xF, KP: 0xFFFF, KI: 0xFFFF, FREQ_INIT: 0xFFFFFF, LOCK_CFG: 0xFFFFFFFF, SLIP_CFG: 0x1F1F}
+    for pattern in (0xFFFFFFFF, 0x5A5A5A5A):
+        for address, mask in masks.items():
+            s.write(0, address, pattern)
+            expect(s.read(0, address), prdata=pattern & mask, pslverr=0)
+        for p in (0, 1, N_PH - 1):
+            s.write(0, offset_address(p), pattern)
+            expect(s.read(0, offset_address(p)), prdata=pattern & 0xFFF)
+    for address, value in SHADOW_RESET.items():
+        s.write(0, address, value)
+    for p in (0, 1, N_PH - 1):
+        s.write(0, offset_address(p), default_offset(p) & 0xFFF)
+    # errors: unmapped, unaligned, OFFSET out of range, read-only
+    for address in (0x028, 0x0FC, 0x100 + 4 * N_PH, 0x1FC, 0x800, 0xFFC, 0x006, 0x103):
+        expect(s.read(0, address), prdata=0, pslverr=1)
+        expect(s.write(0, address, 0x123), pslverr=1)
+    expect(s.write(0, ID, 0), pslverr=1)
+    expect(s.write(0, STATUS, 0x7), pslverr=1)
+    expect(s.read(0, ID), prdata=0x43505200 | N_TILES)
+    expect(s.read(0, offset_address(N_PH - 1)), prdata=default_offset(N_PH - 1) & 0xFFF)
+    s.read(0, STATUS)
+    # slip-count clear: a second write waits for the first to finish
+    expect(s.write(0, SLIP_COUNT, 0), pslverr=0, waited=0)
+    expect(s.write(0, SLIP_COUNT, 0xFFFF), pslverr=0, waited=1)
+    expect(s.read(0, SLIP_COUNT), prdata=0)
+    # core registers while the core is in reset
+    s.rst_n(0, 0)
+    expect(s.read(0, STATUS), prdata=0x4, pslverr=1)
+    s.after(3)
+    expect(s.read(0, APPLY), prdata=0, pslverr=1)
+    expect(s.read(0, SLIP_COUNT), prdata=0, pslverr=1)
+    expect(s.write(0, APPLY, 1), pslverr=1)
+    expect(s.write(0, SLIP_COUNT, 1), pslverr=1)
+    expect(s.read(0, ID), prdata=0x43505200 | N_TILES, pslverr=0)
+    expect(s.read(0, CTRL), prdata=0x3, pslverr=0)
+    s.rst_n(0, 1)
+    expect(s.read(0, STATUS), prdata=0x4, pslverr=1)
+    expect(s.read(0, STATUS), prdata=0x1, pslverr=0)
+    s.after(30)
+    expect(s.read(0, APPLY), prdata=0, pslverr=0)
+    final_reads(run, status=None)
+    s.end()
+    model, result = run.simulate()
+    standard_checks(run, model, result)
+    check(len(model.applies) == 0, "apb: an apply took place")
+    return run, result, None
+
+
+def run_stress(cycles=12000, seed=6, snr_db=29.0, lead=1000, noisy=7000):
+    """Slips provoked by a stretch of low SNR on a smooth carrier, then the reference SNR."""
+    run = TopRun("stress", cycles)
+    start = 200
+    stimulus = Stimulus(2 * (cycles - start), seed=seed)
+    stimulus.set_snr(2 * lead, 2 * (lead + noisy), snr_db)
+    run.stream.place(stimulus, continuous(start, cycles))
+    s = run.script
+    final = s.read(pclk_of_clk(cycles) - 60, SLIP_COUNT)
+    s.write(0, SLIP_COUNT, 0)
+    s.after(2)
+    expect(s.read(0, SLIP_COUNT), prdata=0)
+    s.after(30)
+    s.end()
+    model, result = run.simulate()
+    standard_checks(run, model, result)
+    detector = final.prdata
+    run.figures.update(slip_count_read=detector, snr_db=snr_db, seed=seed)
+    check(detector > 0, "stress: no slip provoked")
+    check(detector == result["true_slips"],
+          f"stress: SLIP_COUNT {detector} but {result['true_slips']} true slips")
+    check(len(model.slip_events) == detector, "stress: a slip was counted after the final read")
+    return run, result, None
+
+
+TOP_RUNS = {
+    "workload": run_workload,
+    "qam1024": run_qam1024,
+    "gaps": run_gaps,
+    "latency": run_latency,
+    "apply": run_apply,
+    "reset_core": run_reset_core,
+    "reset_apb": run_reset_apb,
+    "flat": run_flat,
+    "freq": run_freq,
+    "stress": run_stress,
+    "apb": run_apb,
+}
+
+
+def write_top_runs(cases, chosen=()):
+    failures = []
+    total = 0
+    for name, builder in TOP_RUNS.items():
+        if chosen and name not in chosen:
+            continue
+        try:
+            run, result, outputs = builder()
+        except RunCheckFailed as error:
+            failures.append(f"{name}: {error}")
+            print(f"top/{name}: FAILED {error}", flush=True)
+            continue
+        folder = os.path.join(cases, "top", name)
+        run.write(folder, result, outputs)
+        total += run.cycles
+        figures = " ".join(f"{k} {v}" for k, v in run.figures.items())
+        print(f"top/{name}: {figures}", flush=True)
+    print(f"top: {total} clk cycles written")
+    if failures:
+        raise SystemExit("gen_cases: " + "; ".join(failures))
