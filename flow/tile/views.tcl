@@ -1,0 +1,17 @@
+# One corner is loaded per session: with several, every view would take the slow
+# corner's clock-to-output and hide hold at the top.
+source flow/tile/setup.tcl
+
+read_db $build/place.odb
+tile_settings
+# Functional constraints without set_driving_cell, which the model would add into every arc
+read_sdc $build/views.sdc
+estimate_parasitics -placement
+
+set views $build/views
+file mkdir $views
+set corner_name [string tolower $corner]
+write_timing_model -library_name cpr_tile_$corner_name $views/cpr_tile_$corner_name.lib
+if {$corner eq "SS"} {
+    write_abstract_lef $views/cpr_tile.lef
+}
