@@ -1,0 +1,22 @@
+// Two-flop synchroniser for level signals from another clock domain.
+module cpr_sync2 #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  logic [WIDTH-1:0] first_stage;
+  logic [WIDTH-1:0] second_stage;
+
+  // No reset on either stage: a reset term would put logic in front of the
+  // first stage. Every source is a register that its own domain resets.
+  always_ff @(posedge clk) begin
+    first_stage  <= data_in;
+    second_stage <= first_stage;
+  end
+
+  assign data_out = second_stage;
+
+endmodule
