@@ -354,13 +354,14 @@ At each loop update a pair is good when ``|unwrap(o_0)|`` and ``|unwrap(o_1)|``
 are at most ``N_TILES`` (the inner half of the default window) and both winning
 rounded sums are at most ``LOCK_CFG[31:16]``. A run counter (16 bits,
 saturating) counts consecutive good pairs and clears on a bad one; a miss
-counter (7 bits, saturating) counts consecutive bad pairs and clears on a good
-one. ``lock`` sets when the run, after the update, is at least
-``LOCK_CFG[15:0]``, and once set it clears only when the miss count, after the
-update, reaches 64. One outlier symbol can push the winning offset outside the
-inner half for the 16 pairs whose windows hold it, and the model saw this 3 to
-8 times per 100,000 pairs at the reference level; 64 consecutive bad pairs
-(four windows) is therefore a loss of lock and not noise. The sum threshold keeps lock
+counter (8 bits, saturating) counts consecutive bad pairs and clears on a good
+one. After each update, ``lock`` is set when the run is at least
+``LOCK_CFG[15:0]``, or when lock was set and the miss count is below 128.
+Stretches of bad pairs follow the carrier's phase noise: at the reference
+level the phase search carries up to 2 degrees of residual for up to 54 pairs
+(model runs named in the model's notes) while the recovered phase stays
+within half a degree. 128 consecutive bad pairs (eight windows) is therefore a
+loss of lock and not noise. The sum threshold keeps lock
 low for zero or railed input, where every window sum is the same and large
 (262,144 exact, 32,768 rounded, for zero input) while a locked 4096-QAM window
 at 42 dB is about 23,000 exact.

@@ -12,8 +12,8 @@ PHASE_BITS = 24
 PHASE_MASK = (1 << PHASE_BITS) - 1
 COUNT_MAX = 65535
 RUN_MAX = 65535
-MISS_MAX = 127
-LOCK_LOSS_PAIRS = 64  # four windows: an outlier keeps at most 16 pairs bad
+MISS_MAX = 255
+LOCK_LOSS_PAIRS = 128  # bad stretches that follow the carrier reached 54 pairs
 TRUE_SLIP_HOLD = 1024
 
 
@@ -63,9 +63,12 @@ class TrueSlipCounter:
         self.candidate_length = 0
         self.slips = 0
         self.errors = []
+        self.updates = 0
+        self.events = []  # (update where the new quadrant began, quadrant change)
 
     def update(self, carrier_cycles, recovered_cycles, realign):
         """carrier and recovered phase in cycles (turns); realign restarts the reference."""
+        self.updates += 1
         difference = carrier_cycles - recovered_cycles
         if self.last_difference is not None and not realign:
             difference -= round(difference - self.last_difference)
@@ -87,6 +90,7 @@ class TrueSlipCounter:
         self.candidate_length += 1
         if self.candidate_length >= TRUE_SLIP_HOLD:
             self.slips += abs(quadrant - self.reference)
+            self.events.append((self.updates - TRUE_SLIP_HOLD, quadrant - self.reference))
             self.reference = quadrant
             self.candidate = None
             self.candidate_length = 0
@@ -134,10 +138,8 @@ class Loop:
                 and sum_0 <= settings.lock_threshold and sum_1 <= settings.lock_threshold)
         self.run = min(self.run + 1, RUN_MAX) if good else 0
         self.miss = 0 if good else min(self.miss + 1, MISS_MAX)
-        if self.lock:
-            self.lock = int(self.miss < LOCK_LOSS_PAIRS)
-        else:
-            self.lock = int(self.run >= settings.lock_pairs)
+        # a set and a clear in one update (only with LOCK_CFG pairs 0): the set wins
+        self.lock = int(self.run >= settings.lock_pairs or (self.lock and self.miss < LOCK_LOSS_PAIRS))
         return self.nco, counted, self.lock, e
 
     def track_true_slips(self, carrier_radians, nco_used, offset_0, offset_1, realign):

@@ -1,9 +1,12 @@
 """Closed-loop checks of the default gains and detectors.
 
-Reads nothing; prints one line of figures per run (lock time, detector and
-true slip counts, phase error RMS) to standard output. Runs the top model
-with the reference stimulus and with the other scenarios named below.
-Usage: python3 model/loopcheck.py [ref4096 ref1024 freq pullin] [--pairs N] [--seeds a,b]
+Reads nothing; prints one line of figures per run (lock time, lock drops,
+longest stretch of bad pairs after the first lock, detector and true slip
+counts, phase error RMS) to standard output, and for a stress run the cycle
+and direction of every slip on each count. Runs the top model with the
+reference stimulus and with the other scenarios named below.
+Usage: python3 model/loopcheck.py [ref4096 ref1024 freq pullin stress] [--pairs N] [--seeds a,b]
+       [--snr DB --lead PAIRS --noisy PAIRS --tail PAIRS --trace UPDATES]  (stress only)
 """
 
 import argparse
@@ -15,15 +18,72 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
+from model.fixed import signed  # noqa: E402
+from model.loop import MISS_MAX, PHASE_BITS  # noqa: E402
 from model.settings import CTRL  # noqa: E402
 from model.stimulus import Stimulus  # noqa: E402
 from model.streams import Script, Stream, continuous, freq_init_for, pclk_of_clk  # noqa: E402
 from model.top import TopModel  # noqa: E402
+from model.top_runs import stress_stream  # noqa: E402
 
 START = 300
 
 
-def figures(name, model, result, started):
+class Watch:
+    """Records per update the lock counters, winning offsets and phases, and the direction of each slip counted."""
+
+    def __init__(self, model):
+        self.model = model
+        self.misses = []
+        self.locks = []
+        self.offsets = []
+        self.directions = []
+        self.trace = []  # per update: tracker lag (deg), armed, integrator (millidegrees per pair)
+        self.carrier_errors = []  # per update: carrier minus recovered phase, unwrapped (deg)
+        loop = model.loop
+        loop_update = loop.update
+        slip_update = loop.slip.update
+        true_update = loop.true_slips.update
+
+        def watched_loop_update(settings, offset_0, offset_1, sum_0, sum_1):
+            outcome = loop_update(settings, offset_0, offset_1, sum_0, sum_1)
+            self.misses.append(loop.miss)
+            self.locks.append(loop.lock)
+            self.offsets.append((offset_0, offset_1))
+            return outcome
+
+        def watched_slip_update(phr, fw, settings):
+            d = signed(phr - loop.slip.th, PHASE_BITS)
+            counted = slip_update(phr, fw, settings)
+            if counted:
+                self.directions.append(1 if d > 0 else -1)
+            integrator = loop.integ / 256.0 * 360.0 / (1 << PHASE_BITS) * 1000.0
+            self.trace.append((d * 360.0 / (1 << PHASE_BITS), loop.slip.armed, integrator))
+            return counted
+
+        def watched_true_update(carrier_cycles, recovered_cycles, realign):
+            true_update(carrier_cycles, recovered_cycles, realign)
+            self.carrier_errors.append(loop.true_slips.last_difference * 360.0)
+
+        loop.update = watched_loop_update
+        loop.slip.update = watched_slip_update
+        loop.true_slips.update = watched_true_update
+
+    def longest_bad_stretch(self):
+        """Longest run of consecutive bad pairs after the first lock, as text with its updates and offsets."""
+        if 1 not in self.locks:
+            return "none"
+        first = self.locks.index(1)
+        last = max(range(first, len(self.misses)), key=lambda n: self.misses[n])
+        length = self.misses[last]
+        if length == 0:
+            return "0"
+        offsets = [o for pair in self.offsets[last - length + 1:last + 1] for o in pair]
+        at_least = "+" if length == MISS_MAX else ""  # the miss counter saturates
+        return f"{length}{at_least} (updates {last - length + 1}-{last}, offsets {min(offsets)} to {max(offsets)})"
+
+
+def figures(name, model, result, started, watch):
     errors = np.array(model.loop.true_slips.errors) * 360.0
     settled = errors[2000:] if len(errors) > 4000 else errors
     lock_cycle = model.lock_events[0][0] if model.lock_events else None
@@ -31,8 +91,9 @@ def figures(name, model, result, started):
     rms = float(np.sqrt(np.mean(settled ** 2))) if len(settled) else float("nan")
     peak = float(np.max(np.abs(settled))) if len(settled) else float("nan")
     print(f"{name}: detector {result['count']} true {result['true_slips']} lock_cycle {lock_cycle} "
-          f"unlocks {unlocks} final_lock {result['lock']} rms_deg {rms:.3f} peak_deg {peak:.3f} "
-          f"updates {len(errors)} time_s {time.time() - started:.0f}", flush=True)
+          f"unlocks {unlocks} longest_bad {watch.longest_bad_stretch()} final_lock {result['lock']} "
+          f"rms_deg {rms:.3f} peak_deg {peak:.3f} updates {len(errors)} time_s {time.time() - started:.0f}",
+          flush=True)
     return result
 
 
@@ -50,9 +111,10 @@ def reference(pairs, seed, qam4096=True, snr_db=None, linewidth_t=1e-7, frequenc
         script.apply(3)
     script.end()
     model = TopModel()
+    watch = Watch(model)
     result = model.run(cycles, stream.valid, stream.data, script.lines, stream.carrier)
     name = f"ref{'4096' if qam4096 else '1024'} seed {seed} snr {stimulus.snr_db} lw {linewidth_t} f {frequency}"
-    return figures(name, model, result, started)
+    return figures(name, model, result, started, watch)
 
 
 def pull_in(pairs, seed, degrees):
@@ -66,8 +128,9 @@ def pull_in(pairs, seed, degrees):
     script.release_resets()
     script.end()
     model = TopModel()
+    watch = Watch(model)
     result = model.run(cycles, stream.valid, stream.data, script.lines, stream.carrier)
-    return figures(f"pullin {degrees} deg seed {seed}", model, result, started)
+    return figures(f"pullin {degrees} deg seed {seed}", model, result, started, watch)
 
 
 def frequency_run(pairs, seed, frequency, acquire_pairs=2000):
@@ -85,8 +148,33 @@ def frequency_run(pairs, seed, frequency, acquire_pairs=2000):
     script.apply(pclk_of_clk(first + acquire_pairs))
     script.end()
     model = TopModel()
+    watch = Watch(model)
     result = model.run(cycles, stream.valid, stream.data, script.lines, stream.carrier)
-    return figures(f"freq {frequency} seed {seed}", model, result, started)
+    return figures(f"freq {frequency} seed {seed}", model, result, started, watch)
+
+
+def stress(seed, snr_db, lead, noisy, tail, trace_step=0):
+    """The stress bench run's stimulus: a stretch at low SNR on the reference carrier."""
+    started = time.time()
+    stream, cycles = stress_stream(seed, snr_db, lead, noisy, tail)
+    script = Script()
+    script.release_resets()
+    script.end()
+    model = TopModel()
+    watch = Watch(model)
+    result = model.run(cycles, stream.valid, stream.data, script.lines, stream.carrier)
+    name = f"stress seed {seed} snr {snr_db} lead {lead} noisy {noisy} tail {tail}"
+    figures(name, model, result, started, watch)
+    detector = [f"{k}{'+' if d > 0 else '-'}" for k, d in zip(model.slip_events, watch.directions)]
+    true = [f"{model.update_log[n][0]}{'+' if change > 0 else '-'}{abs(change)}"
+            for n, change in model.loop.true_slips.events]
+    print(f"  detector counts at clk {' '.join(detector) or '-'}; "
+          f"true slips begin with the pair captured at clk {' '.join(true) or '-'}", flush=True)
+    for n in range(0, len(watch.trace), trace_step) if trace_step else ():
+        lag, armed, integrator = watch.trace[n]
+        print(f"  update {n} clk {model.update_log[n][0]}: carrier minus recovered {watch.carrier_errors[n]:.1f} deg, "
+              f"recovered minus tracker {lag:.1f} deg, armed {armed}, integrator {integrator:.1f} mdeg/pair")
+    return result
 
 
 def main():
@@ -94,6 +182,11 @@ def main():
     parser.add_argument("scenarios", nargs="*", default=["ref4096", "ref1024", "freq"])
     parser.add_argument("--pairs", type=int, default=100000)
     parser.add_argument("--seeds", default="1")
+    parser.add_argument("--snr", type=float, default=29.0)
+    parser.add_argument("--lead", type=int, default=1000)
+    parser.add_argument("--noisy", type=int, default=7000)
+    parser.add_argument("--tail", type=int, default=3800)
+    parser.add_argument("--trace", type=int, default=0, help="stress: print the phases every N updates")
     args = parser.parse_args()
     seeds = [int(s) for s in args.seeds.split(",")]
     for seed in seeds:
@@ -107,6 +200,8 @@ def main():
         if "freq" in args.scenarios:
             for frequency in (3e-5, 6e-5, 1e-4):
                 frequency_run(args.pairs, seed, frequency)
+        if "stress" in args.scenarios:
+            stress(seed, args.snr, args.lead, args.noisy, args.tail, args.trace)
 
 
 if __name__ == "__main__":

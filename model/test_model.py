@@ -10,8 +10,8 @@ import numpy as np
 
 from model.fixed import (COS_TABLE, QUARTER, SIN_TABLE, default_offset, distance, offset_cos_sin,
                          pack_pair, rotate, slice_error)
-from model.loop import SlipDetector
-from model.settings import APPLY, KI, KP, SHADOW_RESET, offset_address, reset_shadows, settings_from_shadows
+from model.loop import LOCK_LOSS_PAIRS, Loop, SlipDetector
+from model.settings import APPLY, KI, KP, LOCK_CFG, SHADOW_RESET, offset_address, reset_shadows, settings_from_shadows
 from model.stimulus import Stimulus, qam_levels
 from model.streams import Script, Stream, continuous
 from model.top import TopModel, select_winners
@@ -134,16 +134,20 @@ class Reduction(unittest.TestCase):
 
 
 class FlatInput(unittest.TestCase):
+    runs = {}
+
     def run_flat(self, pair):
-        cycles = 1400
-        stream = Stream(cycles)
-        for k in range(100, cycles):
-            stream.valid[k] = 1
-            stream.data[k] = pack_pair(pair)
-        script = Script()
-        script.release_resets()
-        script.end()
-        return run_top(cycles, stream, script)
+        if pair not in self.runs:
+            cycles = 1400
+            stream = Stream(cycles)
+            for k in range(100, cycles):
+                stream.valid[k] = 1
+                stream.data[k] = pack_pair(pair)
+            script = Script()
+            script.release_resets()
+            script.end()
+            self.runs[pair] = run_top(cycles, stream, script)
+        return self.runs[pair]
 
     def test_zero_input(self):
         model, result = self.run_flat(((0, 0), (0, 0)))
@@ -153,11 +157,59 @@ class FlatInput(unittest.TestCase):
         self.assertEqual(result["lock"], 0)
         self.assertEqual(result["count"], 0)
 
+    def test_zero_input_never_locks(self):
+        model, _ = self.run_flat(((0, 0), (0, 0)))
+        settings = settings_from_shadows(reset_shadows(16), 16)
+        self.assertTrue(len(model.update_log) > settings.lock_pairs + LOCK_LOSS_PAIRS)
+        self.assertEqual(model.lock_events, [])
+
     def test_railed_input(self):
         model, result = self.run_flat(((8191, -8192), (-8192, -8192)))
         self.assertTrue(all(e == 0 for _, e in model.update_log))
         self.assertEqual(model.nco_reg, 0)
         self.assertEqual(result["lock"], 0)
+
+
+class LockDetector(unittest.TestCase):
+    GOOD = (0, 2, 2500, 2600)  # offsets, rounded sums
+    OUTLIER = (-18, -20, 3000, 3100)  # outside the inner half, as while one outlier symbol is in the windows
+
+    def setUp(self):
+        self.settings = settings_from_shadows(reset_shadows(16), 16)
+        self.loop = Loop(16)
+
+    def drive(self, pair, count):
+        return [self.loop.update(self.settings, *pair)[2] for _ in range(count)]
+
+    def lock_up(self):
+        locks = self.drive(self.GOOD, self.settings.lock_pairs)
+        self.assertEqual(locks[-2:], [0, 1])
+
+    def test_outlier_keeps_lock(self):
+        self.lock_up()
+        locks = self.drive(self.OUTLIER, 16) + self.drive(self.GOOD, 100) + self.drive(self.OUTLIER, 16)
+        self.assertEqual(locks, [1] * len(locks))
+
+    def test_128_bad_pairs_lose_lock(self):
+        self.lock_up()
+        locks = self.drive(self.OUTLIER, 128)
+        self.assertEqual(locks, [1] * 127 + [0])
+        locks = self.drive(self.OUTLIER, 300)
+        self.assertEqual(locks, [0] * 300)
+        locks = self.drive(self.GOOD, self.settings.lock_pairs)
+        self.assertEqual(locks, [0] * (self.settings.lock_pairs - 1) + [1])
+
+    def test_zero_lock_pairs_keeps_lock(self):
+        shadows = reset_shadows(16)
+        shadows[LOCK_CFG] = 0x18000000
+        self.settings = settings_from_shadows(shadows, 16)
+        locks = self.drive(self.OUTLIER, 300)
+        self.assertEqual(locks, [1] * 300)
+
+    def test_bad_pairs_must_be_consecutive(self):
+        self.lock_up()
+        locks = self.drive(self.OUTLIER, 127) + self.drive(self.GOOD, 1) + self.drive(self.OUTLIER, 127)
+        self.assertEqual(locks, [1] * len(locks))
 
 
 class SlipDetectorTest(unittest.TestCase):
@@ -190,6 +242,43 @@ class SlipDetectorTest(unittest.TestCase):
 
     def test_slow_drift_is_not_a_slip(self):
         self.assertEqual(self.drive(12000, total=30000), 0)
+
+
+class SlipCountClear(unittest.TestCase):
+    def setUp(self):
+        cycles = 300
+        script = Script()
+        script.release_resets()
+        script.end()
+        self.model, _ = run_top(cycles, Stream(cycles), script)
+        self.assertEqual(self.model.core_rst, 0)
+        self.model.in_valid = np.zeros(cycles + 10, dtype=np.int64)
+        self.model.out_valid = np.zeros(cycles + 10, dtype=np.int64)
+        self.model.out_data = [0] * (cycles + 10)
+        self.model.count = 3
+        self.k = cycles
+
+    def edge(self, slip, clear):
+        """One clk edge at which a loop update with or without a slip lands and the clear may arrive."""
+        model = self.model
+        model.scheduled[self.k] = {"nco": model.nco_reg, "slip": slip, "lock": model.lock}
+        model.creq_c2 = clear  # second flop of the clear request synchroniser
+        model.clk_edge(self.k)
+        self.k += 1
+        return model.count
+
+    def test_slip_and_clear_apart(self):
+        self.assertEqual(self.edge(1, 0), 4)
+        self.assertEqual(self.edge(0, 1), 0)
+        self.assertEqual(self.edge(0, 0), 0)
+        self.assertEqual(self.edge(1, 0), 1)
+
+    def test_clear_wins_in_the_same_cycle(self):
+        self.assertEqual(self.edge(1, 1), 0)
+        self.assertEqual(self.model.clr_ack, 1)
+        self.assertEqual(self.edge(0, 0), 0)
+        self.assertEqual(self.model.clr_ack, 0)
+        self.assertEqual(self.edge(1, 0), 1)
 
 
 class ApplyUnderResets(unittest.TestCase):

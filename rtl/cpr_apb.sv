@@ -152,11 +152,9 @@ module cpr_apb #(
   end
 
   // RESPONSE REGISTERS
-  // PREADY, PRDATA and PSLVERR are set at the edge that ends the setup phase
-  // and again at every edge of the access phase while PREADY is low. An access
-  // held by a reset or a busy handshake therefore answers from the state at
-  // the edge before it completes, and a core reset during the wait turns a
-  // waiting write into an error instead of a hang.
+  // Set at the edge that ends the setup phase and again at each edge of a
+  // wait, so an access held by a reset or a busy handshake answers from the
+  // state at its last wait edge, and a core reset ends a waiting write.
   logic setup_phase;
   logic access_phase;
   logic evaluate;

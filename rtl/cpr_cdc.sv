@@ -28,6 +28,7 @@ module cpr_cdc (
   logic apply_ack;
   logic apply_ack_sync;
 
+  // request, pclk
   always_ff @(posedge pclk) begin
     if (pclk_rst)
       apply_req <= 1'b0;
@@ -43,6 +44,7 @@ module cpr_cdc (
     .data_out (apply_req_sync)
   );
 
+  // acknowledge, clk
   always_ff @(posedge clk) begin
     if (rst)
       apply_ack <= 1'b0;
@@ -67,6 +69,7 @@ module cpr_cdc (
   logic clear_ack;
   logic clear_ack_sync;
 
+  // request, pclk
   always_ff @(posedge pclk) begin
     if (pclk_rst)
       clear_req <= 1'b0;
@@ -82,6 +85,7 @@ module cpr_cdc (
     .data_out (clear_req_sync)
   );
 
+  // acknowledge, clk
   always_ff @(posedge clk) begin
     if (rst)
       clear_ack <= 1'b0;
@@ -89,7 +93,7 @@ module cpr_cdc (
       clear_ack <= clear_req_sync;
   end
 
-  // The count clears at the edge that ends the first cycle with the request.
+  // clear pulse
   assign slip_clear = clear_req_sync & ~clear_ack & ~rst;
 
   cpr_sync2 u_sync_clear_ack (
@@ -127,6 +131,7 @@ module cpr_cdc (
       ready_accepting <= st_ready;
   end
 
+  // request, clk
   always_ff @(posedge clk) begin
     if (rst)
       snapshot_req <= 1'b0;
@@ -136,8 +141,8 @@ module cpr_cdc (
       snapshot_req <= 1'b0;
   end
 
-  // The held data has no reset. A core reset drops the request but leaves the
-  // data alone, because pclk may still be sampling it.
+  // The held data has no reset, because pclk may still be sampling it when a
+  // core reset drops the request.
   always_ff @(posedge clk) begin
     if (!rst && snapshot_load)
       snapshot_data <= {st_slip_count, st_lock, ready_accepting};
@@ -149,6 +154,7 @@ module cpr_cdc (
     .data_out (snapshot_req_sync)
   );
 
+  // acknowledge, pclk
   always_ff @(posedge pclk) begin
     if (pclk_rst)
       snapshot_ack <= 1'b0;

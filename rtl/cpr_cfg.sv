@@ -86,9 +86,8 @@ module cpr_cfg #(
   assign start_reset = ~active & reset_pending;
   assign start_apply = ~active & ~reset_pending & apply_request;
 
-  // The shadows are captured as soon as the request is seen, even while the
-  // post-reset load still runs, so the copy is always taken within a few clk
-  // cycles of the request and never of shadows that a pclk reset is clearing.
+  // The shadows are captured as soon as the request is seen, also during the
+  // post-reset load, so a pclk reset cannot clear them while they wait.
   assign capture     = apply_request & ~captured;
   assign switch_load = active & serving & (step == STEP_SWITCH);
 

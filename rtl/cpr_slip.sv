@@ -165,14 +165,14 @@ module cpr_slip #(
   end
 
   // LOCK DETECTOR
-  // Once set, lock clears only after 64 bad pairs in a row, because one
-  // outlier symbol keeps up to 16 pairs outside the inner half.
-  localparam logic [6:0] LOSS_PAIRS = 7'd64;
+  // Once set, lock clears only after 128 bad pairs in a row: at the
+  // reference level bad stretches of up to 54 pairs follow the carrier.
+  localparam logic [7:0] LOSS_PAIRS = 8'd128;
 
   logic [15:0] run;
   logic [15:0] run_next;
-  logic [6:0]  miss;
-  logic [6:0]  miss_next;
+  logic [7:0]  miss;
+  logic [7:0]  miss_next;
   logic        lock;
   logic        lock_next;
   logic        run_clk;
@@ -189,18 +189,13 @@ module cpr_slip #(
   always_comb begin
     if (good_14)
       miss_next = '0;
-    else if (miss == 7'h7F)
+    else if (miss == 8'hFF)
       miss_next = miss;
     else
-      miss_next = miss + 7'd1;
+      miss_next = miss + 8'd1;
   end
 
-  always_comb begin
-    if (lock)
-      lock_next = miss_next < LOSS_PAIRS;
-    else
-      lock_next = run_next >= lock_pairs;
-  end
+  assign lock_next = (run_next >= lock_pairs) || (lock && (miss_next < LOSS_PAIRS));
 
   cpr_cg u_cg_run (
     .clk     (clk),
