@@ -188,7 +188,7 @@ valid bit of their stage is set.
 cycle  stage                                                         unit
 =====  ============================================================  ========
 0      input register                                                cpr_in
-1      derotation products (carry-save)                              cpr_derot
+1      derotation products                                           cpr_derot
 2      derotation sums, round, saturate; broadcast register          cpr_derot, cpr_bcast
 3      tile input register                                           tile
 4      rotation products (carry-save)                                tile_rot
@@ -274,7 +274,11 @@ low until the cause clears:
   (``APPLY`` busy), so the shadows never change while the core copies them,
 * a write to SLIP_COUNT while the previous clear is in flight.
 
-Reads never wait, apart from the first case.
+Reads never wait, apart from the first case. An access that errors never
+waits. While ``PREADY`` is low, ``PRDATA`` and ``PSLVERR`` are registered again
+at every edge, so a waiting access answers from the state at its last edge (a
+write that waits on busy ends with ``PSLVERR`` if the core enters reset
+meanwhile).
 
 Apply
 ~~~~~
@@ -317,6 +321,9 @@ after ``rst_n`` rises). The core then loads the default offsets into every
 tile as for an apply with ``R = Q``, and accepts input pairs captured at
 ``C = Q + N_PH + 8`` and later (``STATUS.ready``). After a core reset alone
 the core runs with the reset values of every setting until the next APPLY.
+A request that is pending across a core reset is served after the post-reset
+load, with ``R = Q + N_PH + 10`` (the first idle cycle). STATUS.ready reads 1
+from cycle ``C`` of the post-reset load.
 
 APB reset. ``presetn`` resets the shadows, the request flag and the ``pclk``
 side of every handshake. It does not touch the core or the symbol stream.

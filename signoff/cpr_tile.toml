@@ -3,7 +3,8 @@ design = "designs/cpr_tile.json"
 
 [files]
 synth = "build/tile/synth.v"
-def = "build/tile/place.def"
+def = "build/tile/final.def"
+gds = "build/tile/final.gds"
 
 # MODES
 [[mode]]
@@ -41,3 +42,55 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# POWER
+# The top feeds the tile where its M8 straps, 10.8 um apart for each rail, cross the tile's
+# M5 supply pins, and not along the whole of every strap. The points below are those
+# crossings with the first VDD strap 2.7 um above the tile's origin, which leaves each
+# rail an end of about 9 um fed from one side. Lines from scripts/tile_ir_sources.py.
+[power]
+sources.VDD = [
+    ["M5", 1.572, 2.700], ["M5", 1.572, 13.500], ["M5", 1.572, 24.300], ["M5", 1.572, 35.100],
+    ["M5", 1.572, 45.900], ["M5", 1.572, 56.700], ["M5", 6.972, 2.700], ["M5", 6.972, 13.500],
+    ["M5", 6.972, 24.300], ["M5", 6.972, 35.100], ["M5", 6.972, 45.900], ["M5", 6.972, 56.700],
+    ["M5", 12.372, 2.700], ["M5", 12.372, 13.500], ["M5", 12.372, 24.300], ["M5", 12.372, 35.100],
+    ["M5", 12.372, 45.900], ["M5", 12.372, 56.700], ["M5", 17.772, 2.700], ["M5", 17.772, 13.500],
+    ["M5", 17.772, 24.300], ["M5", 17.772, 35.100], ["M5", 17.772, 45.900], ["M5", 17.772, 56.700],
+    ["M5", 23.172, 2.700], ["M5", 23.172, 13.500], ["M5", 23.172, 24.300], ["M5", 23.172, 35.100],
+    ["M5", 23.172, 45.900], ["M5", 23.172, 56.700], ["M5", 28.572, 2.700], ["M5", 28.572, 13.500],
+    ["M5", 28.572, 24.300], ["M5", 28.572, 35.100], ["M5", 28.572, 45.900], ["M5", 28.572, 56.700],
+    ["M5", 33.972, 2.700], ["M5", 33.972, 13.500], ["M5", 33.972, 24.300], ["M5", 33.972, 35.100],
+    ["M5", 33.972, 45.900], ["M5", 33.972, 56.700], ["M5", 39.372, 2.700], ["M5", 39.372, 13.500],
+    ["M5", 39.372, 24.300], ["M5", 39.372, 35.100], ["M5", 39.372, 45.900], ["M5", 39.372, 56.700],
+    ["M5", 44.772, 2.700], ["M5", 44.772, 13.500], ["M5", 44.772, 24.300], ["M5", 44.772, 35.100],
+    ["M5", 44.772, 45.900], ["M5", 44.772, 56.700], ["M5", 50.172, 2.700], ["M5", 50.172, 13.500],
+    ["M5", 50.172, 24.300], ["M5", 50.172, 35.100], ["M5", 50.172, 45.900], ["M5", 50.172, 56.700],
+    ["M5", 55.572, 2.700], ["M5", 55.572, 13.500], ["M5", 55.572, 24.300], ["M5", 55.572, 35.100],
+    ["M5", 55.572, 45.900], ["M5", 55.572, 56.700], ["M5", 60.972, 2.700], ["M5", 60.972, 13.500],
+    ["M5", 60.972, 24.300], ["M5", 60.972, 35.100], ["M5", 60.972, 45.900], ["M5", 60.972, 56.700],
+]
+sources.VSS = [
+    ["M5", 1.380, 8.100], ["M5", 1.380, 18.900], ["M5", 1.380, 29.700], ["M5", 1.380, 40.500],
+    ["M5", 1.380, 51.300], ["M5", 1.380, 62.100], ["M5", 6.780, 8.100], ["M5", 6.780, 18.900],
+    ["M5", 6.780, 29.700], ["M5", 6.780, 40.500], ["M5", 6.780, 51.300], ["M5", 6.780, 62.100],
+    ["M5", 12.180, 8.100], ["M5", 12.180, 18.900], ["M5", 12.180, 29.700], ["M5", 12.180, 40.500],
+    ["M5", 12.180, 51.300], ["M5", 12.180, 62.100], ["M5", 17.580, 8.100], ["M5", 17.580, 18.900],
+    ["M5", 17.580, 29.700], ["M5", 17.580, 40.500], ["M5", 17.580, 51.300], ["M5", 17.580, 62.100],
+    ["M5", 22.980, 8.100], ["M5", 22.980, 18.900], ["M5", 22.980, 29.700], ["M5", 22.980, 40.500],
+    ["M5", 22.980, 51.300], ["M5", 22.980, 62.100], ["M5", 28.380, 8.100], ["M5", 28.380, 18.900],
+    ["M5", 28.380, 29.700], ["M5", 28.380, 40.500], ["M5", 28.380, 51.300], ["M5", 28.380, 62.100],
+    ["M5", 33.780, 8.100], ["M5", 33.780, 18.900], ["M5", 33.780, 29.700], ["M5", 33.780, 40.500],
+    ["M5", 33.780, 51.300], ["M5", 33.780, 62.100], ["M5", 39.180, 8.100], ["M5", 39.180, 18.900],
+    ["M5", 39.180, 29.700], ["M5", 39.180, 40.500], ["M5", 39.180, 51.300], ["M5", 39.180, 62.100],
+    ["M5", 44.580, 8.100], ["M5", 44.580, 18.900], ["M5", 44.580, 29.700], ["M5", 44.580, 40.500],
+    ["M5", 44.580, 51.300], ["M5", 44.580, 62.100], ["M5", 49.980, 8.100], ["M5", 49.980, 18.900],
+    ["M5", 49.980, 29.700], ["M5", 49.980, 40.500], ["M5", 49.980, 51.300], ["M5", 49.980, 62.100],
+    ["M5", 55.380, 8.100], ["M5", 55.380, 18.900], ["M5", 55.380, 29.700], ["M5", 55.380, 40.500],
+    ["M5", 55.380, 51.300], ["M5", 55.380, 62.100], ["M5", 60.780, 8.100], ["M5", 60.780, 18.900],
+    ["M5", 60.780, 29.700], ["M5", 60.780, 40.500], ["M5", 60.780, 51.300], ["M5", 60.780, 62.100],
+]
+
+# The tile's own share of the 3 % static drop; the top's grid takes the other 2 %.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.0

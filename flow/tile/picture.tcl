@@ -1,12 +1,12 @@
-# Picture of the placed tile for the README. The layout is read as DEF, since this
-# viewer can't read the placer's database.
+# Picture of the placed or routed tile for the README. The layout is read as DEF, since
+# this viewer can't read the placer's database.
 set platform $::env(ASAP7_PLATFORM)
 set build $::env(TILE_BUILD)
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_def $build/place.def
+read_def $::env(TILE_PICTURE_DEF)
 
 # Cells coloured by test phase, configuration and edge registers; supply straps on M5 only
 proc tile_picture {} {

@@ -3,21 +3,35 @@ set platform $::env(ASAP7_PLATFORM)
 set build $::env(TILE_BUILD)
 set_thread_count $::env(THREADS)
 
-# SS times setup and placement; the view stage picks TT or FF by TILE_CORNER.
+# SS times setup and placement; the view and report stages pick TT or FF by TILE_CORNER.
+# A stage that repairs hold after the tree sets tile_corners to {SS FF} before sourcing this file.
 set corner SS
 if {[info exists ::env(TILE_CORNER)]} {
     set corner $::env(TILE_CORNER)
 }
+if {![info exists tile_corners]} {
+    set tile_corners [list $corner]
+}
+set corner [lindex $tile_corners 0]
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-foreach vt {LVT SLVT} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+if {[llength $tile_corners] > 1} {
+    define_corners {*}$tile_corners
+}
+foreach library_corner $tile_corners {
+    set corner_option {}
+    if {[llength $tile_corners] > 1} {
+        set corner_option [list -corner $library_corner]
+    }
+    foreach vt {LVT SLVT} {
+        read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${library_corner}_nldm_220123.lib
+        read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${library_corner}_nldm_220122.lib.gz
+        read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${library_corner}_nldm_211120.lib.gz
+        read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${library_corner}_nldm_211120.lib.gz
+        read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${library_corner}_nldm_211120.lib.gz
+    }
 }
 
 # Settings on the loaded design, called by each stage once it is read

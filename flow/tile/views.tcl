@@ -2,11 +2,13 @@
 # corner's clock-to-output and hide hold at the top.
 source flow/tile/setup.tcl
 
-read_db $build/place.odb
+read_db $build/final.odb
 tile_settings
-# Functional constraints without set_driving_cell, which the model would add into every arc
+read_spef $build/final.spef
+# Functional constraints without set_driving_cell, which the model would add into every
+# arc, read after the tree so that the arcs hold the tile's own clock latency
+set ::clock_tree_built 1
 read_sdc $build/views.sdc
-estimate_parasitics -placement
 
 set views $build/views
 file mkdir $views
