@@ -8,6 +8,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/tile.mk
 -include flow/top.mk
+-include flow/verify.mk
 
 .PHONY: help test cases model-test function-checks early-checks top
 

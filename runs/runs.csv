@@ -11,3 +11,4 @@ top-early-1,cpr_top,2026-12-19,early sign-off (failed: shift SDC),,,,,,,top_plac
 top-place-3,cpr_top,2026-12-19,placement,43.6,0.0,,,not routed,3643.5,top_place_1.rst
 top-place-4,cpr_top,2026-12-19,placement,44.0,0.0,,0.0964,not routed,3759.2,top_place_1.rst
 top-fp12,cpr_top,2026-12-19,power grid (N_TILES 12),,,,,,,top_own_checks.rst
+top-place-5,cpr_top,2026-12-19,placement,34.8,0.0,,0.0986,not routed,3812.6,top_place_1.rst

@@ -1,0 +1,47 @@
+source flow/top/libraries.tcl
+read_db $out/5_scan.odb
+read_sdc constraints/cpr_top.func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# CLOCK PLAN BEFORE THE TREE
+# The top's tree will delay the spine's flops by the tile's own insertion delay, so both
+# levels see one clock (specification, clocking). With ideal clocks the same is had by
+# letting each tile's clock pin lead the spine's registers by the tree delay that the
+# tile's Liberty arcs hold: none while the views come from the tile's placement.
+set tile_insertion $::env(TILE_INSERTION_PS)
+set tile_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == cpr_tile"] -filter "name == clk"]
+set_clock_latency [expr {-$tile_insertion}] $tile_clock_pins
+
+# DESIGN RULES
+# LVT only: slew, load and fanout repairs need no speed. scan_en is under case analysis,
+# which repair leaves alone unless told, so -case_ports gives it its buffer tree.
+set fast_cells [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $fast_cells
+estimate_parasitics -placement
+repair_design -case_ports
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+detailed_placement
+
+# SETUP REPAIR AT SS
+# LVT first. SLVT is freed only once LVT has done what it can, because SLVT may be at
+# most 32 % of the cells (specification, targets).
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+unset_dont_use $fast_cells
+set_dont_use $barred_cells
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+optimize_mirroring
+
+# CHECKS
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db $out/6_place.odb
+write_def $out/6_place.def
