@@ -75,7 +75,9 @@ apply, ``clk`` side    request synchroniser (two flops, no reset); sequencer
                        cleared after the core sees the request low
 status snapshot        core loads ``{count, lock, ready}`` and raises its
                        request; ``pclk`` captures and acknowledges; level
-                       four-phase, one refresh every 6 ``pclk`` cycles
+                       four-phase, one refresh every 6 ``pclk`` cycles; the
+                       held data has no reset; the ``pclk`` copy clears while
+                       the core-in-reset flag is set
 slip-count clear       level four-phase from ``pclk``; the count clears at the
                        edge after the core sees the request
 core-in-reset flag     ``core_rst`` through two ``pclk`` flops with no reset
@@ -84,7 +86,11 @@ APB slave              registered PREADY, PRDATA and PSLVERR
 
 No synchroniser data flop has a reset. Each receiver therefore follows the
 sender again within two edges after either reset, and a reset of one domain
-alone neither makes nor loses a request.
+alone neither makes nor loses a request. The snapshot's held data keeps its
+value over a core reset, because ``pclk`` may still be loading it when the
+reset drops the request. A ``pclk`` edge just after a core reset starts can
+therefore load the last snapshot from before the reset. The flag clears the
+copy two edges later.
 
 Readings of open points
 -----------------------
@@ -120,15 +126,24 @@ given, and the bench vectors depend on the readings marked (V).
    which the request synchroniser shows the request low. (V: APPLY busy reads
    only away from the end of busy.)
 #. APB slave: PREADY, PRDATA and PSLVERR are registered at the edge that ends
-   the setup phase, from the state before that edge. While PREADY is low they
-   are registered again at every access-phase edge until PREADY rises. The
-   transfer completes at the next edge, where the write takes effect. A setup
-   phase while the ``pclk`` domain is in reset is evaluated at the first edge
-   out of reset. (V)
+   the setup phase, from the flops as they are before that edge. APPLY busy
+   is ``apply_req`` or the acknowledge's second synchroniser flop, and STATUS
+   and SLIP_COUNT are the ``pclk`` copy of the snapshot, each before the
+   edge. A read at the edge where busy ends or a snapshot loads therefore
+   returns the old value. While PREADY is low they are registered again at
+   every access-phase edge until PREADY rises. The transfer completes at the
+   next edge, where the write takes effect. A setup phase while the ``pclk``
+   domain is in reset is evaluated at the first edge out of reset. (V)
 #. An access that errors never waits, even if busy: for example an APPLY
    write while the core is in reset answers PSLVERR at once. Error responses
    return PRDATA 0, except the STATUS read in core reset (0x4). An APPLY read
    in core reset answers PSLVERR. (V: ``apb``, ``reset_core``.)
+#. The ``pclk`` copy of the snapshot clears at every edge at which the
+   core-in-reset flag is set, as the reset of ``pclk`` clears it. The first
+   STATUS or SLIP_COUNT read after the flag clears therefore returns 0 until
+   a snapshot from after the reset has loaded, and never status from before
+   the reset. (V: none. The reads after a core reset come at least 250
+   ``clk`` cycles after the status last changed.)
 #. The core-in-reset flag lags by two ``pclk`` edges. An access in the first
    ``pclk`` cycle after ``rst_n`` falls is not yet refused, and an APPLY
    written then is served after the core reset, or dropped by a ``presetn``
@@ -301,8 +316,8 @@ the SNR recovers, and the run ends unlocked, as this one does.
 Bench vectors
 -------------
 
-``python3 model/gen_cases.py`` writes all runs in 96 s. Two runs from clean
-copies of the package gave the same 80 files byte for byte. It stops with an
+``python3 model/gen_cases.py`` writes all runs in 85 to 96 s. Two runs from
+clean copies of the package gave the same 80 files byte for byte. It stops with an
 error when a run does not show what it must. The tree is 6.6 MB.
 
 ===========  ======  ================================================================
@@ -346,39 +361,69 @@ tile runs are ``config``, ``ties``, ``saturation``, ``qam``, ``gaps``,
 Tests
 -----
 
-``python3 -m unittest discover model`` runs 26 tests in 14 to 19 s (three
-runs on a machine with a load average of about 15 on 15 cores). They cover
+``python3 -m unittest discover model`` runs 30 tests in 13 to 16 s (three
+runs on a machine with a load average of about 6 on 15 cores). They cover
 the sine and cosine table, the rotation sign, the slicer in both modes with
 saturation, the window against a brute-force sum, ties, the outward offset
 order, zero and railed input, and zero input that never sets lock. They cover
 the lock detector: a stretch of 16 bad pairs, as one outlier gives, keeps
-lock, 63 consecutive bad pairs keep it and the 64th clears it, a good pair
-between two stretches of 63 keeps it, and ``LOCK_CFG[15:0]`` = 0 keeps it.
+lock, 127 consecutive bad pairs keep it and the 128th clears it, a good pair
+between two stretches of 127 keeps it, and ``LOCK_CFG[15:0]`` = 0 keeps it.
 They cover the slip detector (90° over 500 and 2,000 pairs, hysteresis, a
 slow drift that must not count), a SLIP_COUNT clear at the edge where a slip
 is counted (the count reads 0) and apart from it, APPLY under ``rst_n`` alone
 and under ``presetn`` alone, and the fact that latencies 10 to 24 all give
 different outputs.
 
-``python3 model/mutations.py`` applies 28 deliberate faults, one at a time,
+Four tests cover the readings of the APB slave and the status copy:
+
+======================================================  ==========================================
+test                                                    read and answer
+======================================================  ==========================================
+``ReadsAtTheEdge.test_apply_busy_at_its_end``           APPLY at the edge where busy falls: 1;
+                                                        one edge later: 0
+``ReadsAtTheEdge.test_status_at_a_snapshot_load``       STATUS at the edge that loads the first
+                                                        snapshot with ready: 0x0; one edge later:
+                                                        0x1
+``StatusOverCoreReset.test_first_read_after_the_flag``  STATUS after a 1-cycle and a 10-cycle
+``_clears``                                             ``rst_n`` pulse, with ready set before:
+                                                        0x4 with PSLVERR in the second cycle after
+                                                        the pulse, 0x0 in the third
+``StatusOverCoreReset.test_snapshot_held_over_a``       ``rst_n`` falls just before a snapshot
+``_core_reset``                                         load; the load takes the data from before
+                                                        the reset, and a STATUS read before the
+                                                        flag is set gives 0x1
+======================================================  ==========================================
+
+The first three fail on the model as it was before these readings (after-edge
+reads, no clear of the copy). The fourth needs a record that the earlier model
+did not keep, and its fault is checked by the mutation below.
+
+``python3 model/mutations.py`` applies 32 deliberate faults, one at a time,
 to a copy of the package and runs the tests named for each. Ten of them break
 the lock detector or the clear: lock by the run alone (the earlier rule),
-lock set from the miss count, ``>`` for ``>=``, a loss limit of 63 or 65, a
-6-bit miss counter, a miss count that a good pair does not clear, set and
+lock set from the miss count, ``>`` for ``>=``, a loss limit of 127 or 129, a
+7-bit miss counter, a miss count that a good pair does not clear, set and
 clear in the other order, a slip kept over a clear, and a clear that is
-ignored. Each of the 26 tests fails under at least one fault, and in the
-last run every one of the 33 named test failures happened (35 s).
+ignored. Four put back the earlier control path one piece at a time: APPLY
+busy read after the edge, STATUS read after the edge, a status copy that the
+core-in-reset flag does not clear, and snapshot data that a core reset
+clears. Each of the 30 tests fails under at least one fault, and in the last
+run every one of the 37 named test failures happened (35 s).
 
 Not done
 --------
 
-* The model has not been run against the RTL.
+* The model is compared with the RTL only through the bench vectors.
+  ``signoff run signoff/cpr_top.toml --only bench`` passed all 11 top runs
+  with the vectors of this model, which are the same files byte for byte as
+  before the readings of the APB slave and the status copy were changed.
 * The lock limit was checked on seeds 1 to 8 of both reference runs only.
   The longest bad stretch in them is 54 pairs, against the limit of 128.
 * The causes in the slip section were read from traces of the three seeds
   whose counts differ. The other 29 stress runs were not traced.
 * ``N_TILES`` other than 16 and ``CTRL.enable`` 0 are modelled but not
   covered by a bench run.
-* The exact ``pclk`` cycle at which the end of busy and a snapshot refresh
-  appear is a reading of this model. The vectors avoid reading there, so they
-  do not check it.
+* The vectors still avoid reading at the end of busy, at a snapshot load
+  and in the first cycles after a core reset. The bench therefore does not
+  check those answers, and only the unit tests above hold the model to them.

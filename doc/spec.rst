@@ -570,7 +570,9 @@ N_TILES    columns (west + east)  width                           height        
 12         2 + 1                  ``3T + 12 + S + 2*10``          ``4T + 3*12 + 2*10``    337 x 376 um, 1.12:1
 =========  =====================  ==============================  ======================  =====================
 
-With 13 to 15 tiles the empty slots are at the bank ends. The floorplan
+The built floorplan has ``T`` 65.6 um (the measured tile) and ``S`` 64.9 um:
+371.5 x 319.7 um (1.16:1) with 16 tiles and 295.9 x 319.7 um (1.08:1) with 12
+(run top-place-5). With 13 to 15 tiles the empty slots are at the bank ends. The floorplan
 script takes ``N_TILES`` and builds only the chosen one. The measured figures
 are in the README.
 
@@ -625,8 +627,20 @@ bypasses them. Clock gates take ``scan_en`` on their test enable.
 Size
 ----
 
-The plan estimates the tile at 26,000 cells and the top's own logic at
-18,000, about 434,000 placed cells with 16 tiles. The trial placement's counts
-(synthesis count times the measured growth from scan, repair, hold and clock
-buffers) set ``N_TILES`` within 12 to 16, nearest to 434,000 placed cells.
-The design is never padded or cut to reach a size.
+The plan estimated the tile at 26,000 cells and the top's own logic at
+18,000, about 434,000 placed cells with 16 tiles. The trial runs measured:
+
+===================  ===========  ======================  =========================
+level                synthesis    placed (scan, repair)   run
+===================  ===========  ======================  =========================
+``cpr_tile``         13,336       14,268                  tile-place-1
+``cpr_top`` own      20,626       25,062                  top-place-5
+whole, 16 tiles      234,002      253,350                 sum of the two
+===================  ===========  ======================  =========================
+
+The tile is about half the estimate, because its 16 multiplies are Booth
+coded with carry-save products and its window sums are exact running sums
+over a delay line, not a 32-term adder. Even 16 tiles, the most the
+requirements allow, come nearest to 434,000, so ``N_TILES`` is 16 and the
+planned size is corrected to about 253,000 placed cells before the clock
+tree and hold buffers. The design is never padded or cut to reach a size.

@@ -69,6 +69,15 @@ MUTATIONS = [
      ["SlipCountClear.test_clear_wins_in_the_same_cycle"]),
     ("top.py", "        if clear_now:\n            self.count = 0\n", "",
      ["SlipCountClear.test_slip_and_clear_apart"]),
+    ("top.py", "            return 0, busy\n", "            return 0, 1 if (self.apply_req or self.ack_p2) else 0\n",
+     ["ReadsAtTheEdge.test_apply_busy_at_its_end"]),
+    ("top.py", "            count, lock, ready = status\n", "            count, lock, ready = self.status\n",
+     ["ReadsAtTheEdge.test_status_at_a_snapshot_load"]),
+    ("top.py", "        if cir_prev:\n            self.status = (0, 0, 0)\n        elif sreq_p2_prev",
+     "        if sreq_p2_prev", ["StatusOverCoreReset.test_first_read_after_the_flag_clears"]),
+    ("top.py", "        self.snap_req = 0\n        self.loop.reset()\n",
+     "        self.snap_req = 0\n        self.snap_data = (0, 0, 0)\n        self.loop.reset()\n",
+     ["StatusOverCoreReset.test_snapshot_held_over_a_core_reset"]),
 ]
 
 

@@ -11,7 +11,8 @@ import numpy as np
 from model.fixed import (COS_TABLE, QUARTER, SIN_TABLE, default_offset, distance, offset_cos_sin,
                          pack_pair, rotate, slice_error)
 from model.loop import LOCK_LOSS_PAIRS, Loop, SlipDetector
-from model.settings import APPLY, KI, KP, LOCK_CFG, SHADOW_RESET, offset_address, reset_shadows, settings_from_shadows
+from model.settings import (APPLY, KI, KP, LOCK_CFG, SHADOW_RESET, STATUS, offset_address, reset_shadows,
+                            settings_from_shadows)
 from model.stimulus import Stimulus, qam_levels
 from model.streams import Script, Stream, continuous
 from model.top import TopModel, select_winners
@@ -326,6 +327,95 @@ class ApplyUnderResets(unittest.TestCase):
         self.assertEqual([(a["settings"].kp, a["settings"].ki) for a in model.applies],
                          [(44, 48), (40, 60)])
         self.assertEqual(model.apply_req, 0)
+
+
+def run_script(cycles, build):
+    """Run an idle stream with the lines that build() adds after the reset release.
+
+    Returns the model, the lines that build() returned, and APPLY busy and the
+    status copy as they are after each pclk edge.
+    """
+    script = Script()
+    script.release_resets()
+    lines = build(script)
+    script.end()
+    model = TopModel(16)
+    after_edge = {}
+    pclk_edge = model.pclk_edge
+
+    def traced_edge(m):
+        pclk_edge(m)
+        after_edge[m] = (1 if (model.apply_req or model.ack_p2) else 0, model.status)
+
+    model.pclk_edge = traced_edge
+    stream = Stream(cycles)
+    model.run(cycles, stream.valid, stream.data, script.lines, stream.carrier)
+    return model, lines, after_edge
+
+
+class ReadsAtTheEdge(unittest.TestCase):
+    """PRDATA comes from the flops as they are before the edge that ends the setup phase."""
+
+    def apply_then_read(self, read_cycle=None):
+        def build(script):
+            script.write(60, KP, 44)
+            script.apply(0)
+            return [script.read(read_cycle, APPLY)] if read_cycle is not None else []
+
+        return run_script(1500, build)
+
+    def status_read(self, read_cycle):
+        return run_script(1500, lambda script: [script.read(read_cycle, STATUS)])
+
+    def answer(self, run, read_cycle):
+        _, lines, _ = run
+        self.assertEqual(lines[0].start, read_cycle)
+        return lines[0].prdata, lines[0].pslverr
+
+    def test_apply_busy_at_its_end(self):
+        _, _, after_edge = self.apply_then_read()
+        end = next(m for m in range(70, len(after_edge)) if after_edge[m - 1][0] and not after_edge[m][0])
+        self.assertEqual(self.answer(self.apply_then_read(end), end), (1, 0))
+        self.assertEqual(self.answer(self.apply_then_read(end + 1), end + 1), (0, 0))
+
+    def test_status_at_a_snapshot_load(self):
+        _, _, after_edge = run_script(1500, lambda script: [])
+        first_ready = next(m for m in sorted(after_edge) if after_edge[m][1][2])
+        self.assertEqual(self.answer(self.status_read(first_ready), first_ready), (0x0, 0))
+        self.assertEqual(self.answer(self.status_read(first_ready + 1), first_ready + 1), (0x1, 0))
+
+
+class StatusOverCoreReset(unittest.TestCase):
+    def reset_then_read(self, low, high, read_cycle):
+        def build(script):
+            before = script.read(low - 10, STATUS)
+            script.rst_n(low, 0)
+            if high is not None:
+                script.rst_n(high, 1)
+            return [before, script.read(read_cycle, STATUS)]
+
+        model, (before, read), _ = run_script(4000, build)
+        self.assertEqual((before.prdata, before.pslverr), (0x1, 0))
+        self.assertEqual(read.start, read_cycle)
+        return model, (read.prdata, read.pslverr)
+
+    def test_first_read_after_the_flag_clears(self):
+        # a one-cycle pulse ends with the snapshot handshake mid-phase, a long one with it idle
+        for low, high in ((300, 301), (300, 310)):
+            _, answer = self.reset_then_read(low, high, high + 2)
+            self.assertEqual(answer, (0x4, 1), (low, high))
+            _, answer = self.reset_then_read(low, high, high + 3)
+            self.assertEqual(answer, (0x0, 0), (low, high))
+
+    def test_snapshot_held_over_a_core_reset(self):
+        model, _, _ = run_script(4000, lambda script: [])
+        load = next(m for m, _ in model.snapshot_loads if m > 300)
+
+        # The reset falls just before a load, after the core has cleared, and
+        # the flag is not yet set at the read.
+        model, answer = self.reset_then_read(load - 1, None, load + 1)
+        self.assertIn((load, (0, 0, 1)), model.snapshot_loads)
+        self.assertEqual(answer, (0x1, 0))
 
 
 class LatencyCandidates(unittest.TestCase):

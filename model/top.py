@@ -110,7 +110,7 @@ class TopModel:
         self.apply_ack = 0
         self.clr_ack = 0
         self.snap_req = 0
-        self.snap_data = (0, 0, 0)
+        self.snap_data = (0, 0, 0)  # held data, no reset
         self.clear_core()
 
         # pclk domain
@@ -133,7 +133,8 @@ class TopModel:
         self.lock_events = []
         self.resets_seen = []
         self.status_changes = []  # clk cycles where count, lock or ready changed
-        self.busy_history = []  # APPLY busy as seen at each pclk edge
+        self.busy_history = []  # APPLY busy as a read samples it at each pclk edge
+        self.snapshot_loads = []  # (pclk edge, data) of every snapshot the status copy loads
         self.update_log = []  # (capture cycle, e) of every loop update
 
     # CORE STATE
@@ -151,7 +152,6 @@ class TopModel:
         self.apply_ack = 0
         self.clr_ack = 0
         self.snap_req = 0
-        self.snap_data = (0, 0, 0)
         self.loop.reset()
         self.bank.reset()
         self.history = []  # (carrier, nco used) of the last pairs
@@ -317,8 +317,9 @@ class TopModel:
         cack_p2_prev = self.cack_p2
         sreq_p2_prev = self.sreq_p2
         cir_prev = self.cir2
-        busy_prev = self.apply_req or self.ack_p2
+        busy_prev = 1 if (self.apply_req or self.ack_p2) else 0
         clear_busy_prev = self.clr_req or self.cack_p2
+        status_prev = self.status
         pready_prev = self.pready_q
 
         self.apb_rst = 0 if self.ps2 else 1
@@ -334,7 +335,7 @@ class TopModel:
         self.cir2 = self.cir1
         self.cir1 = self.core_rst
 
-        self.busy_history.append(1 if (self.apply_req or self.ack_p2) else 0)
+        self.busy_history.append(busy_prev)
         line = self.active_line()
         if apb_rst_prev:
             self.clear_apb()
@@ -346,15 +347,19 @@ class TopModel:
             self.apply_req = 0
         if self.clr_req and cack_p2_prev:
             self.clr_req = 0
-        if sreq_p2_prev and not self.snap_ack:
+
+        # The copy clears while the core-in-reset flag is set, so the first
+        # read after the flag clears never shows status from before the reset.
+        if cir_prev:
+            self.status = (0, 0, 0)
+        elif sreq_p2_prev and not self.snap_ack:
             self.status = self.snap_data
-            self.snap_ack = 1
-        elif not sreq_p2_prev and self.snap_ack:
-            self.snap_ack = 0
+            self.snapshot_loads.append((m, self.snap_data))
+        self.snap_ack = sreq_p2_prev
 
         if line is None or m < line.start:
             return
-        state = (cir_prev, busy_prev, clear_busy_prev)
+        state = (cir_prev, busy_prev, clear_busy_prev, status_prev)
         if m == line.start:
             self.evaluate(line, state)
             line.waited = 0 if self.pready_q else 1
@@ -374,8 +379,9 @@ class TopModel:
             return
         self.evaluate(line, state)
 
-    def read_value(self, address, cir):
-        """(PSLVERR, PRDATA) of a read from the state before the edge."""
+    def read_value(self, address, state):
+        """(PSLVERR, PRDATA) of a read from the flops as they are before the edge."""
+        cir, busy, _, status = state
         mapped, core_register = self.decode(address)
         if not mapped:
             return 1, 0
@@ -384,12 +390,12 @@ class TopModel:
         if address == ID:
             return 0, 0x43505200 | self.n_tiles
         if address == APPLY:
-            return 0, 1 if (self.apply_req or self.ack_p2) else 0
+            return 0, busy
         if address == STATUS:
-            count, lock, ready = self.status
+            count, lock, ready = status
             return 0, (ready & 1) | ((lock & 1) << 1) | ((cir & 1) << 2)
         if address == SLIP_COUNT:
-            return 0, self.status[0] & 0xFFFF
+            return 0, status[0] & 0xFFFF
         return 0, self.shadows[address]
 
     def decode(self, address):
@@ -404,10 +410,10 @@ class TopModel:
         return False, False
 
     def evaluate(self, line, state):
-        cir, busy, clear_busy = state
+        cir, busy, clear_busy, _ = state
         address = line.address
         if line.kind == "read":
-            error, data = self.read_value(address, cir)
+            error, data = self.read_value(address, state)
             self.pready_q = 1
             self.prdata_q = data
             self.pslverr_q = error
