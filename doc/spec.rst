@@ -325,24 +325,35 @@ A request that is pending across a core reset is served after the post-reset
 load, with ``R = Q + N_PH + 10`` (the first idle cycle). STATUS.ready reads 1
 from cycle ``C`` of the post-reset load.
 
-APB reset. ``presetn`` resets the shadows, the request flag and the ``pclk``
-side of every handshake. It does not touch the core or the symbol stream.
+Handshake flops. Each four-phase handshake has one sending flop on each side:
+the apply request and the slip-count clear request on ``pclk``, their
+acknowledges on ``clk``; the snapshot request on ``clk`` and its acknowledge
+on ``pclk``. A sending flop is never cleared by its own domain's reset alone.
+It clears only while both domains are in reset: a ``clk`` sender while the
+core reset is active and the APB reset, synchronised into ``clk`` by two
+flops, is active; a ``pclk`` sender while the APB reset is active and the
+core-in-reset flag is set. Otherwise it keeps following its handshake through
+a reset of its own domain. At power-on both resets must be asserted together
+for at least four ``pclk`` cycles.
 
-One domain alone. Neither reset alone makes or loses an event, and busy always
-clears:
+Core reset alone. The ``clk`` side of every handshake keeps running. An apply
+that the core had not finished is served again after the post-reset load (the
+shadows are still held); an acknowledge already set completes its four phases.
+The snapshot request keeps its data held until its acknowledge returns, and
+during the reset the core sends the reset values of the status.
 
-* ``rst_n`` during an apply: the acknowledge clears with the core. After the
-  reset the core sees the request still set, serves it from the shadows, and
-  acknowledges it.
-* ``presetn`` during an apply: the request clears. If the core has already
-  copied the shadows it finishes and acknowledges; it then sees the request
-  low and clears the acknowledge. If it has not, the request is dropped with
-  the rest of the APB state, and no apply of reset shadows takes place.
-* Status snapshots use the same four-phase handshake in the other direction,
-  so a ``presetn`` pulse or a core reset never freezes STATUS or SLIP_COUNT.
+APB reset alone. ``presetn`` resets every ``pclk`` register but the sending
+flops and the shadows. The APB domain stays in reset (``PREADY`` low) after
+the synchroniser releases, until no apply is busy. The shadows take their
+reset values in the first cycle of the APB reset in which no apply is busy,
+so an apply in flight always completes with the shadows it was issued with,
+and the core never copies shadows that are changing. A slip-count clear in
+flight also completes. ``presetn`` does not touch the core or the symbol
+stream.
 
-A core-in-reset flag, the core's reset synchronised into ``pclk``, drives
-STATUS bit 2 and the errors above.
+Neither reset alone therefore makes or loses an event, and busy always
+clears. A core-in-reset flag, the core's reset synchronised into ``pclk``,
+drives STATUS bit 2 and the errors above.
 
 Status and slip-count clear
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
