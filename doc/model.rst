@@ -90,7 +90,7 @@ alone neither makes nor loses a request. The snapshot's held data keeps its
 value over a core reset, because ``pclk`` may still be loading it when the
 reset drops the request. A ``pclk`` edge just after a core reset starts can
 therefore load the last snapshot from before the reset. The flag clears the
-copy two edges later.
+copy from the third ``pclk`` edge after the reset starts.
 
 Readings of open points
 -----------------------
@@ -317,8 +317,8 @@ Bench vectors
 -------------
 
 ``python3 model/gen_cases.py`` writes all runs in 85 to 96 s. Two runs from
-clean copies of the package gave the same 80 files byte for byte. It stops with an
-error when a run does not show what it must. The tree is 6.6 MB.
+clean copies of the package gave the same 80 files byte for byte. It stops
+with an error when a run does not show what it must. The tree is 6.6 MB.
 
 ===========  ======  ================================================================
 top run      cycles  contents and checks
@@ -375,29 +375,29 @@ is counted (the count reads 0) and apart from it, APPLY under ``rst_n`` alone
 and under ``presetn`` alone, and the fact that latencies 10 to 24 all give
 different outputs.
 
-Four tests cover the readings of the APB slave and the status copy:
+Four tests, in the classes ``ReadsAtTheEdge`` and ``StatusOverCoreReset``,
+cover the readings of the APB slave and the status copy:
 
-======================================================  ==========================================
-test                                                    read and answer
-======================================================  ==========================================
-``ReadsAtTheEdge.test_apply_busy_at_its_end``           APPLY at the edge where busy falls: 1;
-                                                        one edge later: 0
-``ReadsAtTheEdge.test_status_at_a_snapshot_load``       STATUS at the edge that loads the first
-                                                        snapshot with ready: 0x0; one edge later:
-                                                        0x1
-``StatusOverCoreReset.test_first_read_after_the_flag``  STATUS after a 1-cycle and a 10-cycle
-``_clears``                                             ``rst_n`` pulse, with ready set before:
-                                                        0x4 with PSLVERR in the second cycle after
-                                                        the pulse, 0x0 in the third
-``StatusOverCoreReset.test_snapshot_held_over_a``       ``rst_n`` falls just before a snapshot
-``_core_reset``                                         load; the load takes the data from before
-                                                        the reset, and a STATUS read before the
-                                                        flag is set gives 0x1
-======================================================  ==========================================
+==========================================  =============================================
+test                                        read and answer
+==========================================  =============================================
+``test_apply_busy_at_its_end``              APPLY at the edge where busy falls: 1. One
+                                            edge later: 0.
+``test_status_at_a_snapshot_load``          STATUS at the edge that loads the first
+                                            snapshot with ready: 0x0. One edge later: 0x1.
+``test_first_read_after_the_flag_clears``   STATUS after a 1-cycle and a 10-cycle
+                                            ``rst_n`` pulse, with ready set before: 0x4
+                                            with PSLVERR two cycles after the cycle in
+                                            which ``rst_n`` rises, 0x0 three cycles after.
+``test_snapshot_held_over_a_core_reset``    ``rst_n`` falls just before a snapshot load.
+                                            The load takes the data from before the
+                                            reset, and a STATUS read before the flag is
+                                            set gives 0x1.
+==========================================  =============================================
 
-The first three fail on the model as it was before these readings (after-edge
-reads, no clear of the copy). The fourth needs a record that the earlier model
-did not keep, and its fault is checked by the mutation below.
+With the previous ``top.py`` (reads after the edge, no clear of the copy) the
+first three fail. The fourth needs a record that the previous ``top.py`` did
+not keep, and the mutation below checks its fault.
 
 ``python3 model/mutations.py`` applies 32 deliberate faults, one at a time,
 to a copy of the package and runs the tests named for each. Ten of them break
@@ -409,7 +409,7 @@ ignored. Four put back the earlier control path one piece at a time: APPLY
 busy read after the edge, STATUS read after the edge, a status copy that the
 core-in-reset flag does not clear, and snapshot data that a core reset
 clears. Each of the 30 tests fails under at least one fault, and in the last
-run every one of the 37 named test failures happened (35 s).
+run every one of the 37 named test failures happened (31 s).
 
 Not done
 --------

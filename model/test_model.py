@@ -411,8 +411,8 @@ class StatusOverCoreReset(unittest.TestCase):
         model, _, _ = run_script(4000, lambda script: [])
         load = next(m for m, _ in model.snapshot_loads if m > 300)
 
-        # The reset falls just before a load, after the core has cleared, and
-        # the flag is not yet set at the read.
+        # rst_n falls in the pclk cycle before a load, so the core has cleared
+        # when the copy loads, and the flag is not yet set at the read.
         model, answer = self.reset_then_read(load - 1, None, load + 1)
         self.assertIn((load, (0, 0, 1)), model.snapshot_loads)
         self.assertEqual(answer, (0x1, 0))
