@@ -25,6 +25,7 @@ help:
 test:
 	@status=0; \
 	$(MAKE) model-test || status=1; \
+	$(MAKE) xcheck || status=1; \
 	$(MAKE) function-checks || status=1; \
 	$(MAKE) early-checks || status=1; \
 	exit $$status

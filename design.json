@@ -57,9 +57,9 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/gen_cases.py",
-  "macros": [],
+  "macros": ["cpr_tile"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/cpr_top.func.sdc"]},
+  "flow": {"config": "flow/top.mk", "sdc": ["constraints/cpr_top.func.sdc"]},
   "goal": null,
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1,2 +1,2 @@
 [power]
-workload = "test=random"           # random symbols with idle gaps and offset changes, the tile's busiest run
+workload = "test=qam"              # a valid pair in every cycle, as in the top's sustained workload

@@ -24,3 +24,10 @@ tools-present:
 	@for program in $(SYNTH) $(PNR) openroad signoff python3; do \
 	    command -v $$program > /dev/null || { echo "$$program is not installed" >&2; exit 1; }; \
 	done
+
+# FOUR-STATE CHECK
+# The simulator's own model of the kit clock gate stands first; sign-off brings its own.
+XCHECK_FILES = tb/ICGx1_ASAP7_75t_L.sv $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') tb/cpr_top_xcheck_tb.sv
+.PHONY: xcheck
+xcheck:
+	$(SIM) sim --threads $(THREADS) --timescale 1ns/100fs $(XCHECK_FILES) --top cpr_top_xcheck_tb --seed 1
