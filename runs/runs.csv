@@ -12,3 +12,4 @@ top-place-3,cpr_top,2026-12-19,placement,43.6,0.0,,,not routed,3643.5,top_place_
 top-place-4,cpr_top,2026-12-19,placement,44.0,0.0,,0.0964,not routed,3759.2,top_place_1.rst
 top-fp12,cpr_top,2026-12-19,power grid (N_TILES 12),,,,,,,top_own_checks.rst
 top-place-5,cpr_top,2026-12-19,placement,34.8,0.0,,0.0986,not routed,3812.6,top_place_1.rst
+tile-route-1,cpr_tile,2026-12-19,routed and signed off (SIGNOFF PASS),29.5,0.0,8.4 (FF extracted),0,0,2518.8,tile_route_1.rst

@@ -32,3 +32,29 @@ On the real tile-place-1 results the same scripts give: 14,268 cells within
 the limit of 52,000; SLVT 9.7 % against 32 %; starting utilization 57.80 %
 (scan-swapped netlist, within 0.5 of 58 %); all 15 floorplan and scan checks
 pass.
+
+Checks of the routed tile's abstract
+------------------------------------
+
+Two checks were added with tile-route-1 and each was seen to fail once.
+
+==============================  ==============================================  =================================
+check                           bad input                                       result
+==============================  ==============================================  =================================
+``lef_pin_check.py``            LEF with ``cfg_apply`` moved to x = 30 um,      3 of 4 checks fail (below)
+                                ``cfg_cos[0]`` 14 nm off its track and a VDD
+                                strap on M4
+``lef_pin_check.py``            LEF with ``cfg_apply`` half a track from        2 of 4 checks fail
+                                ``clk``
+``flow/tile/pin_reach.tcl``     the tile placed at 10.0 um, off the 0.048 um    DRT-0073 on 25 pins, exit 1
+                                track grid
+==============================  ==============================================  =================================
+
+The first damaged LEF gave::
+
+    FAIL  279 signal pins on M4 at the east edge ['cfg_apply']
+    FAIL  signal pins on the 0.048 um tracks of M4 ['cfg_cos[0]']
+    FAIL  2 supply pins on M5 alone ['VDD']
+
+On the real abstract of tile-route-1 all four checks pass, and the pin reach
+test routes all 279 pins with no router violation and no wiring fault.
