@@ -9,6 +9,7 @@ include tools/tools.mk
 include flow/tile.mk
 -include flow/top.mk
 -include flow/verify.mk
+-include flow/flat.mk
 
 .PHONY: help test cases model-test function-checks early-checks top
 

@@ -62,12 +62,14 @@ SLIP_COUNT written while a clear is in flight          PREADY low until the firs
 slip counted in the cycle the clear arrives            the clear wins: the count reads 0
 STATUS or SLIP_COUNT read while a snapshot changes     the snapshot held at the setup edge: the old or
                                                        the new one, each consistent in itself
-``rst_n`` asserted during an apply in flight           the core serves the request after its reset and
-                                                       acknowledges it; busy clears
-``presetn`` asserted during an apply in flight         request cleared; if the core had copied the
-                                                       shadows it finishes that apply, otherwise no
-                                                       apply takes place; busy clears
+``rst_n`` asserted during an apply in flight           an apply the core had not finished is served
+                                                       again after the post-reset load; busy clears
+``presetn`` asserted during an apply in flight         the apply completes with the shadows it was
+                                                       issued with; the shadows then reset; PREADY
+                                                       stays low until then
+``presetn`` during a slip-count clear in flight        the clear completes
 access while ``pclk`` logic is still in reset          PREADY low until the reset synchroniser releases
+                                                       and no apply is busy
 APPLY, STATUS or SLIP_COUNT in core reset             PSLVERR (STATUS returns 0x4); nothing changes
 APPLY just before the core-in-reset flag rises        the request stands and is served after the reset
 ====================================================  ====================================================

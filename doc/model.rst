@@ -66,31 +66,60 @@ The control path is modelled flop by flop:
 group                  flops and rules
 =====================  ==========================================================
 reset synchronisers    two flops cleared asynchronously, then a plain flop;
-                       ``core_rst`` and ``apb_rst`` come from the plain flops
-apply, ``pclk`` side   ``apply_req`` set by a completed APPLY write, cleared by
-                       ``presetn`` or when the acknowledge's second synchroniser
-                       flop is high; busy = ``apply_req`` or that flop
+                       ``core_rst`` and ``apb_rst`` come from the plain flops;
+                       ``apb_rst`` stays set while APPLY is busy
+handshake senders      ``apply_req``, the clear request and the snapshot
+                       acknowledge (``pclk``); ``apply_ack``, the clear
+                       acknowledge and the snapshot request (``clk``); each
+                       clears only while both domains are in reset
+apply, ``pclk`` side   ``apply_req`` set by a completed APPLY write, cleared
+                       when the acknowledge's second synchroniser flop is high;
+                       busy = ``apply_req`` or that flop
 apply, ``clk`` side    request synchroniser (two flops, no reset); sequencer
-                       with R, C = R + N_PH + 8, ``apply_ack`` set at C + 2 and
-                       cleared after the core sees the request low
-status snapshot        core loads ``{count, lock, ready}`` and raises its
-                       request; ``pclk`` captures and acknowledges; level
-                       four-phase, one refresh every 6 ``pclk`` cycles; the
-                       held data has no reset; the ``pclk`` copy clears while
-                       the core-in-reset flag is set
+                       with R, C = R + N_PH + 8; a done flop in C + 1 sets
+                       ``apply_ack`` at C + 2; cleared after the core sees the
+                       request low
+shadows                reset at each ``pclk`` edge with ``apb_rst`` set and
+                       busy low, so never while an apply is busy
+status snapshot        core loads ``{count, lock, ready}`` (zeros while in
+                       reset) and raises its request; ``pclk`` captures and
+                       acknowledges; level four-phase, one refresh every 6
+                       ``pclk`` cycles; the held data has no reset; the ``pclk``
+                       copy clears while ``apb_rst`` or the core-in-reset flag
+                       is set
 slip-count clear       level four-phase from ``pclk``; the count clears at the
-                       edge after the core sees the request
+                       edge after the core sees the request, unless the core is
+                       in reset
+both-reset terms       ``clk``: ``core_rst`` and ``apb_rst`` through two ``clk``
+                       flops; ``pclk``: ``apb_rst`` and the core-in-reset flag
 core-in-reset flag     ``core_rst`` through two ``pclk`` flops with no reset
-APB slave              registered PREADY, PRDATA and PSLVERR
+APB slave              registered PREADY, PRDATA and PSLVERR, cleared by
+                       ``apb_rst``
 =====================  ==========================================================
 
-No synchroniser data flop has a reset. Each receiver therefore follows the
-sender again within two edges after either reset, and a reset of one domain
-alone neither makes nor loses a request. The snapshot's held data keeps its
-value over a core reset, because ``pclk`` may still be loading it when the
-reset drops the request. A ``pclk`` edge just after a core reset starts can
-therefore load the last snapshot from before the reset. The flag clears the
-copy from the third ``pclk`` edge after the reset starts.
+No synchroniser flop has a reset, and no sending flop is cleared by its own
+domain's reset alone. Through a reset of one domain every handshake therefore
+runs on, and neither reset alone makes or loses a request. After a core reset
+alone, an apply whose done flop was set before the first clearing edge is
+acknowledged and not served again. An apply caught earlier is served again
+after the post-reset load. The snapshot request keeps its period through a
+core reset, and its held data changes only when the handshake is idle. A
+``pclk`` edge just after a core reset starts can therefore load the last
+snapshot from before the reset. The flag clears the copy from the third
+``pclk`` edge after the reset starts.
+
+After ``presetn`` alone, ``apb_rst`` is held in the plain flop of the APB
+reset synchroniser (``rst <= ~release | (rst & busy)``) until APPLY busy is
+low. The shadows take their reset values at the edge that ends the first cycle
+of the reset with busy low. That edge is also the one at which ``apb_rst``
+falls once the synchroniser has released, so the first access after the
+reset sees the reset shadows. An apply in flight completes with the shadows it
+was issued with, also when the core copies them only after ``presetn`` has
+fallen. When both resets are asserted, each side clears its senders once its
+own reset and its synchronised view of the other are set. At power-on, from
+any start state of the synchronisers, this is at the latest the eighth ``clk``
+edge (7 ns) and the third ``pclk`` edge (25 ns), inside the four ``pclk``
+cycles that the vectors hold both resets low.
 
 Readings of open points
 -----------------------
@@ -121,7 +150,7 @@ given, and the bench vectors depend on the readings marked (V).
    load runs first) starts when the sequencer is idle. The sequencer is busy
    from R to C + 1, so a request pending over a core reset has
    R = Q + N_PH + 10. The shadows are copied at the edge that ends cycle R.
-   (V: ``reset_core``.)
+   (V: ``reset_core``, ``reset_apb``.)
 #. The acknowledge clears at the edge after the first cycle, from C + 2 on, in
    which the request synchroniser shows the request low. (V: APPLY busy reads
    only away from the end of busy.)
@@ -133,22 +162,29 @@ given, and the bench vectors depend on the readings marked (V).
    returns the old value. While PREADY is low they are registered again at
    every access-phase edge until PREADY rises. The transfer completes at the
    next edge, where the write takes effect. A setup phase while the ``pclk``
-   domain is in reset is evaluated at the first edge out of reset. (V)
+   domain is in reset is evaluated at the first edge out of reset, the held
+   reset included. A transfer whose access phase is the first cycle of an APB
+   reset completes on the bus with the answer already registered, but its
+   write takes no effect. (V, except the last case, which the script cannot
+   make because it never places a reset inside a transfer.)
 #. An access that errors never waits, even if busy: for example an APPLY
    write while the core is in reset answers PSLVERR at once. Error responses
    return PRDATA 0, except the STATUS read in core reset (0x4). An APPLY read
    in core reset answers PSLVERR. (V: ``apb``, ``reset_core``.)
 #. The ``pclk`` copy of the snapshot clears at every edge at which the
-   core-in-reset flag is set, as the reset of ``pclk`` clears it. The first
+   core-in-reset flag is set, as the APB reset clears it. The first
    STATUS or SLIP_COUNT read after the flag clears therefore returns 0 until
    a snapshot from after the reset has loaded, and never status from before
    the reset. (V: none. The reads after a core reset come at least 250
    ``clk`` cycles after the status last changed.)
 #. The core-in-reset flag lags by two ``pclk`` edges. An access in the first
    ``pclk`` cycle after ``rst_n`` falls is not yet refused, and an APPLY
-   written then is served after the core reset, or dropped by a ``presetn``
-   pulse. An access in the first cycle after ``rst_n`` rises still answers
-   PSLVERR. (V: ``reset_apb``, ``reset_core``, ``apb``.)
+   written then is served after the core reset. It is dropped only when
+   ``presetn`` meets the reset while the flag is set. An access in the first
+   cycle after ``rst_n`` rises still answers PSLVERR. An APPLY in the first
+   cycle after the flag clears is accepted and, arriving during the post-reset
+   load, is served at Q + N_PH + 10. (V: ``reset_apb``, ``reset_core``,
+   ``apb``.)
 #. A core reset clears every core register, SLIP_COUNT, the lock run, the
    NCO, the integrator and the tracker (``th`` 0, ``fa`` 0, armed) included.
    (V)
@@ -173,8 +209,36 @@ given, and the bench vectors depend on the readings marked (V).
    has acted.
 #. APB script timing: a line starts at least two ``pclk`` cycles after the
    previous transaction completed, or four after one that waited. A reset
-   line starts at least one cycle after the line before. Operation 0x07 marks
-   every write whose PREADY is low in the first access cycle.
+   line starts at least one cycle after the line before, or in the cycle in
+   which the transfer before it completes when it is marked so. Such a reset
+   changes at the falling edge at which the bench returns the bus to idle.
+   Operation 0x07 marks every write whose PREADY is low in the first access
+   cycle.
+#. Both-reset terms. The APB reset in both conditions is the plain flop of
+   the APB reset synchroniser, hold included. The ``clk`` side takes it
+   through its own two-flop synchroniser and clears its senders while that
+   and ``core_rst`` are set. The ``pclk`` side clears its senders while it
+   and the core-in-reset flag are set. (V: ``reset_apb``.)
+#. The APB reset is held in the plain flop, ``rst <= ~release | (rst &
+   busy)``. A ``presetn`` pulse with no apply busy is therefore as long as
+   before. With an apply busy it ends at the edge after the first cycle with
+   busy low, which is also the edge that resets the shadows. (V:
+   ``reset_apb``.)
+#. While the core is in reset, the snapshot carries zeros, from the first
+   reset cycle on, and its request keeps running. The ports do not show it,
+   because the flag clears the copy. (V: none.)
+#. The clear acknowledge follows the request through a core reset. A clear
+   that the core sees while in reset does not act (the count is 0 already),
+   but it is acknowledged and is not made again after the reset. (V:
+   ``reset_core``.)
+#. The acknowledge is set at C + 2 from a done flop that is set at the edge
+   that starts C + 1 and cleared by the core reset. An apply whose done flop
+   is set before the first clearing edge of a core reset is acknowledged,
+   even in reset, and is not served again. An apply stopped earlier is served
+   again after the post-reset load. (V: ``reset_core``.)
+#. Power-on. Both resets are low from time 0. ``rst_n`` rises at the falling
+   edge inside ``pclk`` cycle 3 (40 ns, four ``pclk`` cycles) and ``presetn``
+   one cycle later. (V: every top run.)
 
 True slips are counted against the stimulus carrier. The recovered phase of a
 delayed pair is the NCO phase that derotated it plus the mean of its two
@@ -316,9 +380,12 @@ the SNR recovers, and the run ends unlocked, as this one does.
 Bench vectors
 -------------
 
-``python3 model/gen_cases.py`` writes all runs in 85 to 96 s. Two runs from
-clean copies of the package gave the same 80 files byte for byte. It stops
+``python3 model/gen_cases.py`` writes all runs in 107 s. Two runs, one from
+a clean copy of the package, gave the same 80 files byte for byte. It stops
 with an error when a run does not show what it must. The tree is 6.6 MB.
+The reset runs place a few lines from a first pass of the model (an access
+in the first cycle after a reset, a pulse just after an acknowledge or a
+snapshot request) and then check that the second pass hit that case.
 
 ===========  ======  ================================================================
 top run      cycles  contents and checks
@@ -333,12 +400,23 @@ latency       4,000  1.5° phase step at pair 2,000; ``lat_10`` to ``lat_24`` al
 apply        12,000  gains, offset table and QAM mode changed mid-stream; APPLY while
                      busy (0x07); shadow write while busy (0x07); APPLYs and writes
                      with no valid input complete; hold on and off
-reset_core   12,000  ``rst_n`` after one and after two APPLYs, during an APPLY in
-                     flight (served after the reset), and during the post-reset
-                     load; accesses in reset and in the first cycle after
-reset_apb    10,000  ``presetn`` after one, two and four APPLYs, during an APPLY the
-                     core has copied, and with an APPLY the core could not serve
-                     (dropped); the first access after each pulse waits
+reset_core   12,000  ``rst_n`` after one and after two APPLYs; in the cycle after an
+                     APPLY completes (served again at Q + N_PH + 10); an APPLY in the
+                     first cycle after the core-in-reset flag clears (served at
+                     Q + N_PH + 10); one-cycle pulses just after an acknowledge is
+                     set (not served again), with the snapshot request high, and with
+                     a SLIP_COUNT clear in flight (one clear); pulses during the
+                     post-reset load; accesses in reset and in the first cycle
+                     after; the snapshot requests rise on the same ``clk`` edges as
+                     in a run with no reset
+reset_apb    10,000  ``presetn`` after one, two and four APPLYs; in the cycle after an
+                     APPLY completes, with the core copying before the reset; during
+                     the post-reset load of a core reset, with the APPLY copied after
+                     ``presetn`` (served with KP 100); both held in reset until busy
+                     clears; a SLIP_COUNT clear across ``presetn`` (two clears for two
+                     writes); ``presetn`` while the core is in reset (request
+                     dropped); one access in the first cycle after a held reset and
+                     others that wait for it
 flat          7,000  600 pairs of zeros and 600 of railed pairs: phase error 0 inside
                      each burst, lock lost 128 pairs into it and low at its end, no
                      slip
@@ -361,8 +439,9 @@ tile runs are ``config``, ``ties``, ``saturation``, ``qam``, ``gaps``,
 Tests
 -----
 
-``python3 -m unittest discover model`` runs 30 tests in 13 to 16 s (three
-runs on a machine with a load average of about 6 on 15 cores). They cover
+``python3 -m unittest discover -s model -t .`` runs 38 tests in 11.7 to
+13.6 s (three runs on a machine with a load average of about 4 on 15
+cores). They cover
 the sine and cosine table, the rotation sign, the slicer in both modes with
 saturation, the window against a brute-force sum, ties, the outward offset
 order, zero and railed input, and zero input that never sets lock. They cover
@@ -399,7 +478,43 @@ With the previous ``top.py`` (reads after the edge, no clear of the copy) the
 first three fail. The fourth needs a record that the previous ``top.py`` did
 not keep, and the mutation below checks its fault.
 
-``python3 model/mutations.py`` applies 32 deliberate faults, one at a time,
+Eight tests in ``HandshakesOverResets`` cover the handshakes over resets.
+They read flop traces of an idle run, taken after every edge of both clocks:
+
+===========================================  ===============================================
+test                                         case and outcome
+===========================================  ===============================================
+``test_presetn_during_an_apply``             ``presetn`` in the cycle after an APPLY
+                                             completes: the apply completes with KI 60,
+                                             ``apply_req`` falls only on its acknowledge,
+                                             the shadows reset at the edge after busy
+                                             clears, and a read issued meanwhile waits
+                                             and returns the reset KI
+``test_rst_n_before_the_apply_finished``     ``rst_n`` in the cycle after an APPLY
+                                             completes: served again at Q + N_PH + 10,
+                                             acknowledged once
+``test_rst_n_after_the_acknowledge``         ``rst_n`` just after ``apply_ack`` rises:
+                                             the acknowledge completes in reset, one
+                                             apply, the core keeps the reset settings
+``test_short_rst_n_pulse_mid_snapshot``      a 1-cycle pulse with the snapshot request
+                                             high and an 8-cycle pulse: the requests
+                                             rise on the same edges as with no reset,
+                                             carry zeros while in reset, and no request
+                                             rises while ``pclk`` takes the data
+``test_clear_across_presetn``                ``presetn`` in the cycle after a
+                                             SLIP_COUNT write: the request falls only on
+                                             its acknowledge; the next write clears again
+``test_clear_across_rst_n``                  ``rst_n`` in the cycle after a SLIP_COUNT
+                                             write: the acknowledge runs on in reset, and
+                                             two writes give two clears
+``test_both_resets_clear_everything``        both resets over a pending APPLY: every
+                                             sender is 0 after each edge with both
+                                             resets set, no apply, reset shadows
+``test_power_on_from_any_sender_state``      every sender and synchroniser flop 1 at
+                                             time 0: nothing is served after power-on
+===========================================  ===============================================
+
+``python3 model/mutations.py`` applies 38 deliberate faults, one at a time,
 to a copy of the package and runs the tests named for each. Ten of them break
 the lock detector or the clear: lock by the run alone (the earlier rule),
 lock set from the miss count, ``>`` for ``>=``, a loss limit of 127 or 129, a
@@ -408,22 +523,43 @@ clear in the other order, a slip kept over a clear, and a clear that is
 ignored. Four put back the earlier control path one piece at a time: APPLY
 busy read after the edge, STATUS read after the edge, a status copy that the
 core-in-reset flag does not clear, and snapshot data that a core reset
-clears. Each of the 30 tests fails under at least one fault, and in the last
-run every one of the 37 named test failures happened (31 s).
+clears. Four put back the earlier reset rules one piece at a time: ``pclk``
+senders cleared by ``presetn`` alone, shadows reset at the start of the APB
+reset, an APB reset that is not held while busy, and ``clk`` senders cleared
+by a core reset alone. Two leave the senders uncleared in a reset of both
+domains, one for each side. Each of the 38 tests fails under at least one
+fault, and in the last run every one of the 48 named test failures happened
+(39 s). Two tests also pass with the earlier rules, which served an
+unfinished apply again and cleared the senders in a reset of both domains as
+well. Other faults check them: ``test_rst_n_before_the_apply_finished`` a
+sequencer that starts only on a new request, and
+``test_both_resets_clear_everything`` the last two faults.
 
 Not done
 --------
 
 * The model is compared with the RTL only through the bench vectors.
-  ``signoff run signoff/cpr_top.toml --only bench`` passed all 11 top runs
-  with the vectors of this model, which are the same files byte for byte as
-  before the readings of the APB slave and the status copy were changed.
+  ``signoff run signoff/cpr_top.toml --only bench`` passed all 15 items (the
+  11 top runs and the checks of the DUT, clocks and reset) on the RTL with
+  the revised reset rules. The tile bench was not run, because the tile
+  vectors did not change. The same command on the RTL before that change,
+  with the new vectors, failed ``reset_core`` at cycle 6,819 and
+  ``reset_apb`` at cycle 7,000. Each is shortly after the switch of an APPLY
+  that the earlier rules serve twice (``reset_core``) or drop
+  (``reset_apb``). These two failures were not traced further. The other
+  nine top runs changed only in their APB scripts, through the later
+  power-on release, and pass on both.
 * The lock limit was checked on seeds 1 to 8 of both reference runs only.
   The longest bad stretch in them is 54 pairs, against the limit of 128.
 * The causes in the slip section were read from traces of the three seeds
   whose counts differ. The other 29 stress runs were not traced.
 * ``N_TILES`` other than 16 and ``CTRL.enable`` 0 are modelled but not
   covered by a bench run.
-* The vectors still avoid reading at the end of busy, at a snapshot load
-  and in the first cycles after a core reset. The bench therefore does not
-  check those answers, and only the unit tests above hold the model to them.
+* The vectors still avoid reading at the end of busy, at a snapshot load,
+  and STATUS or SLIP_COUNT within 250 ``clk`` cycles of a change, also after
+  a core reset. The bench therefore does not check those answers, and only
+  the unit tests above hold the model to them.
+* A write whose access phase is the first cycle of an APB reset, and the
+  snapshot data in the first cycle of a core reset, are modelled as the RTL
+  has them but are not reached by any test or vector. With the bench's edge
+  times the core reset never starts in the cycle of a snapshot load.

@@ -269,7 +269,7 @@ effect at the edge that ends the access phase with ``PREADY`` high.
 low until the cause clears:
 
 * the ``pclk`` domain is still in reset (``presetn`` released but not yet
-  through its synchroniser),
+  through its synchroniser, or an apply still busy, see "APB reset alone"),
 * a write to APPLY or to a shadow register while an apply is in flight
   (``APPLY`` busy), so the shadows never change while the core copies them,
 * a write to SLIP_COUNT while the previous clear is in flight.

@@ -86,13 +86,16 @@ class Script:
     def apply(self, cycle, note=""):
         return self.write(cycle, APPLY, 1, note=note or "apply")
 
-    def rst_n(self, cycle, level):
-        return self.add(Line("rst_n", cycle=cycle, level=level))
+    def rst_n(self, cycle, level, at_completion=False):
+        return self.add(Line("rst_n", cycle=cycle, level=level, at_completion=at_completion))
 
-    def presetn(self, cycle, level):
-        return self.add(Line("presetn", cycle=cycle, level=level))
+    def presetn(self, cycle, level, at_completion=False):
+        return self.add(Line("presetn", cycle=cycle, level=level, at_completion=at_completion))
 
-    def release_resets(self, cycle=1):
+    def release_resets(self, cycle=3):
+        # Both resets start low at time 0. rst_n rises at the pclk falling edge
+        # inside cycle 3 (40 ns) and presetn a cycle later, so both are low
+        # together for the four pclk cycles that power-on needs.
         self.rst_n(cycle, 1)
         self.presetn(cycle, 1)
 

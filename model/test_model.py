@@ -11,11 +11,12 @@ import numpy as np
 from model.fixed import (COS_TABLE, QUARTER, SIN_TABLE, default_offset, distance, offset_cos_sin,
                          pack_pair, rotate, slice_error)
 from model.loop import LOCK_LOSS_PAIRS, Loop, SlipDetector
-from model.settings import (APPLY, KI, KP, LOCK_CFG, SHADOW_RESET, STATUS, offset_address, reset_shadows,
+from model.settings import (APPLY, KI, KP, LOCK_CFG, SHADOW_RESET, SLIP_COUNT, STATUS, offset_address,
+                            reset_shadows,
                             settings_from_shadows)
 from model.stimulus import Stimulus, qam_levels
 from model.streams import Script, Stream, continuous
-from model.top import TopModel, select_winners
+from model.top import TopModel, clk_time, pclk_time, reset_time, select_winners
 from model.window import WindowBank
 
 
@@ -327,6 +328,229 @@ class ApplyUnderResets(unittest.TestCase):
         self.assertEqual([(a["settings"].kp, a["settings"].ki) for a in model.applies],
                          [(44, 48), (40, 60)])
         self.assertEqual(model.apply_req, 0)
+
+
+PCLK_NAMES = ("apply_req", "clr_req", "snap_ack", "apb_rst", "ps2", "cir2", "ack_p2", "cack_p2")
+CLK_NAMES = ("apply_ack", "clr_ack", "snap_req", "core_rst", "prs_c2")
+SENDERS = ("apply_req", "clr_req", "snap_ack", "apply_ack", "clr_ack", "snap_req")
+
+
+def traced_run(cycles, build, start_state=None):
+    """Idle run with flop traces: the values after every pclk and every clk edge."""
+    script = Script()
+    script.release_resets()
+    lines = build(script)
+    script.end()
+    model = TopModel(16)
+    for name, value in (start_state or {}).items():
+        setattr(model, name, value)
+    pclk_trace = {}
+    clk_trace = {}
+    pclk_edge = model.pclk_edge
+    clk_edge = model.clk_edge
+
+    def traced_pclk_edge(m):
+        pclk_edge(m)
+        state = {name: getattr(model, name) for name in PCLK_NAMES}
+        state["busy"] = 1 if (model.apply_req or model.ack_p2) else 0
+        state["ki"] = model.shadows[KI]
+        pclk_trace[m] = state
+
+    def traced_clk_edge(k):
+        clk_edge(k)
+        clk_trace[k] = {name: getattr(model, name) for name in CLK_NAMES}
+
+    model.pclk_edge = traced_pclk_edge
+    model.clk_edge = traced_clk_edge
+    stream = Stream(cycles)
+    model.run(cycles, stream.valid, stream.data, script.lines, stream.carrier)
+    return model, lines, pclk_trace, clk_trace
+
+
+def first_cycle_after(trace, start, name, value):
+    return next(m for m in sorted(trace) if m >= start and trace[m][name] == value)
+
+
+class HandshakesOverResets(unittest.TestCase):
+    """Sending flops clear only while both domains are in reset."""
+
+    def test_presetn_during_an_apply(self):
+        def build(script):
+            script.write(60, KI, 60)
+            apply = script.apply(0)
+            low = script.presetn(0, 0, at_completion=True)
+            script.presetn(0, 1)
+            return [apply, low, script.read(0, KI), script.read(0, KP)]
+
+        model, (apply, low, ki, kp), pclk, _ = traced_run(1500, build)
+        self.assertEqual(low.start, apply.completed)
+        first_reset = first_cycle_after(pclk, low.start, "apb_rst", 1)
+        self.assertEqual(pclk[first_reset]["busy"], 1)
+
+        # the apply completes with the shadows it was issued with
+        self.assertEqual([a["settings"].ki for a in model.applies], [60])
+        self.assertEqual(len(model.acknowledges), 1)
+        busy_end = first_cycle_after(pclk, first_reset, "busy", 0)
+        self.assertTrue(all(pclk[m]["ki"] == 60 for m in range(apply.completed, busy_end + 1)))
+
+        # the request falls only once its acknowledge is seen, after the reset began
+        fall = first_cycle_after(pclk, apply.completed, "apply_req", 0)
+        self.assertGreater(fall, first_reset)
+        self.assertEqual(pclk[fall - 1]["ack_p2"], 1)
+
+        # the shadows take their reset values after busy has cleared
+        resets = [m for m in model.shadow_resets if m > low.start]
+        self.assertTrue(resets)
+        self.assertEqual(resets[0], busy_end + 1)
+        self.assertEqual(pclk[busy_end + 1]["ki"], SHADOW_RESET[KI])
+
+        # the domain stays in reset past the synchroniser while busy
+        held = [m for m in range(first_reset, busy_end + 2) if pclk[m]["apb_rst"] and pclk[m - 1]["ps2"]]
+        self.assertTrue(held)
+        self.assertEqual(first_cycle_after(pclk, first_reset, "apb_rst", 0), busy_end + 1)
+        self.assertEqual((ki.prdata, ki.pslverr, ki.waited), (SHADOW_RESET[KI], 0, 1))
+        self.assertEqual(ki.completed, busy_end + 3)
+        self.assertEqual(kp.prdata, SHADOW_RESET[KP])
+
+    def apply_and_reset(self, reset_cycle=None):
+        def build(script):
+            script.write(60, KI, 60)
+            apply = script.apply(0)
+            if reset_cycle is None:
+                script.rst_n(0, 0, at_completion=True)
+            else:
+                script.rst_n(reset_cycle, 0)
+            script.rst_n(0, 1)
+            return [apply, script.read(200, APPLY)]
+
+        return traced_run(3000, build)
+
+    def test_rst_n_before_the_apply_finished(self):
+        model, (_, busy), _, clk = self.apply_and_reset()
+        released = [k for k in sorted(clk) if k > 100 and not clk[k]["core_rst"] and clk[k - 1]["core_rst"]]
+        self.assertEqual(len(released), 1)
+        q = released[0]
+        self.assertEqual([(a["R"], a["settings"].ki) for a in model.applies][1:], [(q + 32 + 10, 60)])
+        self.assertEqual(len(model.acknowledges), 1)
+        self.assertEqual(model.settings.ki, 60)
+        self.assertEqual((busy.prdata, busy.pslverr), (0, 0))
+
+    def test_rst_n_after_the_acknowledge(self):
+        model, _, _, _ = self.apply_and_reset(reset_cycle=1000)
+        acknowledge = model.acknowledges[0]
+        low = next(m for m in range(2000) if reset_time(m) > clk_time(acknowledge))
+        self.assertLessEqual(pclk_time(low), clk_time(acknowledge))
+
+        # the acknowledge already set completes its four phases: no second apply
+        model, (_, busy), _, clk = self.apply_and_reset(reset_cycle=low)
+        self.assertEqual(model.acknowledges, [acknowledge])
+        self.assertEqual(len(model.applies), 1)
+        self.assertTrue(any(clk[k]["core_rst"] and clk[k]["apply_ack"] for k in clk))
+        self.assertEqual((busy.prdata, busy.pslverr), (0, 0))
+        self.assertEqual((model.apply_req, model.apply_ack), (0, 0))
+        self.assertEqual(model.settings.ki, SHADOW_RESET[KI])
+
+    def test_short_rst_n_pulse_mid_snapshot(self):
+        reference, _, _, reference_clk = traced_run(5000, lambda script: [])
+
+        # rst_n falls while the request is high
+        def request_high(m):
+            k = next(k for k in sorted(reference_clk) if clk_time(k) > reset_time(m))
+            return reference_clk[k]["snap_req"] and reference_clk[k + 1]["snap_req"]
+
+        low = next(m for m in range(200, 300) if request_high(m))
+        model, _, _, clk = traced_run(5000, lambda script: [script.rst_n(low, 0), script.rst_n(low + 1, 1),
+                                                            script.rst_n(low + 100, 0),
+                                                            script.rst_n(low + 108, 1)])
+        starts = [k for k in sorted(clk) if k > 0 and clk[k]["core_rst"] and not clk[k - 1]["core_rst"]]
+        self.assertEqual(len(starts), 2)
+        self.assertEqual(clk[starts[0]]["snap_req"], 1)
+
+        # the handshake keeps its period
+        self.assertEqual([k for k, _ in model.snapshot_sends], [k for k, _ in reference.snapshot_sends])
+
+        # the core sends the reset values of the status during the reset
+        in_reset = [data for k, data in model.snapshot_sends if clk[k - 1]["core_rst"]]
+        self.assertTrue(in_reset)
+        self.assertTrue(all(data == (0, 0, 0) for data in in_reset))
+
+        # the held data stays unchanged while the pclk side takes it
+        for m, _ in model.snapshot_loads:
+            self.assertFalse([k for k, _ in model.snapshot_sends if pclk_time(m - 2) <= clk_time(k) <= pclk_time(m)])
+
+    def test_clear_across_presetn(self):
+        def build(script):
+            clear = script.write(60, SLIP_COUNT, 0)
+            low = script.presetn(0, 0, at_completion=True)
+            script.presetn(0, 1)
+            return [clear, low, script.write(0, SLIP_COUNT, 0)]
+
+        model, (clear, low, again), pclk, _ = traced_run(1500, build)
+        first_reset = first_cycle_after(pclk, low.start, "apb_rst", 1)
+        self.assertEqual(pclk[first_reset]["clr_req"], 1)
+
+        # the request falls only once its acknowledge is seen
+        fall = first_cycle_after(pclk, clear.completed, "clr_req", 0)
+        self.assertGreater(fall, first_reset)
+        self.assertEqual(pclk[fall - 1]["cack_p2"], 1)
+        self.assertEqual(len(model.clear_events), 2)
+        self.assertLess(clk_time(model.clear_events[0]), pclk_time(first_reset))
+        self.assertEqual((again.pslverr, again.waited), (0, 1))
+
+    def test_clear_across_rst_n(self):
+        def build(script):
+            clear = script.write(60, SLIP_COUNT, 0)
+            script.rst_n(0, 0, at_completion=True)
+            script.rst_n(0, 1)
+            return [clear, script.write(200, SLIP_COUNT, 0)]
+
+        model, (clear, again), _, clk = traced_run(3000, build)
+        self.assertTrue(any(clk[k]["core_rst"] and clk[k]["clr_ack"] for k in clk))
+
+        # one clear for each write, none made again after the reset
+        self.assertEqual(len(model.clear_events), 2)
+        self.assertLess(clk_time(model.clear_events[0]), pclk_time(clear.completed + 1))
+        self.assertGreater(clk_time(model.clear_events[1]), pclk_time(again.completed))
+        self.assertEqual((again.pslverr, again.waited), (0, 0))
+
+    def both_resets(self, start_state=None):
+        def build(script):
+            script.write(60, KI, 60)
+            clear = script.write(0, SLIP_COUNT, 0)
+            script.rst_n(0, 0, at_completion=True)
+            script.apply(0)
+            script.presetn(0, 0, at_completion=True)
+            script.rst_n(0, 1)
+            script.after(4)
+            script.presetn(0, 1)
+            return [clear, script.read(300, APPLY), script.read(0, KI), script.read(0, STATUS)]
+
+        return traced_run(4000, build, start_state)
+
+    def test_both_resets_clear_everything(self):
+        model, (clear, busy, ki, status), pclk, clk = self.both_resets()
+        self.assertEqual((clear.pslverr, clear.waited), (0, 0))
+        both = [m for m in pclk if m > 60 and pclk[m - 1]["apb_rst"] and pclk[m - 1]["cir2"]]
+        self.assertTrue(both)
+        self.assertEqual(pclk[both[0] - 1]["apply_req"], 1)
+        for m in both:
+            self.assertTrue(all(pclk[m][name] == 0 for name in ("apply_req", "clr_req", "snap_ack")), m)
+        clk_both = [k for k in clk if k > 0 and clk[k - 1]["core_rst"] and clk[k - 1]["prs_c2"]]
+        self.assertTrue(clk_both)
+        for k in clk_both:
+            self.assertTrue(all(clk[k][name] == 0 for name in ("apply_ack", "clr_ack", "snap_req")), k)
+        self.assertEqual(model.applies, [])
+        self.assertEqual(model.acknowledges, [])
+        self.assertEqual((busy.prdata, ki.prdata, status.prdata), (0, SHADOW_RESET[KI], 0x1))
+        self.assertEqual(model.settings.ki, SHADOW_RESET[KI])
+
+    def test_power_on_from_any_sender_state(self):
+        ones = {name: 1 for name in SENDERS}
+        ones.update(req_c1=1, req_c2=1, creq_c1=1, creq_c2=1, sack_c1=1, sack_c2=1,
+                    ack_p1=1, ack_p2=1, cack_p1=1, cack_p2=1, sreq_p1=1, sreq_p2=1)
+        model, (_, busy, ki, status), _, _ = self.both_resets(ones)
+        self.assertEqual(model.applies, [])
+        self.assertEqual((busy.prdata, ki.prdata, status.prdata), (0, SHADOW_RESET[KI], 0x1))
 
 
 def run_script(cycles, build):

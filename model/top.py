@@ -74,6 +74,7 @@ class Line:
     compare: bool = True
     slip_figure: bool = False
     after: int = None  # start at least this many pclk cycles after the previous line's start
+    at_completion: bool = False  # a reset line in the cycle in which the transfer before it completes
     start: int = None
     completed: int = None
     prdata: int = None
@@ -101,13 +102,15 @@ class TopModel:
         self.rs1 = 0
         self.rs2 = 0
         self.core_rst = 1
+        self.prs_c1 = 1  # APB reset synchronised into clk, for the handshake senders
+        self.prs_c2 = 1
         self.req_c1 = 0
         self.req_c2 = 0
         self.creq_c1 = 0
         self.creq_c2 = 0
         self.sack_c1 = 0
         self.sack_c2 = 0
-        self.apply_ack = 0
+        self.apply_ack = 0  # sending flops of the clk side
         self.clr_ack = 0
         self.snap_req = 0
         self.snap_data = (0, 0, 0)  # held data, no reset
@@ -116,7 +119,7 @@ class TopModel:
         # pclk domain
         self.ps1 = 0
         self.ps2 = 0
-        self.apb_rst = 1
+        self.apb_rst = 1  # plain flop, held after the synchroniser releases while an apply is busy
         self.cir1 = 1
         self.cir2 = 1
         self.ack_p1 = 0
@@ -125,42 +128,51 @@ class TopModel:
         self.cack_p2 = 0
         self.sreq_p1 = 0
         self.sreq_p2 = 0
+        self.apply_req = 0  # sending flops of the pclk side
+        self.clr_req = 0
+        self.snap_ack = 0
+        self.shadows = reset_shadows(self.n_tiles)
         self.clear_apb()
 
         # records
         self.applies = []
+        self.acknowledges = []  # clk cycles in which apply_ack rises
         self.slip_events = []
+        self.clear_events = []  # clk cycles in which a SLIP_COUNT clear reaches the count
         self.lock_events = []
         self.resets_seen = []
         self.status_changes = []  # clk cycles where count, lock or ready changed
         self.busy_history = []  # APPLY busy as a read samples it at each pclk edge
         self.snapshot_loads = []  # (pclk edge, data) of every snapshot the status copy loads
+        self.snapshot_sends = []  # (clk edge, data) of every snapshot the core raises its request with
+        self.shadow_resets = []  # pclk edges at which the shadows take their reset values
+        self.apb_reset_cycles = []  # pclk cycles in which the APB domain is in reset
+        self.apb_held_cycles = []  # pclk cycles held in reset after the synchroniser released
+        self.apb_releases = []  # first pclk cycle out of each APB reset
+        self.core_releases = []  # Q of each core reset
+        self.flag_clears = []  # pclk edges at which the core-in-reset flag clears
         self.update_log = []  # (capture cycle, e) of every loop update
 
     # CORE STATE
 
     def clear_core(self):
+        """Core registers at reset; the handshake senders are not among them."""
         self.settings = self.reset_settings
         self.pending = None  # (C, settings)
         self.fsm = None  # dict with R, C, real
         self.copy_pending = False
+        self.apply_done = 0
         self.ready = 0
         self.count = 0
         self.lock = 0
         self.nco_reg = 0
         self.scheduled = {}
-        self.apply_ack = 0
-        self.clr_ack = 0
-        self.snap_req = 0
         self.loop.reset()
         self.bank.reset()
         self.history = []  # (carrier, nco used) of the last pairs
 
     def clear_apb(self):
-        self.shadows = reset_shadows(self.n_tiles)
-        self.apply_req = 0
-        self.clr_req = 0
-        self.snap_ack = 0
+        """pclk registers at reset; the senders and the shadows are not among them."""
         self.status = (0, 0, 0)  # count, lock, ready
         self.pready_q = 0
         self.prdata_q = 0
@@ -173,10 +185,12 @@ class TopModel:
 
     def clk_edge(self, k):
         core_rst_prev = self.core_rst
+        both_prev = core_rst_prev and self.prs_c2
         req_c2_prev = self.req_c2
         creq_c2_prev = self.creq_c2
         sack_c2_prev = self.sack_c2
         ack_prev = self.apply_ack
+        done_prev = self.apply_done
         clr_ack_prev = self.clr_ack
         snap_req_prev = self.snap_req
         count_prev = self.count
@@ -189,6 +203,8 @@ class TopModel:
         self.rs1 = 1 if self.rst_n else 0
 
         # two-flop synchronisers from pclk (no reset)
+        self.prs_c2 = self.prs_c1
+        self.prs_c1 = self.apb_rst
         self.req_c2 = self.req_c1
         self.req_c1 = self.apply_req
         self.creq_c2 = self.creq_c1
@@ -196,7 +212,33 @@ class TopModel:
         self.sack_c2 = self.sack_c1
         self.sack_c1 = self.snap_ack
 
+        # handshake senders: a core reset alone leaves them running
+        clear_now = False
+        if both_prev:
+            self.apply_ack = 0
+            self.clr_ack = 0
+            self.snap_req = 0
+            if not snap_req_prev and not sack_c2_prev:
+                self.snap_data = (0, 0, 0)
+        else:
+            if done_prev:
+                self.apply_ack = 1
+                self.acknowledges.append(k)
+            elif ack_prev and not req_c2_prev:
+                self.apply_ack = 0
+            self.clr_ack = creq_c2_prev
+            clear_now = creq_c2_prev and not clr_ack_prev and not core_rst_prev
+            if not snap_req_prev and not sack_c2_prev:
+                # the core sends the reset values of the status while in reset
+                self.snap_data = (0, 0, 0) if core_rst_prev else (count_prev, lock_prev, ready_prev)
+                self.snap_req = 1
+                self.snapshot_sends.append((k, self.snap_data))
+            elif snap_req_prev and sack_c2_prev:
+                self.snap_req = 0
+
         if core_rst_prev:
+            if not self.core_rst:
+                self.core_releases.append(k)
             if (count_prev, lock_prev, ready_prev) != (0, 0, 0):
                 self.status_changes.append(k)
             self.clear_core()
@@ -213,31 +255,15 @@ class TopModel:
             self.pending = (self.fsm["C"], new_settings)
             self.applies.append({"R": self.fsm["R"], "C": self.fsm["C"], "settings": new_settings})
 
-        # apply sequencer and acknowledge
-        if ack_prev and not req_c2_prev:
-            self.apply_ack = 0
+        # apply sequencer: done flop in C + 1, acknowledge at C + 2
+        self.apply_done = 0
+        if self.fsm is not None and k == self.fsm["C"] + 1 and self.fsm["real"]:
+            self.apply_done = 1
         if self.fsm is not None and k == self.fsm["C"] + 2:
-            if self.fsm["real"]:
-                self.apply_ack = 1
             self.fsm = None
         if self.fsm is not None and k == self.fsm["C"] and not self.fsm["real"]:
             self.ready = 1
             self.status_changes.append(k)
-
-        # slip-count clear
-        clear_now = False
-        if creq_c2_prev and not clr_ack_prev:
-            clear_now = True
-            self.clr_ack = 1
-        elif not creq_c2_prev and clr_ack_prev:
-            self.clr_ack = 0
-
-        # status snapshot
-        if not snap_req_prev and not sack_c2_prev:
-            self.snap_data = (count_prev, lock_prev, ready_prev)
-            self.snap_req = 1
-        elif snap_req_prev and sack_c2_prev:
-            self.snap_req = 0
 
         # capture and the datapath of the captured pair
         nco_used = self.nco_reg
@@ -261,6 +287,7 @@ class TopModel:
                 self.lock = updates["lock"]
         if clear_now:
             self.count = 0
+            self.clear_events.append(k)
         if (self.count, self.lock, self.ready) != (count_prev, lock_prev, ready_prev):
             self.status_changes.append(k)
 
@@ -312,17 +339,23 @@ class TopModel:
     # PCLK EDGE
 
     def pclk_edge(self, m):
-        apb_rst_prev = self.apb_rst
+        in_reset_prev = self.apb_rst
+        cir_prev = self.cir2
+        both_prev = in_reset_prev and cir_prev
         ack_p2_prev = self.ack_p2
         cack_p2_prev = self.cack_p2
         sreq_p2_prev = self.sreq_p2
-        cir_prev = self.cir2
+        snap_ack_prev = self.snap_ack
         busy_prev = 1 if (self.apply_req or self.ack_p2) else 0
         clear_busy_prev = self.clr_req or self.cack_p2
         status_prev = self.status
         pready_prev = self.pready_q
 
-        self.apb_rst = 0 if self.ps2 else 1
+        self.apb_rst = 1 if (not self.ps2 or (in_reset_prev and busy_prev)) else 0
+        if self.apb_rst and self.ps2:
+            self.apb_held_cycles.append(m)
+        if in_reset_prev and not self.apb_rst:
+            self.apb_releases.append(m)
         self.ps2 = self.ps1 if self.presetn else 0
         self.ps1 = 1 if self.presetn else 0
 
@@ -334,50 +367,72 @@ class TopModel:
         self.sreq_p1 = self.snap_req
         self.cir2 = self.cir1
         self.cir1 = self.core_rst
+        if cir_prev and not self.cir2:
+            self.flag_clears.append(m)
+
+        # handshake senders: an APB reset alone leaves them running
+        if both_prev:
+            self.apply_req = 0
+            self.clr_req = 0
+            self.snap_ack = 0
+        else:
+            if self.apply_req and ack_p2_prev:
+                self.apply_req = 0
+            if self.clr_req and cack_p2_prev:
+                self.clr_req = 0
+            self.snap_ack = sreq_p2_prev
+
+        # The shadows wait for the apply in flight, so the core never copies
+        # shadows that are changing.
+        if in_reset_prev and not busy_prev:
+            self.shadows = reset_shadows(self.n_tiles)
+            self.shadow_resets.append(m)
 
         self.busy_history.append(busy_prev)
-        line = self.active_line()
-        if apb_rst_prev:
-            self.clear_apb()
-            if line is not None and m == line.start:
-                line.waited = 1
-            return
-
-        if self.apply_req and ack_p2_prev:
-            self.apply_req = 0
-        if self.clr_req and cack_p2_prev:
-            self.clr_req = 0
-
-        # The copy clears while the core-in-reset flag is set, so the first
-        # read after the flag clears never shows status from before the reset.
-        if cir_prev:
+        if in_reset_prev:
+            self.apb_reset_cycles.append(m - 1)
+        elif cir_prev:
+            # The copy clears while the core-in-reset flag is set, so the first
+            # read after the flag clears never shows status from before the reset.
             self.status = (0, 0, 0)
-        elif sreq_p2_prev and not self.snap_ack:
+        elif sreq_p2_prev and not snap_ack_prev:
             self.status = self.snap_data
             self.snapshot_loads.append((m, self.snap_data))
-        self.snap_ack = sreq_p2_prev
 
+        line = self.active_line()
         if line is None or m < line.start:
+            if in_reset_prev:
+                self.clear_apb()
             return
-        state = (cir_prev, busy_prev, clear_busy_prev, status_prev)
         if m == line.start:
-            self.evaluate(line, state)
+            if in_reset_prev:
+                line.waited = 1
+                self.clear_apb()
+                return
+            self.evaluate(line, (cir_prev, busy_prev, clear_busy_prev, status_prev))
             line.waited = 0 if self.pready_q else 1
             return
         if line.waited is None:
             line.waited = 1
         if pready_prev:
+            # A transfer whose access phase meets the first reset cycle still
+            # completes on the bus, but the write strobe is held off.
             line.completed = m
             line.prdata = self.prdata_q
             line.pslverr = self.pslverr_q
-            if line.kind == "write" and not self.pslverr_q:
+            if line.kind == "write" and not self.pslverr_q and not in_reset_prev:
                 self.write_effect(line)
             self.pready_q = 0
             self.prdata_q = 0
             self.pslverr_q = 0
+            if in_reset_prev:
+                self.clear_apb()
             self.line_done(m + (GAP_AFTER_WAIT if line.waited else GAP_AFTER))
             return
-        self.evaluate(line, state)
+        if in_reset_prev:
+            self.clear_apb()
+            return
+        self.evaluate(line, (cir_prev, busy_prev, clear_busy_prev, status_prev))
 
     def read_value(self, address, state):
         """(PSLVERR, PRDATA) of a read from the flops as they are before the edge."""
@@ -461,6 +516,10 @@ class TopModel:
         while self.line_index < len(self.lines):
             line = self.lines[self.line_index]
             line.start = max(line.cycle, self.earliest)
+            if line.at_completion and self.line_index > 0:
+                previous = self.lines[self.line_index - 1]
+                assert line.kind in ("rst_n", "presetn") and previous.completed is not None
+                line.start = max(line.cycle, previous.completed)
             if line.after is not None and self.line_index > 0:
                 line.start = max(line.start, self.lines[self.line_index - 1].start + line.after)
             if line.kind in ("write", "read"):

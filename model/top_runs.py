@@ -16,7 +16,7 @@ from model.settings import (APPLY, CTRL, FREQ_INIT, ID, KI, KP, LOCK_CFG, SHADOW
 from model.stimulus import Stimulus
 from model.streams import (Script, Stream, clk_of_pclk, continuous, freq_init_for, gapped,
                            pclk_of_clk)
-from model.top import DEFAULT_LATENCY, TopModel, pclk_time, clk_time
+from model.top import CLK_PERIOD, DEFAULT_LATENCY, TopModel, clk_time, pclk_time, reset_time
 from model.vectors import apb_word, top_in_word, top_out_word, write_words
 
 N_TILES = 16
@@ -326,6 +326,21 @@ def reset_pulse(script, kind, low, high):
     return script.presetn(high, 1)
 
 
+def first_after(values, bound):
+    return next(v for v in values if v > bound)
+
+
+def idle_snapshot_sends(cycles):
+    """clk edges of the snapshot requests in a run with no reset after power-on."""
+    script = Script()
+    script.release_resets()
+    script.end()
+    model = TopModel(N_TILES)
+    stream = Stream(cycles)
+    model.run(cycles, stream.valid, stream.data, script.lines, stream.carrier)
+    return [k for k, _ in model.snapshot_sends]
+
+
 def run_reset_core(cycles=12000):
     run = TopRun("reset_core", cycles)
     reference_pairs(run, STREAM_START, cycles, seed=106)
@@ -348,21 +363,48 @@ def run_reset_core(cycles=12000):
     expect(s.read(0, STATUS), prdata=0x1, pslverr=0)
     s.after(30)
     # rst_n after a second APPLY (an even count)
-    s.apply(400)
-    s.rst_n(600, 0)
+    s.apply(320)
+    s.rst_n(400, 0)
     s.rst_n(0, 1)
     s.after(3)
     expect(s.read(0, APPLY), pslverr=1)
     expect(s.read(0, APPLY), prdata=0, pslverr=0)
     s.after(30)
-    # rst_n with an APPLY in flight: the request is served after the reset
-    s.write(900, KI, 60)
-    s.apply(0)
-    in_flight = s.rst_n(0, 0)
+    # rst_n with an APPLY that the core has copied but not finished: served again after the reset
+    s.write(470, KI, 60)
+    unfinished = s.apply(0)
+    s.rst_n(0, 0, at_completion=True)
     s.rst_n(0, 1)
     s.after(3)
     expect(s.read(0, APPLY), prdata=0, pslverr=1)
+    # an APPLY in the first cycle after the core-in-reset flag clears: pending over the
+    # post-reset load and served at Q + N_PH + 10
+    s.write(530, KP, 48)
+    early_reset = s.rst_n(0, 0)
+    s.rst_n(0, 1)
+    first_access = expect(s.apply(0), pslverr=0)
+    expect(s.read(0, APPLY), prdata=1, pslverr=0)
     expect(s.read(0, APPLY), prdata=0, pslverr=0)
+    s.after(40)
+    # a short rst_n pulse after the acknowledge is set and before the request falls:
+    # the acknowledge completes its four phases and the apply is not served again
+    s.write(620, KI, 56)
+    acknowledged = s.apply(0)
+    after_acknowledge = s.rst_n(650, 0)
+    s.rst_n(0, 1)
+    expect(s.read(0, APPLY), prdata=0, pslverr=0)
+    s.after(40)
+    # a short rst_n pulse with the status snapshot request high
+    mid_snapshot = s.rst_n(720, 0)
+    s.rst_n(0, 1)
+    # a short rst_n pulse with a SLIP_COUNT clear in flight: one clear, none made again
+    clear = expect(s.write(0, SLIP_COUNT, 0), pslverr=0)
+    s.after(40)
+    s.rst_n(0, 0, at_completion=True)
+    s.rst_n(0, 1)
+    expect(s.write(0, SLIP_COUNT, 0), pslverr=0, waited=0)
+    s.after(40)
+    expect(s.read(0, SLIP_COUNT), prdata=0, pslverr=0)
     s.after(40)
     # a short pulse during the post-reset load
     s.rst_n(1000, 0)
@@ -371,13 +413,44 @@ def run_reset_core(cycles=12000):
     s.rst_n(1005, 1)
     final_reads(run, status=None)
     s.end()
+
+    # place the lines that depend on the crossings from a first pass
+    model, _ = run.simulate()
+    first_access.cycle = first_after(model.flag_clears, early_reset.start) + 1
+    model, _ = run.simulate()
+    acknowledge = first_after(model.acknowledges, clk_of_pclk(acknowledged.completed))
+    after_acknowledge.cycle = next(m for m in range(acknowledged.completed, acknowledged.completed + 20)
+                                   if reset_time(m) > clk_time(acknowledge))
+    sends = [k for k, _ in model.snapshot_sends]
+    mid_snapshot.cycle = next(m for m in range(mid_snapshot.cycle, mid_snapshot.cycle + 20)
+                              if any(0 < (reset_time(m) - clk_time(k)) / CLK_PERIOD < 6 for k in sends))
     model, result = run.simulate()
     standard_checks(run, model, result)
-    in_flight_reset = clk_of_pclk(in_flight.start)
-    served = [a for a in model.applies if a["R"] > in_flight_reset]
-    check(len(served) == 1 and served[0]["settings"].ki == 60,
-          "reset_core: the APPLY in flight was not served after the reset")
-    check(len(model.applies) == 4, f"reset_core: {len(model.applies)} applies started, expected 4")
+
+    # an apply pending over the reset is served after the post-reset load
+    for request, reset, settings in ((unfinished, unfinished.completed, (44, 60)),
+                                     (first_access, early_reset.start, (48, 60))):
+        q = first_after(model.core_releases, clk_of_pclk(reset))
+        served = [a for a in model.applies if a["R"] >= q]
+        check(served and (served[0]["settings"].kp, served[0]["settings"].ki) == settings
+              and served[0]["R"] == q + N_PH + 10,
+              f"reset_core: the APPLY at pclk {request.start} was not served at Q + N_PH + 10")
+    check(first_access.start == first_after(model.flag_clears, early_reset.start) + 1,
+          "reset_core: the first access after the flag cleared is not in its first cycle")
+
+    # the acknowledge set before the pulse completes, with no second apply
+    check(pclk_time(after_acknowledge.start) <= clk_time(acknowledge) < reset_time(after_acknowledge.start),
+          "reset_core: the pulse does not follow the acknowledge")
+    again = [a for a in model.applies if a["R"] > acknowledge]
+    check(not again or again[0]["settings"].ki != 56, "reset_core: an acknowledged APPLY was served again")
+
+    # the snapshot handshake keeps its period through every pulse
+    check([k for k, _ in model.snapshot_sends] == idle_snapshot_sends(cycles),
+          "reset_core: a core reset moved the snapshot handshake")
+    clears = [k for k in model.clear_events if k > clk_of_pclk(clear.completed) - 1]
+    check(len(clears) == 2, f"reset_core: {len(clears)} clears for two SLIP_COUNT writes")
+    check(len(model.applies) == 6, f"reset_core: {len(model.applies)} applies started, expected 6")
+    run.figures["applies"] = len(model.applies)
     return run, result, None
 
 
@@ -410,17 +483,34 @@ def run_reset_apb(cycles=10000):
     s.presetn(0, 1)
     s.after(4)
     expect(s.read(0, KI), prdata=SHADOW_RESET[KI], waited=1)
-    # presetn with an APPLY in flight after the core copied the shadows
-    s.write(600, KI, 40)
-    s.apply(0)
-    s.presetn(0, 0)
+    # presetn with an APPLY in flight that the core has copied: the reset is held until busy
+    # clears, and the first access in the first cycle after it sees the reset shadows
+    s.write(560, KI, 40)
+    copied = s.apply(0)
+    s.presetn(0, 0, at_completion=True)
     s.presetn(0, 1)
-    expect(s.read(0, KI), prdata=SHADOW_RESET[KI], waited=1)
+    first_access = expect(s.read(0, KI), prdata=SHADOW_RESET[KI], pslverr=0, waited=0)
     expect(s.read(0, APPLY), prdata=0)
     s.after(40)
-    # presetn with an APPLY that the core cannot serve because it is in reset
-    dropped = s.write(700, KP, 100)
-    s.rst_n(720, 0)
+    # presetn with an APPLY that the core has not copied yet: the request stands over a core
+    # reset and presetn falls during the post-reset load
+    s.write(640, KP, 100)
+    s.rst_n(0, 0)
+    expect(s.apply(0), pslverr=0)
+    s.rst_n(0, 1)
+    pending_reset = s.presetn(0, 0)
+    s.presetn(0, 1)
+    expect(s.read(0, KP), prdata=SHADOW_RESET[KP], pslverr=0, waited=1)
+    expect(s.read(0, APPLY), prdata=0)
+    s.after(40)
+    # a SLIP_COUNT clear across presetn completes
+    clear = expect(s.write(720, SLIP_COUNT, 0), pslverr=0)
+    s.presetn(0, 0, at_completion=True)
+    s.presetn(0, 1)
+    expect(s.write(0, SLIP_COUNT, 0), pslverr=0)
+    # presetn while the core is in reset: both domains in reset clear the request
+    dropped = s.write(780, KP, 100)
+    s.rst_n(800, 0)
     expect(s.apply(0), pslverr=0)
     s.presetn(0, 0)
     s.presetn(0, 1)
@@ -432,10 +522,33 @@ def run_reset_apb(cycles=10000):
     expect(s.read(0, KP), prdata=SHADOW_RESET[KP])
     final_reads(run, status=None)
     s.end()
+
+    model, _ = run.simulate()
+    first_access.cycle = first_after(model.apb_releases, copied.completed) + 1
     model, result = run.simulate()
     standard_checks(run, model, result)
+
+    # the apply that the core had copied completes and holds the reset past the synchroniser
+    after_copy = [a for a in model.applies if a["R"] > clk_of_pclk(copied.start)]
+    check(after_copy and after_copy[0]["settings"].ki == 40, "reset_apb: the copied APPLY did not complete")
+    release = first_after(model.apb_releases, copied.completed)
+    check([m for m in model.apb_held_cycles if copied.completed < m < release],
+          "reset_apb: the reset was not held while the copied APPLY was busy")
+    check(first_access.start == release + 1, "reset_apb: the first access is not in the first cycle after reset")
+
+    # the apply that the core had not copied is served with the shadows it was issued with
+    presetn_start = pclk_time(pending_reset.start + 1)
+    late = [a for a in model.applies if clk_time(a["R"]) > presetn_start and a["R"] < clk_of_pclk(clear.start)]
+    check(len(late) == 1 and late[0]["settings"].kp == 100,
+          "reset_apb: the APPLY issued before presetn was not served with its shadows")
+    release = first_after(model.apb_releases, pending_reset.start)
+    check([m for m in model.apb_held_cycles if pending_reset.start < m < release],
+          "reset_apb: the reset was not held while the pending APPLY was busy")
+
+    clears = [k for k in model.clear_events if clk_of_pclk(clear.start) <= k < clk_of_pclk(dropped.start)]
+    check(len(clears) == 2, f"reset_apb: {len(clears)} clears for two SLIP_COUNT writes")
     check(all(a["R"] < clk_of_pclk(dropped.start) for a in model.applies),
-          "reset_apb: an apply was served after the presetn pulse that dropped it")
+          "reset_apb: an apply was served after both resets dropped it")
     run.figures["applies"] = [(a["R"], a["settings"].kp, a["settings"].ki) for a in model.applies]
     return run, result, None
 
