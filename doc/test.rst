@@ -1,0 +1,163 @@
+Scan test and netlist equivalence
+=================================
+
+Both levels have full scan with muxed-D flops (SDFH), swapped in after the
+floorplan and stitched by location after global placement (specification,
+Test). SDFH has only an inverted output (QN), so every flop on a chain
+inverts. The project's own netlist checks trace the chains, list the flops
+that no chain holds, shift a pattern through every chain in simulation, and
+prove each level's last netlist equal to its RTL.
+
+Scan ports and chains
+---------------------
+
+============  ===================================  ==========================================
+level         ports                                chains
+============  ===================================  ==========================================
+``cpr_tile``  ``scan_en``, ``scan_in[2:0]``,       3 on ``clk``
+              ``scan_out[2:0]``
+``cpr_top``   ``scan_en``, ``test_mode``,          ``3*N_TILES`` tile chains, 3 on ``clk``,
+              ``scan_in[51:0]``,                   1 on ``pclk`` (52 with 16 tiles)
+              ``scan_out[51:0]``
+============  ===================================  ==========================================
+
+At the top, ``scan_in[3t+c]`` feeds chain ``c`` of ``u_tile[t]`` and comes
+back on ``scan_out[3t+c]``. Only port buffers stand between the top's ports
+and the tile pins. The top's own chains take the last four ports.
+
+The lengths below were traced through the netlists from each ``scan_in`` to
+its ``scan_out`` (run verify-1), not read from the flow's log. They agree
+with the chain lists that the stitch stages write.
+
+=========================  =========  ======  ===============  =============
+chain                      clock      flops   output           last flop
+=========================  =========  ======  ===============  =============
+tile 0, 1, 2               ``clk``    1,022   not inverted     delay line
+top 0 to 47 (tile chains)  ``clk``    1,022   not inverted     delay line
+top 48                     ``clk``    1,097   inverted         ``u_reduce``
+top 49                     ``clk``    1,097   inverted         ``switch_delay``
+top 50                     ``clk``    1,095   inverted         ``u_reduce``
+top 51                     ``pclk``   541     inverted         ``u_apb``
+=========================  =========  ======  ===============  =============
+
+A chain's output is its input delayed by the chain length, inverted when the
+length is odd. With 16 tiles the block holds 52,886 scan flops on 52 chains,
+the longest 1,097 flops, within the 2,000 of the specification. Clock gates
+(13 in the tile, 60 in the top) are not flops; their test enable is
+``scan_en``.
+
+Unscanned flops
+---------------
+
+The tile has none: all 3,066 flops are on its chains. The top has 20.
+
+=============================================================  ======  =====================================================
+flops                                                          count   reason
+=============================================================  ======  =====================================================
+``u_cdc.u_sync_*.first_stage``                                 7       synchroniser first stage: a scan mux would put logic
+                                                                       in front of it
+``u_cdc.u_sync_*.second_stage``                                7       synchroniser second stage: the synchronisers' flops
+                                                                       stay plain (specification, Test)
+``u_rst_sync_core.release_stages[1:0]``,                       4       asynchronous reset: the kit has no scan flop with one
+``u_rst_sync_apb.release_stages[1:0]``
+``u_rst_sync_core.rst``, ``u_rst_sync_apb.rst``                2       the domain's reset flop in ``cpr_rst_sync``;
+                                                                       ``test_mode`` feeds it from the reset port
+=============================================================  ======  =====================================================
+
+The seven synchronisers are ``apply_req``, ``apply_ack``, ``clear_req``,
+``clear_ack``, ``core_reset``, ``snapshot_req`` and ``snapshot_ack``. No chain
+ends on a synchroniser's first stage. The check fails on any flop off the
+chains without a reason in this table.
+
+Chain flush
+-----------
+
+``make scan-flush-tile`` and ``make scan-flush-top`` run the test on the last
+netlist of each level (``TILE_NETLIST``, ``TOP_NETLIST_LAST``). At the top the
+tiles are simulated from the tile's own netlist, so the tile chains are
+flushed end to end through the top's ports.
+
+``scripts/scan_flush.py`` traces every chain through buffers and inverters,
+counts its flops and inversions, checks that it ends on its own
+``scan_out``, on one clock and not on a synchroniser's first stage, and lists
+the unscanned flops. It then writes a random pattern for every chain, long
+enough for the longest chain plus 96 cycles, and the expected output of each
+chain cycle by cycle. It also builds the simulation models from the kit's
+Verilog models, one set for each threshold flavour.
+
+``tb/scan_flush_tb.sv`` holds ``scan_en`` and ``test_mode`` high, runs both
+clocks at the 100 MHz of shift, and starts with every flop unknown. After
+each shift it checks, for each chain:
+
+- the output is unknown until the pattern's first bit has passed every flop
+  of the chain, so a chain shorter than traced is caught;
+- from then on the output equals the pattern, delayed and inverted as traced.
+
+The cells are zero delay, with specify blocks off. The kit's flop outputs
+carry a delay of 1 ns in the generated models, so that the zero-delay clock
+tree and the clock gates cannot race the flops. A trial without that delay
+also passed on the routed tile.
+
+Results of run verify-1:
+
+=======================================  ===================================  ======
+netlist                                  result                               time
+=======================================  ===================================  ======
+tile, placed                             3 chains pass, 1,118 shifts          1 s
+tile, routed                             3 chains pass, 1,118 shifts          1 s
+top, placed (two databases), 16 routed   52 chains pass, 1,193 shifts         4 s
+tiles linked
+=======================================  ===================================  ======
+
+The test was seen to fail. In a copy of the placed tile netlist, flop 500 of
+chain 1 was given the scan input of flop 499, so that one flop dropped out.
+The simulation failed on that chain alone: "output known after 1021 shifts, 1
+known early, 43 mismatches". The trace of the same copy failed too (a link
+that reaches two flops, 523 flops off the chains). In a copy of the top
+netlist the same cut in chain 51 failed that chain (540 shifts, 345
+mismatches). A copy of the top netlist whose last flop of chain 48 was renamed
+as a synchroniser first stage failed the chain-end check.
+
+Equivalence
+-----------
+
+``make equivalence-tile`` and ``make equivalence-top`` prove each level's last
+netlist equal to its RTL. The synthesis is run again with its inner stages
+written out, and the netlist of that run is compared byte for byte with the
+flow's, so the stages guide the proof of the flow's netlist. The reference is
+the RTL without ``scan_out``; the netlist copy loses ``scan_out`` as well.
+``scan_en`` is held at 0, ``test_mode`` is left free. Registers are matched
+freely (mode replace). The top lists both clocks, so glitches and crossings
+are not judged there; they are left to sign-off. The tiles are compared at
+their pins, as the cell of the tile's Liberty view. Tap, fill and decap cells
+are dropped.
+
+==========================================  ======================  =======
+netlist against RTL                         result                  time
+==========================================  ======================  =======
+tile, placed                                equivalent              9 s
+tile, routed                                equivalent              9 s
+top, placed, two databases                  equivalent              32, 37 s
+==========================================  ======================  =======
+
+The check was seen to fail. One XOR gate of the placed tile netlist, changed
+to XNOR, gave "not equivalent" at ``res_wsum[11]`` in 29 s. The placed
+top, proved against the RTL after a later change to the reset synchroniser
+and the APB, gave "not equivalent" at ``pready`` after 6 minutes, as it
+should, because its netlist predates the change. One XOR gate of the placed
+top changed to XNOR gave no answer (exit 2) after 14 minutes. Only exit 0
+passes, so the target failed, but a fault deep in the top can take most of the
+budget of 30 minutes. Without the stages as hints, the good top had no answer
+after 4 minutes.
+
+Not done
+--------
+
+- The top has no clock tree or routing yet, so its flush and proof ran on
+  the placed netlist only. The top flow writes no Verilog netlist yet: for
+  verify-1 it was written from the placed database (``6_place.odb``).
+- The flush checks shift alone: no capture cycle, no timing, no at-speed
+  test, and no fault coverage. Hold in shift mode is for sign-off.
+- The top's tile chains were flushed through the routed tile netlist. The
+  top was placed with the views of the tile then current, which may differ
+  from that netlist.
