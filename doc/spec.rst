@@ -627,7 +627,9 @@ the power sources.
 Test
 ----
 
-Every flop but the synchronisers' is a muxed-D scan flop, swapped by the flow
+Every flop but those of the synchronisers (``cpr_sync2``, and in
+``cpr_rst_sync`` the two synchronising flops and the plain flop after them)
+is a muxed-D scan flop, swapped by the flow
 after the floorplan and stitched by location after global placement. Each
 tile has three chains, the top three on ``clk`` and one on ``pclk``; no chain
 mixes clocks or exceeds 2,000 flops, and none ends on a synchroniser's first
