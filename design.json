@@ -39,7 +39,7 @@
     "files": ["tb/cpr_top_tb.sv"],
     "inc": [],
     "data": ["tests/cases/top"],
-    "seconds": 12,
+    "seconds": 17,
     "timescale": "1ns/100fs",
     "plusargs": [
       "+test=workload",
@@ -52,7 +52,8 @@
       "+test=flat",
       "+test=freq",
       "+test=stress",
-      "+test=apb"
+      "+test=apb",
+      "+test=detect"
     ]
   },
   "spec": "doc/spec.rst",

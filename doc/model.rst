@@ -380,9 +380,10 @@ the SNR recovers, and the run ends unlocked, as this one does.
 Bench vectors
 -------------
 
-``python3 model/gen_cases.py`` writes all runs in 107 s. Two runs, one from
-a clean copy of the package, gave the same 80 files byte for byte. It stops
-with an error when a run does not show what it must. The tree is 6.6 MB.
+``python3 model/gen_cases.py`` writes all runs in 122 to 140 s. Two runs gave
+the same 84 files byte for byte, and ``detect`` and ``flat`` written from a
+clean copy of the package matched them. It stops with an error when a run
+does not show what it must. The tree is 9.2 MB.
 The reset runs place a few lines from a first pass of the model (an access
 in the first cycle after a reset, a pulse just after an acknowledge or a
 snapshot request) and then check that the second pass hit that case.
@@ -417,9 +418,11 @@ reset_apb    10,000  ``presetn`` after one, two and four APPLYs; in the cycle af
                      writes); ``presetn`` while the core is in reset (request
                      dropped); one access in the first cycle after a held reset and
                      others that wait for it
-flat          7,000  600 pairs of zeros and 600 of railed pairs: phase error 0 inside
+flat         73,000  600 pairs of zeros and 600 of railed pairs: phase error 0 inside
                      each burst, lock lost 128 pairs into it and low at its end, no
-                     slip
+                     slip; then LOCK_CFG 0x80000400, which passes zero input, and
+                     65,700 pairs of zeros: locked, the lock run counter held at
+                     65,535 for the last 1,901 updates
 freq         16,000  5e-5 cycles per symbol acquired with ``int_clear`` and FREQ_INIT:
                      SLIP_COUNT 0; then a 70° excursion over 2,500 pairs: SLIP_COUNT 1
 stress       12,000  29 dB stretch, seed 6 (see Slips): SLIP_COUNT 5 = detector 5,
@@ -428,19 +431,103 @@ stress       12,000  29 dB stretch, seed 6 (see Slips): SLIP_COUNT 5 = detector 
 apb           6,000  reset values, read-back with unused bits, unmapped, unaligned,
                      out-of-range OFFSET and read-only errors, core registers in core
                      reset, the SLIP_COUNT clear that waits
+detect       16,700  railed pairs under a LOCK_CFG threshold of 0x7C00, 8 below their
+                     rounded sum: offset 0 wins every window, lock lost (STATUS
+                     0x1); ``int_clear`` with FREQ_INIT 0x400000, released: one slip
+                     at the first update after (SLIP_COUNT 1); FREQ_INIT 0x7FFFFF and
+                     0x800000: integrator on both rails; an APPLY of LOCK_CFG 16
+                     pairs and SLIP_CFG B 0 pending across ``rst_n``: the 34 updates
+                     before it switches keep the reset settings (no lock), then A and
+                     B 31 hold the tracker for 2,700 pairs with no slip; two ``rst_n``
+                     pulses, each with an APPLY that reaches the core during the
+                     post-reset load (36 and 37 cycles after Q), each followed by a
+                     70° excursion over 2,000 pairs that counts once
 ===========  ======  ================================================================
 
-The top runs add up to 122,000 ``clk`` cycles. ``qam1024``, ``gaps`` and
-``flat`` were shortened from 10,000, 9,000 and 8,000 cycles. Each still ends
-locked, ``flat`` (the closest) 470 cycles before its last STATUS read. The
-tile runs are ``config``, ``ties``, ``saturation``, ``qam``, ``gaps``,
-``reset`` and ``random``, 2,500 to 6,000 cycles each, 24,000 in all.
+The top runs add up to 204,700 ``clk`` cycles. ``qam1024``, ``gaps`` and
+the first part of ``flat`` were shortened from 10,000, 9,000 and 8,000
+cycles. Each still ends locked, ``flat`` (the closest) 470 cycles before its
+STATUS read near cycle 6,580. The tile runs are ``config``, ``ties``,
+``saturation``, ``qam``, ``gaps``, ``reset`` and ``random``, 2,500 to 6,000
+cycles each, 24,000 in all.
+
+The ``detect`` run and the long zero stretch of ``flat`` give each of these
+cases an output that differs when the logic behind it is wrong:
+
+* The lock threshold. Railed pairs rotated by any offset of the window slice
+  to the same error, so every window sum is 0x7C08 and offset 0 wins. The
+  threshold 0x7C00 fails them and 0x7C40 would pass them.
+* The detector's arming by ``int_clear``. ``int_clear`` sets the tracker to
+  the recovered phase without the advance by the frequency average, so the
+  first update after it sees the whole frequency word as the difference.
+  With 0x400000 (pi/2 per pair, which the 4-fold constellation does not
+  see) that difference is pi/2 and the armed detector counts one slip. The
+  loop stays locked.
+* The post-reset load. It switches the reset settings in, and an APPLY
+  that waits over it switches at Q + N_PH + 10. The settings are held by
+  the stream: pairs only in the 42 cycles between the two switches, and none
+  after them until the STATUS read. A lock run of 16 pairs would set lock in
+  that window, and a frequency average with B 0 would take the frequency
+  word. The tracker is then held (A and B 31), so a wrong frequency average
+  there would move it by the word it took at every pair.
+* An APPLY that reaches the core during the post-reset load. The sequencer
+  copies the shadows when the request arrives and switches them at a fixed
+  step after the load, so the copy is held for a number of cycles that
+  depends on the arrival. The run has one arrival at an even and one at an
+  odd distance from Q. The slow slip after each counts only with the
+  tracker's time constant of 4,096 pairs that the copy carries.
+* The integrator on both rails, and the lock run counter at 65,535.
+
+The generator places the resets and APPLYs of ``detect`` from runs of its
+script on an idle stream, which have the same timing, and moves the second
+pulse by a ``pclk`` cycle until the two arrivals differ in parity. The
+frequency average cannot meet its rails, so ``signoff/cpr_top.function.toml``
+excludes those two branches of ``cpr_slip`` from coverage. It starts inside
+-2**31 to 2**31 - 256 and each update moves it toward ``fw * 256``, which
+lies in the same range, by at most the distance.
+
+Sign-off of the bench
+---------------------
+
+``signoff run signoff/cpr_top.toml --only design,bench,coverage,mutants -j 4
+--out build/model/so_mut`` ran the 12 top runs on the RTL:
+
+=====================  ====================================================
+item                   result
+=====================  ====================================================
+bench                  16 of 16 items passed, 16.2 s of simulation
+coverage               100 % of lines and of branches, with two exclusions
+mutants, whole design  27 of 30 caught (bar 26)
+mutants, control       20 of 20 caught (bar 14)
+=====================  ====================================================
+
+Before the ``detect`` run the same draw gave 25 of 30 and 17 of 20
+(``build/model/so_mut0``). The five mutants that ``detect`` now catches are a
+threshold with bit 6 set, bit 3 of the staged A that flips every cycle, a
+detector that ``int_clear`` does not arm, and LOCK_CFG pairs and SLIP_CFG B
+taken at the post-reset load. The integrator's rails and the lock run
+counter's hold were the branches not reached before. Three mutants survive,
+and no stimulus can catch them:
+
+=========================================  =================================================
+survivor                                   why no output changes
+=========================================  =================================================
+7, bit 7 of the difference inverted in     2**20 is a multiple of 256, so bit 7 never
+the re-arm compare ``< 2**20``             decides the compare
+14, ``switch_delay`` not cleared by a      a load pulse left over after the reset loads
+core reset                                 settings that the reset has already set to the
+                                           same values in ``cpr_cfg`` and in each unit
+16, one tile's shadow clock gate on the    the shadow loads half a cycle early from
+inverted clock                             configuration flops that hold for the whole
+                                           cycle; the active copy takes it at least N_PH
+                                           cycles later
+=========================================  =================================================
 
 Tests
 -----
 
-``python3 -m unittest discover -s model -t .`` runs 38 tests in 11.7 to
-13.6 s (three runs on a machine with a load average of about 4 on 15
+``python3 -m unittest discover -s model -t .`` runs 43 tests in 14.1 to
+16.7 s (three runs on a machine with a load average of 14 to 18 on 15
 cores). They cover
 the sine and cosine table, the rotation sign, the slicer in both modes with
 saturation, the window against a brute-force sum, ties, the outward offset
@@ -453,6 +540,13 @@ slow drift that must not count), a SLIP_COUNT clear at the edge where a slip
 is counted (the count reads 0) and apart from it, APPLY under ``rst_n`` alone
 and under ``presetn`` alone, and the fact that latencies 10 to 24 all give
 different outputs.
+
+Five tests in ``DetectorLimits`` cover the limits of the loop and the
+detectors: the integrator on both rails, the lock run counter held at 65,535,
+a frequency average that meets neither rail for any B from either end of its
+range, a detector that ``int_clear`` arms after a slip (and that stays
+disarmed without it), and the one slip counted when ``int_clear`` with a
+frequency word of pi/2 per pair is released.
 
 Four tests, in the classes ``ReadsAtTheEdge`` and ``StatusOverCoreReset``,
 cover the readings of the APB slave and the status copy:
@@ -535,15 +629,26 @@ well. Other faults check them: ``test_rst_n_before_the_apply_finished`` a
 sequencer that starts only on a new request, and
 ``test_both_resets_clear_everything`` the last two faults.
 
+Nineteen more faults check the tests in ``DetectorLimits`` and the checks of
+the ``detect`` and ``flat`` runs. For a run check the named test is the
+generator for that run alone, which must stop with that check's message.
+Some of these faults break the model as the RTL could be broken (a threshold
+with bit 6 set, ``int_clear`` that leaves the detector's arming to its usual
+rule, a post-reset load that switches to the shadows of a waiting APPLY).
+Others take the stimulus away from the case (FREQ_INIT 0x3FFFFF instead of
+0x7FFFFF, a zero stretch of 60,000 pairs, an APPLY placed after the load).
+In all, 57 faults give 70 named failures, and the last run caught every one
+(3 min 39 s).
+
 Not done
 --------
 
-* The model is compared with the RTL only through the bench vectors.
-  ``signoff run signoff/cpr_top.toml --only bench`` passed all 15 items (the
-  11 top runs and the checks of the DUT, clocks and reset) on the RTL with
-  the revised reset rules. The tile bench was not run, because the tile
-  vectors did not change. The same command on the RTL before that change,
-  with the new vectors, failed ``reset_core`` at cycle 6,819 and
+* The model is compared with the RTL only through the bench vectors. The
+  sign-off run above covers the top. The tile bench was not run, because the
+  tile vectors did not change. Earlier, ``signoff run signoff/cpr_top.toml
+  --only bench`` passed the 11 top runs of that time on the RTL with the
+  revised reset rules. The same command on the RTL before that change, with
+  the vectors of that time, failed ``reset_core`` at cycle 6,819 and
   ``reset_apb`` at cycle 7,000. Each is shortly after the switch of an APPLY
   that the earlier rules serve twice (``reset_core``) or drop
   (``reset_apb``). These two failures were not traced further. The other
@@ -555,6 +660,11 @@ Not done
   whose counts differ. The other 29 stress runs were not traced.
 * ``N_TILES`` other than 16 and ``CTRL.enable`` 0 are modelled but not
   covered by a bench run.
+* The three survivors were judged from the RTL, not proved. The sign-off
+  tool's proof did not finish for them.
+* The ``detect`` checks name the cases, not the mutants. A change of the
+  sequencer's steps can move the post-reset arrival that matters, and the
+  run then needs its two arrivals checked again against the mutant report.
 * The vectors still avoid reading at the end of busy, at a snapshot load,
   and STATUS or SLIP_COUNT within 250 ``clk`` cycles of a change, also after
   a core reset. The bench therefore does not check those answers, and only

@@ -12,6 +12,8 @@ PHASE_BITS = 24
 PHASE_MASK = (1 << PHASE_BITS) - 1
 COUNT_MAX = 65535
 RUN_MAX = 65535
+INTEG_MAX = (1 << 31) - 1
+INTEG_MIN = -(1 << 31)
 MISS_MAX = 255
 LOCK_LOSS_PAIRS = 128  # bad stretches that follow the carrier reached 54 pairs
 TRUE_SLIP_HOLD = 1024
@@ -21,6 +23,7 @@ class SlipDetector:
     """Tracker of the recovered phase; counts quadrant slips with hysteresis."""
 
     def __init__(self):
+        self.average_rails = 0  # updates whose frequency average met a saturation
         self.reset()
 
     def reset(self):
@@ -46,7 +49,10 @@ class SlipDetector:
         elif not self.armed and abs(d) < (1 << 20):
             self.armed = 1
         self.th = (self.th + rnd(self.fa, 8) + rnd(d, settings.shift_a)) & PHASE_MASK
-        self.fa = sat(self.fa + rnd(signed(fw, PHASE_BITS) * 256 - self.fa, settings.shift_b), 32)
+        total = self.fa + rnd(signed(fw, PHASE_BITS) * 256 - self.fa, settings.shift_b)
+        if not INTEG_MIN <= total <= INTEG_MAX:
+            self.average_rails += 1
+        self.fa = sat(total, 32)
         return counted
 
 
@@ -103,6 +109,9 @@ class Loop:
         self.n_tiles = n_tiles
         self.slip = SlipDetector()
         self.true_slips = TrueSlipCounter()
+        # updates that met a saturation, kept over resets for the run checks
+        self.integrator_rails = {"upper": 0, "lower": 0}
+        self.run_held = 0
         self.reset()
 
     def reset(self):
@@ -126,7 +135,12 @@ class Loop:
         if settings.int_clear:
             self.integ = settings.freq_init * 256
         else:
-            self.integ = sat(self.integ + iprod, 32)
+            total = self.integ + iprod
+            if total > INTEG_MAX:
+                self.integrator_rails["upper"] += 1
+            elif total < INTEG_MIN:
+                self.integrator_rails["lower"] += 1
+            self.integ = sat(total, 32)
         fw = (rnd(self.integ, 8) + prop) & PHASE_MASK
         nco_before = self.nco
         self.nco = (self.nco + fw) & PHASE_MASK
@@ -136,6 +150,8 @@ class Loop:
 
         good = (abs(unwrap(offset_0)) <= self.n_tiles and abs(unwrap(offset_1)) <= self.n_tiles
                 and sum_0 <= settings.lock_threshold and sum_1 <= settings.lock_threshold)
+        if good and self.run == RUN_MAX:
+            self.run_held += 1
         self.run = min(self.run + 1, RUN_MAX) if good else 0
         self.miss = 0 if good else min(self.miss + 1, MISS_MAX)
         # a set and a clear in one update (only with LOCK_CFG pairs 0): the set wins

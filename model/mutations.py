@@ -1,9 +1,11 @@
-"""Break the model on purpose and check that each unit test catches it.
+"""Break the model on purpose and check that each unit test and run check catches it.
 
 Reads the model package; copies it into a temporary folder, applies one
 mutation at a time there, runs the named tests and prints one line per
-mutation. Writes nothing in the checkout. Exits non-zero when a mutation
-is not caught.
+mutation. A test named gen:RUN:TEXT runs the generator for that top run in
+the copy and must fail with TEXT in its message. Writes nothing in the
+checkout. Exits non-zero when a mutation is not caught.
+Usage: python3 model/mutations.py [FIRST_INDEX]
 """
 
 import os
@@ -31,7 +33,8 @@ MUTATIONS = [
     ("window.py", "slot = self.symbol_index % WINDOW", "slot = self.symbol_index % (WINDOW - 1)",
      ["Window.test_against_brute_force"]),
     ("top.py", "if rounded[p, j] < rounded[best, j]:", "if rounded[p, j] <= rounded[best, j]:",
-     ["Reduction.test_ties_to_lowest_index", "FlatInput.test_zero_input", "FlatInput.test_railed_input"]),
+     ["Reduction.test_ties_to_lowest_index", "FlatInput.test_zero_input", "FlatInput.test_railed_input",
+      "gen:detect:phase error inside the railed stretch"]),
     ("fixed.py", "        return -(p + 1)\n", "        return -p\n", ["Reduction.test_outward_offset_order"]),
     ("loop.py", "and sum_0 <= settings.lock_threshold and sum_1 <= settings.lock_threshold)", ")",
      ["FlatInput.test_zero_input", "FlatInput.test_zero_input_never_locks"]),
@@ -58,7 +61,8 @@ MUTATIONS = [
      ["SlipDetectorTest.test_hysteresis"]),
     ("top.py", "if self.fsm is None and not self.apply_ack and self.req_c2:",
      "if self.fsm is None and not self.apply_ack and self.req_c2 and not req_c2_prev:",
-     ["ApplyUnderResets.test_rst_n_alone", "HandshakesOverResets.test_rst_n_before_the_apply_finished"]),
+     ["ApplyUnderResets.test_rst_n_alone", "HandshakesOverResets.test_rst_n_before_the_apply_finished",
+      "gen:detect:a line of the script never started"]),
     ("top.py", "        if in_reset_prev and not busy_prev:\n", "        if False:\n",
      ["ApplyUnderResets.test_presetn_alone"]),
     ("top.py", "target = k + self.loop_latency", "target = k + DEFAULT_LATENCY",
@@ -94,12 +98,75 @@ MUTATIONS = [
       "HandshakesOverResets.test_power_on_from_any_sender_state"]),
     ("top.py", "        both_prev = core_rst_prev and self.prs_c2\n", "        both_prev = 0\n",
      ["HandshakesOverResets.test_both_resets_clear_everything"]),
+    # limits of the loop and the detectors
+    ("loop.py", "            self.integ = sat(total, 32)\n", "            self.integ = total\n",
+     ["DetectorLimits.test_integrator_rails"]),
+    ("loop.py", "RUN_MAX = 65535", "RUN_MAX = 65536", ["DetectorLimits.test_run_counter_holds"]),
+    ("loop.py", "rnd(signed(fw, PHASE_BITS) * 256 - self.fa, settings.shift_b)",
+     "rnd(signed(fw, PHASE_BITS) * 512 - self.fa, settings.shift_b)",
+     ["DetectorLimits.test_frequency_average_stays_inside_its_rails"]),
+    ("loop.py", "            self.armed = 1\n            return 0\n",
+     "            self.armed = int(abs(d) <= (1 << 21)) if self.armed else int(abs(d) < (1 << 20))\n"
+     "            return 0\n",
+     ["DetectorLimits.test_int_clear_arms_the_detector", "gen:detect:the int_clear release counted"]),
+    ("loop.py", "            self.th = phr\n", "            self.th = (phr + rnd(settings.freq_init * 256, 8)) & PHASE_MASK\n",
+     ["DetectorLimits.test_release_of_a_fast_int_clear_counts_once"]),
+    # the checks of the detect and flat runs, each on a case that is broken or not reached
+    ("loop.py", "self.lock = int(self.run >= settings.lock_pairs or",
+     "self.lock = int(self.run >= settings.lock_pairs + 65536 or", ["gen:detect:not locked before the railed"]),
+    ("loop.py", "and sum_0 <= settings.lock_threshold and sum_1 <= settings.lock_threshold)",
+     "and sum_0 <= (settings.lock_threshold | 0x40) and sum_1 <= (settings.lock_threshold | 0x40))",
+     ["gen:detect:lock held over the railed stretch"]),
+    ("top_runs.py", "s.acquire(pclk_of_clk(4000), 0x7FFFFF)", "s.acquire(pclk_of_clk(4000), 0x3FFFFF)",
+     ["gen:detect:integrator rails"]),
+    ("top_runs.py", 'first_access.cycle = places[name + "_flag"] + 1', 'first_access.cycle = places[name + "_flag"] + 5',
+     ["gen:detect:reached the core outside the load"]),
+    ("top_runs.py", "PENDING_LOCK_CFG = 0x18000010", "PENDING_LOCK_CFG = 0x18000020",
+     ["gen:detect:the pending APPLY switched at another pair"]),
+    ("top.py", 'if self.fsm is not None and k == self.fsm["C"] + 2:\n            self.fsm = None',
+     'if self.fsm is not None and k == self.fsm["C"] + 3:\n            self.fsm = None',
+     ["gen:detect:was not served at Q + N_PH + 10"]),
+    ("top.py", 'if self.fsm is not None and k == self.fsm["C"] and not self.fsm["real"]:',
+     'if self.fsm is not None and k == self.fsm["C"] + 1 and not self.fsm["real"]:',
+     ["gen:detect:updates before the pending APPLY switched"]),
+    ("top_runs.py", "resume = c_apply + 600", "resume = c_apply + 400",
+     ["gen:detect:the tracker froze after the stream resumed"]),
+    ("top.py", "        if real:\n            self.copy_pending = True\n",
+     "        if real:\n            self.copy_pending = True\n        elif self.req_c2:\n"
+     "            self.pending = (c_cycle, settings_from_shadows(self.shadows, self.n_tiles))\n",
+     ["gen:detect:a slip counted while the tracker was frozen"]),
+    ("loop.py", "self.lock = int(self.run >= settings.lock_pairs or",
+     "self.lock = int(self.run >= min(settings.lock_pairs, 16) or",
+     ["gen:detect:locked before the pending APPLY switched"]),
+    ("loop.py", "if self.armed and abs(d) > (1 << 21):", "if self.armed and abs(d) > (1 << 21) + (1 << 19):",
+     ["gen:detect:the slow slip after the"]),
+    ("top_runs.py", "if len({(x - q) % 2 for q, x in arrivals.values()}) == 2:",
+     "if len({(x - q) % 2 for q, x in arrivals.values()}) >= 1:", ["gen:detect:of one parity"]),
+    ("top_runs.py", "s.write(pclk_of_clk(7000) - 28, LOCK_CFG, 0x80000400)",
+     "s.write(pclk_of_clk(7000) + 28, LOCK_CFG, 0x80000400)", ["gen:flat:the threshold switched after"]),
+    ("top_runs.py", "long_end = long_start + 65700", "long_end = long_start + 60000",
+     ["gen:flat:the lock run counter did not reach"]),
 ]
 
 
+def caught_by(test, root):
+    """Run one unit test, or the generator for one top run, in the broken copy."""
+    if test.startswith("gen:"):
+        _, name, text = test.split(":", 2)
+        run = subprocess.run([sys.executable, os.path.join("model", "gen_cases.py"), "--top", "--runs", name],
+                             cwd=root, capture_output=True, text=True)
+        return run.returncode != 0 and text in run.stdout + run.stderr
+    run = subprocess.run([sys.executable, "-m", "unittest", f"model.test_model.{test}"],
+                         cwd=root, capture_output=True, text=True)
+    return run.returncode != 0
+
+
 def main():
+    first = int(sys.argv[1]) if len(sys.argv) > 1 else 0
     missed = 0
     for index, (name, original, broken, tests) in enumerate(MUTATIONS):
+        if index < first:
+            continue
         with tempfile.TemporaryDirectory() as root:
             package = os.path.join(root, "model")
             shutil.copytree(HERE, package, ignore=shutil.ignore_patterns("__pycache__"))
@@ -111,13 +178,11 @@ def main():
                 continue
             open(path, "w").write(text.replace(original, broken))
             for test in tests:
-                run = subprocess.run([sys.executable, "-m", "unittest", f"model.test_model.{test}"],
-                                     cwd=root, capture_output=True, text=True)
-                caught = run.returncode != 0
+                caught = caught_by(test, root)
                 missed += 0 if caught else 1
                 print(f"mutation {index} ({name}): {test} {'fails as it must' if caught else 'PASSED: not caught'}",
                       flush=True)
-    print(f"{len(MUTATIONS)} mutations, {missed} not caught")
+    print(f"{len(MUTATIONS) - first} mutations, {missed} not caught")
     sys.exit(1 if missed else 0)
 
 

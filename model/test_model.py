@@ -11,9 +11,8 @@ import numpy as np
 from model.fixed import (COS_TABLE, QUARTER, SIN_TABLE, default_offset, distance, offset_cos_sin,
                          pack_pair, rotate, slice_error)
 from model.loop import LOCK_LOSS_PAIRS, Loop, SlipDetector
-from model.settings import (APPLY, KI, KP, LOCK_CFG, SHADOW_RESET, SLIP_COUNT, STATUS, offset_address,
-                            reset_shadows,
-                            settings_from_shadows)
+from model.settings import (APPLY, CTRL, FREQ_INIT, KI, KP, LOCK_CFG, SHADOW_RESET, SLIP_CFG, SLIP_COUNT,
+                            STATUS, offset_address, reset_shadows, settings_from_shadows)
 from model.stimulus import Stimulus, qam_levels
 from model.streams import Script, Stream, continuous
 from model.top import TopModel, clk_time, pclk_time, reset_time, select_winners
@@ -244,6 +243,73 @@ class SlipDetectorTest(unittest.TestCase):
 
     def test_slow_drift_is_not_a_slip(self):
         self.assertEqual(self.drive(12000, total=30000), 0)
+
+
+class DetectorLimits(unittest.TestCase):
+    """Saturations of the loop and the detectors, and the detector around int_clear."""
+
+    GOOD = (0, 2, 2500, 2600)
+
+    def settings(self, registers=None):
+        shadows = reset_shadows(16)
+        shadows.update(registers or {})
+        return settings_from_shadows(shadows, 16)
+
+    def test_integrator_rails(self):
+        loop = Loop(16)
+        loop.update(self.settings({CTRL: 0xB, FREQ_INIT: 0x7FFFFF}), 0, 0, 0, 0)
+        loop.update(self.settings(), 4, 4, 0, 0)
+        self.assertEqual(loop.integ, (1 << 31) - 1)
+        loop.update(self.settings({CTRL: 0xB, FREQ_INIT: 0x800000}), 0, 0, 0, 0)
+        loop.update(self.settings(), -4, -4, 0, 0)
+        self.assertEqual(loop.integ, -(1 << 31))
+        self.assertEqual(loop.integrator_rails, {"upper": 1, "lower": 1})
+
+    def test_run_counter_holds(self):
+        loop = Loop(16)
+        settings = self.settings()
+        for _ in range(65537):
+            lock = loop.update(settings, *self.GOOD)[2]
+        self.assertEqual((loop.run, loop.run_held, lock), (65535, 2, 1))
+
+    def test_frequency_average_stays_inside_its_rails(self):
+        # fa moves toward fw * 256 by at most the distance, from a start inside the range
+        for shift_b in range(32):
+            settings = self.settings({SLIP_CFG: 0x0C | (shift_b << 8)})
+            for fa, fw in (((1 << 31) - 256, 0x7FFFFF), (-(1 << 31), 0x800000), (-(1 << 31), 0x7FFFFF),
+                           ((1 << 31) - 256, 0x800000)):
+                detector = SlipDetector()
+                detector.fa = fa
+                for _ in range(3):
+                    detector.update(0, fw, settings)
+                self.assertEqual(detector.average_rails, 0, (shift_b, fa, fw))
+
+    def disarm(self, detector, settings):
+        detector.update(0, 0, settings)
+        self.assertEqual(detector.update(0x200000 + 8192, 0, settings), 1)
+        self.assertEqual(detector.armed, 0)
+
+    def test_int_clear_arms_the_detector(self):
+        settings = self.settings()
+        cleared = self.settings({CTRL: 0xB})
+        for clear, counts in ((True, 1), (False, 0)):
+            detector = SlipDetector()
+            self.disarm(detector, settings)
+            phr = 0x200000 + 8192
+            detector.update(phr, 0, cleared if clear else settings)
+            self.assertEqual(detector.update((phr + 0x200000 + 8192) & 0xFFFFFF, 0, settings), counts)
+
+    def test_release_of_a_fast_int_clear_counts_once(self):
+        # th is set to phr without the advance, so the first update after int_clear sees the
+        # whole frequency word of pi/2 per pair as the difference
+        cleared = self.settings({CTRL: 0xB, FREQ_INIT: 0x400000})
+        released = self.settings({FREQ_INIT: 0x400000})
+        detector = SlipDetector()
+        counts = []
+        for n in range(40):
+            phr = (n * 0x400000 + 300 * (n % 3)) & 0xFFFFFF
+            counts.append(detector.update(phr, 0x400000, cleared if n < 10 else released))
+        self.assertEqual(counts, [0] * 10 + [1] + [0] * 29)
 
 
 class SlipCountClear(unittest.TestCase):

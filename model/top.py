@@ -150,6 +150,7 @@ class TopModel:
         self.apb_held_cycles = []  # pclk cycles held in reset after the synchroniser released
         self.apb_releases = []  # first pclk cycle out of each APB reset
         self.core_releases = []  # Q of each core reset
+        self.requests_seen = []  # clk cycles in which the apply request's second synchroniser flop rises
         self.flag_clears = []  # pclk edges at which the core-in-reset flag clears
         self.update_log = []  # (capture cycle, e) of every loop update
 
@@ -211,6 +212,8 @@ class TopModel:
         self.creq_c1 = self.clr_req
         self.sack_c2 = self.sack_c1
         self.sack_c1 = self.snap_ack
+        if self.req_c2 and not req_c2_prev:
+            self.requests_seen.append(k)
 
         # handshake senders: a core reset alone leaves them running
         clear_now = False

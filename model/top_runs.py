@@ -553,9 +553,9 @@ def run_reset_apb(cycles=10000):
     return run, result, None
 
 
-def run_flat(cycles=7000):
+def run_flat(cycles=73000):
     run = TopRun("flat", cycles)
-    stimulus = reference_pairs(run, STREAM_START, cycles, seed=108)
+    stimulus = reference_pairs(run, STREAM_START, 7000, seed=108)
     rng = np.random.default_rng(108)
     zero_start, zero_end = STREAM_START + 2500, STREAM_START + 3100
     rail_start, rail_end = STREAM_START + 4500, STREAM_START + 5100
@@ -564,16 +564,31 @@ def run_flat(cycles=7000):
     for k in range(rail_start, rail_end):
         v = [int(x) for x in rng.choice([-8192, 8191], size=4)]
         run.stream.overwrite(k, ((v[0], v[1]), (v[2], v[3])))
-    expect(run.script.read(pclk_of_clk(zero_end) - 5, STATUS), prdata=0x1)
-    expect(run.script.read(pclk_of_clk(rail_end) - 5, STATUS), prdata=0x1)
+    s = run.script
+    expect(s.read(pclk_of_clk(zero_end) - 5, STATUS), prdata=0x1)
+    expect(s.read(pclk_of_clk(rail_end) - 5, STATUS), prdata=0x1)
+    expect(s.read(pclk_of_clk(7000) - 40, STATUS), prdata=0x3)
+    s.read(pclk_of_clk(7000) - 34, SLIP_COUNT)
+    # zero input under a threshold that passes it, for longer than the lock run counter counts
+    long_start = 7000
+    long_end = long_start + 65700
+    s.write(pclk_of_clk(7000) - 28, LOCK_CFG, 0x80000400)
+    threshold = s.apply(0)
+    for k in range(long_start, long_end):
+        run.stream.valid[k] = 1
+        run.stream.overwrite(k, ((0, 0), (0, 0)))
     final_reads(run)
-    run.script.end()
+    s.end()
     model, result = run.simulate()
-    standard_checks(run, model, result)
-    for first, last in ((zero_start, zero_end), (rail_start, rail_end)):
+    for first, last in ((zero_start, zero_end), (rail_start, rail_end), (long_start, long_end)):
         inside = [e for k, e in model.update_log if first + 17 <= k < last]
         check(len(inside) > 300 and all(e == 0 for e in inside), "flat: phase error inside a flat burst")
     check(result["true_slips"] == 0 and result["count"] == 0, "flat: slips")
+    switched = [a["C"] for a in model.applies if a["R"] > clk_of_pclk(threshold.start)]
+    check(switched and switched[0] < long_start, "flat: the threshold switched after the long zero burst began")
+    check(model.loop.run_held > 0, "flat: the lock run counter did not reach 65,535")
+    standard_checks(run, model, result)
+    run.figures["run_held"] = model.loop.run_held
     del stimulus
     return run, result, None
 
@@ -664,6 +679,192 @@ def run_apb(cycles=6000):
     return run, result, None
 
 
+# DETECTORS AND SETTINGS AT THEIR LIMITS
+
+RAILED_PAIR = ((8191, 8191), (8191, 8191))
+# Railed windows sum to 0x7C08 rounded (32 * (63**2 + 63**2) / 8), above this threshold and
+# not above it with bit 6 set.
+RAILED_THRESHOLD = 0x7C00
+PENDING_LOCK_CFG = 0x18000010  # 16 pairs
+PENDING_SLIP_CFG = 0x0000000C  # A 12, B 0
+FROZEN_SLIP_CFG = 0x00001F1F  # A and B 31: the tracker keeps its phase error and its frequency
+EXCURSION_DEGREES = 70.0
+EXCURSION_PAIRS = 2000
+
+
+def detect_build(places):
+    """The detect run for the given placement of the lines that depend on crossings."""
+    cycles = 16700
+    run = TopRun("detect", cycles)
+    s = run.script
+    marks = {}
+    reference = Stimulus(2 * cycles, seed=112)
+
+    # lock threshold just below the sum of a railed window
+    used = run.stream.place(reference, continuous(STREAM_START, 2200))
+    for k in range(2200, 2800):
+        run.stream.valid[k] = 1
+        run.stream.overwrite(k, RAILED_PAIR)
+    run.stream.place(reference, continuous(2800, 6200), first_pair=used)
+    s.write(pclk_of_clk(1700), LOCK_CFG, (RAILED_THRESHOLD << 16) | 0x40)
+    s.apply(0)
+    marks["railed_status"] = expect(s.read(pclk_of_clk(2700), STATUS), prdata=0x1)
+    s.write(pclk_of_clk(2850), LOCK_CFG, SHADOW_RESET[LOCK_CFG])
+    s.apply(0)
+
+    # int_clear with frequency words beyond pi/4 per pair, and the integrator on both rails
+    s.acquire(pclk_of_clk(3200), 0x400000)
+    s.write(pclk_of_clk(3500), CTRL, 0x3)
+    marks["release"] = s.apply(0)
+    marks["release_count"] = expect(s.read(pclk_of_clk(3900), SLIP_COUNT), prdata=1)
+    s.acquire(pclk_of_clk(4000), 0x7FFFFF)
+    s.write(pclk_of_clk(4300), CTRL, 0x3)
+    s.apply(0)
+    s.acquire(pclk_of_clk(4650), 0x800000)
+    s.write(pclk_of_clk(4950), CTRL, 0x3)
+    s.apply(0)
+    s.acquire(pclk_of_clk(5300), 0)
+    s.write(pclk_of_clk(5600), CTRL, 0x3)
+    s.apply(0)
+    s.read(pclk_of_clk(6000), SLIP_COUNT)
+
+    # an APPLY pending across a core reset, with its own lock run and frequency average
+    s.write(pclk_of_clk(6250), LOCK_CFG, PENDING_LOCK_CFG)
+    s.write(0, SLIP_CFG, PENDING_SLIP_CFG)
+    s.apply(0)
+    marks["pending_reset"] = s.rst_n(0, 0, at_completion=True)
+    s.rst_n(0, 1)
+    if "pending_q" in places:
+        q = places["pending_q"]
+        c_load = q + N_PH + 8
+        c_apply = c_load + N_PH + 10
+        clean = Stimulus(2 * (c_apply - c_load), seed=113, linewidth_t=0.0, frequency=0.0,
+                         phase0=math.radians(1.2))
+        run.stream.place(clean, continuous(c_load, c_apply))
+        resume = c_apply + 600
+        after = Stimulus(2 * 2700, seed=114, phase0=math.radians(1.2))
+        run.stream.place(after, continuous(resume, resume + 2700))
+        marks["pending_status"] = expect(s.read(pclk_of_clk(c_apply + 380), STATUS), prdata=0x1)
+        s.write(0, SLIP_CFG, FROZEN_SLIP_CFG)
+        marks["freeze"] = s.apply(0)
+        s.read(pclk_of_clk(resume + 2650), SLIP_COUNT)
+        s.write(0, SLIP_CFG, SHADOW_RESET[SLIP_CFG])
+        s.write(0, LOCK_CFG, SHADOW_RESET[LOCK_CFG])
+        s.apply(0)
+        marks["pending_window"] = (c_load, c_apply, resume)
+
+    # an APPLY that reaches the core during the post-reset load, then a slow slip
+    for name, reset_clk in (("load_a", 10000), ("load_b", 13300)):
+        shift = places.get(name + "_shift", 0)
+        reset_line = s.rst_n(pclk_of_clk(reset_clk) + shift, 0)
+        s.rst_n(0, 1)
+        first_access = expect(s.apply(0), pslverr=0)
+        if name + "_flag" in places:
+            first_access.cycle = places[name + "_flag"] + 1
+        start = reset_clk + 200
+        stimulus = Stimulus(2 * 3000, seed=115 if name == "load_a" else 116)
+        stimulus.add_phase(2 * 400, np.linspace(0.0, math.radians(EXCURSION_DEGREES), 2 * EXCURSION_PAIRS))
+        run.stream.place(stimulus, continuous(start, start + 2900))
+        marks[name] = (reset_line, first_access, start)
+        marks[name + "_count"] = expect(s.read(pclk_of_clk(start + 2850), SLIP_COUNT), prdata=1)
+
+    final_reads(run, status=None)
+    s.end()
+    return run, marks
+
+
+def idle_run(run):
+    """The run's script on an idle stream, for the timing of its lines."""
+    model = TopModel(N_TILES)
+    for line in run.script.lines:
+        line.start = line.completed = line.prdata = line.pslverr = line.waited = None
+    stream = Stream(run.cycles)
+    model.run(run.cycles, stream.valid, stream.data, run.script.lines, stream.carrier)
+    return model
+
+
+def run_detect():
+    """Settings and detectors at their limits: each case below has its own check."""
+    # The lines that depend on the crossings are placed from runs of the script alone, which
+    # has the same timing without the stream. The second reset moves by a pclk cycle until
+    # its APPLY reaches the core at the other parity.
+    places = {}
+    for attempt in range(12):
+        for _ in range(2):
+            run, marks = detect_build(places)
+            model = idle_run(run)
+            check(all(line.start is not None for line in run.script.lines),
+                  "detect: a line of the script never started")
+            places["pending_q"] = first_after(model.core_releases, clk_of_pclk(marks["pending_reset"].start))
+            for name in ("load_a", "load_b"):
+                places[name + "_flag"] = first_after(model.flag_clears, marks[name][0].start)
+        arrivals = {}
+        for name in ("load_a", "load_b"):
+            reset_line, first_access, _ = marks[name]
+            q = first_after(model.core_releases, clk_of_pclk(reset_line.start))
+            arrivals[name] = (q, first_after(model.requests_seen, clk_of_pclk(first_access.start)))
+        if len({(x - q) % 2 for q, x in arrivals.values()}) == 2:
+            break
+        places["load_b_shift"] = places.get("load_b_shift", 0) + 1
+    run, marks = detect_build(places)
+    model, result = run.simulate()
+
+    # railed stretch: every winner is offset 0 with the railed sum, and lock falls
+    railed = [(k, e) for k, e in model.update_log if 2200 + 16 <= k < 2800]
+    check(len(railed) == 584 and all(e == 0 for _, e in railed), "detect: phase error inside the railed stretch")
+    check(any(value == 1 and k < 2200 for k, value in model.lock_events),
+          "detect: not locked before the railed stretch")
+    check(marks["railed_status"].prdata == 0x1, "detect: lock held over the railed stretch")
+
+    # int_clear sets the tracker without the advance, so the first update after its release
+    # sees the whole frequency word of pi/2 per pair and counts one slip
+    rails = model.loop.integrator_rails
+    check(rails["upper"] > 0 and rails["lower"] > 0, f"detect: integrator rails {rails}")
+    release = next(a for a in model.applies if a["R"] > clk_of_pclk(marks["release"].start))
+    first_slips = [k for k in model.slip_events if release["C"] <= k < clk_of_pclk(marks["release_count"].start)]
+    check(first_slips == [release["C"] + DEFAULT_LATENCY] and marks["release_count"].prdata == 1,
+          f"detect: the int_clear release counted at {first_slips}")
+
+    # every APPLY that waits over a post-reset load is served at Q + N_PH + 10
+    loads = {"pending": places["pending_q"]}
+    arrivals = {}
+    for name in ("load_a", "load_b"):
+        reset_line, first_access, _ = marks[name]
+        loads[name] = first_after(model.core_releases, clk_of_pclk(reset_line.start))
+        arrivals[name] = first_after(model.requests_seen, clk_of_pclk(first_access.start))
+        check(loads[name] < arrivals[name] < loads[name] + N_PH + 10,
+              f"detect: the {name} APPLY reached the core outside the load")
+    served = {name: next((a for a in model.applies if a["R"] >= q), None) for name, q in loads.items()}
+    check(all(served[name] and served[name]["R"] == q + N_PH + 10 for name, q in loads.items()),
+          "detect: an APPLY over a post-reset load was not served at Q + N_PH + 10")
+
+    # until the pending APPLY switches, the reset settings hold: no lock after 34 updates
+    c_load, c_apply, resume = marks["pending_window"]
+    check(served["pending"]["C"] == c_apply and served["pending"]["settings"].lock_pairs == 16
+          and served["pending"]["settings"].shift_b == 0, "detect: the pending APPLY switched at another pair")
+    window = [k for k, _ in model.update_log if c_load <= k < c_apply]
+    check(len(window) == N_PH + 10 - 8, f"detect: {len(window)} updates before the pending APPLY switched")
+    frozen = next((a for a in model.applies if a["R"] > clk_of_pclk(marks["freeze"].start)), None)
+    check(frozen and frozen["C"] < resume, "detect: the tracker froze after the stream resumed")
+    check(not [k for k in model.slip_events if resume <= k < resume + 2700],
+          "detect: a slip counted while the tracker was frozen")
+    check(marks["pending_status"].prdata == 0x1, "detect: locked before the pending APPLY switched")
+
+    # a slow slip after each APPLY that arrived during the load, at both parities of the
+    # distance from Q, since the sequencer takes the shadows on arrival
+    for name in ("load_a", "load_b"):
+        start = marks[name][2]
+        slips = [k for k in model.slip_events if start <= k < start + 2900]
+        check(len(slips) == 1 and marks[name + "_count"].prdata == 1,
+              f"detect: the slow slip after the {name} APPLY counted {len(slips)} times")
+    distances = {name: arrivals[name] - loads[name] for name in arrivals}
+    check(len({d % 2 for d in distances.values()}) == 2, f"detect: APPLY arrivals {distances} of one parity")
+
+    standard_checks(run, model, result)
+    run.figures.update(slips=len(model.slip_events), integrator_rails=dict(rails), arrivals=distances)
+    return run, result, None
+
+
 STRESS_START = 200
 
 
@@ -717,6 +918,7 @@ TOP_RUNS = {
     "freq": run_freq,
     "stress": run_stress,
     "apb": run_apb,
+    "detect": run_detect,
 }
 
 
