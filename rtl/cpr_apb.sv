@@ -182,15 +182,24 @@ module cpr_apb #(
   end
 
   // WRITE STROBES
+  // An access that completes in the first reset cycle writes nothing.
   logic write_strobe;
 
-  assign write_strobe = complete & pwrite & ~pslverr;
+  assign write_strobe = complete & pwrite & ~pslverr & ~rst;
   assign apply_start  = write_strobe & is_apply;
   assign clear_start  = write_strobe & is_slip_count;
 
+  // SHADOW RESET
+  // The shadows are the held data of the apply crossing, so they keep their
+  // values through the reset until no apply is busy. The domain's reset is
+  // held meanwhile, which leaves at least one cycle to clear them.
+  logic shadow_reset;
+
+  assign shadow_reset = rst & ~apply_busy;
+
   // SETTING SHADOWS
   always_ff @(posedge pclk) begin
-    if (rst) begin
+    if (shadow_reset) begin
       shadow_enable    <= 1'b1;
       shadow_qam       <= 1'b1;
       shadow_hold      <= 1'b0;
@@ -204,28 +213,28 @@ module cpr_apb #(
   end
 
   always_ff @(posedge pclk) begin
-    if (rst)
+    if (shadow_reset)
       shadow_kp <= 16'h0028;
     else if (write_strobe && is_kp)
       shadow_kp <= pwdata[15:0];
   end
 
   always_ff @(posedge pclk) begin
-    if (rst)
+    if (shadow_reset)
       shadow_ki <= 16'h0030;
     else if (write_strobe && is_ki)
       shadow_ki <= pwdata[15:0];
   end
 
   always_ff @(posedge pclk) begin
-    if (rst)
+    if (shadow_reset)
       shadow_freq_init <= 24'd0;
     else if (write_strobe && is_freq_init)
       shadow_freq_init <= pwdata[23:0];
   end
 
   always_ff @(posedge pclk) begin
-    if (rst) begin
+    if (shadow_reset) begin
       shadow_lock_pairs  <= 16'h0400;
       shadow_lock_thresh <= 16'h1800;
     end else if (write_strobe && is_lock_cfg) begin
@@ -235,7 +244,7 @@ module cpr_apb #(
   end
 
   always_ff @(posedge pclk) begin
-    if (rst) begin
+    if (shadow_reset) begin
       shadow_slip_a <= 5'd12;
       shadow_slip_b <= 5'd16;
     end else if (write_strobe && is_slip_cfg) begin
@@ -245,7 +254,7 @@ module cpr_apb #(
   end
 
   // OFFSET SHADOWS
-  // One clock gate per register, opened by its write strobe or by reset.
+  // One clock gate per register, opened by its write strobe or by the shadow reset.
   for (genvar p = 0; p < N_PHASES; p++) begin : g_offset
     localparam logic [11:0] DEFAULT_OFFSET = (p % 2 == 1) ? 12'(-(p + 1)) : 12'(p);
 
@@ -257,13 +266,13 @@ module cpr_apb #(
 
     cpr_cg u_cg_offset (
       .clk     (pclk),
-      .en      (offset_write | rst),
+      .en      (offset_write | shadow_reset),
       .test_en (scan_en),
       .gclk    (offset_clk)
     );
 
     always_ff @(posedge offset_clk) begin
-      if (rst)
+      if (shadow_reset)
         offset_value <= DEFAULT_OFFSET;
       else
         offset_value <= pwdata[11:0];

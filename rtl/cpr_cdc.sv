@@ -22,6 +22,23 @@ module cpr_cdc (
   output logic        slip_clear
 );
 
+  // RESET OF BOTH DOMAINS
+  // Each handshake has one sending flop per side. A sender clears only while
+  // both domains are in reset, so a reset of one domain alone leaves every
+  // handshake running and neither makes nor loses an event.
+  logic pclk_rst_sync;
+  logic clk_clear;
+  logic pclk_clear;
+
+  cpr_sync2 u_sync_pclk_rst (
+    .clk      (clk),
+    .data_in  (pclk_rst),
+    .data_out (pclk_rst_sync)
+  );
+
+  assign clk_clear  = rst & pclk_rst_sync;
+  assign pclk_clear = pclk_rst & status_core_reset;
+
   // APPLY HANDSHAKE
   logic apply_req;
   logic apply_req_sync;
@@ -30,7 +47,7 @@ module cpr_cdc (
 
   // request, pclk
   always_ff @(posedge pclk) begin
-    if (pclk_rst)
+    if (pclk_clear)
       apply_req <= 1'b0;
     else if (apply_start)
       apply_req <= 1'b1;
@@ -46,7 +63,7 @@ module cpr_cdc (
 
   // acknowledge, clk
   always_ff @(posedge clk) begin
-    if (rst)
+    if (clk_clear)
       apply_ack <= 1'b0;
     else if (apply_done)
       apply_ack <= 1'b1;
@@ -71,7 +88,7 @@ module cpr_cdc (
 
   // request, pclk
   always_ff @(posedge pclk) begin
-    if (pclk_rst)
+    if (pclk_clear)
       clear_req <= 1'b0;
     else if (clear_start)
       clear_req <= 1'b1;
@@ -87,7 +104,7 @@ module cpr_cdc (
 
   // acknowledge, clk
   always_ff @(posedge clk) begin
-    if (rst)
+    if (clk_clear)
       clear_ack <= 1'b0;
     else
       clear_ack <= clear_req_sync;
@@ -133,7 +150,7 @@ module cpr_cdc (
 
   // request, clk
   always_ff @(posedge clk) begin
-    if (rst)
+    if (clk_clear)
       snapshot_req <= 1'b0;
     else if (snapshot_load)
       snapshot_req <= 1'b1;
@@ -141,11 +158,12 @@ module cpr_cdc (
       snapshot_req <= 1'b0;
   end
 
-  // The held data has no reset, because pclk may still be sampling it when a
-  // core reset drops the request.
+  // The held data has no reset: it changes only between handshakes. During a
+  // core reset the snapshot carries the status reset values, also in the
+  // first reset cycle, before the status registers have cleared.
   always_ff @(posedge clk) begin
-    if (!rst && snapshot_load)
-      snapshot_data <= {st_slip_count, st_lock, ready_accepting};
+    if (snapshot_load)
+      snapshot_data <= rst ? 18'd0 : {st_slip_count, st_lock, ready_accepting};
   end
 
   cpr_sync2 u_sync_snapshot_req (
@@ -156,7 +174,7 @@ module cpr_cdc (
 
   // acknowledge, pclk
   always_ff @(posedge pclk) begin
-    if (pclk_rst)
+    if (pclk_clear)
       snapshot_ack <= 1'b0;
     else
       snapshot_ack <= snapshot_req_sync;

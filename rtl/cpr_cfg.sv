@@ -87,7 +87,8 @@ module cpr_cfg #(
   assign start_apply = ~active & ~reset_pending & apply_request;
 
   // The shadows are captured as soon as the request is seen, also during the
-  // post-reset load, so a pclk reset cannot clear them while they wait.
+  // post-reset load. They hold until the acknowledge has returned, through a
+  // reset of either domain alone, so a capture after a core reset is the same.
   assign capture     = apply_request & ~captured;
   assign switch_load = active & serving & (step == STEP_SWITCH);
 

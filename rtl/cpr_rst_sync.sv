@@ -5,6 +5,8 @@ module cpr_rst_sync (
   input  logic rst_n,
   // TEST
   input  logic test_mode,
+  // RELEASE HOLD
+  input  logic hold,
   // SYNCHRONOUS RESET
   output logic rst
 );
@@ -25,9 +27,10 @@ module cpr_rst_sync (
 
   // PLAIN FLOP
   // The domain's reset comes from this flop, so assertion is timed to the
-  // clock as well as release. It has no reset of its own.
+  // clock as well as release. It has no reset of its own. Once asserted it
+  // stays asserted while hold is high, after the synchroniser has released.
   always_ff @(posedge clk) begin
-    rst <= ~release_n;
+    rst <= ~release_n | (rst & hold);
   end
 
 endmodule

@@ -35,13 +35,16 @@ module cpr_top #(
   localparam int N_PH = 2 * N_TILES;
 
   // RESETS
+  // The APB domain stays in reset while an apply is busy.
   logic rst;
   logic pclk_rst;
+  logic apply_busy;
 
   cpr_rst_sync u_rst_sync_core (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
+    .hold      (1'b0),
     .rst       (rst)
   );
 
@@ -49,12 +52,12 @@ module cpr_top #(
     .clk       (pclk),
     .rst_n     (presetn),
     .test_mode (test_mode),
+    .hold      (apply_busy),
     .rst       (pclk_rst)
   );
 
   // APB SLAVE
   logic                 apply_start;
-  logic                 apply_busy;
   logic                 clear_start;
   logic                 clear_busy;
   logic                 status_ready;
