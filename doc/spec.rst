@@ -334,7 +334,9 @@ core reset is active and the APB reset, synchronised into ``clk`` by two
 flops, is active; a ``pclk`` sender while the APB reset is active and the
 core-in-reset flag is set. Otherwise it keeps following its handshake through
 a reset of its own domain. At power-on both resets must be asserted together
-for at least four ``pclk`` cycles.
+for at least four ``pclk`` cycles; every flop is then defined when the
+resets release. A write whose access phase ends in the first cycle of an APB
+reset completes on the bus and writes nothing.
 
 Core reset alone. The ``clk`` side of every handshake keeps running. An apply
 that the core had not finished is served again after the post-reset load (the
@@ -496,8 +498,9 @@ out, registered (one cycle). Used by ``cpr_nco`` and ``cpr_cfg``.
 ``cpr_cg``: ``clk``, ``en``, ``test_en`` in, ``gclk`` out; the kit's
 integrated clock gate behind a wrapper.
 
-``cpr_rst_sync``: ``clk``, ``rst_n`` (port), ``test_mode`` in; ``rst``
-(active high, from the plain flop) out.
+``cpr_rst_sync``: ``clk``, ``rst_n`` (port), ``test_mode`` and ``hold`` in;
+``rst`` (active high, from the plain flop) out. ``hold`` keeps ``rst`` set
+after release (the APB reset while an apply is busy; tied low for the core).
 
 The settings that ``cpr_cfg`` hands to the datapath each switch when the pair
 captured at cycle ``C`` reaches the unit that uses them.
