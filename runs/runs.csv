@@ -13,3 +13,12 @@ top-place-4,cpr_top,2026-12-19,placement,44.0,0.0,,0.0964,not routed,3759.2,top_
 top-fp12,cpr_top,2026-12-19,power grid (N_TILES 12),,,,,,,top_own_checks.rst
 top-place-5,cpr_top,2026-12-19,placement,34.8,0.0,,0.0986,not routed,3812.6,top_place_1.rst
 tile-route-1,cpr_tile,2026-12-19,routed and signed off (SIGNOFF PASS),29.5,0.0,8.4 (FF extracted),0,0,2518.8,tile_route_1.rst
+top-place-6,cpr_top,2026-12-19,placement (routed tile views; tile pins 144.8 ps early),-72.5,-712.6,,0.0986,not routed,3652.7,top_route_1.rst
+top-clock-trial-1,cpr_top,2026-12-19,clock tree (trial: tap and gate nets listed),1.6,0.0,-156.5 (FF; hold repair stopped at its buffer limit),,not routed,,top_clock_1.rst
+top-clock-trial-2,cpr_top,2026-12-19,clock tree (trial: trunk held; no repair),,,-60.8 (before repair),,not routed,,top_clock_1.rst
+top-route-1a,cpr_top,2026-12-19,detailed route (hold repaired in func alone),22.8,0.0,-24.0 (FF shift; reset removal),2 tracks over held-back capacity; 0 over tracks,0 (router),,top_route_1.rst
+top-route-1,cpr_top,2026-12-19,detailed route (both modes repaired),37.9,0.0,11.6 (FF),not kept,0 (router),,top_route_1.rst
+top-route-2,cpr_top,2026-12-20,whole sign-off (RTL of 23:35; placement top-place-7),45.3,0.0,11.6 (FF),6 tracks over held-back capacity; 0 over tracks,0 (router),3976.9,top_route_1.rst
+top-route-3,cpr_top,2026-12-20,detailed route (slew margin; M6-M7 held back 20 %),48.1,0.0,11.7 (FF),0,0 (router),4086.0,top_route_1.rst
+top-route-4,cpr_top,2026-12-20,sign-off of changed checks (M9 at 5.4 um; wires cut at 120 um),41.6,0.0,11.0 (FF),0,0 (router),4082.8,top_route_1.rst
+tile-route-2,cpr_tile,2026-12-20,whole sign-off (output load 25 fF; scan_in budget 75 %; setup margin 35 ps),46.4 (sign-off),0.0,9.6 (FF),0,0,2522.1,tile_route_2.rst

@@ -1,13 +1,13 @@
 name,figure,value
-cpr_tile,cell_area_um2,2518.81
+cpr_tile,cell_area_um2,2522.08
 cpr_tile,core_area_um2,4025.9
 cpr_tile,die_area_um2,4304.67
 cpr_tile,excepted_endpoints,0
 cpr_tile,exceptions,2
-cpr_tile,hold_slack_ns,0.008398
+cpr_tile,hold_slack_ns,0.009582
 cpr_tile,period_ns,0.941
-cpr_tile,power_mw,10.0913
-cpr_tile,setup_slack_ns,0.044433
-cpr_tile,synth_cells,13336
+cpr_tile,power_mw,12.7093
+cpr_tile,setup_slack_ns,0.046425
+cpr_tile,synth_cells,13355
 cpr_tile,timed_endpoints,12650
-cpr_tile,wire_length_um,52748.5
+cpr_tile,wire_length_um,52647.9

@@ -20,6 +20,11 @@ sdc = ["constraints/cpr_tile.shift.sdc"]
 # period, so the top's broadcast may take 659 ps; outputs are needed at 80 %, so the tile
 # drives its pins within 188 ps and leaves the top 753 ps for the wire and two tree levels.
 [[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 75.0]            # straight from the top's ports through its repeaters, no register
+
+[[timing.port]]
 name = ["*"]
 modes = ["func"]
 input_pct = [0.0, 70.0]
@@ -34,7 +39,7 @@ output_pct = [0.0, 80.0]
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"       # the top's repeater that drives each tile input, clock too
-load_ff = 10                       # the top's wire and first gate at each tile output
+load_ff = 25                       # the top's wire and first gates at each tile output: up to 22.9 fF flat
 
 # SCAN
 [[inserted]]

@@ -50,8 +50,10 @@ read_sdc $build/flow.sdc
 estimate_parasitics -placement
 
 # TIMING REPAIR
-# Routed wires take 10 to 20 ps from the placement's estimate on the window-sum adders.
-set setup_margin 20
+# Routed wires take 10 to 20 ps from the placement's estimate on the window-sum adders,
+# and in flat timing the top's derated clock trunk launches the tile's outputs up to
+# 17 ps after their mean, so the outputs keep 35 ps.
+set setup_margin 35
 # Flat timing of the whole block read hold inside a hardened block 4 to 6 ps worse than
 # the block alone, so hold is repaired to 10 ps over the 8 ps uncertainty.
 set hold_margin 10

@@ -29,7 +29,8 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
-repair_timing -setup
+# Half the tree stage's setup margin, for the derated trunk of the top
+repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
