@@ -29,6 +29,7 @@ test:
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) function-checks || status=1; \
 	$(MAKE) early-checks || status=1; \
+	$(MAKE) TILE_NETLIST=build/tile/scan_stitch.v build/tile/scan_stitch.v equivalence-tile scan-flush-tile || status=1; \
 	exit $$status
 
 model-test:

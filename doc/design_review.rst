@@ -30,7 +30,7 @@ Findings of the first review
        against its known carrier.
      - top bench ``stress`` (SLIP_COUNT equals the detector count, which
        equals the true count) and ``workload`` (both zero); model tests.
-     - planned
+     - passing (stress: SLIP_COUNT 5, detector 5, true 5); limit listed in the README
    * - R2
      - A port phase step inside the window moves the argmin a pair late by a
        seed-dependent amount, so a step cannot time the loop latency.
@@ -38,14 +38,14 @@ Findings of the first review
      - The model takes the loop latency as a parameter; the phase-step run is
        matched against every latency from 10 to 24, all shown to differ.
      - top bench ``latency`` prints ``loop_latency_cycles``.
-     - planned
+     - passing (15 cycles)
    * - R3
      - With an open rotation sign, +1 degree of residual gives a -1 degree
        offset and the loop runs away.
      - high
      - One convention, ``e^(-j*phase)`` for every rotation, error ``+o``.
      - model test of the sign; closed-loop runs ``workload`` and ``freq``.
-     - planned
+     - passing
    * - R4
      - The tile's synchronous reset never reached flops behind closed clock
        gates, so sums kept stale values after reset.
@@ -55,7 +55,7 @@ Findings of the first review
        STATUS.ready.
      - tile bench ``reset``; gate simulation from random and all-ones starts;
        top bench ``reset_core``.
-     - planned
+     - passing (tile bench ``reset``; gate simulation at both levels)
    * - R5
      - Toggle crossings made or lost events when one domain was reset alone.
      - high
@@ -63,14 +63,14 @@ Findings of the first review
        core-in-reset flag gives PSLVERR on core registers.
      - top bench ``reset_core`` and ``reset_apb``, after odd and even APPLY
        counts and during an apply in flight.
-     - planned
+     - passing
    * - R6
      - Ties on railed or zero input went to the window's edge and drove the
        loop a quadrant away.
      - high
      - Test phases numbered outward from offset 0, ties to the lowest index.
      - top bench ``flat``: the NCO does not move, no slip.
-     - planned
+     - passing
    * - R7
      - The tracker lagged a frequency offset and chattered at pi/4.
      - medium
@@ -78,13 +78,13 @@ Findings of the first review
        pi/8.
      - top bench ``freq``: a large offset held with SLIP_COUNT 0, and a slow
        excursion to 45 degrees that counts once.
-     - planned
+     - passing (``freq``: 0, then 1)
    * - R8
      - Twelve tiles in two banks of three rows gave 1.51:1.
      - medium
      - Four rows for every count; twelve tiles in three columns.
      - floorplan script run for 12 and 16 tiles reports the aspect ratio.
-     - planned
+     - passing (1.16:1 for 16, 1.08:1 for 12)
    * - R9
      - A 100 um bump array could not hold 3 % static drop, and the 3 % was not
        split between levels.
@@ -112,7 +112,7 @@ Findings of the first review
      - high
      - Split over cycles 12 to 15 (15 of 20 cycles).
      - placed timing at SS with the loop's stages named in the worst paths.
-     - planned
+     - passing (loop stages 9 to 15 at +50 ps or more, top-place-5)
 
 Cases of the second review
 --------------------------
@@ -139,7 +139,7 @@ Cases of the second review
        same rule.
      - top bench ``reset_core``: ``rst_n`` pulsed during an apply in flight,
        then another APPLY; model test of the handshake.
-     - planned
+     - passing
    * - S2
      - A tracker advanced by the NCO's own frequency word follows every slip,
        so the counter stays at zero while the loop slips.
@@ -148,7 +148,7 @@ Cases of the second review
        65,536 pairs, much slower than any slip; the stress run fails unless
        the detector counts the true slips.
      - top bench ``stress``; model tests of slips over 500 and 2,000 pairs.
-     - planned
+     - passing
    * - S3
      - Zero or railed input makes every window sum equal; index 0 wins and
        lock is reported with no carrier.
@@ -156,7 +156,7 @@ Cases of the second review
      - Lock also needs both winning sums at most LOCK_CFG[31:16] for the
        programmed number of pairs.
      - top bench ``flat``: STATUS.lock stays low on zero input.
-     - planned
+     - passing
    * - S4
      - If the switch waits for a valid pair, an APPLY with no input never ends
        and a second APPLY holds the APB bus.
@@ -164,7 +164,7 @@ Cases of the second review
      - The switch is defined by a clock cycle (``C = R + N_PH + 8``) whether
        or not that cycle carries a valid pair; the marker moves every cycle.
      - top bench ``apply``: two APPLYs with ``s_axis_tvalid`` low complete.
-     - planned
+     - passing
    * - S5
      - The synchroniser's output asserts reset asynchronously to ``clk``, so
        output bits can clear in different cycles and clock-gate enables can
@@ -174,4 +174,4 @@ Cases of the second review
        and clock-gate enable comes from it.
      - crossings check in sign-off (reset scheme); top bench ``reset_core``
        checks the output in the cycles after ``rst_n`` falls.
-     - planned
+     - passing (sign-off crossings at the top)

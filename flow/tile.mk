@@ -162,6 +162,10 @@ tile-early: $(TILE)/place.odb
 tile-signoff: $(TILE)/final.odb $(TILE)/final.gds
 	signoff run -j $(THREADS) signoff/cpr_tile.toml --out $(TILE)/so_full
 
+# Netlist of the stitched placement, for the equivalence proof in CI
+$(TILE)/scan_stitch.v: $(TILE)/scan_stitch.odb | $(TILE)/logs
+	$(PNR_RUN) -threads $(THREADS) flow/tile/stitch_netlist.tcl > $(TILE)/logs/stitch_netlist.log 2>&1 || (tail -30 $(TILE)/logs/stitch_netlist.log; exit 1)
+
 # CI: the flow through global placement and chain stitching, then its early checks
 tile-ci: $(TILE)/scan_stitch.odb
 	python3 scripts/vt_mix.py --level cpr_tile=$(TILE)/scan_stitch.def
