@@ -1,6 +1,7 @@
-# TOP LEVEL: SYNTHESIS AND LAYOUT THROUGH PLACEMENT
+# TOP LEVEL: SYNTHESIS, LAYOUT, CLOCK TREE, ROUTING AND GDS
 # Each stage reads the previous stage's database and writes its own under build/top,
-# so make restarts from the first stage whose inputs changed.
+# so make restarts from the first stage whose inputs changed. The stages after placement
+# carry content stamps, as the tile's do.
 
 TOP_OUT := build/top
 # Tile count of the plan; the floorplan script takes any value from 12 to 16.
@@ -10,9 +11,14 @@ TOP_SPINE_UM ?= 64.8
 # Abstract views of the hardened tile, written by the tile flow.
 TILE_VIEWS ?= build/tile/views
 ASAP7_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
-# Clock tree delay that the tile's Liberty arcs hold: 0 for views of the placed tile
-# (ideal clocks), its measured insertion delay for views of the tile after its tree.
-TILE_INSERTION_PS ?= 0
+# The routed tile: its build folder, GDS and clock report
+TILE_DIR ?= build/tile
+TILE_GDS ?= $(TILE_DIR)/final.gds
+TILE_CLOCK_REPORT ?= $(TILE_DIR)/reports/route_summary.txt
+# Clock tree delay that the tile's Liberty arcs hold, which the top's tree adds to the
+# spine's registers: the tile's measured insertion delay at SS, the mean of its earliest
+# and latest register. It is empty, and the clock stage stops, without the tile's report.
+TILE_INSERTION_PS ?= $(shell awk '/^latency_(min|max)_ss_ps/ {sum += $$2; n++} END {if (n == 2) printf "%.1f", sum / 2}' $(TILE_CLOCK_REPORT) 2>/dev/null)
 
 TOP_RTL := $(filter-out rtl/tile_%.sv,$(wildcard rtl/*.sv))
 TOP_FUNC_SDC := constraints/cpr_top.func.sdc
@@ -30,9 +36,10 @@ define top_stage
 endef
 
 .PHONY: top top-synth top-floorplan top-pins top-pdn top-gplace top-scan top-place \
-	top-report top-image top-early top-ci top-summary
+	top-report top-image top-early top-ci top-summary top-clock top-route top-final \
+	top-route-report top-clock-report top-signoff top-ir-sum FORCE
 
-top: top-report top-image top-early
+top: top-report top-image top-early top-route
 
 top-synth: $(TOP_OUT)/synth.v
 top-floorplan: $(TOP_OUT)/1_floorplan.odb
@@ -93,3 +100,86 @@ EARLY_CHECKS += top-ci
 # OUTLINE AND ASPECT RATIO FOR 12 TO 16 TILES
 top-summary: $(TILE_VIEWS)/cpr_tile.lef
 	python3 scripts/floorplan_top.py --lef $(TILE_VIEWS)/cpr_tile.lef --spine $(TOP_SPINE_UM) --summary
+
+# LAYOUT STAGES AFTER PLACEMENT
+STAMP ?= python3 scripts/stamp.py
+TOP_ROUTE_COMMON := flow/top/libraries.tcl $(TOP_FUNC_SDC) constraints/cpr_top.shift.sdc $(TOP_VIEWS) \
+	$(TILE_VIEWS)/cpr_tile_ff.lib
+
+top-clock: $(TOP_OUT)/8_clock.odb
+top-route: $(TOP_OUT)/final.gds top-route-report top-clock-report doc/img/cpr_top_routed.png
+top-final: $(TOP_OUT)/final.gds
+
+# top_routed_stage NAME, database written, database read, other inputs
+define top_routed_stage
+$(TOP_OUT)/$(1).stamp: $(3) FORCE
+	@$$(STAMP) $$@ flow/top/$(1).tcl $(3) $(4) $$(TOP_ROUTE_COMMON) --text "$$(TOOL_VERSIONS) $$(TILE_INSERTION_PS)"
+
+$(TOP_OUT)/$(2): $(TOP_OUT)/$(1).stamp
+	$$(call top_stage,flow/top/$(1).tcl,$(1))
+endef
+
+$(eval $(call top_routed_stage,8_clock,8_clock.odb,$(TOP_OUT)/6_place.odb,$(TILE_CLOCK_REPORT)))
+$(eval $(call top_routed_stage,9_global_route,9_global_route.odb,$(TOP_OUT)/8_clock.odb))
+$(eval $(call top_routed_stage,10_detail_route,10_detail_route.odb,$(TOP_OUT)/9_global_route.odb))
+$(eval $(call top_routed_stage,11_final,final.odb,$(TOP_OUT)/10_detail_route.odb))
+
+$(TOP_OUT)/final.def $(TOP_OUT)/final.v: $(TOP_OUT)/final.odb
+
+# GDS
+# Streamed from the final DEF with the platform's layer map, the kit's cell layouts and
+# the routed tile's GDS.
+TOP_LEFS := $(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef $(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(TILE_VIEWS)/cpr_tile.lef
+TOP_CELL_GDS := $(ASAP7_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# The final stage writes the DEF with its database, so the GDS follows the database: a
+# file that make only sees change behind another's recipe would not remake it.
+$(TOP_OUT)/final.gds: $(TOP_OUT)/final.odb $(TILE_GDS) scripts/gds_merge.py
+	python3 scripts/gds_merge.py --def $(TOP_OUT)/final.def --lyt $(ASAP7_PLATFORM)/KLayout/asap7.lyt \
+	    --lef $(TOP_LEFS) --gds $(TOP_CELL_GDS) $(TILE_GDS) --out $@
+
+# REPORTS OF THE ROUTED TOP
+# Extraction, then setup at SS and hold at FF, one session per mode
+top-route-report: $(TOP_OUT)/12_func_summary.txt $(TOP_OUT)/12_shift_summary.txt
+	cat $^
+
+$(TOP_OUT)/12_%_summary.txt: $(TOP_OUT)/final.odb flow/top/12_route_report.tcl constraints/cpr_top.%.sdc
+	TOP_MODE=$* $(PNR_RUN) flow/top/12_route_report.tcl > $(TOP_OUT)/12_route_report_$*.log 2>&1 \
+	|| (tail -40 $(TOP_OUT)/12_route_report_$*.log; exit 1)
+
+# Insertion delay and skew across the hierarchy, from flat timing with each tile's own
+# netlist and extraction, checked against the specification's 590 ps and 100 ps. The
+# static timer reads the hierarchy, about seven minutes a corner.
+STA_RUN ?= sta -exit -no_init
+top-clock-report: $(TOP_OUT)/clock_arrivals_ss.txt $(TOP_OUT)/clock_arrivals_ff.txt scripts/clock_report.py
+	python3 scripts/clock_report.py $(TOP_OUT)/clock_arrivals_ss.txt $(TOP_OUT)/clock_arrivals_ff.txt \
+	    --tiles $(N_TILES) --max-insertion 590 --max-skew 100 > $(TOP_OUT)/clock_report.txt; \
+	status=$$?; cat $(TOP_OUT)/clock_report.txt; exit $$status
+
+# The functional report writes the top's extraction (final_func.spef) that this reads.
+$(TOP_OUT)/clock_arrivals_%.txt: $(TOP_OUT)/12_func_summary.txt $(TILE_DIR)/final.v $(TILE_DIR)/final.spef \
+	flow/top/clock_report.tcl
+	TOP_CORNER=$$(echo $* | tr a-z A-Z) TILE_BUILD=$(TILE_DIR) $(STA_RUN) flow/top/clock_report.tcl \
+	    > $(TOP_OUT)/clock_report_$*.log 2>&1 || (tail -40 $(TOP_OUT)/clock_report_$*.log; exit 1)
+
+# PICTURE OF THE ROUTED TOP
+doc/img/cpr_top_routed.png: $(TOP_OUT)/final.odb flow/top/image.tcl
+	mkdir -p doc/img
+	TOP_PICTURE_DEF=$(TOP_OUT)/final.def TOP_PICTURE=$(TOP_OUT)/routed_full.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init flow/top/image.tcl > $(TOP_OUT)/image_routed.log 2>&1 \
+	    || (tail -20 $(TOP_OUT)/image_routed.log; exit 1)
+	convert $(TOP_OUT)/routed_full.png -resize 1000x -colors 64 $@
+
+# SIGN-OFF OF THE ROUTED TOP
+# Every check, about an hour and a half (the deck alone takes 90 minutes on the whole
+# die); then the IR sum of both levels, which needs the tile's own whole run.
+top-signoff: $(TOP_OUT)/final.odb $(TOP_OUT)/final.gds
+	signoff run -j $(THREADS) signoff/cpr_top.toml --out $(TOP_OUT)/so_full
+
+TILE_SIGNOFF ?= $(TILE_DIR)/so_full
+
+top-ir-sum:
+	python3 scripts/ir_sum.py --top $(TOP_OUT)/so_full --tile $(TILE_SIGNOFF) --volts 0.7 --limit 3
+
+FORCE:

@@ -22,3 +22,4 @@ top-route-2,cpr_top,2026-12-20,whole sign-off (RTL of 23:35; placement top-place
 top-route-3,cpr_top,2026-12-20,detailed route (slew margin; M6-M7 held back 20 %),48.1,0.0,11.7 (FF),0,0 (router),4086.0,top_route_1.rst
 top-route-4,cpr_top,2026-12-20,sign-off of changed checks (M9 at 5.4 um; wires cut at 120 um),41.6,0.0,11.0 (FF),0,0 (router),4082.8,top_route_1.rst
 tile-route-2,cpr_tile,2026-12-20,whole sign-off (output load 25 fF; scan_in budget 75 %; setup margin 35 ps),46.4 (sign-off),0.0,9.6 (FF),0,0,2522.1,tile_route_2.rst
+top-route-5,cpr_top,2026-12-20,sign-off of changed checks (tile of 01:27; TILE_INSERTION_PS 150.6),39.0,0.0,9.7 (FF),1 track over held-back capacity; 0 over tracks,0 (router); 44 end-of-line markers at sign-off,4213.9,top_route_1.rst
