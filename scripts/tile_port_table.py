@@ -157,6 +157,13 @@ def sdc_budgets(path):
         if len(matches) != 1:
             raise InputError(f"{path}: {len(matches)} lines give the {key.replace('_', ' ')}")
         found[key] = float(matches[0])
+    scan = re.findall(r"^set scan_budget \[expr \{round\((\d*\.\d+) \* \$clk_period\)\}\]\s*$", text, re.MULTILINE)
+    if len(scan) > 1:
+        raise InputError(f"{path}: {len(scan)} lines give the scan input budget")
+    if scan:
+        if "set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]" not in text:
+            raise InputError(f"{path}: the scan input budget is set but not applied to scan_in*")
+        found["scan_share"] = float(scan[0])
     for line in ("set_input_delay {*}$outside -max $input_budget [all_inputs -no_clocks]",
                  "set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]",
                  "set_output_delay {*}$outside -max $output_budget [all_outputs]",
@@ -174,17 +181,25 @@ def toml_budgets(path, mode):
         configuration = tomllib.load(handle)
     entries = [entry for entry in configuration.get("timing", {}).get("port", [])
                if "input_pct" in entry and mode in entry.get("modes", [])]
-    if len(entries) != 1:
-        raise InputError(f"{path}: {len(entries)} port budget entries for mode {mode}")
-    entry = entries[0]
-    if entry.get("name") != ["*"]:
-        raise InputError(f"{path}: the {mode} budget entry covers {entry.get('name')}, not every port")
-    return entry["input_pct"], entry["output_pct"]
+    every = [entry for entry in entries if entry.get("name") == ["*"]]
+    scan = [entry for entry in entries if entry.get("name") == ["scan_in*"]]
+    if len(every) != 1 or len(scan) > 1 or len(every) + len(scan) != len(entries):
+        raise InputError(f"{path}: {len(entries)} port budget entries for mode {mode}, "
+                         f"expected one for every port and at most one for scan_in*")
+    entry = every[0]
+    scan_pct = scan[0]["input_pct"] if scan else None
+    return entry["input_pct"], entry["output_pct"], scan_pct
 
 
 def budgets(mode, sdc_dir, toml_path):
     sdc = sdc_budgets(sdc_dir / f"cpr_tile.{mode}.sdc")
-    input_pct, output_pct = toml_budgets(toml_path, mode)
+    input_pct, output_pct, scan_pct = toml_budgets(toml_path, mode)
+    sdc_scan = sdc.get("scan_share")
+    if (scan_pct is None) != (sdc_scan is None) or (
+            scan_pct is not None and (abs(scan_pct[1] - 100 * sdc_scan) > 1e-6 or scan_pct[0] != 0)):
+        raise InputError(f"{mode}: the tile's SDC and sign-off disagree on the scan_in budget")
+    if scan_pct is None:
+        scan_pct = input_pct
     if abs(input_pct[1] - 100 * sdc["input_share"]) > 1e-6 or abs(output_pct[1] - 100 * sdc["output_share"]) > 1e-6:
         raise InputError(f"{mode}: the tile's SDC ({100 * sdc['input_share']:g} %, {100 * sdc['output_share']:g} %) "
                          f"and sign-off ({input_pct[1]:g} %, {output_pct[1]:g} %) disagree")
@@ -196,10 +211,16 @@ def budgets(mode, sdc_dir, toml_path):
         "setup_uncertainty": sdc["setup_uncertainty"],
         "hold_uncertainty": sdc["hold_uncertainty"],
         "input_max": round(input_pct[1] / 100 * period),
+        "scan_input_max": round(scan_pct[1] / 100 * period),
         "output_max": round(output_pct[1] / 100 * period),
         "input_pct": input_pct[1],
         "output_pct": output_pct[1],
     }
+
+
+def input_limit(budget, group):
+    """Input budget of a port group: scan_in may have its own."""
+    return budget["scan_input_max"] if group == "scan_in" else budget["input_max"]
 
 
 def finite(value):
@@ -270,7 +291,7 @@ def analyse(mode, flat_dir, budget, problems, group_rows_unused):
         direction = setup_pins[key]["direction"]
         group = group_of(pin, direction)
         if direction == "input":
-            setup_point = setup_mean[instance] + budget["input_max"]
+            setup_point = setup_mean[instance] + input_limit(budget, group)
             hold_point = hold_mean[instance]
         else:
             setup_point = setup_mean[instance] + budget["period"] - budget["output_max"] - budget["setup_uncertainty"]
@@ -399,12 +420,12 @@ def main():
                 problems.append(f"{mode}: no tile pin of group {name}")
                 continue
             if direction == "input":
-                text = f"in {budget['input_max']:.0f}"
+                text = f"in {input_limit(budget, name):.0f}"
             else:
                 text = f"out {budget['output_max']:.0f}"
             cells = [mode, name, text]
             row = worst(group_rows, 6, 0)
-            limit = budget["input_max"] if direction == "input" else budget["output_max"]
+            limit = input_limit(budget, name) if direction == "input" else budget["output_max"]
             cells.append("-" if row is None else f"{limit - row[6][0]:.1f}")
             verdict = "met"
             timed = False
