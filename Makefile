@@ -10,6 +10,7 @@ include flow/tile.mk
 -include flow/top.mk
 -include flow/verify.mk
 -include flow/flat.mk
+-include flow/handoff.mk
 
 .PHONY: help test cases model-test function-checks early-checks top
 
