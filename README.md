@@ -111,13 +111,15 @@ ASAP7 platform is read where it is installed (`$FLOW_HOME/platforms/asap7`).
 | `signoff run signoff/cpr_top.toml` | whole sign-off of the top (after the tile's) |
 | `make flat-timing` | flat timing of the whole block and the tile port table |
 | `make verify` | chain flush and equivalence of both levels' last netlists |
+| `make handoff` | hand-off views of both levels in `build/handoff/` |
 
 `.ci/run` runs `make test` from a clean checkout. Build outputs go to
 `build/`; a stage is redone when the content of its inputs changes.
 
-Hand-off views (`build/tile/views`: LEF, Liberty for SS, TT and FF, SPEF;
-`build/tile/final.{gds,v}`, `build/top/final.{gds,v}`, SDC in `constraints/`)
-are built by the flows; the scan ports (`scan_in`/`scan_out[51:0]`: three
+`make handoff` collects the hand-off views of both levels in
+`build/handoff/`: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, the
+SDC of each mode, and the tile's pin order ([doc/handoff.rst](doc/handoff.rst)).
+The scan ports (`scan_in`/`scan_out[51:0]`: three
 chains of 1,022 flops per tile, three `clk` chains of about 1,100 flops and
 one `pclk` chain of 541 at the top) are described in [doc/test.rst](doc/test.rst).
 
