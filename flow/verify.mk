@@ -37,11 +37,11 @@ equivalence-tile: $(TILE_NETLIST)
 	$(call synth_stages,$(TILE_SYNTH_SCRIPT),$(VERIFY)/tile/synth,SYNTH_TOP=cpr_tile SYNTH_RTL="$(TILE_RTL)" SYNTH_SDC=$(TILE_FUNC_SDC) SYNTH_OUT=$(VERIFY)/tile/synth)
 	cmp -s $(VERIFY)/tile/synth/synth.v $(TILE)/synth.v || echo "equivalence-tile: the synthesis differs from $(TILE)/synth.v, so the hints may guide less"
 	$(call equiv_reference,cpr_tile,$(VERIFY)/tile/reference,,$(TILE_RTL))
-	$(call equiv_run,tools/eqcheck_tile.yml,$(VERIFY)/tile/reference/ref.v,$(VERIFY)/tile/synth/stages,$(TILE_NETLIST),$(VERIFY)/tile/equivalence)
+	$(call equiv_run,tools/equivalence_tile.yml,$(VERIFY)/tile/reference/ref.v,$(VERIFY)/tile/synth/stages,$(TILE_NETLIST),$(VERIFY)/tile/equivalence)
 
 # The tiles are boxes, compared at their pins as the cell of the tile's Liberty view.
 equivalence-top: $(TOP_NETLIST_LAST)
 	$(call synth_stages,tools/top_synth.tcl,$(VERIFY)/top/synth,TOP_RTL="$(TOP_RTL)" TOP_SDC=$(TOP_FUNC_SDC) TOP_OUT=$(VERIFY)/top/synth TILE_LIB=$(TILE_VIEWS)/cpr_tile_ss.lib)
 	cmp -s $(VERIFY)/top/synth/synth.v $(TOP_OUT)/synth.v || echo "equivalence-top: the synthesis differs from $(TOP_OUT)/synth.v, so the hints may guide less"
 	$(call equiv_reference,cpr_top,$(VERIFY)/top/reference,--blackbox cpr_tile -G N_TILES=$(N_TILES),$(TOP_RTL))
-	$(call equiv_run,tools/eqcheck_top.yml,$(VERIFY)/top/reference/ref.v,$(VERIFY)/top/synth/stages,$(TOP_NETLIST_LAST),$(VERIFY)/top/equivalence,TILE_LIB=$$(realpath $(TILE_VIEWS)/cpr_tile_ss.lib))
+	$(call equiv_run,tools/equivalence_top.yml,$(VERIFY)/top/reference/ref.v,$(VERIFY)/top/synth/stages,$(TOP_NETLIST_LAST),$(VERIFY)/top/equivalence,TILE_LIB=$$(realpath $(TILE_VIEWS)/cpr_tile_ss.lib))

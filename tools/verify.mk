@@ -32,7 +32,7 @@ endef
 # equiv_run TEMPLATE, REFERENCE, STAGES, NETLIST, FOLDER, SETTINGS: the job in a real folder,
 # with its inputs one folder below
 define equiv_run
-$(6) python3 tools/eqcheck_job.py --template $(1) --reference $(2) --stages $(3) --netlist $(4) \
+$(6) python3 tools/equivalence_job.py --template $(1) --reference $(2) --stages $(3) --netlist $(4) \
     --drop-port scan_out --out $(5)
 cd $$(realpath $(5)) && { $(EQUIV) --config job.yml > run.log 2>&1; status=$$?; \
     grep -E "Verdict" run.log || tail -5 run.log; exit $$status; }

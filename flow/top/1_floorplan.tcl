@@ -63,6 +63,7 @@ foreach row [$block getRows] {
     set row_y0 [$row_box yMin]
     set row_y1 [$row_box yMax]
     odb::dbRow_destroy $row
+    set pieces {}
     foreach area $floorplan_row_areas {
         lassign $area x0 y0 x1 y1
         if {$row_y0 < round($y0 * $dbu) || $row_y1 > round($y1 * $dbu)} {
@@ -72,10 +73,30 @@ foreach row [$block getRows] {
         set piece_x0 [expr {$row_x0 + int(ceil(double($piece_x0 - $row_x0) / $site_width)) * $site_width}]
         set sites [expr {(min($row_x1, round($x1 * $dbu)) - $piece_x0) / $site_width}]
         if {$sites > 0} {
-            odb::dbRow_create $block ${name}_$row_pieces $site $piece_x0 $row_y0 $orient HORIZONTAL \
-                $sites $site_width
-            incr row_pieces
+            lappend pieces [list $piece_x0 $sites]
         }
+    }
+
+    # Pieces that abut (the trunk margin and the spine) become one row. The grid generator
+    # joins the rails of two abutting rows to M2 with one via array only, over the first
+    # row, and the other row's cells then draw their current along M1 (top-route-5).
+    set joined {}
+    foreach piece [lsort -integer -index 0 $pieces] {
+        lassign $piece piece_x0 sites
+        if {[llength $joined] > 0} {
+            lassign [lindex $joined end] last_x0 last_sites
+            if {$last_x0 + $last_sites * $site_width == $piece_x0} {
+                lset joined end [list $last_x0 [expr {$last_sites + $sites}]]
+                continue
+            }
+        }
+        lappend joined $piece
+    }
+    foreach piece $joined {
+        lassign $piece piece_x0 sites
+        odb::dbRow_create $block ${name}_$row_pieces $site $piece_x0 $row_y0 $orient HORIZONTAL \
+            $sites $site_width
+        incr row_pieces
     }
 }
 

@@ -1,6 +1,6 @@
 """Folder of one equivalence job.
 
-Reads a job template (tools/eqcheck_*.yml), the reference that the synthesis
+Reads a job template (tools/equivalence_*.yml), the reference that the synthesis
 program wrote with its boxes file, the folder of inner synthesis stages and
 the netlist to prove. Writes into the job folder, which must be a real path
 (no symbolic link on the way, as the equivalence program refuses one):
@@ -12,7 +12,7 @@ the netlist to prove. Writes into the job folder, which must be a real path
 - job.yml, the template with $ASAP7_PLATFORM and the other variables of the
   environment filled in.
 
-    python3 tools/eqcheck_job.py --template T.yml --reference ref.v --stages DIR
+    python3 tools/equivalence_job.py --template T.yml --reference ref.v --stages DIR
         --netlist net.v --drop-port scan_out --out JOBDIR
 """
 
