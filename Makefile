@@ -58,3 +58,6 @@ top:
 	@echo "make top: flow/top.mk is not there yet" >&2
 	@exit 1
 endif
+
+# The top's early check reads the tile's Liberty of every corner.
+top-ci: tile-views
