@@ -603,17 +603,22 @@ of the spine and up the spine, then a balanced tree reaches the tile clock
 pins and the spine's own flops. The spine's flops are delayed by the tile's
 internal insertion delay so that both levels see one clock.
 
-===============================  ===========
-insertion delay at SS, derated   budget
-===============================  ===========
-tile tree (measured first)       230 ps
-top trunk and distribution       290 ps
+===============================  ===========  ===============================
+insertion delay at SS, derated   budget       measured
+===============================  ===========  ===============================
+tile tree (measured first)       230 ps       149 ps mean (tile-route-2)
+top trunk and distribution       290 ps       300 to 390 ps to the tile pins
 reserve                          70 ps
-total, corner pin to register    590 ps
-skew across the hierarchy        100 ps
-===============================  ===========
+total, corner pin to register    590 ps       547.2 ps (top-route-5)
+skew across the hierarchy        100 ps       77.7 ps (top-route-5)
+===============================  ===========  ===============================
 
-The top's trunk runs on M6 and M7 at double width and spacing.
+The tile's tree came in 80 ps under its budget and the top's trunk up to
+100 ps over its own, so the total holds with 43 ps to spare. The top's trunk
+runs on M6 and M7 at double spacing and the least width: double width is not
+legal there in this kit (its width table steps from 0.032 to 0.16 um, and
+rule M6.W.3 bars even multiples of the least width). The tile's trunk has
+double spacing on M4 and M5 for the same reason.
 
 Power
 -----
