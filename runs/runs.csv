@@ -23,3 +23,6 @@ top-route-3,cpr_top,2026-12-20,detailed route (slew margin; M6-M7 held back 20 %
 top-route-4,cpr_top,2026-12-20,sign-off of changed checks (M9 at 5.4 um; wires cut at 120 um),41.6,0.0,11.0 (FF),0,0 (router),4082.8,top_route_1.rst
 tile-route-2,cpr_tile,2026-12-20,whole sign-off (output load 25 fF; scan_in budget 75 %; setup margin 35 ps),46.4 (sign-off),0.0,9.6 (FF),0,0,2522.1,tile_route_2.rst
 top-route-5,cpr_top,2026-12-20,sign-off of changed checks (tile of 01:27; TILE_INSERTION_PS 150.6),39.0,0.0,9.7 (FF),1 track over held-back capacity; 0 over tracks,0 (router); 44 end-of-line markers at sign-off,4213.9,top_route_1.rst
+top-route-6,cpr_top,2026-12-20,sign-off of changed checks (abutting rows joined; M5-M8 stacks at 8 rows),29.0,0.0,9.8 (FF),1 gcell edge in the congestion report,0 (router); 46 end-of-line markers at sign-off; deck not run,4109.2,top_route_6.rst
+top-route-6-ir20,cpr_top,2026-12-20,IR what-if (grid of top-route-6 remade with 20-row M5-M8 stacks; power and ir checks only),,,,,not a layout (stacks overlap signal wires),,top_route_6.rst
+top-route-5-drc,cpr_top,2026-12-20,DRC of top-route-5 alone (244 of 1216 windows),,,,,806 M6.W.2; 148 V7.M7.EN.1; 3 V4.S.1-2-3 (deck),,top_route_6.rst
