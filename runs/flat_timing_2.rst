@@ -32,3 +32,25 @@ arrival); it is listed in ``signoff/pending`` as ``tile_port_budgets``.
 
 Inside the tile, flat setup is 5.8 ps below the tile's own sign-off (+40.6
 against +46.4 ps) and hold 0.1 ps better.
+
+flat-6: the same tile with top-route-6
+--------------------------------------
+
+Run: as flat-5 with ``FLAT_OUT=build/flat6`` and the top of top-route-6
+(``build/top/route_6``). Table: ``runs/flat_timing_3_table.txt``.
+
+==============  =========  =========
+figure          flat-5     flat-6
+==============  =========  =========
+func setup SS   +39.1 ps   +29.4 ps
+func hold FF    +9.6 ps    +9.6 ps
+shift setup SS  +533.6 ps  +505.7 ps
+shift hold FF   +9.6 ps    +9.6 ps
+res_sym, hold   -7.6 ps    +1.9 ps (top side)
+res_wsum, top   +9.6 ps    -2.5 ps at ``u_tile[6]/res_wsum[1]``
+==============  =========  =========
+
+Every flat path still meets. The top of top-route-6 lost 11.5 ps of setup
+in its new routing (sign-off +36.4 ps against +47.9 ps), and one
+``res_wsum`` bit now misses the top's side of its budget by 2.5 ps while
+the tile's side has +25.5 ps. It stays listed as ``tile_port_budgets``.

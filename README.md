@@ -8,7 +8,7 @@ is built in ASAP7: a top level `cpr_top` with sixteen `cpr_tile` instances.
 The specification is [doc/spec.rst](doc/spec.rst) and the port and register
 behaviour [doc/interface.rst](doc/interface.rst).
 
-![cpr_top, routed (top-route-5)](doc/img/cpr_top_routed.png)
+![cpr_top, routed (top-route-6)](doc/img/cpr_top_routed.png)
 
 **State: the tile is signed off; the top is routed but not signed off.**
 `signoff run signoff/cpr_tile.toml` gives SIGNOFF PASS (run tile-route-2).
@@ -19,27 +19,28 @@ item stands in [signoff/pending](signoff/pending) with its figure.
 ## Targets and results
 
 Figures come from the runs named, on the RTL of commit 83d93cb (frozen), the
-tile flow of commit b53174b and the top flow of commit c06a2ef. Run records
+tile flow of commit b53174b and the top flow of commit 5f822d6 (top-route-6;
+top-route-5 is the flow of c06a2ef). Run records
 are in [runs/](runs/), the run table in [runs/runs.csv](runs/runs.csv).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 941 ps | tile +46.4 ps, top +47.9 ps, flat +39.1 ps | tile-route-2, top-route-5, flat-5 |
-| hold at FF | met | tile +9.6 ps, top +11.6 ps, flat +9.6 ps | same |
-| scan shift mode (100 MHz) | met | top setup +540 ps, hold +11.6 ps | top-route-5 |
-| APB clock | 100 MHz, asynchronous | crossings bounded to 941 ps, crossings check passes | top-route-5 |
+| core clock, setup at SS | 941 ps | tile +46.4 ps, top +36.4 ps, flat +29.4 ps | tile-route-2, top-route-6, flat-6 |
+| hold at FF | met | tile +9.6 ps, top +8.6 ps, flat +9.6 ps | same |
+| scan shift mode (100 MHz) | met | flat setup +505.7 ps, hold +9.6 ps | flat-6 |
+| APB clock | 100 MHz, asynchronous | crossings bounded to 941 ps, crossings check passes | top-route-6 |
 | throughput | 2 symbols per cycle | 2.0 | bench `workload` |
 | PLL loop latency | at most 20 cycles | 15 | bench `latency` |
 | cycle slips | 0 over the workload | 0 (model's true count also 0) | bench `workload` |
 | tile outline | square, 58 % starting utilization, M1 to M5 | 65.6 um square, 57.8 % at start, 62.7 % routed | tile-route-2 |
-| top outline | at most 1.2:1 | 371.5 x 319.7 um, 1.16:1 (12 tiles: 1.08:1) | top-route-5 |
-| plain channels | at most 12 um | 11.96 um | top-route-5 |
-| clock insertion from the corner pin | at most 590 ps | 547.2 ps at SS, 343.9 ps at FF | top-route-5 |
-| clock skew across the hierarchy | at most 100 ps | 77.7 ps at SS, 53.5 ps at FF | top-route-5 |
-| SLVT share | at most 32 % | tile 9.1 %, top 17.7 %, whole 10.1 % | tile-route-2, top-route-5 |
-| static IR drop | 3 % per rail | tile 1.00 % (share 1 %); top grid 4.6 % VDD, 6.6 % VSS (**open**) | tile-route-2, top-route-4 |
-| tile port budgets | met alone and flat | alone: met; flat: setup met, `res_sym` hold -7.6 ps on the top's side (**open**) | tile-route-2, flat-5 |
-| size | about 434,000 placed cells (estimate) | 272,026 with 16 tiles (tile 15,114, top 30,202) | tile-route-2, top-route-5 |
+| top outline | at most 1.2:1 | 371.5 x 319.7 um, 1.16:1 (12 tiles: 1.08:1) | top-route-6 |
+| plain channels | at most 12 um | 11.96 um | top-route-6 |
+| clock insertion from the corner pin | at most 590 ps | 545.7 ps at SS | top-route-6 |
+| clock skew across the hierarchy | at most 100 ps | 63.6 ps at SS | top-route-6 |
+| SLVT share | at most 32 % | tile 9.1 %, top 23.2 %, whole 10.6 % | tile-route-2, top-route-6 |
+| static IR drop | 3 % per rail | tile 1.00 % (share 1 %); top grid 3.56 % VDD, 3.72 % VSS at the tile pins, summed 4.56 % and 4.59 % (**open**) | tile-route-2, top-route-6 |
+| tile port budgets | met alone and flat | alone: met; flat: every path met, one `res_wsum` bit -2.5 ps on the top's side of its budget (**open**) | tile-route-2, flat-6 |
+| size | about 434,000 placed cells (estimate) | 270,879 with 16 tiles (tile 15,114, top 29,055) | tile-route-2, top-route-6 |
 | coverage | 90 % lines and branches | tile 100 %, top 100 % | CI function checks |
 | mutants | 26 of 30, 14 of 20 control | tile 30 of 30 and 20 of 20, top 27 of 30 and 20 of 20 | CI function checks |
 
@@ -47,7 +48,7 @@ Size. The tile came out at about half the plan's 26,000 cells, because its
 multiplies are Booth coded with carry-save products and its window sums are
 running sums over a delay line. Sixteen tiles, the most the requirements
 allow, come nearest to 434,000, so `N_TILES` is 16 and the planned size is
-corrected to about 272,000 placed cells (specification, "Size"). Nothing is
+corrected to about 271,000 placed cells (specification, "Size"). Nothing is
 padded.
 
 ## What is closed and what is open
@@ -62,24 +63,31 @@ Closed:
 * Model, benches, coverage and mutants at both levels; four-state x-check;
   chain flush and equivalence proof of the tile's netlists and the top's
   placed netlist (`doc/test.rst`).
-* Top: routed with clock, scan, grid and GDS; timing, electrical, crossings,
-  LVS, equivalence, clocks and gate simulation pass in its sign-off.
+* Top: routed with clock, scan, grid and GDS. On top-route-6 the sign-off
+  checks placement, size, structure, grid, LVS, parasitics, electrical,
+  slack, corners, macros, crossings, power, clocks and levels pass;
+  equivalence, RTL and gate simulation passed on top-route-5 and were not
+  repeated.
 * Every design-review finding and second-review case has its test or run
   (`doc/design_review.rst`).
 
 Open (each in `signoff/pending`):
 
-* Top static drop: 4.6 % VDD and 6.6 % VSS at two cell rows at the south end
-  of the spine (top-route-4); at the worst tile pin 2.5 %, which with the
-  tile's own drop exceeds the 3 % sum.
-* Top DRC: the power grid's M5-to-M8 via stacks (M6.W.2, 809 markers),
-  M7-to-M8 enclosure (V7.M7.EN.1, 159) and three V4 spacing markers, from
-  top-route-2; the layouts after it were not run through DRC.
-* Top routing rule: 44 end-of-line markers at the tile abstract's M4 pins
-  (top-route-5).
-* Tile port budget: `res_sym` hold on the top's side (flat-5).
-* The top's figures are not yet recorded in `runs/signoff.csv`, since the
-  top does not sign off.
+* Top static drop: 3.56 % VDD and 3.72 % VSS at the M5 pins of the outer
+  tiles (top-route-6), over the top grid's 2 % share; with the tile's own
+  1.00 % the sum is 4.56 % and 4.59 %, over 3 %. The power-grid stacks were
+  cut to eight rows of vias for DRC, which costs about 0.4 %.
+* Top DRC: on top-route-5, 806 M6.W.2 markers at the power grid's M5-to-M8
+  via stacks, 148 V7.M7.EN.1 and 3 V4 spacing markers. top-route-6 reshapes
+  the stacks for the first two, but DRC (90 minutes on the whole die) was not
+  run on it.
+* Top routing rule: 46 end-of-line markers at two M4 pins of the tile
+  abstract, where the abstract's obstruction abuts the pin; the cure is in
+  the tile's abstract.
+* Tile port budget: one `res_wsum` bit misses the top's side by 2.5 ps
+  (flat-6), while its flat path meets.
+* The top does not sign off, so the top has no whole sign-off run of the
+  final layout; its figures are recorded from the checks that were run.
 
 Known limits, found by the model and listed so that nobody relies on them:
 
