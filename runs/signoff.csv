@@ -11,3 +11,8 @@ cpr_tile,setup_slack_ns,0.046425
 cpr_tile,synth_cells,13355
 cpr_tile,timed_endpoints,12650
 cpr_tile,wire_length_um,52647.9
+cpr_top,hold_slack_ns,0.008637
+cpr_top,period_ns,0.941
+cpr_top,power_mw,219.529
+cpr_top,setup_slack_ns,0.036377
+cpr_top,synth_cells,20554

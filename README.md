@@ -86,8 +86,9 @@ Open (each in `signoff/pending`):
   the tile's abstract.
 * Tile port budget: one `res_wsum` bit misses the top's side by 2.5 ps
   (flat-6), while its flat path meets.
-* The top does not sign off, so the top has no whole sign-off run of the
-  final layout; its figures are recorded from the checks that were run.
+* The top does not sign off. Its figures in `runs/signoff.csv` come from
+  the checks of top-route-6 that carry them (size, slack, clocks, power),
+  not from a whole run.
 
 Known limits, found by the model and listed so that nobody relies on them:
 
