@@ -664,4 +664,5 @@ coded with carry-save products and its window sums are exact running sums
 over a delay line, not a 32-term adder. Even 16 tiles, the most the
 requirements allow, come nearest to 434,000, so ``N_TILES`` is 16 and the
 planned size is corrected to about 253,000 placed cells before the clock
-tree and hold buffers. The design is never padded or cut to reach a size.
+tree and hold buffers; routed, the block holds 270,879 cells (tile 15,114,
+top 29,055; runs tile-route-2 and top-route-6). The design is never padded or cut to reach a size.
