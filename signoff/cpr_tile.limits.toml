@@ -23,3 +23,8 @@ name = "clk"
 modes = ["func"]
 period_ns = 0.941                  # 1.0625 GHz
 uncertainty_ns = [0.008, 0.028]
+
+# Outline, set at RTL freeze: the square tile at 58 % starting utilization (65.6 um a side).
+[[goal]]
+figure = "die_area_um2"
+max = 4310

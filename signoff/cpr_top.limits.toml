@@ -78,3 +78,9 @@ max = 20                           # PLL loop latency bound
 [[goal]]
 figure = "bench_cycle_slips"
 max = 0                            # slip-free tracking at the reference phase-noise level
+
+# Outline, set at RTL freeze: sixteen tiles in four rows of four, 12 um channels and the
+# central spine (371.5 x 319.7 um, 1.16:1).
+[[goal]]
+figure = "die_area_um2"
+max = 118800
