@@ -26,3 +26,7 @@ top-route-5,cpr_top,2026-12-20,sign-off of changed checks (tile of 01:27; TILE_I
 top-route-6,cpr_top,2026-12-20,sign-off of changed checks (abutting rows joined; M5-M8 stacks at 8 rows),29.0,0.0,9.8 (FF),1 gcell edge in the congestion report,0 (router); 46 end-of-line markers at sign-off; deck not run,4109.2,top_route_6.rst
 top-route-6-ir20,cpr_top,2026-12-20,IR what-if (grid of top-route-6 remade with 20-row M5-M8 stacks; power and ir checks only),,,,,not a layout (stacks overlap signal wires),,top_route_6.rst
 top-route-5-drc,cpr_top,2026-12-20,DRC of top-route-5 alone (244 of 1216 windows),,,,,806 M6.W.2; 148 V7.M7.EN.1; 3 V4.S.1-2-3 (deck),,top_route_6.rst
+top-route-6-drc,cpr_top,2026-12-20,DRC of top-route-6 alone (244 of 1216 windows),,,,,0 M6.W.2; 0 V7.M7.EN.1; 3 V4.S.1-2-3 (deck; tile's own V4 on pins clk and scan_in[0]),,top_ir_1.rst
+top-ir-1,cpr_top,2026-12-20,detailed route (trial grid: M8 1.6 um every 5.4 um per rail; power and ir checks),45.2,0.0,12.8 (FF),,0 (router),,top_ir_1.rst
+top-ir-2,cpr_top,2026-12-20,detailed route (trial grid: M8 0.6 um every 2.7 um per rail; power and ir checks),48.2,0.0,5.9 (FF),,5 Rect Only on M5 supply shapes (router),,top_ir_1.rst
+top-ir-3,cpr_top,2026-12-20,detailed route (grid of top-ir-2; core M5 straps cut back from the tiles; power ir and routing checks),31.0,0.0,10.8 (FF),,0 (router); 38 end-of-line markers at sign-off,,top_ir_1.rst
