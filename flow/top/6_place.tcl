@@ -13,6 +13,10 @@ set tile_insertion $::env(TILE_INSERTION_PS)
 set tile_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == cpr_tile"] -filter "name == clk"]
 set_clock_latency [expr {-$tile_insertion}] $tile_clock_pins
 
+# TILE PORT BUDGETS
+# Repairs meet each tile port path at the tile's budget, not only through its view.
+source flow/top/tile_budgets.tcl
+
 # DESIGN RULES
 # LVT only: slew, load and fanout repairs need no speed. scan_en is under case analysis,
 # which repair leaves alone unless told, so -case_ports gives it its buffer tree.

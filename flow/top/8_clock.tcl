@@ -213,6 +213,10 @@ for {set round 0} {$round < 12} {incr round} {
 }
 puts "balance: $delays delay buffers"
 
+# TILE PORT BUDGETS
+# Taken from the balanced tree, so repairs meet each tile port path at the tile's budget.
+source flow/top/tile_budgets.tcl
+
 # LONG WIRES
 # Sign-off's extraction read 460 to 530 ps of slew, over the 320 ps limit, at the far end
 # of a 234 um net that an INVx1 drove up the spine, where the flow's estimate read 205 ps

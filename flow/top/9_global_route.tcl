@@ -43,6 +43,8 @@ set setup_margin 10
 set hold_margin 12
 set fast_cells [get_lib_cells *_ASAP7_75t_SL]
 estimate_parasitics -global_routing
+# Tile pins at their budgets, from the routed estimate of the tree
+source flow/top/tile_budgets.tcl
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
