@@ -18,7 +18,7 @@ export TILE_BUILD = $(TILE)
 export ASAP7_PLATFORM
 export THREADS
 
-STAMP = python3 scripts/stamp.py
+STAMP ?= python3 scripts/stamp.py
 
 .PHONY: tile synth-tile tile-floorplan tile-gpl tile-place tile-report tile-views tile-picture \
         tile-cts tile-route tile-final tile-route-report tile-checks tile-pin-reach tile-early tile-ci \
@@ -42,7 +42,7 @@ $(TILE) $(TILE)/logs:
 
 # SYNTHESIS
 $(TILE)/synth.stamp: FORCE | $(TILE)
-	@$(STAMP) $@ $(TILE_RTL) $(TILE_SYNTH_SCRIPT) $(TILE_FUNC_SDC) --text "$(TOOL_VERSIONS)"
+	+@$(STAMP) $@ $(TILE_RTL) $(TILE_SYNTH_SCRIPT) $(TILE_FUNC_SDC) --text "$(TOOL_VERSIONS)"
 
 $(TILE)/synth.v: $(TILE)/synth.stamp | $(TILE)/logs
 	SYNTH_TOP=cpr_tile SYNTH_RTL="$(TILE_RTL)" SYNTH_SDC=$(TILE_FUNC_SDC) SYNTH_OUT=$(TILE) \
@@ -64,7 +64,7 @@ $(TILE)/floorplan_plan.tcl: $(TILE)/synth.v FORCE
 # tile_stage NAME, inputs made by make, other inputs
 define tile_stage
 $(TILE)/$(1).stamp: $(2) FORCE | $(TILE)
-	@$$(STAMP) $$@ flow/tile/setup.tcl flow/tile/$(1).tcl $(2) $(3) --text "$$(TOOL_VERSIONS)"
+	+@$$(STAMP) $$@ flow/tile/setup.tcl flow/tile/$(1).tcl $(2) $(3) --text "$$(TOOL_VERSIONS)"
 
 $(TILE)/$(1).odb: $(TILE)/$(1).stamp | $(TILE)/logs
 	$$(PNR_RUN) -threads $$(THREADS) flow/tile/$(1).tcl > $(TILE)/logs/$(1).log 2>&1 || (tail -30 $(TILE)/logs/$(1).log; exit 1)
@@ -86,7 +86,7 @@ $(TILE)/final.def $(TILE)/final.v $(TILE)/final.gds: $(TILE)/final.odb
 
 # REPORTS
 $(TILE)/timing_report.stamp: $(TILE)/place.odb FORCE
-	@$(STAMP) $@ flow/tile/setup.tcl flow/tile/timing_report.tcl $(TILE)/place.odb $(TILE_FUNC_SDC) --text "$(TOOL_VERSIONS)"
+	+@$(STAMP) $@ flow/tile/setup.tcl flow/tile/timing_report.tcl $(TILE)/place.odb $(TILE_FUNC_SDC) --text "$(TOOL_VERSIONS)"
 
 $(TILE)/reports/place_summary.txt: $(TILE)/timing_report.stamp
 	$(PNR_RUN) -threads $(THREADS) flow/tile/timing_report.tcl > $(TILE)/logs/timing_report.log 2>&1 || (tail -30 $(TILE)/logs/timing_report.log; exit 1)
@@ -97,7 +97,7 @@ $(TILE)/reports/place_paths_by_stage.txt: $(TILE)/reports/place_summary.txt scri
 
 # Extraction of the routed tile, setup at SS, hold at FF, clock latency at both
 $(TILE)/route_report.stamp: $(TILE)/final.odb FORCE
-	@$(STAMP) $@ flow/tile/setup.tcl flow/tile/route_report.tcl $(TILE)/final.odb $(TILE_FUNC_SDC) --text "$(TOOL_VERSIONS)"
+	+@$(STAMP) $@ flow/tile/setup.tcl flow/tile/route_report.tcl $(TILE)/final.odb $(TILE_FUNC_SDC) --text "$(TOOL_VERSIONS)"
 
 $(TILE)/reports/route_summary.txt: $(TILE)/route_report.stamp
 	$(PNR_RUN) -threads $(THREADS) flow/tile/route_report.tcl > $(TILE)/logs/route_report.log 2>&1 || (tail -30 $(TILE)/logs/route_report.log; exit 1)
@@ -111,13 +111,24 @@ $(TILE)/reports/route_paths_by_stage.txt: $(TILE)/reports/route_summary.txt scri
 # ABSTRACT VIEWS
 # One session for each corner, from the routed tile and its extraction
 $(TILE)/views.stamp: $(TILE)/final.odb $(TILE)/final.spef $(TILE)/views.sdc FORCE
-	@$(STAMP) $@ flow/tile/setup.tcl flow/tile/views.tcl $(TILE)/final.odb $(TILE)/final.spef $(TILE)/views.sdc --text "$(TOOL_VERSIONS)"
+	+@$(STAMP) $@ flow/tile/setup.tcl flow/tile/views.tcl $(TILE)/final.odb $(TILE)/final.spef $(TILE)/views.sdc --text "$(TOOL_VERSIONS)"
 
 $(TILE)/views/cpr_tile_%.lib: $(TILE)/views.stamp
 	TILE_CORNER=$$(echo $* | tr a-z A-Z) $(PNR_RUN) -threads $(THREADS) flow/tile/views.tcl \
 	    > $(TILE)/logs/views_$*.log 2>&1 || (tail -30 $(TILE)/logs/views_$*.log; exit 1)
 
-$(TILE)/views/cpr_tile.lef: $(TILE)/views/cpr_tile_ss.lib
+# The router's abstract gives the piece of a pin's own wire that leaves the pin inward as an
+# obstruction abutting the pin, and a parent wire that ends on the pin then meets it in its
+# end-of-line keep-out. The script gives each such stub as part of its pin, checked against
+# the routed DEF. The router's abstract has no cut layers either, so a parent cut on a pin
+# can land within the cut spacing of the tile's own via there: the script adds every cut
+# near a pin or the outline as an obstruction on its cut layer.
+$(TILE)/cpr_tile_abstract.lef: $(TILE)/views/cpr_tile_ss.lib
+	@test -f $@ || (echo "$@ is missing: remove $< and make it again" >&2; exit 1)
+
+$(TILE)/views/cpr_tile.lef: $(TILE)/cpr_tile_abstract.lef $(TILE)/final.def scripts/lef_pin_stubs.py
+	python3 scripts/lef_pin_stubs.py --lef $< --def $(TILE)/final.def \
+	    --tech $(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef --out $@
 
 # The kit has one set of extraction rules, so one SPEF serves SS, TT and FF.
 $(TILE)/views/cpr_tile.spef: $(TILE)/final.spef

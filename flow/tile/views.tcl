@@ -14,6 +14,8 @@ set views $build/views
 file mkdir $views
 set corner_name [string tolower $corner]
 write_timing_model -library_name cpr_tile_$corner_name $views/cpr_tile_$corner_name.lib
+# The abstract as the router writes it; make moves the pins' own wire stubs out of its
+# obstructions into the pins (scripts/lef_pin_stubs.py) and writes views/cpr_tile.lef.
 if {$corner eq "SS"} {
-    write_abstract_lef $views/cpr_tile.lef
+    write_abstract_lef $build/cpr_tile_abstract.lef
 }
