@@ -1,25 +1,34 @@
-# Indravati-CPR build. The tile flow is in flow/tile.mk and the top flow in flow/top.mk;
-# tools/tools.mk names the programs that run each step.
+# Indravati-CPR build. The tile flow is in flow/tile.mk and the top flow in flow/top.mk,
+# the netlist checks, flat timing and hand-off views in flow/verify.mk, flow/flat.mk and
+# flow/handoff.mk; tools/tools.mk names the programs that run each step.
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := help
 
+# The top's stages read the tile's views and reports as targets of the tile flow, so the
+# tile is remade first when the content of its own inputs has changed, and only then. A top
+# built against another tile's views names their folder, which then has no rules:
+# make top TILE_VIEWS=FOLDER TILE_DIR=FOLDER.
 include tools/tools.mk
 include flow/tile.mk
--include flow/top.mk
--include flow/verify.mk
--include flow/flat.mk
--include flow/handoff.mk
+include flow/top.mk
+include flow/verify.mk
+include flow/flat.mk
+include flow/handoff.mk
 
-.PHONY: help test cases model-test function-checks early-checks top
+.PHONY: help test cases model-test function-checks early-checks signoff signoff-summary
 
 help:
-	@echo "make test          model tests, function checks of both levels, early checks"
-	@echo "make cases         regenerate the bench vectors"
-	@echo "make synth-tile    synthesize the tile"
-	@echo "make tile          tile flow through placement, reports, views, checks and picture"
-	@echo "make top           top flow (flow/top.mk)"
+	@echo "make test           model tests, x-check, function and early checks of both levels (CI)"
+	@echo "make cases          regenerate the bench vectors"
+	@echo "make tile           tile flow: synthesis to GDS, reports, views, checks and pictures"
+	@echo "make top            top flow through routing, from the tile's views"
+	@echo "make top-route      top flow from placement to GDS, with its reports"
+	@echo "make flat-timing    flat timing of the whole block and the tile port table"
+	@echo "make verify         chain flush and equivalence of both levels' last netlists"
+	@echo "make handoff        hand-off views of both levels"
+	@echo "make signoff        both levels rebuilt to GDS, signed off, and the project's own checks"
 
 # TESTS
 # The README's test command
@@ -52,12 +61,116 @@ early-checks:
 cases:
 	python3 model/gen_cases.py
 
-# TOP LEVEL
-ifeq ($(wildcard flow/top.mk),)
-top:
-	@echo "make top: flow/top.mk is not there yet" >&2
-	@exit 1
-endif
-
 # The top's early check reads the tile's Liberty of every corner.
 top-ci: tile-views
+
+# SIGN-OFF
+# Both levels rebuilt to GDS, the sign-off command on the tile and then on the top, then
+# the project's own checks. Every part runs whatever an earlier one gave, unless an input
+# that it reads is missing, and leaves its log and exit status in build/signoff/logs. The
+# table at the end gives each part's verdict and report, and the target fails unless every
+# part passes. Each part is a make of its own, so that the top's make reads the tile's
+# clock report only once the tile flow has written it.
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_LOGS = $(SIGNOFF_OUT)/logs
+SIGNOFF_TOP_OUT ?= $(SIGNOFF_OUT)/cpr_top
+
+# The top's sign-off reads the tile's whole run where its [[macro]] report points, so the
+# tile's run is written to that folder.
+ifneq ($(filter signoff signoff-summary,$(MAKECMDGOALS)),)
+SIGNOFF_TILE_OUT ?= $(patsubst %/,%,$(dir $(shell python3 scripts/signoff_summary.py --macro-report signoff/cpr_top.toml cpr_tile)))
+SIGNOFF_TILE_OUT := $(SIGNOFF_TILE_OUT)
+endif
+
+SIGNOFF_TILE_FILES = $(TILE)/final.def $(TILE)/final.v $(TILE)/final.gds $(TILE)/final.spef $(TILE_VIEW_LEF) $(TILE_VIEW_LIBS)
+SIGNOFF_TOP_FILES = $(TOP_OUT)/final.def $(TOP_OUT)/final.v $(TOP_OUT)/final.gds $(TOP_OUT)/final_func.spef
+
+# Parts in the order they run, and the report of each
+SIGNOFF_PARTS = tile-flow top-flow tile-signoff top-signoff flat-timing clock-tree ir-sum \
+	scan-flush-tile scan-flush-top xcheck tile-checks tile-utilization top-floorplan cells-vt
+SIGNOFF_REPORT_tile-flow = $(TILE)/reports/route_summary.txt
+SIGNOFF_REPORT_top-flow = $(TOP_OUT)/12_func_summary.txt
+SIGNOFF_REPORT_tile-signoff = $(SIGNOFF_TILE_OUT)/report.json
+SIGNOFF_REPORT_top-signoff = $(SIGNOFF_TOP_OUT)/report.json
+SIGNOFF_REPORT_flat-timing = $(SIGNOFF_OUT)/flat/tile_ports.txt
+SIGNOFF_REPORT_clock-tree = $(TOP_OUT)/clock_report.txt
+SIGNOFF_REPORT_ir-sum = $(SIGNOFF_LOGS)/ir-sum.log
+SIGNOFF_REPORT_scan-flush-tile = $(SIGNOFF_OUT)/verify/tile/flush/sim.log
+SIGNOFF_REPORT_scan-flush-top = $(SIGNOFF_OUT)/verify/top/flush/sim.log
+SIGNOFF_REPORT_xcheck = $(SIGNOFF_LOGS)/xcheck.log
+SIGNOFF_REPORT_tile-checks = $(SIGNOFF_LOGS)/tile-checks.log
+SIGNOFF_REPORT_tile-utilization = $(SIGNOFF_LOGS)/tile-utilization.log
+SIGNOFF_REPORT_top-floorplan = $(SIGNOFF_LOGS)/top-floorplan.log
+SIGNOFF_REPORT_cells-vt = $(SIGNOFF_LOGS)/cells-vt.log
+
+# Own checks whose misses stand in signoff/pending under a key of their own
+SIGNOFF_PENDING_flat-timing = tile_port_budgets
+SIGNOFF_PENDING_ir-sum = ir_sum
+
+# signoff_part NAME, INPUTS, COMMAND: COMMAND with its output in the part's log and its exit
+# code in the part's status, or the missing inputs in the status instead. Under make -n only
+# COMMAND, so that the parts that make list what they would remake. A COMMAND that makes
+# does nothing else, since make -n runs every command on its line.
+ifeq ($(DRY_RUN),)
+define signoff_part
+@missing=""; \
+for file in $(2); do test -e $$file || missing="$$missing $$file"; done; \
+if [ -n "$$missing" ]; then \
+    echo "missing:$$missing" > $(SIGNOFF_LOGS)/$(1).status; \
+    echo "signoff: $(1) not run, missing:$$missing"; \
+else \
+    echo "signoff: $(1) started $$(date +%H:%M:%S), log $(SIGNOFF_LOGS)/$(1).log"; \
+    ( $(3) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+    echo $$? > $(SIGNOFF_LOGS)/$(1).status; \
+    echo "signoff: $(1) exit $$(cat $(SIGNOFF_LOGS)/$(1).status) at $$(date +%H:%M:%S)"; \
+fi
+endef
+else
+signoff_part = $(3)
+endif
+
+signoff:
+	@test -n "$(SIGNOFF_TILE_OUT)" || { echo "signoff: signoff/cpr_top.toml names no report of cpr_tile" >&2; exit 1; }
+	@rm -rf $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(call signoff_part,tile-flow,,$(MAKE) tile-final tile-route-report tile-views)
+	$(call signoff_part,top-flow,$(TILE_VIEW_LEF) $(TILE_VIEW_LIBS) $(TILE)/final.gds $(TILE)/reports/route_summary.txt,\
+	    $(MAKE) top-final top-route-report)
+	$(call signoff_part,tile-signoff,$(TILE)/synth.v $(TILE)/final.def $(TILE)/final.gds,\
+	    signoff run -j $(THREADS) signoff/cpr_tile.toml --out $(SIGNOFF_TILE_OUT))
+	$(call signoff_part,top-signoff,$(TOP_OUT)/synth.v $(SIGNOFF_TOP_FILES) $(SIGNOFF_TILE_FILES) $(SIGNOFF_TILE_OUT)/report.json,\
+	    signoff run -j $(THREADS) signoff/cpr_top.toml --out $(SIGNOFF_TOP_OUT))
+	$(call signoff_part,flat-timing,$(SIGNOFF_TILE_FILES) $(SIGNOFF_TOP_FILES) $(SIGNOFF_TILE_OUT)/report.json,\
+	    $(MAKE) flat-timing FLAT_OUT=$(SIGNOFF_OUT)/flat FLAT_TILE_SIGNOFF=$(SIGNOFF_TILE_OUT)/report.json)
+	$(call signoff_part,clock-tree,$(SIGNOFF_TILE_FILES) $(SIGNOFF_TOP_FILES) $(TOP_OUT)/12_func_summary.txt,\
+	    $(MAKE) top-clock-report)
+	$(call signoff_part,ir-sum,$(SIGNOFF_TOP_OUT)/report.json $(SIGNOFF_TILE_OUT)/report.json,\
+	    $(MAKE) top-ir-sum TOP_SIGNOFF=$(SIGNOFF_TOP_OUT) TILE_SIGNOFF=$(SIGNOFF_TILE_OUT))
+	$(call signoff_part,scan-flush-tile,$(TILE)/final.v,\
+	    $(MAKE) scan-flush-tile VERIFY=$(SIGNOFF_OUT)/verify TILE_NETLIST=$(TILE)/final.v)
+	$(call signoff_part,scan-flush-top,$(TILE)/final.v $(TOP_OUT)/final.v,\
+	    $(MAKE) scan-flush-top VERIFY=$(SIGNOFF_OUT)/verify TILE_NETLIST=$(TILE)/final.v TOP_NETLIST_LAST=$(TOP_OUT)/final.v)
+	$(call signoff_part,xcheck,,$(MAKE) xcheck)
+	$(call signoff_part,tile-checks,$(SIGNOFF_TILE_FILES) $(TILE)/scan_chains.txt,$(MAKE) tile-checks tile-pin-reach)
+	$(call signoff_part,tile-utilization,$(TILE)/scan_swap.def,\
+	    python3 scripts/utilization.py --def $(TILE)/scan_swap.def --lef $(TILE_LEFS) --starting 58 --tolerance 0.5)
+	$(call signoff_part,top-floorplan,$(TOP_OUT)/final.def $(TILE_VIEW_LEF),\
+	    status=0; \
+	    python3 scripts/check_aspect.py $(TOP_OUT)/final.def || status=1; \
+	    python3 scripts/check_channels.py $(TOP_OUT)/final.def --lef $(TILE_VIEW_LEF) || status=1; \
+	    exit $$status)
+	$(call signoff_part,cells-vt,$(TOP_OUT)/final.def $(TILE)/final.def,\
+	    status=0; \
+	    python3 scripts/cell_count.py --level cpr_top=$(TOP_OUT)/final.def --level cpr_tile=$(TILE)/final.def || status=1; \
+	    python3 scripts/vt_mix.py --level cpr_top=$(TOP_OUT)/final.def --level cpr_tile=$(TILE)/final.def || status=1; \
+	    exit $$status)
+	$(SIGNOFF_SUMMARY)
+
+# The table of the last run; make signoff ends with it.
+SIGNOFF_SUMMARY = python3 scripts/signoff_summary.py --logs $(SIGNOFF_LOGS) --out $(SIGNOFF_OUT)/summary.txt \
+	$(foreach part,$(SIGNOFF_PARTS),--part $(part)=$(SIGNOFF_REPORT_$(part))) \
+	--reads top-signoff=$(SIGNOFF_TILE_OUT)/report.json --pending signoff/pending \
+	$(foreach part,$(SIGNOFF_PARTS),$(if $(SIGNOFF_PENDING_$(part)),--pending-key $(part)=$(SIGNOFF_PENDING_$(part))))
+
+signoff-summary:
+	$(SIGNOFF_SUMMARY)

@@ -52,30 +52,35 @@ top-report: $(TOP_OUT)/7_report.txt
 top-image: doc/img/cpr_top_placed.png
 
 # SYNTHESIS
-# The tile stays a black box with its Liberty view.
-$(TOP_OUT)/synth.v: $(TOP_RTL) $(TOP_FUNC_SDC) tools/top_synth.tcl $(TILE_VIEWS)/cpr_tile_ss.lib
+# The tile stays a black box with its Liberty view. Like every stage up to the reports, it
+# is redone when the content of its inputs changes, so a fresh checkout or a tile view
+# written again with the same content redoes nothing.
+$(TOP_OUT)/synth.stamp: $(TILE_VIEWS)/cpr_tile_ss.lib FORCE
+	+@$(STAMP) $@ $(TOP_RTL) $(TOP_FUNC_SDC) tools/top_synth.tcl $(TILE_VIEWS)/cpr_tile_ss.lib --text "$(TOOL_VERSIONS)"
+
+$(TOP_OUT)/synth.v: $(TOP_OUT)/synth.stamp
 	mkdir -p $(TOP_OUT)
 	TOP_RTL="$(TOP_RTL)" TOP_SDC=$(TOP_FUNC_SDC) TILE_LIB=$(TILE_VIEWS)/cpr_tile_ss.lib \
 	$(SYNTH_RUN) tools/top_synth.tcl > $(TOP_OUT)/synth.log 2>&1 || (tail -40 $(TOP_OUT)/synth.log; exit 1)
 
 # LAYOUT STAGES
-$(TOP_OUT)/1_floorplan.odb: $(TOP_OUT)/synth.v flow/top/1_floorplan.tcl scripts/floorplan_top.py $(TOP_COMMON)
-	$(call top_stage,flow/top/1_floorplan.tcl,1_floorplan)
+# top_placed_stage NAME, database read, other inputs, other words
+define top_placed_stage
+$(TOP_OUT)/$(1).stamp: $(2) $(TOP_VIEWS) FORCE
+	+@$$(STAMP) $$@ flow/top/$(1).tcl $(2) $(3) $$(TOP_COMMON) --text "$$(TOOL_VERSIONS) $$(N_TILES) $$(TOP_SPINE_UM) $(4)"
 
-$(TOP_OUT)/2_pins.odb: $(TOP_OUT)/1_floorplan.odb flow/top/2_pins.tcl scripts/pins_top.py $(TOP_COMMON)
-	$(call top_stage,flow/top/2_pins.tcl,2_pins)
+$(TOP_OUT)/$(1).odb: $(TOP_OUT)/$(1).stamp
+	$$(call top_stage,flow/top/$(1).tcl,$(1))
+endef
 
-$(TOP_OUT)/3_pdn.odb: $(TOP_OUT)/2_pins.odb flow/top/3_pdn.tcl $(TOP_COMMON)
-	$(call top_stage,flow/top/3_pdn.tcl,3_pdn)
-
-$(TOP_OUT)/4_gplace.odb: $(TOP_OUT)/3_pdn.odb flow/top/4_gplace.tcl $(TOP_COMMON)
-	$(call top_stage,flow/top/4_gplace.tcl,4_gplace)
-
-$(TOP_OUT)/5_scan.odb: $(TOP_OUT)/4_gplace.odb flow/top/5_scan.tcl $(TOP_COMMON)
-	$(call top_stage,flow/top/5_scan.tcl,5_scan)
-
-$(TOP_OUT)/6_place.odb: $(TOP_OUT)/5_scan.odb flow/top/6_place.tcl $(TOP_COMMON)
-	$(call top_stage,flow/top/6_place.tcl,6_place)
+$(eval $(call top_placed_stage,1_floorplan,$(TOP_OUT)/synth.v,scripts/floorplan_top.py))
+$(eval $(call top_placed_stage,2_pins,$(TOP_OUT)/1_floorplan.odb,scripts/pins_top.py))
+$(eval $(call top_placed_stage,3_pdn,$(TOP_OUT)/2_pins.odb))
+$(eval $(call top_placed_stage,4_gplace,$(TOP_OUT)/3_pdn.odb))
+$(eval $(call top_placed_stage,5_scan,$(TOP_OUT)/4_gplace.odb))
+# Stages 6, 8 and 9 also time the tile pins at the tile's budgets, read from its constraints.
+TOP_BUDGETS := flow/top/tile_budgets.tcl constraints/cpr_tile.func.sdc
+$(eval $(call top_placed_stage,6_place,$(TOP_OUT)/5_scan.odb,$(TOP_BUDGETS),$$(TILE_INSERTION_PS)))
 
 $(TOP_OUT)/7_report.txt: $(TOP_OUT)/6_place.odb flow/top/7_report.tcl scripts/check_channels.py scripts/check_aspect.py $(TOP_COMMON)
 	$(call top_stage,flow/top/7_report.tcl,7_report)
@@ -112,15 +117,15 @@ top-final: $(TOP_OUT)/final.gds
 
 # top_routed_stage NAME, database written, database read, other inputs
 define top_routed_stage
-$(TOP_OUT)/$(1).stamp: $(3) FORCE
-	@$$(STAMP) $$@ flow/top/$(1).tcl $(3) $(4) $$(TOP_ROUTE_COMMON) --text "$$(TOOL_VERSIONS) $$(TILE_INSERTION_PS)"
+$(TOP_OUT)/$(1).stamp: $(3) $(4) $$(TOP_ROUTE_COMMON) FORCE
+	+@$$(STAMP) $$@ flow/top/$(1).tcl $(3) $(4) $$(TOP_ROUTE_COMMON) --text "$$(TOOL_VERSIONS) $$(TILE_INSERTION_PS)"
 
 $(TOP_OUT)/$(2): $(TOP_OUT)/$(1).stamp
 	$$(call top_stage,flow/top/$(1).tcl,$(1))
 endef
 
-$(eval $(call top_routed_stage,8_clock,8_clock.odb,$(TOP_OUT)/6_place.odb,$(TILE_CLOCK_REPORT)))
-$(eval $(call top_routed_stage,9_global_route,9_global_route.odb,$(TOP_OUT)/8_clock.odb))
+$(eval $(call top_routed_stage,8_clock,8_clock.odb,$(TOP_OUT)/6_place.odb,$(TILE_CLOCK_REPORT) $(TOP_BUDGETS)))
+$(eval $(call top_routed_stage,9_global_route,9_global_route.odb,$(TOP_OUT)/8_clock.odb,$(TOP_BUDGETS)))
 $(eval $(call top_routed_stage,10_detail_route,10_detail_route.odb,$(TOP_OUT)/9_global_route.odb))
 $(eval $(call top_routed_stage,11_final,final.odb,$(TOP_OUT)/10_detail_route.odb))
 
@@ -135,7 +140,10 @@ TOP_CELL_GDS := $(ASAP7_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7_PLATF
 
 # The final stage writes the DEF with its database, so the GDS follows the database: a
 # file that make only sees change behind another's recipe would not remake it.
-$(TOP_OUT)/final.gds: $(TOP_OUT)/final.odb $(TILE_GDS) scripts/gds_merge.py
+$(TOP_OUT)/final_gds.stamp: $(TOP_OUT)/final.odb $(TILE_GDS) FORCE
+	+@$(STAMP) $@ scripts/gds_merge.py $(TOP_OUT)/final.def $(TILE_GDS) $(TILE_VIEWS)/cpr_tile.lef
+
+$(TOP_OUT)/final.gds: $(TOP_OUT)/final_gds.stamp
 	python3 scripts/gds_merge.py --def $(TOP_OUT)/final.def --lyt $(ASAP7_PLATFORM)/KLayout/asap7.lyt \
 	    --lef $(TOP_LEFS) --gds $(TOP_CELL_GDS) $(TILE_GDS) --out $@
 
@@ -144,7 +152,14 @@ $(TOP_OUT)/final.gds: $(TOP_OUT)/final.odb $(TILE_GDS) scripts/gds_merge.py
 top-route-report: $(TOP_OUT)/12_func_summary.txt $(TOP_OUT)/12_shift_summary.txt
 	cat $^
 
-$(TOP_OUT)/12_%_summary.txt: $(TOP_OUT)/final.odb flow/top/12_route_report.tcl constraints/cpr_top.%.sdc
+# The stamps of the pattern rules are kept, as every stage's are.
+.NOTINTERMEDIATE: $(TOP_OUT)/12_%.stamp $(TOP_OUT)/clock_arrivals_%.stamp
+
+$(TOP_OUT)/12_%.stamp: $(TOP_OUT)/final.odb FORCE
+	+@$(STAMP) $@ flow/top/12_route_report.tcl constraints/cpr_top.$*.sdc $(TOP_OUT)/final.odb $(TOP_ROUTE_COMMON) \
+	    --text "$(TOOL_VERSIONS) $(TILE_INSERTION_PS)"
+
+$(TOP_OUT)/12_%_summary.txt: $(TOP_OUT)/12_%.stamp
 	TOP_MODE=$* $(PNR_RUN) flow/top/12_route_report.tcl > $(TOP_OUT)/12_route_report_$*.log 2>&1 \
 	|| (tail -40 $(TOP_OUT)/12_route_report_$*.log; exit 1)
 
@@ -158,8 +173,11 @@ top-clock-report: $(TOP_OUT)/clock_arrivals_ss.txt $(TOP_OUT)/clock_arrivals_ff.
 	status=$$?; cat $(TOP_OUT)/clock_report.txt; exit $$status
 
 # The functional report writes the top's extraction (final_func.spef) that this reads.
-$(TOP_OUT)/clock_arrivals_%.txt: $(TOP_OUT)/12_func_summary.txt $(TILE_DIR)/final.v $(TILE_DIR)/final.spef \
-	flow/top/clock_report.tcl
+$(TOP_OUT)/clock_arrivals_%.stamp: $(TOP_OUT)/12_func_summary.txt $(TILE_DIR)/final.v $(TILE_DIR)/final.spef FORCE
+	+@$(STAMP) $@ flow/top/clock_report.tcl $(TOP_FUNC_SDC) $(TOP_OUT)/final.v $(TOP_OUT)/final_func.spef \
+	    $(TILE_DIR)/final.v $(TILE_DIR)/final.spef --text "$(N_TILES)"
+
+$(TOP_OUT)/clock_arrivals_%.txt: $(TOP_OUT)/clock_arrivals_%.stamp
 	TOP_CORNER=$$(echo $* | tr a-z A-Z) TILE_BUILD=$(TILE_DIR) $(STA_RUN) flow/top/clock_report.tcl \
 	    > $(TOP_OUT)/clock_report_$*.log 2>&1 || (tail -40 $(TOP_OUT)/clock_report_$*.log; exit 1)
 
@@ -174,12 +192,13 @@ doc/img/cpr_top_routed.png: $(TOP_OUT)/final.odb flow/top/image.tcl
 # SIGN-OFF OF THE ROUTED TOP
 # Every check, about an hour and a half (the deck alone takes 90 minutes on the whole
 # die); then the IR sum of both levels, which needs the tile's own whole run.
+TOP_SIGNOFF ?= $(TOP_OUT)/so_full
 top-signoff: $(TOP_OUT)/final.odb $(TOP_OUT)/final.gds
-	signoff run -j $(THREADS) signoff/cpr_top.toml --out $(TOP_OUT)/so_full
+	signoff run -j $(THREADS) signoff/cpr_top.toml --out $(TOP_SIGNOFF)
 
 TILE_SIGNOFF ?= $(TILE_DIR)/so_full
 
 top-ir-sum:
-	python3 scripts/ir_sum.py --top $(TOP_OUT)/so_full --tile $(TILE_SIGNOFF) --volts 0.7 --limit 3
+	python3 scripts/ir_sum.py --top $(TOP_SIGNOFF) --tile $(TILE_SIGNOFF) --volts 0.7 --limit 3
 
 FORCE:

@@ -10,7 +10,7 @@ TOP_OUT ?= build/top
 
 # Last netlist of each flow. The top's tiles are simulated from the tile's netlist.
 TILE_NETLIST ?= $(TILE)/final.v
-TOP_NETLIST_LAST ?= $(TOP_OUT)/6_place.v
+TOP_NETLIST_LAST ?= $(TOP_OUT)/final.v
 
 .PHONY: verify scan-flush-tile scan-flush-top equivalence-tile equivalence-top
 

@@ -9,6 +9,9 @@ patience = 3
 # -D top_build=FOLDER, so that a rebuild during the hour of the run does not mix layouts.
 [vars]
 top_build = "build/top"
+tile_build = "build/tile"
+# The tile's whole sign-off run, which make signoff writes before the top's
+tile_signoff = "build/signoff/cpr_tile"
 
 [files]
 synth = "$top_build/synth.v"
@@ -28,10 +31,10 @@ sdc = ["constraints/cpr_top.shift.sdc"]
 # The routed tile's abstract, GDS and timing views
 [[macro]]
 name = "cpr_tile"
-lef = "build/tile/views/cpr_tile.lef"
-gds = "build/tile/final.gds"
-report = "build/tile/so_full3/report.json"
-lib = { slow = "build/tile/views/cpr_tile_ss.lib", typical = "build/tile/views/cpr_tile_tt.lib", fast = "build/tile/views/cpr_tile_ff.lib" }
+lef = "$tile_build/views/cpr_tile.lef"
+gds = "$tile_build/final.gds"
+report = "$tile_signoff/report.json"
+lib = { slow = "$tile_build/views/cpr_tile_ss.lib", typical = "$tile_build/views/cpr_tile_tt.lib", fast = "$tile_build/views/cpr_tile_ff.lib" }
 
 # CROSSINGS
 [[crossing]]

@@ -18,6 +18,21 @@ TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1 | head -1; $(PNR) -version 2>&1
 # Synthesis script of the tile
 TILE_SYNTH_SCRIPT = tools/synth.tcl
 
+# CONTENT STAMPS
+# A stage is redone when the digest of its inputs changes, not their dates. The stamp lines
+# carry '+', so that make -n takes them as well: there each stamp is taken on a copy, which
+# changes nothing, and says whether the stage's inputs changed. A stage whose stamp is not
+# written yet is listed with its commands. The stages after a changed one are judged once it
+# has run.
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+ifeq ($(DRY_RUN),)
+STAMP = python3 scripts/stamp.py
+else
+STAMP = stamp_check() { copy=$$(mktemp); cp $$1 $$copy 2> /dev/null || echo "stamp: $$1 is not written yet"; \
+    if test -s $$copy && python3 scripts/stamp.py $$copy "$${@:2}" > /dev/null; then \
+    cmp -s $$1 $$copy && echo "stamp: $$1 holds" || echo "stamp: $$1 would change"; fi; rm -f $$copy; }; stamp_check
+endif
+
 # Programs that the flow needs on the machine
 .PHONY: tools-present
 tools-present:
