@@ -13,8 +13,8 @@ read_lef $tile_views/cpr_tile.lef
 read_def $final/final.def
 
 # PARASITICS
-# The kit has one set of extraction rules, so the functional extraction serves every corner.
-read_spef $final/final_func.spef
+# The extraction handed over. The kit has one set of extraction rules, so it serves every corner.
+read_spef $::env(HANDOFF_SPEF)
 
 # CONSTRAINTS
 # Functional constraints without set_driving_cell, which the model would add into every

@@ -1,0 +1,237 @@
+Integration notes
+=================
+
+``cpr_top`` is a hard block of 371.52 x 319.68 um in ASAP7. The chip carries
+two copies of it, one per receive path, from one hardening. This page gives
+what the chip must provide around a copy: supplies, clocks, resets, test
+access, pins and placement. The views themselves are described in "Hand-off
+views", and the ports' behaviour in "Interface".
+
+Every figure below names its run: top-route-6 and tile-route-2, the best
+layouts so far, or handoff-1, the hand-off views built from them. The block
+is not yet signed off, and these figures will be replaced from the final
+build.
+
+Supplies
+--------
+
+The block has one supply pair, VDD and VSS, at the corner voltages of the
+timing models (0.63 V SS, 0.70 V TT, 0.77 V FF), and no supply ring. Its grid
+is a mesh on M8 and M9 over the whole die. The M9 straps are 1.6 um wide,
+each rail's 5.4 um apart and VSS 2.7 um from VDD. The block is fed from
+above, by two bump arrays on M9, one per rail, and the chip joins its supply
+there alone. Sign-off assumed these bumps:
+
+=========  ======================================  ====================================
+rail       bump centres (um, block frame, R0)      bumps
+=========  ======================================  ====================================
+VDD        x = 23.26 + 50 i, y = 22.34 + 50 j      42 (i = 0 to 6, j = 0 to 5)
+VSS        x = 48.26 + 50 i, y = 47.34 + 50 j      42 (i = 0 to 6, j = 0 to 5)
+=========  ======================================  ====================================
+
+Each rail's bumps are 50 um apart in both directions, and the VSS array is
+offset by 25 um in x and y, so together they form one checkerboard centred on
+the die. A bump is taken as a square pad of 16 um that feeds the three straps
+of its rail under it, 126 feed points a rail
+(``scripts/top_ir_sources.py``, which writes the sign-off configuration's
+power sources from the final DEF). A chip with other bump positions must
+check the drop again.
+
+The requirements give the block a static drop of at most 3 % per rail. The
+specification counts it from the feed points, the bumps above, to any cell,
+and shares it out as 2 % in the top grid and 1 % inside each tile. The
+chip's own drop, from its supply to these bumps, is not part of the 3 %:
+it is the chip's to budget, and the bumps must stand at the corner voltage.
+
+=========================================  ==========  ==========  ======
+static drop                                VDD         VSS         limit
+=========================================  ==========  ==========  ======
+top grid, worst tile pin (top-route-6)     3.56 %      3.72 %      2 %
+tile's own (tile-route-2)                  0.996 %     0.870 %     1 %
+sum at the worst tile pin                  4.56 %      4.59 %      3 %
+=========================================  ==========  ==========  ======
+
+The block draws 219.5 mW at TT (top-route-6), about 314 mA a rail.
+
+The top grid misses its share, and the sum misses 3 %. This stands open in the
+sign-off's pending list. The worst pins lie 7 to 8 um from a bump of the
+outermost column, where current crowds into the M5 to M8 via stacks.
+
+Clock
+-----
+
+``clk`` enters at the south-west corner, on M5 at x = 5.004 um on the south
+edge. A buffered trunk runs along the south margin and up the spine, then a
+balanced tree reaches the spine's registers and the sixteen tile clock pins.
+The chip's tree delivers ``clk`` to this pin, and its own registers that talk
+to ``s_axis`` and ``m_axis`` are balanced against the block's mean clock
+arrival at its registers, from which the port budgets count:
+
+=====================================  ==========  ==========  =========
+``clk`` after the pin (top-route-6)    SS          FF          limit
+=====================================  ==========  ==========  =========
+mean arrival at the top's registers    480.3 ps    297.5 ps
+latest arrival, whole block            545.7 ps    342.9 ps    590 ps
+earliest arrival, whole block          482.1 ps    294.4 ps
+skew across the hierarchy              63.6 ps     48.5 ps     100 ps
+=====================================  ==========  ==========  =========
+
+The mean is the sign-off figure. The latest and earliest are late arrivals,
+with the derates, over all 52,356 registers of the block, tiles included
+(``build/top/route_6/clock_report.txt``). The timing model's clock tree arcs
+give 450.9 to 531.3 ps at SS and 279.5 to 340.0 ps at FF for the top's own
+registers without derates, at a 20 ps transition at the pin (handoff-1).
+
+With the chip's registers balanced so, the block's port budgets hold as the
+specification writes them: ``s_axis`` arrives within 376 ps of the clock
+edge, and ``m_axis`` is needed 470 ps before the next one. Timed from the
+hand-off views in handoff-1, the worst paths from the block's inputs have
+79.7 ps of setup at SS and 9.5 ps of hold at FF, and those to its outputs
+119.1 ps of setup at SS. That input hold is the block's worst hold path. The
+timing model reads up to 7.2 ps too much hold on ``s_axis`` at FF with a weak
+driver ("Hand-off views", "Timing models").
+
+APB clock and its crossing
+--------------------------
+
+``pclk`` (10 ns) enters on the north edge at x = 156.204 um, and its mean
+arrival at the APB registers is 104.0 ps at SS and 64.8 ps at FF
+(top-route-6). It is
+asynchronous to ``clk``. The block crosses between the two itself: four-phase
+request and acknowledge levels through two-flop synchronisers, and held data
+(the configuration shadows and the status snapshot) loaded behind a
+synchronised request. Its constraints bound every crossing path to one
+``clk`` period, and the sign-off's crossing check passes on top-route-6. The
+chip needs no phase relation between the two clocks and times no path between
+them. ``pclk`` runs at 100 MHz as specified, and the APB ports have 5.0 ns each
+way on it.
+
+Resets
+------
+
+``rst_n`` (core, south edge at x = 5.964 um) and ``presetn`` (APB, north
+edge) are asserted asynchronously and released through two-flop
+synchronisers in their own domain, each followed by one plain flop
+(specification, "Resets"). Every other register resets synchronously from
+that flop, so both clocks must run while their reset is asserted.
+
+* At power-on both resets are asserted together for at least four ``pclk``
+  cycles. Every flop is then defined when they release.
+* Later, either reset may be asserted alone. ``presetn`` alone does not touch
+  the core or the symbol stream, and neither reset alone makes or loses an
+  event (an apply or a slip-count clear).
+* After ``rst_n`` releases, the core loads its default offsets into every
+  tile. Input pairs are taken from cycle ``Q + N_PH + 8`` on, 40 cycles after
+  ``Q`` with 16 tiles, where ``Q`` is the third rising edge of ``clk`` after
+  ``rst_n`` rises. STATUS.ready says when.
+
+In functional mode the constraints bound both reset inputs to one ``clk``
+period from the pin to their synchronisers, with the clock latency ignored
+and no hold check. Inside the block, with the project's driving cell, the
+path to the synchronisers and their recovery time take 308 ps of that for
+``rst_n`` and 98 ps for ``presetn`` at SS (handoff-1), so the chip's reset
+drivers have the rest. In scan shift ``test_mode`` bypasses the synchronisers, and both resets
+are plain inputs timed on their clocks.
+
+Test
+----
+
+The block has full scan with muxed-D flops and 52 chains
+(specification, "Test"; "Scan test and netlist equivalence", "Scan ports and
+chains"). ``scan_in[3t+c]``
+and ``scan_out[3t+c]`` are chain ``c`` of ``u_tile[t]``, and the last four
+ports are the top's own chains:
+
+===========================  =========  ====================  ==============
+ports                        clock      flops                 output
+===========================  =========  ====================  ==============
+``scan_*[0]`` to ``[47]``    ``clk``    1,022 each            not inverted
+``scan_*[48]`` to ``[50]``   ``clk``    1,097, 1,097, 1,095   inverted
+``scan_*[51]``               ``pclk``   541                   inverted
+===========================  =========  ====================  ==============
+
+``scan_en`` and ``test_mode`` are static. Both are 0 in functional mode. In
+scan shift both are 1, and ``clk`` and ``pclk`` run at 100 MHz with 5.0 ns
+each way on every port, against the clock of its chain. The tile chains'
+``scan_in`` ports reach the tiles through port buffers with no register.
+Sign-off on top-route-6 gives shift setup +514.9 ps at SS and hold +8.6 ps at
+FF. The constraints hold two modes, functional and scan shift; no other test
+mode is constrained.
+
+Pins
+----
+
+All signal pins are 0.024 um wide and 0.4 um deep from the outline, on the
+routing tracks of their layer (offset 0.012 um, pitch 0.048 um from the
+block's origin). They are placed by ``scripts/pins_top.py`` from the port list
+(``build/top/ports.txt``):
+
+=======  =====  =====  ===========================  =================================================
+edge     layer  pins   span (um along the edge)     ports
+=======  =====  =====  ===========================  =================================================
+west     M4     57     y 153.804 to 164.556         ``s_axis_tdata[0]`` lowest, ``s_axis_tvalid``
+                                                    highest, 0.192 um apart
+east     M4     57     y 153.804 to 164.556         ``m_axis_*``, in the same order
+north    M5     83     x 156.204 to 215.244         APB: ``pclk``, ``presetn``, then the bus, with
+                                                    ``pslverr`` last
+south    M5     108    x 5.004 to 215.964           ``clk`` (5.004), ``rst_n`` (5.964), then
+                                                    ``scan_en``, ``test_mode`` and the scan ports
+                                                    from x 155.484
+=======  =====  =====  ===========================  =================================================
+
+The symbol pins sit on the middle channel between the tile rows, and APB and
+the test ports above and below the spine.
+
+Keep-outs and routing over the block
+------------------------------------
+
+The block routes its signals on M1 to M7 and its supply mesh on M8 and M9 over
+the whole die. The abstract obstructs M9 over the whole die and M1 to M8
+wherever the block has shapes. The chip routes nothing over the block: its
+wires reach the pins from outside, on M4 at the west and east edges and on M5
+at the north and south edges. The block's sign-off checked no outside wires
+over it, for spacing or for coupling. Some of the block's M1 and M9 shapes end
+0.009 um past the outline (rail and strap ends), so a neighbour keeps its
+layer's spacing from them. The abstracts carry no antenna data.
+
+Placing the two copies
+----------------------
+
+Symbols enter on the west edge and leave on the east, so each copy is placed
+R0 or MX (mirrored about the horizontal axis). MY and R180 would turn the
+stream east to west. R0 puts the clock at the south-west corner, MX at the
+north-west corner. One arrangement places the MX copy south of the R0 copy:
+both clock pins then face each other at the west end of the channel between
+them, where the clock generator can sit, and both APB edges face outward.
+
+A mirrored copy is the same GDS, netlist, extraction and timing. Only its
+surroundings change:
+
+* Edges: APB is on the south edge, and ``clk``, ``rst_n`` and the test ports
+  on the north edge, ``clk`` 5.004 um from the north-west corner.
+* Pin order: on the west and east edges the order runs from the north
+  (``s_axis_tdata[0]`` highest).
+* Tracks: the west and east pins lie at 0.012 um + 0.048 k from the block's
+  south edge, and its height is 6,660 track pitches, so mirrored they lie at
+  0.036 um + 0.048 k, half a pitch off. With the chip's tracks as the platform
+  makes them (offset 0.012 um, pitch 0.048 um), an MX copy's origin goes
+  0.024 um off the 0.048 um grid in y, while an R0 copy's lies on it. The
+  north and south pins keep their x.
+* Bumps: mirrored, the VDD rows lie 22.34 + 50 j um from the north edge. On
+  one chip-wide checkerboard of 50 um per rail, both copies meet their bumps
+  when the MX copy's origin lies 25 um (mod 50 um) from the R0 copy's in y,
+  and 0 in x. With the track condition that is 75 um (mod 150 um), so stacked
+  copies leave a channel of at least 55.32 um between them.
+
+The abstracts state no ``SYMMETRY``. The tiles inside the block are already
+placed mirrored (MY) in the east bank.
+
+What was not done
+-----------------
+
+* No chip floorplan was made: the two-copy placement, its tracks and bump
+  conditions are worked out from the block's DEF, not checked in a layout.
+* DRC and LVS of a mirrored copy, and the static drop with any bumps other
+  than those above, were not run.
+* The block does not sign off yet: static drop, DRC of the grid's via stacks
+  and end-of-line markers at the tile pins are open (README).
