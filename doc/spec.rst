@@ -632,6 +632,25 @@ M5 pins and to the spine's rails. The top is fed from bump arrays of 50 um
 pitch per rail (VDD and VSS offset by 25 um) on M9, which sign-off takes as
 the power sources.
 
+======================  ==========================================================
+top grid layer          each rail
+======================  ==========================================================
+M1, M2                  rails of the rows, 0.018 um, joined along their whole length
+M5                      straps of 0.12 um every 5.4 um where there are rows; kept
+                        2 um clear of each tile, which routes its own signals on M5
+M5 to M8                stacks of 8 rows of cuts (0.60 um pads on M6 and M7, under
+                        the deck's 0.64 um) at every crossing of an M8 strap with an
+                        M5 strap or a tile's M5 pin: one every 2.7 um along each
+M8                      0.6 um every 2.7 um, horizontal
+M9                      1.6 um every 5.4 um, vertical, the block's supply pins
+======================  ==========================================================
+
+Most of the top's drop at a tile runs along the tile's 0.12 um M5 pins to the
+nearest stack, since sign-off's solver draws a tile's current at the middle
+of each pin; the stack pitch along a pin sets it. With stacks every 10.8 um
+the top read 3.56 % and 3.72 % (top-route-6); every 2.7 um, 1.66 % and
+1.88 % (top-ir-3). The split by layer is in the run record of top-ir-1 to 3.
+
 Test
 ----
 
