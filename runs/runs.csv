@@ -30,3 +30,9 @@ top-route-6-drc,cpr_top,2026-12-20,DRC of top-route-6 alone (244 of 1216 windows
 top-ir-1,cpr_top,2026-12-20,detailed route (trial grid: M8 1.6 um every 5.4 um per rail; power and ir checks),45.2,0.0,12.8 (FF),,0 (router),,top_ir_1.rst
 top-ir-2,cpr_top,2026-12-20,detailed route (trial grid: M8 0.6 um every 2.7 um per rail; power and ir checks),48.2,0.0,5.9 (FF),,5 Rect Only on M5 supply shapes (router),,top_ir_1.rst
 top-ir-3,cpr_top,2026-12-20,detailed route (grid of top-ir-2; core M5 straps cut back from the tiles; power ir and routing checks),31.0,0.0,10.8 (FF),,0 (router); 38 end-of-line markers at sign-off,,top_ir_1.rst
+top-eol-1,cpr_top,2026-12-20,detailed route (tile abstract with pin stubs in the pins; routing macros lvs slack checks),31.4 (sign-off),0.0,1.7 (FF sign-off),,0 (router); 0 at sign-off's routing check,,closure_1.rst
+top-budget-1,cpr_top,2026-12-20,detailed route (tile pins timed at their budgets; slack electrical clocks checks and flat timing),41.5 (sign-off),0.0,4.5 (FF sign-off),,0 (router),,closure_1.rst
+top-v4-1,cpr_top,2026-12-20,detailed route (abstract with the tile's cuts at its pins; routing check),,,,,8 Cut Spacing on V4 at clk pins (router and sign-off),,closure_1.rst
+top-int-1,cpr_top,2026-12-20,detailed route (integration build with an intermediate abstract; not kept),17.5,0.0,-2.6 (FF flow),,8 Cut Spacing on V4 (router),,closure_1.rst
+tile-band-1,cpr_tile,2026-12-20,detailed route (V3 and V4 kept 0.2 um clear of the pin edge),31.0,0.0,9.6 (FF flow),0,0 (router),,closure_1.rst
+top-band-1,cpr_top,2026-12-20,detailed route (tile-band-1 views; grid of top-ir-3; port budgets),33.4,0.0,12.1 (FF flow),,0 (router); 0 V4 pairs below 33 nm at tile pins (own check),,closure_1.rst
