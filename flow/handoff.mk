@@ -10,8 +10,8 @@ HANDOFF_TILE ?= build/tile
 HANDOFF_TILE_VIEWS ?= $(HANDOFF_TILE)/views
 # Whole sign-off runs of the two layouts. Their extraction is handed over, and their
 # figures are what the hand-off constraints are held to.
-HANDOFF_TILE_SIGNOFF ?= $(HANDOFF_TILE)/so_full
-HANDOFF_TOP_SIGNOFF ?= build/top/so_full
+HANDOFF_TILE_SIGNOFF ?= build/signoff/cpr_tile
+HANDOFF_TOP_SIGNOFF ?= build/signoff/cpr_top
 # Sign-off's extraction sets the kit's via resistances, which the flow's own (final.spef,
 # final_func.spef) leaves out; one file serves every corner. Either can be named here,
 # and a check stops the target when it is not of the layout handed over.
