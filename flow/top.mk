@@ -18,7 +18,12 @@ TILE_CLOCK_REPORT ?= $(TILE_DIR)/reports/route_summary.txt
 # Clock tree delay that the tile's Liberty arcs hold, which the top's tree adds to the
 # spine's registers: the tile's measured insertion delay at SS, the mean of its earliest
 # and latest register. It is empty, and the clock stage stops, without the tile's report.
-TILE_INSERTION_PS ?= $(shell awk '/^latency_(min|max)_ss_ps/ {sum += $$2; n++} END {if (n == 2) printf "%.1f", sum / 2}' $(TILE_CLOCK_REPORT) 2>/dev/null)
+# It is read when a recipe runs, so that a build from empty, which makes the tile first,
+# finds the report; an empty value handed down by a parent make that looked before the tile
+# was built is not kept.
+ifeq ($(strip $(TILE_INSERTION_PS)),)
+TILE_INSERTION_PS = $(shell awk '/^latency_(min|max)_ss_ps/ {sum += $$2; n++} END {if (n == 2) printf "%.1f", sum / 2}' $(TILE_CLOCK_REPORT) 2>/dev/null)
+endif
 
 TOP_RTL := $(filter-out rtl/tile_%.sv,$(wildcard rtl/*.sv))
 TOP_FUNC_SDC := constraints/cpr_top.func.sdc
