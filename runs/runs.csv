@@ -36,3 +36,4 @@ top-v4-1,cpr_top,2026-12-20,detailed route (abstract with the tile's cuts at its
 top-int-1,cpr_top,2026-12-20,detailed route (integration build with an intermediate abstract; not kept),17.5,0.0,-2.6 (FF flow),,8 Cut Spacing on V4 (router),,closure_1.rst
 tile-band-1,cpr_tile,2026-12-20,detailed route (V3 and V4 kept 0.2 um clear of the pin edge),31.0,0.0,9.6 (FF flow),0,0 (router),,closure_1.rst
 top-band-1,cpr_top,2026-12-20,detailed route (tile-band-1 views; grid of top-ir-3; port budgets),33.4,0.0,12.1 (FF flow),,0 (router); 0 V4 pairs below 33 nm at tile pins (own check),,closure_1.rst
+top-ir-3-drc,cpr_top,2026-12-20,DRC of top-ir-3 alone (244 of 1216 windows),,,,,0 M6.W.2; 0 V7.M7.EN.1; 2 V4.S.1-2-3 at tile clk pins (deck),,top_ir_1.rst

@@ -138,10 +138,21 @@ no cut layers, so the top's router put its own V4 on the same pin within
 33 nm of the tile's. The cure is in the tile's abstract, with the end-of-line
 markers.
 
+DRC of top-ir-3
+---------------
+
+The deck ran on top-ir-3 alone (``signoff run signoff/cpr_top.toml -D
+top_build=build/ir_c --only drc -j 4 --out build/ir_c/so_drc``, 62 minutes,
+244 windows): no M6.W.2 and no V7.M7.EN.1 with four times the stacks, and
+2 V4.S.1-2-3 at the ``clk`` pins of ``u_tile[1]`` and ``u_tile[5]`` (the tile
+of that trial, before its pin edge was kept free of cuts: run record of
+closure 1). 124,986 markers lie in 17 rules that stock blocks break too,
+which the check does not judge (85,946 in 15 rules on top-route-6).
+
 Not done
 --------
 
-- Sign-off's timing, DRC and LVS were not run on the trial layouts; they run
+- Sign-off's timing and LVS were not run on the trial layouts; they run
   on the next whole build.
 - The split is by ideal-layer what-ifs; the solver's node voltages are not
   written by the check, and the heat map of OpenROAD did not fill in batch
