@@ -123,10 +123,14 @@ $trunk_blockage setSoft
 # in front of its first stage, so the flops of cpr_sync2 and cpr_rst_sync stay plain.
 # Scan enables join scan_en now; the chains are stitched by location after global placement.
 # The swap makes new instances, so it comes before they join their placement regions.
-set scan_twins [dict create \
-    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L \
-    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L \
-    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L]
+# Synthesis may take a flop of either flavour, and each has its twin in the same flavour: an
+# SLVT flop left out of the map stayed plain and on no chain (run signoff-1, the top's flush).
+set scan_twins [dict create]
+foreach flavour {L SL} {
+    foreach size {x1 x2 x3} {
+        dict set scan_twins DFFHQN${size}_ASAP7_75t_$flavour SDFH${size}_ASAP7_75t_$flavour
+    }
+}
 set unscanned_patterns {*.first_stage* *.second_stage* u_rst_sync_*}
 set db [ord::get_db]
 set scan_enable [$block findNet scan_en]
@@ -161,6 +165,21 @@ foreach inst [$block getInsts] {
 puts "scan flops: $swapped swapped, [dict size $unscanned] synchroniser flops left plain"
 if {$swapped == 0} {
     error "no flop was swapped for its scan twin"
+}
+# Every flop left plain must be a listed synchroniser flop.
+set plain_flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^(DFF|DHL|DLL|ASYNC_DFF|SDFL)} [$master getName]]} {
+        continue
+    }
+    if {![dict exists $unscanned [string map {\\\[ \[ \\\] \]} [$inst getName]]]} {
+        puts "plain flop with no scan twin: [$inst getName] ([$master getName])"
+        incr plain_flops
+    }
+}
+if {$plain_flops > 0} {
+    error "$plain_flops flops are neither swapped for a scan twin nor listed as synchroniser flops"
 }
 
 # PLACEMENT REGIONS
