@@ -11,8 +11,15 @@ cpr_tile,setup_slack_ns,0.046425
 cpr_tile,synth_cells,13355
 cpr_tile,timed_endpoints,12650
 cpr_tile,wire_length_um,52647.9
-cpr_top,hold_slack_ns,0.008637
+cpr_top,bench_cycle_slips,0
+cpr_top,bench_loop_latency_cycles,15
+cpr_top,bench_symbols_per_cycle,2
+cpr_top,cell_area_um2,4084.05
+cpr_top,core_area_um2,69741.4
+cpr_top,die_area_um2,118768
+cpr_top,hold_slack_ns,0.006511
 cpr_top,period_ns,0.941
-cpr_top,power_mw,219.529
-cpr_top,setup_slack_ns,0.036377
-cpr_top,synth_cells,20554
+cpr_top,power_mw,219.954
+cpr_top,setup_slack_ns,0.036249
+cpr_top,synth_cells,20534
+cpr_top,wire_length_um,693014
