@@ -37,3 +37,6 @@ top-int-1,cpr_top,2026-12-20,detailed route (integration build with an intermedi
 tile-band-1,cpr_tile,2026-12-20,detailed route (V3 and V4 kept 0.2 um clear of the pin edge),31.0,0.0,9.6 (FF flow),0,0 (router),,closure_1.rst
 top-band-1,cpr_top,2026-12-20,detailed route (tile-band-1 views; grid of top-ir-3; port budgets),33.4,0.0,12.1 (FF flow),,0 (router); 0 V4 pairs below 33 nm at tile pins (own check),,closure_1.rst
 top-ir-3-drc,cpr_top,2026-12-20,DRC of top-ir-3 alone (244 of 1216 windows),,,,,0 M6.W.2; 0 V7.M7.EN.1; 2 V4.S.1-2-3 at tile clk pins (deck),,top_ir_1.rst
+signoff-1,both,2026-12-20,make signoff from a clean clone of 33164b8 (tile SIGNOFF PASS; top SIGNOFF FAIL on record alone; flat res_sym hold top side -3.3 ps; top chain flush one flop off the chains),36.2 (top sign-off),0.0,6.5 (top FF sign-off),0,0 judged (deck; 244 windows),4084.0,signoff_1.rst
+signoff-1r,cpr_top,2026-12-20,figures of signoff-1's layout recorded (--record on bench size routing power slack placement),36.2,0.0,6.5,,,4084.0,signoff_1.rst
+top-hold-1,cpr_top,2026-12-20,detailed route (trial: early output time of the tile budgets at FF; not kept),14.9,0.0,4.6 (FF flow),,0 (router),,signoff_1.rst
