@@ -553,8 +553,39 @@ inputs (``sym_in_*``, ``cfg_*``, ``rst_n``)     input delay 70 %    the top's br
 outputs (``res_*``)                             output delay 80 %   the tile drives within 188 ps, the
                                                                     top has 753 ps for the wire and
                                                                     two tree levels
-``scan_*`` (``func``)                           50 % each way       static in ``func``
+``scan_in``                                     input delay 75 %    the top's chain end has 706 ps; it
+                                                                    has no register of its own there
+``scan_out``                                    output delay 80 %   as the other outputs
+``scan_en``, ``tile_id``                        none                static in both modes
 ==============================================  ==================  ==================================
+
+In ``shift`` the period is 10 ns and the same shares hold (7,000 ps in,
+8,000 ps out; ``scan_in`` 7,500 ps). The hold side counts from the tile's mean
+register clock: the tile's outputs may change from it on, plus the hold
+uncertainty, and its inputs must hold to it.
+
+Measured on the closing build (run signoff-1; the tile side from the tile's
+own placement in the flat timing, the top side and flat at SS for setup and
+FF for hold; worst over all 16 tiles and every bit, ps):
+
+=========  ======  ========  =========  ========  ========  =========  ========  ==========
+ports      mode    budget    setup top  setup     setup     hold top   hold      hold flat
+                                        tile      flat                 tile
+=========  ======  ========  =========  ========  ========  =========  ========  ==========
+sym_in_*   func    in 659    57.4       67.9      165.0     32.7       25.6      64.5
+cfg_*      func    in 659    82.0       69.0      194.8     28.1       26.9      58.0
+rst_n      func    in 659    242.5      102.3     349.8     48.5       26.6      76.8
+scan_in    func    in 706    22.7       20.7      63.1      9.0        6.6       30.5
+res_valid  func    out 753   476.8      34.8      512.4     33.4       14.6      49.1
+res_wsum   func    out 753   52.8       24.3      85.9      13.8       8.5       30.6
+res_sym    func    out 753   504.3      23.8      543.6     **-3.3**   7.0       11.9
+scan_out   func    out 753   68.4       35.1      106.8     17.2       6.0       26.9
+all        shift   as above  2,287.7    1,835.8   4,593.1   -3.3       6.0       11.9
+=========  ======  ========  =========  ========  ========  =========  ========  ==========
+
+The top's side of the ``res_sym`` hold budget is missed at four pins of
+``u_tile[2]`` (the README's open items); the tile's own sign-off meets every
+port (run signoff-1, tile setup +46.9 ps and hold +9.6 ps).
 
 Floorplan
 ---------
@@ -586,7 +617,8 @@ N_TILES    columns (west + east)  width                           height        
 
 The built floorplan has ``T`` 65.6 um (the measured tile) and ``S`` 64.9 um:
 371.5 x 319.7 um (1.16:1) with 16 tiles and 295.9 x 319.7 um (1.08:1) with 12
-(run top-place-5). With 13 to 15 tiles the empty slots are at the bank ends. The floorplan
+(run top-place-5; the routed top of signoff-1 keeps the outline, 118,768 um2, with
+the widest plain channel 11.958 um). With 13 to 15 tiles the empty slots are at the bank ends. The floorplan
 script takes ``N_TILES`` and builds only the chosen one. The measured figures
 are in the README.
 
@@ -606,11 +638,11 @@ internal insertion delay so that both levels see one clock.
 ===============================  ===========  ===============================
 insertion delay at SS, derated   budget       measured
 ===============================  ===========  ===============================
-tile tree (measured first)       230 ps       149 ps mean (tile-route-2)
-top trunk and distribution       290 ps       300 to 390 ps to the tile pins
+tile tree (measured first)       230 ps       148 ps mean (signoff-1)
+top trunk and distribution       290 ps       about 330 to 385 ps to the tile pins
 reserve                          70 ps
-total, corner pin to register    590 ps       547.2 ps (top-route-5)
-skew across the hierarchy        100 ps       77.7 ps (top-route-5)
+total, corner pin to register    590 ps       535.6 ps (signoff-1)
+skew across the hierarchy        100 ps       57.7 ps at SS, 55.7 ps at FF (signoff-1)
 ===============================  ===========  ===============================
 
 The tile's tree came in 80 ps under its budget and the top's trunk up to
@@ -649,7 +681,8 @@ Most of the top's drop at a tile runs along the tile's 0.12 um M5 pins to the
 nearest stack, since sign-off's solver draws a tile's current at the middle
 of each pin; the stack pitch along a pin sets it. With stacks every 10.8 um
 the top read 3.56 % and 3.72 % (top-route-6); every 2.7 um, 1.66 % and
-1.88 % (top-ir-3). The split by layer is in the run record of top-ir-1 to 3.
+1.88 % (top-ir-3 and the closing build signoff-1, with the tile's own 1.00 % and
+0.87 % 2.66 % and 2.75 % summed). The block draws 219.95 mW at TT (signoff-1). The split by layer is in the run record of top-ir-1 to 3.
 
 Test
 ----
@@ -683,5 +716,5 @@ coded with carry-save products and its window sums are exact running sums
 over a delay line, not a 32-term adder. Even 16 tiles, the most the
 requirements allow, come nearest to 434,000, so ``N_TILES`` is 16 and the
 planned size is corrected to about 253,000 placed cells before the clock
-tree and hold buffers; routed, the block holds 270,879 cells (tile 15,114,
-top 29,055; runs tile-route-2 and top-route-6). The design is never padded or cut to reach a size.
+tree and hold buffers; routed, the block holds 271,260 cells (tile 15,114,
+top 29,436; run signoff-1). The design is never padded or cut to reach a size.
