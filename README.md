@@ -5,44 +5,55 @@ equalized 1024- or 4096-QAM symbols, two per clock at 1.0625 GHz, derotates
 them with a second-order decision-directed PLL, and removes the residual phase
 noise with a blind phase search over 32 test phases in 16 hardened tiles. It
 is built in ASAP7: a top level `cpr_top` with sixteen `cpr_tile` instances.
-The specification is [doc/spec.rst](doc/spec.rst) and the port and register
-behaviour [doc/interface.rst](doc/interface.rst).
+The specification is [doc/spec.rst](doc/spec.rst), the port and register
+behaviour [doc/interface.rst](doc/interface.rst), and the notes for placing
+the block in a chip [doc/integration.rst](doc/integration.rst).
 
-![cpr_top, routed (top-route-6)](doc/img/cpr_top_routed.png)
+<img src="doc/img/cpr_top_routed.png" alt="cpr_top, routed (closing build signoff-1)" width="480">
 
-**State: the tile is signed off; the top is routed but not signed off.**
-`signoff run signoff/cpr_tile.toml` gives SIGNOFF PASS (run tile-route-2).
-`signoff run signoff/cpr_top.toml` fails on static IR drop, routing-rule
-markers at the tile pins and DRC of the power grid's via stacks; every open
-item stands in [signoff/pending](signoff/pending) with its figure.
+**State: the tile is signed off; the top is not.** In the closing build
+(signoff-1, `make signoff` from a clean clone), `signoff run
+signoff/cpr_tile.toml` gave SIGNOFF PASS. `signoff run signoff/cpr_top.toml`
+passed 28 checks, DRC, LVS, static drop, timing in both modes at every corner
+and the function checks among them, and failed `record` alone: the new
+layout's figures were not yet in `runs/signoff.csv` (they were recorded from
+the same layout afterwards). Two of the project's own checks failed: the
+tile port table (the top's side of the `res_sym` hold budget, -3.3 ps) and
+the top's chain flush (one flop on no chain, fixed in the flow since and not
+yet rebuilt). The open items stand in [signoff/pending](signoff/pending) and
+below. Release 1.0 is not made: it needs a whole run with nothing open.
 
 ## Targets and results
 
-Figures come from the runs named, on the RTL of commit 83d93cb (frozen), the
-tile flow of commit b53174b and the top flow of commit 5f822d6 (top-route-6;
-top-route-5 is the flow of c06a2ef). Run records
-are in [runs/](runs/), the run table in [runs/runs.csv](runs/runs.csv).
+Every figure comes from one build: `make signoff` from a clean clone of
+commit 33164b8 with an empty `build/` (run signoff-1, record
+[runs/signoff_1.rst](runs/signoff_1.rst)), unless its row names another run.
+The RTL is that of commit 83d93cb (frozen). Run records are in
+[runs/](runs/), the run table in [runs/runs.csv](runs/runs.csv), excerpts of
+the sign-off reports in [signoff/reports/](signoff/reports/).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 941 ps | tile +46.4 ps, top +36.4 ps, flat +29.4 ps | tile-route-2, top-route-6, flat-6 |
-| hold at FF | met | tile +9.6 ps, top +8.6 ps, flat +9.6 ps | same |
-| scan shift mode (100 MHz) | met | flat setup +505.7 ps, hold +9.6 ps | flat-6 |
-| APB clock | 100 MHz, asynchronous | crossings bounded to 941 ps, crossings check passes | top-route-6 |
-| throughput | 2 symbols per cycle | 2.0 | bench `workload` |
-| PLL loop latency | at most 20 cycles | 15 | bench `latency` |
-| cycle slips | 0 over the workload | 0 (model's true count also 0) | bench `workload` |
-| tile outline | square, 58 % starting utilization, M1 to M5 | 65.6 um square, 57.8 % at start, 62.7 % routed | tile-route-2 |
-| top outline | at most 1.2:1 | 371.5 x 319.7 um, 1.16:1 (12 tiles: 1.08:1) | top-route-6 |
-| plain channels | at most 12 um | 11.96 um | top-route-6 |
-| clock insertion from the corner pin | at most 590 ps | 545.7 ps at SS | top-route-6 |
-| clock skew across the hierarchy | at most 100 ps | 63.6 ps at SS | top-route-6 |
-| SLVT share | at most 32 % | tile 9.1 %, top 23.2 %, whole 10.6 % | tile-route-2, top-route-6 |
-| static IR drop | 3 % per rail | tile 1.00 % (share 1 %); top grid 3.56 % VDD, 3.72 % VSS at the tile pins, summed 4.56 % and 4.59 % (**open**) | tile-route-2, top-route-6 |
-| tile port budgets | met alone and flat | alone: met; flat: every path met, one `res_wsum` bit -2.5 ps on the top's side of its budget (**open**) | tile-route-2, flat-6 |
-| size | about 434,000 placed cells (estimate) | 270,879 with 16 tiles (tile 15,114, top 29,055) | tile-route-2, top-route-6 |
-| coverage | 90 % lines and branches | tile 100 %, top 100 % | CI function checks |
-| mutants | 26 of 30, 14 of 20 control | tile 30 of 30 and 20 of 20, top 27 of 30 and 20 of 20 | CI function checks |
+| core clock, setup at SS | 941 ps | tile +46.9 ps, top +36.2 ps, flat +35.3 ps | signoff-1 |
+| hold at FF | met | tile +9.6 ps, top +6.5 ps, flat +9.6 ps | signoff-1 |
+| scan shift mode (100 MHz) | met | top setup +515.3 ps, flat setup +514.8 ps, hold as above | signoff-1 |
+| APB clock | 100 MHz, asynchronous | crossings bounded to 941 ps; crossings check passes | signoff-1 |
+| throughput | 2 symbols per cycle | 2.0 (RTL bench and gate simulation of the routed top) | signoff-1 |
+| PLL loop latency | at most 20 cycles | 15 | signoff-1 (bench `latency`) |
+| cycle slips | 0 over the workload | 0 on the RTL; 0 on the synthesised and routed top netlists from four starts each; the model's true count 0 | signoff-1 (bench and gate simulation `workload`) |
+| tile outline | square, 58 % starting utilization, M1 to M5 | 65.6 um square, 57.9 % at start, 63.2 % routed | signoff-1 |
+| top outline | at most 1.2:1; goal 118,800 um2 | 371.5 x 319.7 um, 1.16:1, 118,768 um2 | signoff-1 |
+| plain channels | at most 12 um | 11.96 um | signoff-1 |
+| clock insertion from the corner pin | at most 590 ps | 535.6 ps at SS | signoff-1 |
+| clock skew across the hierarchy | at most 100 ps | 57.7 ps at SS, 55.7 ps at FF | signoff-1 |
+| SLVT share | at most 32 % | tile 9.1 %, top 25.2 %, whole 10.9 % | signoff-1 |
+| static IR drop | 3 % per rail; top 2 %, tile 1 % | tile 1.00 % VDD, 0.87 % VSS; top 1.66 % VDD, 1.88 % VSS at the tile pins; summed 2.66 % and 2.75 % | signoff-1 |
+| DRC | no class beyond a stock block's | tile 0, top 0 judged markers (244 of 1,216 windows); V4 spacing at all tile pins 0 (own check) | signoff-1, top-band-1 |
+| tile port budgets | met alone and flat | tile sign-off met; flat: every path met; setup met on both sides (worst top side +22.7 ps, tile side +20.7 ps); hold on the top's side of `res_sym` -3.3 ps (**open**) | signoff-1 |
+| power at TT | (figure) | 219.95 mW, 203.35 mW of it in the tiles (12.71 mW each) | signoff-1 |
+| size | about 434,000 placed cells (estimate) | 271,260 with 16 tiles (tile 15,114, top 29,436) | signoff-1 |
+| coverage | 90 % lines and branches | tile 100 %, top 100 % | signoff-1 |
+| mutants | 26 of 30, 14 of 20 control | tile 30 of 30 and 20 of 20; top 27 of 30 and 20 of 20 (3 survivors listed below) | signoff-1 |
 
 Size. The tile came out at about half the plan's 26,000 cells, because its
 multiplies are Booth coded with carry-save products and its window sums are
@@ -56,87 +67,101 @@ padded.
 Closed:
 
 * RTL of both levels, frozen at commit 83d93cb (tile RTL unchanged since
-  b64472f). Later RTL changes need a reason from a report, a review finding or
-  a failing test, named in the commit message.
-* Tile: whole sign-off passes (SIGNOFF PASS, tile-route-2), with its port
-  budgets; figures recorded in `runs/signoff.csv`.
-* Model, benches, coverage and mutants at both levels; four-state x-check;
-  chain flush and equivalence proof of the tile's netlists and the top's
-  placed netlist (`doc/test.rst`).
-* Top: routed with clock, scan, grid and GDS. On top-route-6 the sign-off
-  checks placement, size, structure, grid, LVS, parasitics, electrical,
-  slack, corners, macros, crossings, power, clocks and levels pass;
-  equivalence, RTL and gate simulation passed on top-route-5 and were not
-  repeated.
+  b64472f). Later RTL changes need a reason from a report, a review finding
+  or a failing test, named in the commit message.
+* Tile: whole sign-off passes (SIGNOFF PASS, signoff-1), with its port
+  budgets; figures in `runs/signoff.csv`.
+* Top, on the layout of signoff-1: every sign-off check but `record` passes,
+  among them DRC (no M6.W.2, V7.M7.EN.1 or V4.S markers: eight-row power
+  stacks, and the tile keeps V3 and V4 0.2 um clear of its pin edge), routing
+  (no end-of-line markers: the tile abstract gives each pin's own wire stub as
+  part of the pin), static drop (M8 straps of 0.6 um every 2.7 um per rail,
+  four times the stacks; [runs/top_ir_1.rst](runs/top_ir_1.rst)), LVS,
+  equivalence, gate simulation, crossings, slack, clocks and electrical rules.
+* Project checks in signoff-1: flat timing of every path, clock insertion and
+  skew across the hierarchy, the IR sum, the tile's chain flush, the
+  four-state check, floorplan, utilization, cell and Vt counts.
+* `make signoff` (both levels from an empty build, sign-off and own checks,
+  one summary) and `make handoff` (views of both levels; hand-off SDC read by
+  a plain timer within 0.94 ps of sign-off, run handoff-1).
 * Every design-review finding and second-review case has its test or run
   (`doc/design_review.rst`).
 
-Open (each in `signoff/pending`):
+Open (each in `signoff/pending` or named here):
 
-* Top static drop: 3.56 % VDD and 3.72 % VSS at the M5 pins of the outer
-  tiles (top-route-6), over the top grid's 2 % share; with the tile's own
-  1.00 % the sum is 4.56 % and 4.59 %, over 3 %. The power-grid stacks were
-  cut to eight rows of vias for DRC, which costs about 0.4 %.
-* Top DRC: on top-route-5, 806 M6.W.2 markers at the power grid's M5-to-M8
-  via stacks, 148 V7.M7.EN.1 and 3 V4 spacing markers. top-route-6 reshapes
-  the stacks for the first two, but DRC (90 minutes on the whole die) was not
-  run on it.
-* Top routing rule: 46 end-of-line markers at two M4 pins of the tile
-  abstract, where the abstract's obstruction abuts the pin; the cure is in
-  the tile's abstract.
-* Tile port budget: one `res_wsum` bit misses the top's side by 2.5 ps
-  (flat-6), while its flat path meets.
-* The top does not sign off. Its figures in `runs/signoff.csv` come from
-  the checks of top-route-6 that carry them (size, slack, clocks, power),
-  not from a whole run.
+* Top: its whole run with the record check passing. signoff-1 failed `record`
+  only because the figures of its new layout were not yet recorded; they are
+  now in `runs/signoff.csv` (run signoff-1r, commit 92d7973), and the next
+  closing build compares against them.
+* Tile port budget: the top's side of the `res_sym` hold budget misses by
+  3.3 ps at `u_tile[2]/res_sym[99]` and by up to 2.7 ps at three more pins of
+  that tile, while the tile's side and the flat paths meet (+11.9 ps). The
+  top's repairs see the tile's real output times on the hold side; a trial
+  that set the budget's early time at FF over-constrained SS and was not kept
+  (run top-hold-1).
+* Top chain flush: one flop synthesised in SLVT stayed off the chains in
+  signoff-1. The scan swap now maps both flavours and fails on any plain flop
+  that is not a synchroniser's (commit e82a803); the flush on a rebuilt top is
+  still to run.
+* Three top mutants survive and need better tests: a bit of
+  `u_slip.difference` inverted in the `within_eighth` compare, the core reset
+  flag stuck at 0 where it clears `switch_delay`, and the clock of one tile
+  clock gate of `u_cfg` inverted.
+* Release 1.0 (`signoff run --release` on both levels) waits for the above.
 
-Known limits, found by the model and listed so that nobody relies on them:
+Known limits, found by the model or the checks and listed so that nobody
+relies on them:
 
 * The slip detector follows the recovered phase, the true count the carrier.
-  In 3 of 32 stress seeds they differ (0/1, 6/3, 3/2); the stress run's seed
-  was picked from that table (`doc/model.rst`, "Slips").
+  In 3 of 32 stress seeds they differ (detector/true 0/1, 6/3, 3/2); the
+  stress run's seed was picked from that table (`doc/model.rst`, "Slips").
 * Releasing `CTRL.int_clear` at a loop frequency above pi/4 per pair counts
   one slip, and a frequency word near pi per pair averages toward zero in the
   tracker.
 * The top's `scan_in` ports feed the tiles with no register, which is why the
   tile keeps 75 % of the period for them.
+* The top's Liberty model is up to 16 ps off flat timing at its long input
+  nets (`s_axis_*`, hold optimistic by up to 14.6 ps at SS with the
+  specified BUFx4 driver); the tile's models agree within 3 ps (run
+  handoff-1, [doc/handoff.rst](doc/handoff.rst)).
+* Sign-off's deck reads 244 of the top's 1,216 windows a run; the project's
+  own `scripts/check_pin_cuts.py` measures V4 spacing at every tile pin of
+  the whole die.
 
 ## Build, test and sign off
 
 The project needs these installed tools: `signoff` (the sign-off command;
 only its SIGNOFF PASS counts as signed off), the synthesis, layout,
-simulation and equivalence programs listed in
-[tools/README.rst](tools/README.rst) with the step each one runs, OpenROAD
-for layout pictures, Verilator, Python 3.11 with NumPy, and GNU make. The
-ASAP7 platform is read where it is installed (`$FLOW_HOME/platforms/asap7`).
+simulation and equivalence programs listed with the step each one runs in
+[tools/README.rst](tools/README.rst), OpenROAD and OpenSTA, KLayout's Python
+module, Verilator, Python 3.11 with NumPy, and GNU make. The ASAP7 platform
+is read where it is installed (`$FLOW_HOME/platforms/asap7`).
 
 | command | what it does |
 |---|---|
-| `make test` | model unit tests, four-state x-check, function sign-off of both levels (design, bench, coverage, mutants), early sign-off of both levels, equivalence and chain flush of the stitched tile; the CI command |
-| `make cases` | regenerates the bench vectors in `tests/cases/` from the model |
+| `make test` | model unit tests, four-state x-check, function sign-off of both levels (design, bench, coverage, mutants), early sign-off of both levels, equivalence and chain flush of the stitched tile; the CI command (`.ci/run`, 19.5 minutes from a clean clone) |
+| `make signoff` | from an empty `build/`: both levels to GDS, the whole sign-off of the tile and then of the top, then the project's own checks (flat timing with the tile port table, clock insertion and skew across the levels, the IR sum, chain flush of both levels, four-state check, floorplan, utilization, cell and Vt counts); one summary in `build/signoff/summary.txt`; fails when any part fails (about 2 hours on four threads) |
+| `make handoff` | hand-off views of both levels in `build/handoff/` from the layouts that `make signoff` signed off (needs its sign-off runs) |
 | `make tile` | tile flow: synthesis, floorplan, scan, grid, placement, clock tree, routing, GDS, views, checks, pictures |
-| `make tile-signoff` | whole sign-off of the tile |
-| `make -f tools/tools.mk -f flow/top.mk top` | top flow, from the tile's views in `build/tile/views` |
-| `signoff run signoff/cpr_top.toml` | whole sign-off of the top (after the tile's) |
+| `make top`, `make top-route` | top flow to placement, to GDS with its reports |
 | `make flat-timing` | flat timing of the whole block and the tile port table |
 | `make verify` | chain flush and equivalence of both levels' last netlists |
-| `make handoff` | hand-off views of both levels in `build/handoff/` |
+| `make cases` | regenerates the bench vectors in `tests/cases/` from the model |
 
-`.ci/run` runs `make test` from a clean checkout. Build outputs go to
-`build/`; a stage is redone when the content of its inputs changes.
-
-`make handoff` collects the hand-off views of both levels in
-`build/handoff/`: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, the
-SDC of each mode, and the tile's pin order ([doc/handoff.rst](doc/handoff.rst)).
-The scan ports (`scan_in`/`scan_out[51:0]`: three
-chains of 1,022 flops per tile, three `clk` chains of about 1,100 flops and
-one `pclk` chain of 541 at the top) are described in [doc/test.rst](doc/test.rst).
+Build outputs go to `build/`; a stage is redone when the content of its
+inputs changes, not their dates (`make -n` says which stamps would change).
+`make handoff` collects GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF,
+the SDC of each mode and corner with the clock arrivals typed in (read by a
+plain timer), and the tile's pin order ([doc/handoff.rst](doc/handoff.rst)).
+The scan ports (`scan_in`/`scan_out[51:0]`: three chains of 1,022 flops per
+tile, three `clk` chains of about 1,100 flops and one `pclk` chain of 541 at
+the top) are described in [doc/test.rst](doc/test.rst).
 
 ## Repository
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, design review, model notes, test |
+| `doc/` | specification, interface, integration, hand-off, design review, model notes, test |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact, cycle-accurate Python model, stimulus, unit tests, vector generator |
 | `tb/`, `tests/cases/` | testbenches and the vectors generated from the model |
