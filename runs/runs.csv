@@ -40,3 +40,4 @@ top-ir-3-drc,cpr_top,2026-12-20,DRC of top-ir-3 alone (244 of 1216 windows),,,,,
 signoff-1,both,2026-12-20,make signoff from a clean clone of 33164b8 (tile SIGNOFF PASS; top SIGNOFF FAIL on record alone; flat res_sym hold top side -3.3 ps; top chain flush one flop off the chains),36.2 (top sign-off),0.0,6.5 (top FF sign-off),0,0 judged (deck; 244 windows),4084.0,signoff_1.rst
 signoff-1r,cpr_top,2026-12-20,figures of signoff-1's layout recorded (--record on bench size routing power slack placement),36.2,0.0,6.5,,,4084.0,signoff_1.rst
 top-hold-1,cpr_top,2026-12-20,detailed route (trial: early output time of the tile budgets at FF; not kept),14.9,0.0,4.6 (FF flow),,0 (router),,signoff_1.rst
+ci-1,both,2026-12-20,.ci/run from a clean clone of eb8b436 with an empty HOME (make test): pass in 1170 s,,,,,,,signoff_1.rst

@@ -124,3 +124,6 @@ Not done
 - The ``res_sym`` hold on the top's side, and better tests for the three
   surviving mutants.
 - ``signoff run --release``: the top is not signed off.
+
+CI: ``.ci/run`` from a clean clone of eb8b436 with an empty HOME passed in
+1,170 s (19.5 minutes, run ci-1), on a machine shared with a sign-off run.
