@@ -7,10 +7,11 @@ what the chip must provide around a copy: supplies, clocks, resets, test
 access, pins and placement. The views themselves are described in "Hand-off
 views", and the ports' behaviour in "Interface".
 
-Every figure below names its run: top-route-6 and tile-route-2, the best
-layouts so far, or handoff-1, the hand-off views built from them. The block
-is not yet signed off, and these figures will be replaced from the final
-build.
+Every figure below names its run: signoff-1, the closing build (the tile
+signed off; the top passed every sign-off check but the record of its
+figures, with the open items the README lists), or handoff-1, hand-off views
+of the earlier layouts top-route-6 and tile-route-2 (their timing-model
+figures are of those layouts).
 
 Supplies
 --------
@@ -46,16 +47,18 @@ it is the chip's to budget, and the bumps must stand at the corner voltage.
 =========================================  ==========  ==========  ======
 static drop                                VDD         VSS         limit
 =========================================  ==========  ==========  ======
-top grid, worst tile pin (top-route-6)     3.56 %      3.72 %      2 %
-tile's own (tile-route-2)                  0.996 %     0.870 %     1 %
-sum at the worst tile pin                  4.56 %      4.59 %      3 %
+top grid, worst tile pin (signoff-1)       1.66 %      1.88 %      2 %
+tile's own (signoff-1)                     0.996 %     0.870 %     1 %
+sum at the worst tile pin                  2.66 %      2.75 %      3 %
 =========================================  ==========  ==========  ======
 
-The block draws 219.5 mW at TT (top-route-6), about 314 mA a rail.
+The block draws 219.95 mW at TT (signoff-1), about 314 mA a rail.
 
-The top grid misses its share, and the sum misses 3 %. This stands open in the
-sign-off's pending list. The worst pins lie 7 to 8 um from a bump of the
-outermost column, where current crowds into the M5 to M8 via stacks.
+Both shares and the sum are met. The worst pins lie next to a bump of their
+rail's outermost column, in the middle of a tile's M5 pins, where the
+solver draws the tile's current; the top's M8 straps, 0.6 um every 2.7 um per
+rail, put an M5 to M8 stack on each tile pin every 2.7 um (specification,
+"Power").
 
 Clock
 -----
@@ -68,17 +71,17 @@ to ``s_axis`` and ``m_axis`` are balanced against the block's mean clock
 arrival at its registers, from which the port budgets count:
 
 =====================================  ==========  ==========  =========
-``clk`` after the pin (top-route-6)    SS          FF          limit
+``clk`` after the pin (signoff-1)      SS          FF          limit
 =====================================  ==========  ==========  =========
-mean arrival at the top's registers    480.3 ps    297.5 ps
-latest arrival, whole block            545.7 ps    342.9 ps    590 ps
-earliest arrival, whole block          482.1 ps    294.4 ps
-skew across the hierarchy              63.6 ps     48.5 ps     100 ps
+mean arrival at the top's registers    487.2 ps    295.1 ps
+latest arrival, whole block            535.6 ps    345.4 ps    590 ps
+earliest arrival, whole block          477.9 ps    289.7 ps
+skew across the hierarchy              57.7 ps     55.7 ps     100 ps
 =====================================  ==========  ==========  =========
 
 The mean is the sign-off figure. The latest and earliest are late arrivals,
 with the derates, over all 52,356 registers of the block, tiles included
-(``build/top/route_6/clock_report.txt``). The timing model's clock tree arcs
+(``runs/signoff_1_clock_report.txt``). On top-route-6, the timing model's clock tree arcs
 give 450.9 to 531.3 ps at SS and 279.5 to 340.0 ps at FF for the top's own
 registers without derates, at a 20 ps transition at the pin (handoff-1).
 
@@ -95,13 +98,13 @@ APB clock and its crossing
 --------------------------
 
 ``pclk`` (10 ns) enters on the north edge at x = 156.204 um, and its mean
-arrival at the APB registers is 104.0 ps at SS and 64.8 ps at FF
-(top-route-6). It is
+arrival at the APB registers is 128.4 ps at SS and 75.8 ps at FF
+(signoff-1). It is
 asynchronous to ``clk``. The block crosses between the two itself: four-phase
 request and acknowledge levels through two-flop synchronisers, and held data
 (the configuration shadows and the status snapshot) loaded behind a
 synchronised request. Its constraints bound every crossing path to one
-``clk`` period, and the sign-off's crossing check passes on top-route-6. The
+``clk`` period, and the sign-off's crossing check passes on signoff-1. The
 chip needs no phase relation between the two clocks and times no path between
 them. ``pclk`` runs at 100 MHz as specified, and the APB ports have 5.0 ns each
 way on it.
@@ -154,8 +157,10 @@ ports                        clock      flops                 output
 scan shift both are 1, and ``clk`` and ``pclk`` run at 100 MHz with 5.0 ns
 each way on every port, against the clock of its chain. The tile chains'
 ``scan_in`` ports reach the tiles through port buffers with no register.
-Sign-off on top-route-6 gives shift setup +514.9 ps at SS and hold +8.6 ps at
-FF. The constraints hold two modes, functional and scan shift; no other test
+Sign-off on signoff-1 gives shift setup +515.3 ps at SS and hold +6.5 ps at
+FF. In signoff-1 chains 48 to 50 held 1,096 flops each, and one flop of
+``u_nco`` was on no chain (the README's open items); the counts above are of
+top-route-6. The constraints hold two modes, functional and scan shift; no other test
 mode is constrained.
 
 Pins
