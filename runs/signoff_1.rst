@@ -113,7 +113,9 @@ Mutants that survive at the top (27 of 30 killed, the limit 26): a bit of
 condition that clears ``switch_delay`` (``rtl/cpr_top.sv`` line 224); and the
 clock of one tile clock gate of ``u_cfg`` inverted. Each needs a better test.
 
-DRC: the deck judged no marker; 126,454 markers lie in 16 rules that stock
+DRC: the deck judged no marker; ``scripts/check_pin_cuts.py`` on the whole GDS
+finds no V4 pair under 33 nm at the 16 tiles' 303 pin shapes each. 126,454
+markers lie in 16 rules that stock
 blocks break too, which the check does not judge.
 
 Not done

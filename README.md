@@ -48,7 +48,7 @@ the sign-off reports in [signoff/reports/](signoff/reports/).
 | clock skew across the hierarchy | at most 100 ps | 57.7 ps at SS, 55.7 ps at FF | signoff-1 |
 | SLVT share | at most 32 % | tile 9.1 %, top 25.2 %, whole 10.9 % | signoff-1 |
 | static IR drop | 3 % per rail; top 2 %, tile 1 % | tile 1.00 % VDD, 0.87 % VSS; top 1.66 % VDD, 1.88 % VSS at the tile pins; summed 2.66 % and 2.75 % | signoff-1 |
-| DRC | no class beyond a stock block's | tile 0, top 0 judged markers (244 of 1,216 windows); V4 spacing at all tile pins 0 (own check) | signoff-1, top-band-1 |
+| DRC | no class beyond a stock block's | tile 0, top 0 judged markers (244 of 1,216 windows); V4 pairs under 33 nm at the 16 tiles' pins 0 (own check on the whole GDS) | signoff-1 |
 | tile port budgets | met alone and flat | tile sign-off met; flat: every path met; setup met on both sides (worst top side +22.7 ps, tile side +20.7 ps); hold on the top's side of `res_sym` -3.3 ps (**open**) | signoff-1 |
 | power at TT | (figure) | 219.95 mW, 203.35 mW of it in the tiles (12.71 mW each) | signoff-1 |
 | size | about 434,000 placed cells (estimate) | 271,260 with 16 tiles (tile 15,114, top 29,436) | signoff-1 |
