@@ -41,3 +41,4 @@ signoff-1,both,2026-12-20,make signoff from a clean clone of 33164b8 (tile SIGNO
 signoff-1r,cpr_top,2026-12-20,figures of signoff-1's layout recorded (--record on bench size routing power slack placement),36.2,0.0,6.5,,,4084.0,signoff_1.rst
 top-hold-1,cpr_top,2026-12-20,detailed route (trial: early output time of the tile budgets at FF; not kept),14.9,0.0,4.6 (FF flow),,0 (router),,signoff_1.rst
 ci-1,both,2026-12-20,.ci/run from a clean clone of eb8b436 with an empty HOME (make test): pass in 1170 s,,,,,,,signoff_1.rst
+handoff-2,both,2026-12-20,make handoff and its checks on signoff-1 (SDC within 0.93 ps: pass; Liberty: tile within 3 ps; top model FAIL up to 34.6 ps on clock tree arcs),,,,,,,handoff_2.rst
