@@ -120,10 +120,12 @@ relies on them:
   tracker.
 * The top's `scan_in` ports feed the tiles with no register, which is why the
   tile keeps 75 % of the period for them.
-* The top's Liberty model is up to 16 ps off flat timing at its long input
-  nets (`s_axis_*`, hold optimistic by up to 14.6 ps at SS with the
-  specified BUFx4 driver); the tile's models agree within 3 ps (run
-  handoff-1, [doc/handoff.rst](doc/handoff.rst)).
+* The top's Liberty model disagrees with flat timing of its layout: its
+  `clk` clock tree arcs by up to 34.6 ps (latest register, FF) and its input
+  hold by up to 16.1 ps on the optimistic side (`psel`, SS); the tile's models
+  agree within 3 ps, and the hand-off SDC reproduces sign-off within 0.93 ps
+  (run handoff-2, [doc/handoff.rst](doc/handoff.rst)). Time the block's ports
+  from the netlist, extraction and hand-off SDC.
 * Sign-off's deck reads 244 of the top's 1,216 windows a run; the project's
   own `scripts/check_pin_cuts.py` measures V4 spacing at every tile pin of
   the whole die.
