@@ -130,7 +130,7 @@ $(TOP_OUT)/$(2): $(TOP_OUT)/$(1).stamp
 endef
 
 $(eval $(call top_routed_stage,8_clock,8_clock.odb,$(TOP_OUT)/6_place.odb,$(TILE_CLOCK_REPORT) $(TOP_BUDGETS)))
-$(eval $(call top_routed_stage,9_global_route,9_global_route.odb,$(TOP_OUT)/8_clock.odb,$(TOP_BUDGETS)))
+$(eval $(call top_routed_stage,9_global_route,9_global_route.odb,$(TOP_OUT)/8_clock.odb,$(TOP_BUDGETS) flow/top/hold_margins.tcl))
 $(eval $(call top_routed_stage,10_detail_route,10_detail_route.odb,$(TOP_OUT)/9_global_route.odb))
 $(eval $(call top_routed_stage,11_final,final.odb,$(TOP_OUT)/10_detail_route.odb))
 

@@ -45,6 +45,8 @@ set fast_cells [get_lib_cells *_ASAP7_75t_SL]
 estimate_parasitics -global_routing
 # Tile pins at their budgets, from the routed estimate of the tree
 source flow/top/tile_budgets.tcl
+# More hold margin where the estimate or the tile's view reads hold too well
+source flow/top/hold_margins.tcl
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
