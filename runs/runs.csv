@@ -42,3 +42,6 @@ signoff-1r,cpr_top,2026-12-20,figures of signoff-1's layout recorded (--record o
 top-hold-1,cpr_top,2026-12-20,detailed route (trial: early output time of the tile budgets at FF; not kept),14.9,0.0,4.6 (FF flow),,0 (router),,signoff_1.rst
 ci-1,both,2026-12-20,.ci/run from a clean clone of eb8b436 with an empty HOME (make test): pass in 1170 s,,,,,,,signoff_1.rst
 handoff-2,both,2026-12-20,make handoff and its checks on signoff-1 (SDC within 0.93 ps: pass; Liberty: tile within 3 ps; top model FAIL up to 34.6 ps on clock tree arcs),,,,,,,handoff_2.rst
+scan-1,cpr_top,2026-12-20,floorplan stage on signoff-1's netlist (SLVT flops in the swap map; check of plain flops seen to fail without them),,,,,,,closure_2.rst
+signoff-2,both,2026-12-20,make signoff from a clean clone of 92d7973 (tile SIGNOFF PASS; stopped at the top's sign-off: flow hold -1.1 ps at FF),36.0 (top flow),0.0,-1.1 (top FF flow),,0 (router),,closure_2.rst
+top-hm-1,cpr_top,2026-12-20,stages 9 to 12 on signoff-2's clock tree with more hold margin at input and tile-output registers; flat timing,43.4,0.0,9.5 (FF flow),,0 (router),,closure_2.rst
