@@ -19,8 +19,8 @@ and the function checks among them, and failed `record` alone: the new
 layout's figures were not yet in `runs/signoff.csv` (they were recorded from
 the same layout afterwards). Two of the project's own checks failed: the
 tile port table (the top's side of the `res_sym` hold budget, -3.3 ps) and
-the top's chain flush (one flop on no chain, fixed in the flow since and not
-yet rebuilt). The open items stand in [signoff/pending](signoff/pending) and
+the top's chain flush (one flop on no chain); both have fixes in the flow
+since, not yet run through a closing build. The open items are listed
 below. Release 1.0 is not made: it needs a whole run with nothing open.
 
 ## Targets and results
@@ -87,22 +87,21 @@ Closed:
 * Every design-review finding and second-review case has its test or run
   (`doc/design_review.rst`).
 
-Open (each in `signoff/pending` or named here):
+Open:
 
-* Top: its whole run with the record check passing. signoff-1 failed `record`
+* The top's whole sign-off with nothing failing. signoff-1 failed `record`
   only because the figures of its new layout were not yet recorded; they are
-  now in `runs/signoff.csv` (run signoff-1r, commit 92d7973), and the next
-  closing build compares against them.
-* Tile port budget: the top's side of the `res_sym` hold budget misses by
-  3.3 ps at `u_tile[2]/res_sym[99]` and by up to 2.7 ps at three more pins of
-  that tile, while the tile's side and the flat paths meet (+11.9 ps). The
-  top's repairs see the tile's real output times on the hold side; a trial
-  that set the budget's early time at FF over-constrained SS and was not kept
-  (run top-hold-1).
-* Top chain flush: one flop synthesised in SLVT stayed off the chains in
-  signoff-1. The scan swap now maps both flavours and fails on any plain flop
-  that is not a synchroniser's (commit e82a803); the flush on a rebuilt top is
-  still to run.
+  now in `runs/signoff.csv` (run signoff-1r, commit 92d7973).
+* Two project checks that failed in signoff-1 have fixes in the flow that no
+  closing build has yet run through ([runs/closure_2.rst](runs/closure_2.rst)):
+  * the top's side of the `res_sym` hold budget (-3.3 ps at
+    `u_tile[2]/res_sym[99]`, flat +11.9 ps): the global-route stage now gives
+    registers that capture from tile outputs 15 ps and from input ports 35 ps
+    more hold margin (commit 718a772; trial top-hm-1: +28.7 ps on the top's
+    side, every port met on both sides, flow hold +9.5 ps at FF);
+  * the top's chain flush (one SLVT flop on no chain): the scan swap maps both
+    flavours and fails on any other plain flop (commit e82a803).
+* The closing build of 718a772 (signoff-3) is not in this commit.
 * Three top mutants survive and need better tests: a bit of
   `u_slip.difference` inverted in the `within_eighth` compare, the core reset
   flag stuck at 0 where it clears `switch_delay`, and the clock of one tile
