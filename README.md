@@ -112,8 +112,11 @@ Known limits, found by the model or the checks and listed so that nobody
 relies on them:
 
 * The slip detector follows the recovered phase, the true count the carrier.
-  In 3 of 32 stress seeds they differ (detector/true 0/1, 6/3, 3/2); the
-  stress run's seed was picked from that table (`doc/model.rst`, "Slips").
+  In 3 of 32 stress seeds they differ (detector/true): 0/1 at `--snr 28
+  --lead 1500 --noisy 6000 --tail 4000` seed 4, 6/3 and 3/2 at `--snr 29
+  --lead 1000 --noisy 7000 --tail 3800` seeds 3 and 14 (`model/loopcheck.py
+  stress`). The stress run's seed was picked from that table (`doc/model.rst`,
+  "Slips").
 * Releasing `CTRL.int_clear` at a loop frequency above pi/4 per pair counts
   one slip, and a frequency word near pi per pair averages toward zero in the
   tracker.
