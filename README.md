@@ -83,7 +83,8 @@ Closed:
   four-state check, floorplan, utilization, cell and Vt counts.
 * `make signoff` (both levels from an empty build, sign-off and own checks,
   one summary) and `make handoff` (views of both levels; hand-off SDC read by
-  a plain timer within 0.94 ps of sign-off, run handoff-1).
+  a plain timer within 0.93 ps of sign-off, run handoff-2; the top's Liberty
+  model is off, see the known limits).
 * Every design-review finding and second-review case has its test or run
   (`doc/design_review.rst`).
 
