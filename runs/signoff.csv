@@ -14,7 +14,7 @@ cpr_tile,wire_length_um,52647.9
 cpr_top,bench_cycle_slips,0
 cpr_top,bench_loop_latency_cycles,15
 cpr_top,bench_symbols_per_cycle,2
-cpr_top,cell_area_um2,4084.05
+cpr_top,cell_area_um2,4183.12
 cpr_top,core_area_um2,69741.4
 cpr_top,die_area_um2,118768
 cpr_top,hold_slack_ns,0.006511
