@@ -40,7 +40,7 @@ the sign-off reports in [signoff/reports/](signoff/reports/).
 | APB clock | 100 MHz, asynchronous | crossings bounded to 941 ps; crossings check passes | signoff-1 |
 | throughput | 2 symbols per cycle | 2.0 (RTL bench and gate simulation of the routed top) | signoff-1 |
 | PLL loop latency | at most 20 cycles | 15 | signoff-1 (bench `latency`) |
-| cycle slips | 0 over the workload | 0 on the RTL; 0 on the synthesised and routed top netlists from four starts each; the model's true count 0 | signoff-1 (bench and gate simulation `workload`) |
+| cycle slips | 0 over the workload | 0 on the RTL; 0 on the synthesised and routed top netlists (the tiles as RTL) from four starts each; the model's true count 0 | signoff-1 (bench and gate simulation `workload`) |
 | tile outline | square, 58 % starting utilization, M1 to M5 | 65.6 um square, 57.9 % at start, 63.2 % routed | signoff-1 |
 | top outline | at most 1.2:1; goal 118,800 um2 | 371.5 x 319.7 um, 1.16:1, 118,768 um2 | signoff-1 |
 | plain channels | at most 12 um | 11.96 um | signoff-1 |
