@@ -85,4 +85,4 @@ placement figures were therefore recorded from this layout
 ``runs/signoff.csv`` before its top sign-off reached the record check, and
 the same file was committed (973facd). The clone's run thus reads the
 committed record file of 973facd, not that of 718a772; nothing else differs.
-The result of signoff-3 is not in this record.
+The result of signoff-3 is in its own record (runs/signoff_3.rst).

@@ -17,9 +17,13 @@ cpr_top,bench_symbols_per_cycle,2
 cpr_top,cell_area_um2,4183.12
 cpr_top,core_area_um2,69741.4
 cpr_top,die_area_um2,118768
+cpr_top,excepted_endpoints,2062
+cpr_top,exceptions,14
 cpr_top,hold_slack_ns,0.006511
+cpr_top,max_delays_ns,0.941
 cpr_top,period_ns,0.941
 cpr_top,power_mw,219.954
 cpr_top,setup_slack_ns,0.036249
 cpr_top,synth_cells,20534
+cpr_top,timed_endpoints,18752
 cpr_top,wire_length_um,693014
