@@ -9,51 +9,52 @@ The specification is [doc/spec.rst](doc/spec.rst), the port and register
 behaviour [doc/interface.rst](doc/interface.rst), and the notes for placing
 the block in a chip [doc/integration.rst](doc/integration.rst).
 
-<img src="doc/img/cpr_top_routed.png" alt="cpr_top, routed (closing build signoff-1)" width="480">
+<img src="doc/img/cpr_top_routed.png" alt="cpr_top, routed (closing build signoff-3)" width="480">
 
-**State: the tile is signed off; the top is not.** In the closing build
-(signoff-1, `make signoff` from a clean clone), `signoff run
-signoff/cpr_tile.toml` gave SIGNOFF PASS. `signoff run signoff/cpr_top.toml`
-passed 28 checks, DRC, LVS, static drop, timing in both modes at every corner
-and the function checks among them, and failed `record` alone: the new
-layout's figures were not yet in `runs/signoff.csv` (they were recorded from
-the same layout afterwards). Two of the project's own checks failed: the
-tile port table (the top's side of the `res_sym` hold budget, -3.3 ps) and
-the top's chain flush (one flop on no chain); both have fixes in the flow
-since, not yet run through a closing build. The open items are listed
-below. Release 1.0 is not made: it needs a whole run with nothing open.
+**State: the tile is signed off; the top passes every check but the record
+of its figures.** In the closing build signoff-3 (`make signoff` from a clean
+clone), `signoff run signoff/cpr_tile.toml` gave SIGNOFF PASS, every one of
+the project's own checks passed (flat timing and the tile port table, clock
+insertion and skew, the IR sum, both chain flushes, the four-state check,
+floorplan and counts), and `signoff run signoff/cpr_top.toml` passed 28
+checks, DRC, LVS, static drop, timing in both modes at every corner and the
+function checks among them. It failed `record` alone, on four figures that
+had no row in `runs/signoff.csv`; they are recorded from the same layout in
+this commit (run signoff-3r). SIGNOFF PASS of the top needs one more whole
+run, and release 1.0 waits for it.
 
 ## Targets and results
 
 Every figure comes from one build: `make signoff` from a clean clone of
-commit 33164b8 with an empty `build/` (run signoff-1, record
-[runs/signoff_1.rst](runs/signoff_1.rst)), unless its row names another run.
+commit 718a772 with an empty `build/` and the record file of 973facd (run
+signoff-3, record [runs/signoff_3.rst](runs/signoff_3.rst)), unless its row
+names another run.
 The RTL is that of commit 83d93cb (frozen). Run records are in
 [runs/](runs/), the run table in [runs/runs.csv](runs/runs.csv), excerpts of
 the sign-off reports in [signoff/reports/](signoff/reports/).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 941 ps | tile +46.9 ps, top +36.2 ps, flat +35.3 ps | signoff-1 |
-| hold at FF | met | tile +9.6 ps, top +6.5 ps, flat +9.6 ps | signoff-1 |
-| scan shift mode (100 MHz) | met | top setup +515.3 ps, flat setup +514.8 ps, hold as above | signoff-1 |
-| APB clock | 100 MHz, asynchronous | crossings bounded to 941 ps; crossings check passes | signoff-1 |
-| throughput | 2 symbols per cycle | 2.0 (RTL bench and gate simulation of the routed top) | signoff-1 |
-| PLL loop latency | at most 20 cycles | 15 | signoff-1 (bench `latency`) |
-| cycle slips | 0 over the workload | 0 on the RTL; 0 on the synthesised and routed top netlists (the tiles as RTL) from four starts each; the model's true count 0 | signoff-1 (bench and gate simulation `workload`) |
-| tile outline | square, 58 % starting utilization, M1 to M5 | 65.6 um square, 57.9 % at start, 63.2 % routed | signoff-1 |
-| top outline | at most 1.2:1; goal 118,800 um2 | 371.5 x 319.7 um, 1.16:1, 118,768 um2 | signoff-1 |
-| plain channels | at most 12 um | 11.96 um | signoff-1 |
-| clock insertion from the corner pin | at most 590 ps | 535.6 ps at SS | signoff-1 |
-| clock skew across the hierarchy | at most 100 ps | 57.7 ps at SS, 55.7 ps at FF | signoff-1 |
-| SLVT share | at most 32 % | tile 9.1 %, top 25.2 %, whole 10.9 % | signoff-1 |
-| static IR drop | 3 % per rail; top 2 %, tile 1 % | tile 1.00 % VDD, 0.87 % VSS; top 1.66 % VDD, 1.88 % VSS at the tile pins; summed 2.66 % and 2.75 % | signoff-1 |
-| DRC | no class beyond a stock block's | tile 0, top 0 judged markers (244 of 1,216 windows); V4 pairs under 33 nm at the 16 tiles' pins 0 (own check on the whole GDS) | signoff-1 |
-| tile port budgets | met alone and flat | tile sign-off met; flat: every path met; setup met on both sides (worst top side +22.7 ps, tile side +20.7 ps); hold on the top's side of `res_sym` -3.3 ps (**open**) | signoff-1 |
-| power at TT | (figure) | 219.95 mW, 203.35 mW of it in the tiles (12.71 mW each) | signoff-1 |
-| size | about 434,000 placed cells (estimate) | 271,260 with 16 tiles (tile 15,114, top 29,436) | signoff-1 |
-| coverage | 90 % lines and branches | tile 100 %, top 100 % | signoff-1 |
-| mutants | 26 of 30, 14 of 20 control | tile 30 of 30 and 20 of 20; top 27 of 30 and 20 of 20 (3 survivors listed below) | signoff-1 |
+| core clock, setup at SS | 941 ps | tile +46.9 ps, top +50.3 ps, flat +40.6 ps | signoff-3 |
+| hold at FF | met | tile +9.6 ps, top +10.0 ps, flat +9.5 ps | signoff-3 |
+| scan shift mode (100 MHz) | met | top setup +500.2 ps, flat setup +497.0 ps, hold as above | signoff-3 |
+| APB clock | 100 MHz, asynchronous | crossings bounded to 941 ps; crossings check passes | signoff-3 |
+| throughput | 2 symbols per cycle | 2.0 (RTL bench and gate simulation of the routed top) | signoff-3 |
+| PLL loop latency | at most 20 cycles | 15 | signoff-3 (bench `latency`) |
+| cycle slips | 0 over the workload | 0 on the RTL; 0 on the synthesised and routed top netlists (the tiles as RTL) from four starts each; the model's true count 0 | signoff-3 (bench and gate simulation `workload`) |
+| tile outline | square, 58 % starting utilization, M1 to M5 | 65.6 um square, 57.9 % at start, 63.2 % routed | signoff-3 |
+| top outline | at most 1.2:1; goal 118,800 um2 | 371.5 x 319.7 um, 1.16:1, 118,768 um2 | signoff-3 |
+| plain channels | at most 12 um | 11.96 um | signoff-3 |
+| clock insertion from the corner pin | at most 590 ps | 525.5 ps at SS | signoff-3 |
+| clock skew across the hierarchy | at most 100 ps | 62.9 ps at SS, 61.7 ps at FF | signoff-3 |
+| SLVT share | at most 32 % | tile 9.1 %, top 25.2 %, whole 10.9 % | signoff-3 |
+| static IR drop | 3 % per rail; top 2 %, tile 1 % | tile 1.00 % VDD, 0.87 % VSS; top 1.66 % VDD, 1.88 % VSS at the tile pins; summed 2.66 % and 2.75 % | signoff-3 |
+| DRC | no class beyond a stock block's | tile 0, top 0 judged markers (244 of 1,216 windows); V4 pairs under 33 nm at the tiles' pins 0 (own check on the whole GDS of signoff-1) | signoff-3, signoff-1 |
+| tile port budgets | met alone and flat | tile sign-off met; flat: every path and every port group met on both sides (worst: top side setup +22.6 ps, tile side setup +17.1 ps, top side hold +17.1 ps, tile side hold +6.3 ps) | signoff-3 |
+| power at TT | (figure) | 220.27 mW, 203.35 mW of it in the tiles (12.71 mW each) | signoff-3 |
+| size | about 434,000 placed cells (estimate) | 272,319 with 16 tiles (tile 15,114, top 30,495) | signoff-3 |
+| coverage | 90 % lines and branches | tile 100 %, top 100 % | signoff-3 |
+| mutants | 26 of 30, 14 of 20 control | tile 30 of 30 and 20 of 20; top 27 of 30 and 20 of 20 (3 survivors listed below) | signoff-3 |
 
 Size. The tile came out at about half the plan's 26,000 cells, because its
 multiplies are Booth coded with carry-save products and its window sums are
@@ -69,44 +70,39 @@ Closed:
 * RTL of both levels, frozen at commit 83d93cb (tile RTL unchanged since
   b64472f). Later RTL changes need a reason from a report, a review finding
   or a failing test, named in the commit message.
-* Tile: whole sign-off passes (SIGNOFF PASS, signoff-1), with its port
-  budgets; figures in `runs/signoff.csv`.
-* Top, on the layout of signoff-1: every sign-off check but `record` passes,
+* Tile: whole sign-off passes (SIGNOFF PASS, signoff-3 and signoff-1), with
+  its port budgets.
+* Top, on the layout of signoff-3: every sign-off check but `record` passes,
   among them DRC (no M6.W.2, V7.M7.EN.1 or V4.S markers: eight-row power
   stacks, and the tile keeps V3 and V4 0.2 um clear of its pin edge), routing
   (no end-of-line markers: the tile abstract gives each pin's own wire stub as
   part of the pin), static drop (M8 straps of 0.6 um every 2.7 um per rail,
   four times the stacks; [runs/top_ir_1.rst](runs/top_ir_1.rst)), LVS,
   equivalence, gate simulation, crossings, slack, clocks and electrical rules.
-* Project checks in signoff-1: flat timing of every path, clock insertion and
-  skew across the hierarchy, the IR sum, the tile's chain flush, the
+* Every project check of `make signoff` in signoff-3: flat timing and the
+  tile port table (both sides of every budget met), clock insertion and skew
+  across the hierarchy, the IR sum, the chain flush of both levels, the
   four-state check, floorplan, utilization, cell and Vt counts.
 * `make signoff` (both levels from an empty build, sign-off and own checks,
   one summary) and `make handoff` (views of both levels; hand-off SDC read by
-  a plain timer within 0.93 ps of sign-off, run handoff-2; the top's Liberty
-  model is off, see the known limits).
+  a plain timer within 0.93 ps of sign-off, run handoff-2 on signoff-1; the
+  top's Liberty model is off, see the known limits).
 * Every design-review finding and second-review case has its test or run
   (`doc/design_review.rst`).
 
 Open:
 
-* The top's whole sign-off with nothing failing. signoff-1 failed `record`
-  only because the figures of its new layout were not yet recorded; they are
-  now in `runs/signoff.csv` (run signoff-1r, commit 92d7973).
-* Two project checks that failed in signoff-1 have fixes in the flow that no
-  closing build has yet run through ([runs/closure_2.rst](runs/closure_2.rst)):
-  * the top's side of the `res_sym` hold budget (-3.3 ps at
-    `u_tile[2]/res_sym[99]`, flat +11.9 ps): the global-route stage now gives
-    registers that capture from tile outputs 15 ps and from input ports 35 ps
-    more hold margin (commit 718a772; trial top-hm-1: +28.7 ps on the top's
-    side, every port met on both sides, flow hold +9.5 ps at FF);
-  * the top's chain flush (one SLVT flop on no chain): the scan swap maps both
-    flavours and fails on any other plain flop (commit e82a803).
-* The closing build of 718a772 (signoff-3) is not in this commit.
+* SIGNOFF PASS of the top: its whole run in signoff-3 failed `record` alone,
+  on four figures with no row in `runs/signoff.csv` (`timed_endpoints`,
+  `exceptions`, `excepted_endpoints`, `max_delays_ns`), recorded since from
+  the same layout (signoff-3r). The next `make signoff` of this commit
+  compares every figure.
 * Three top mutants survive and need better tests: a bit of
   `u_slip.difference` inverted in the `within_eighth` compare, the core reset
   flag stuck at 0 where it clears `switch_delay`, and the clock of one tile
   clock gate of `u_cfg` inverted.
+* The hand-off views and their checks were made from signoff-1, not from
+  signoff-3 (run handoff-2).
 * Release 1.0 (`signoff run --release` on both levels) waits for the above.
 
 Known limits, found by the model or the checks and listed so that nobody
