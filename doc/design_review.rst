@@ -92,21 +92,21 @@ Findings of the first review
      - 50 um bump arrays per rail; 2 % top plus 1 % tile, summed by the
        project's script.
      - sign-off ir at both levels with the bump sources; the sum script.
-     - passing (tile 1.00 % and 0.87 %; top grid 1.66 % and 1.88 % at the tile pins, sum 2.66 % and 2.75 %, signoff-1)
+     - passing (tile 1.00 % and 0.87 %; top grid 1.66 % and 1.88 % at the tile pins, sum 2.66 % and 2.75 %, signoff-1 and signoff-3)
    * - R10
      - The clock budget gave the tile 150 ps, about 100 ps too little.
      - medium
      - Tile 230 ps measured first, top 290 ps, reserve 70 ps.
      - tile insertion delay before the top tree; latency and skew report
        across the hierarchy.
-     - passing (tile 148 ps; 535.6 ps and 57.7 ps across the hierarchy, signoff-1)
+     - passing (tile 148 ps; 525.5 ps and 62.9 ps across the hierarchy, signoff-3)
    * - R11
      - Tile outputs required by 70 % left the top 229 ps for its heaviest
        stage.
      - high
      - Tile output delay 80 %, input delay 70 %.
      - tile sign-off with these budgets; flat timing on every tile port.
-     - failing in part (tile sign-off passes; flat paths meet; setup met on both sides, res_wsum +52.8 ps on the top side; res_sym hold -3.3 ps on the top side at four pins of one tile, signoff-1)
+     - passing (tile sign-off passes; flat timing meets every path and both sides of every port budget, worst top side setup +22.6 ps and hold +17.1 ps, tile side setup +17.1 ps and hold +6.3 ps, signoff-3)
    * - R12
      - Cycle 12 held an add, the unwrap and a gain multiply.
      - high

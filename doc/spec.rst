@@ -564,7 +564,7 @@ In ``shift`` the period is 10 ns and the same shares hold (7,000 ps in,
 register clock: the tile's outputs may change from it on, plus the hold
 uncertainty, and its inputs must hold to it.
 
-Measured on the closing build (run signoff-1; the tile side from the tile's
+Measured on the closing build (run signoff-3; the tile side from the tile's
 own placement in the flat timing, the top side and flat at SS for setup and
 FF for hold; worst over all 16 tiles and every bit, ps):
 
@@ -572,20 +572,23 @@ FF for hold; worst over all 16 tiles and every bit, ps):
 ports      mode    budget    setup top  setup     setup     hold top   hold      hold flat
                                         tile      flat                 tile
 =========  ======  ========  =========  ========  ========  =========  ========  ==========
-sym_in_*   func    in 659    57.4       67.9      165.0     32.7       25.6      64.5
-cfg_*      func    in 659    82.0       69.0      194.8     28.1       26.9      58.0
-rst_n      func    in 659    242.5      102.3     349.8     48.5       26.6      76.8
-scan_in    func    in 706    22.7       20.7      63.1      9.0        6.6       30.5
-res_valid  func    out 753   476.8      34.8      512.4     33.4       14.6      49.1
-res_wsum   func    out 753   52.8       24.3      85.9      13.8       8.5       30.6
-res_sym    func    out 753   504.3      23.8      543.6     **-3.3**   7.0       11.9
-scan_out   func    out 753   68.4       35.1      106.8     17.2       6.0       26.9
-all        shift   as above  2,287.7    1,835.8   4,593.1   -3.3       6.0       11.9
+sym_in_*   func    in 659    114.5      68.3      220.5     33.4       25.4      65.5
+cfg_*      func    in 659    125.8      68.1      217.5     34.2       25.1      67.6
+rst_n      func    in 659    205.9      102.0     340.0     40.7       26.8      69.4
+scan_in    func    in 706    22.6       17.1      73.0      17.1       6.9       37.8
+res_valid  func    out 753   459.9      35.6      496.7     44.0       14.6      59.8
+res_wsum   func    out 753   42.2       24.2      74.6      30.7       8.3       46.7
+res_sym    func    out 753   473.8      24.6      506.3     28.7       6.6       44.5
+scan_out   func    out 753   92.2       34.6      135.4     17.9       6.3       24.2
+all        shift   as above  2,287.6    1,836.2   4,603.0   17.1       6.3       24.2
 =========  ======  ========  =========  ========  ========  =========  ========  ==========
 
-The top's side of the ``res_sym`` hold budget is missed at four pins of
-``u_tile[2]`` (the README's open items); the tile's own sign-off meets every
-port (run signoff-1, tile setup +46.9 ps and hold +9.6 ps).
+Every port meets on both sides. The top's repairs see the tile's real pin
+times, which beat the budgets, so the top flow also times every tile pin at
+its budget on the setup side, and gives the registers that capture from a tile
+output 15 ps more hold margin (signoff-1 missed the top's side of the
+``res_sym`` hold budget by 3.3 ps without it). The tile's own sign-off meets
+every port (run signoff-3, tile setup +46.9 ps and hold +9.6 ps).
 
 Floorplan
 ---------

@@ -49,7 +49,7 @@ the sign-off reports in [signoff/reports/](signoff/reports/).
 | clock skew across the hierarchy | at most 100 ps | 62.9 ps at SS, 61.7 ps at FF | signoff-3 |
 | SLVT share | at most 32 % | tile 9.1 %, top 25.2 %, whole 10.9 % | signoff-3 |
 | static IR drop | 3 % per rail; top 2 %, tile 1 % | tile 1.00 % VDD, 0.87 % VSS; top 1.66 % VDD, 1.88 % VSS at the tile pins; summed 2.66 % and 2.75 % | signoff-3 |
-| DRC | no class beyond a stock block's | tile 0, top 0 judged markers (244 of 1,216 windows); V4 pairs under 33 nm at the tiles' pins 0 (own check on the whole GDS of signoff-1) | signoff-3, signoff-1 |
+| DRC | no class beyond a stock block's | tile 0, top 0 judged markers (244 of 1,216 windows); V4 pairs under 33 nm at the tiles' pins 0 (own check on the whole GDS) | signoff-3 |
 | tile port budgets | met alone and flat | tile sign-off met; flat: every path and every port group met on both sides (worst: top side setup +22.6 ps, tile side setup +17.1 ps, top side hold +17.1 ps, tile side hold +6.3 ps) | signoff-3 |
 | power at TT | (figure) | 220.27 mW, 203.35 mW of it in the tiles (12.71 mW each) | signoff-3 |
 | size | about 434,000 placed cells (estimate) | 272,319 with 16 tiles (tile 15,114, top 30,495) | signoff-3 |
