@@ -36,11 +36,30 @@ help:
 test:
 	@status=0; \
 	$(MAKE) model-test || status=1; \
+	$(MAKE) formal || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) function-checks || status=1; \
 	$(MAKE) early-checks || status=1; \
 	$(MAKE) TILE_NETLIST=build/tile/scan_stitch.v build/tile/scan_stitch.v equivalence-tile scan-flush-tile || status=1; \
 	exit $$status
+
+# PROOFS BEHIND THE TOP'S SURVIVING MUTANTS (reference model, section Sign-off of the bench)
+# The re-arm compare proof must hold for bit 7 and fail for bit 20, which does decide the
+# compare; the sequencer's three properties are proved by property-directed reachability.
+FORMAL_OUT = build/formal
+.PHONY: formal
+formal:
+	@mkdir -p $(FORMAL_OUT)
+	yosys -q -l $(FORMAL_OUT)/rearm_bit7.log \
+	    -p 'read_verilog -sv tests/formal/rearm_compare.sv; prep -top rearm_compare; sat -prove same 1 -verify'
+	@if yosys -q -l $(FORMAL_OUT)/rearm_bit20.log \
+	    -p 'read_verilog -sv tests/formal/rearm_compare.sv; chparam -set FLIPPED_BIT 20 rearm_compare; prep -top rearm_compare; sat -prove same 1 -verify' \
+	    > /dev/null 2>&1; then echo "formal: the re-arm compare proof passed with bit 20 inverted" >&2; exit 1; fi
+	@echo "formal: re-arm compare proved for bit 7, refuted for bit 20"
+	sby -f -d $(FORMAL_OUT)/cfg_strobes tests/formal/cfg_strobes.sby > $(FORMAL_OUT)/cfg_strobes.log 2>&1 \
+	    || { tail -20 $(FORMAL_OUT)/cfg_strobes.log; exit 1; }
+	@grep -q "DONE (PASS" $(FORMAL_OUT)/cfg_strobes.log || { echo "formal: cfg_strobes gave no PASS" >&2; exit 1; }
+	@echo "formal: configuration strobes proved"
 
 model-test:
 	python3 -m unittest discover -s model -t .

@@ -506,22 +506,135 @@ Before the ``detect`` run the same draw gave 25 of 30 and 17 of 20
 threshold with bit 6 set, bit 3 of the staged A that flips every cycle, a
 detector that ``int_clear`` does not arm, and LOCK_CFG pairs and SLIP_CFG B
 taken at the post-reset load. The integrator's rails and the lock run
-counter's hold were the branches not reached before. Three mutants survive,
-and no stimulus can catch them:
+counter's hold were the branches not reached before.
 
-=========================================  =================================================
-survivor                                   why no output changes
-=========================================  =================================================
-7, bit 7 of the difference inverted in     2**20 is a multiple of 256, so bit 7 never
-the re-arm compare ``< 2**20``             decides the compare
-14, ``switch_delay`` not cleared by a      a load pulse left over after the reset loads
-core reset                                 settings that the reset has already set to the
-                                           same values in ``cpr_cfg`` and in each unit
-16, one tile's shadow clock gate on the    the shadow loads half a cycle early from
-inverted clock                             configuration flops that hold for the whole
-                                           cycle; the active copy takes it at least N_PH
-                                           cycles later
-=========================================  =================================================
+``signoff run signoff/cpr_top.toml --only mutants -j 4`` (run top-mutants-2,
+in a folder of its own) repeated the check on the same RTL and bench in 646 s.
+It gave the same 27 of 30 and 20 of 20, with the same three survivors. No
+stimulus at the ports can catch them while ``scan_en`` is low:
+
+========  ====================================================  ======================
+mutant    change                                                verdict
+========  ====================================================  ======================
+7         bit 7 of ``u_slip.difference`` inverted at the A      equivalent, proved on
+          input of the re-arm compare ``difference <            the compare alone
+          24'sh10_0000`` (``cpr_slip``, ``within_eighth``)
+14        ``u_rst_sync_core.rst`` stuck at 0 where it clears    equivalent, judged
+          ``switch_delay[14:1]`` (``cpr_top``)                  from the RTL on a
+                                                                proved property
+16        the shadow clock gate of ``u_tile[9].u_cfg``,         equivalent while
+          phase 0, on the inverted clock                        ``scan_en`` is low,
+                                                                judged from the RTL
+                                                                on a proved property
+========  ====================================================  ======================
+
+Mutant 7. On a signed 24-bit value, ``difference < 2**20`` is true exactly
+when bit 23 is set or bits 22 to 20 are all zero. Bits 19 to 0 never decide
+it. The inverted bit reaches only the A input of this one compare (the other
+term of ``within_eighth`` reads the true value), so ``within_eighth`` and
+everything after it are unchanged. ``tests/formal/rearm_compare.sv`` states
+the compare on a free ``difference`` and on the same value with bit
+``FLIPPED_BIT`` inverted, and requires the two results to agree:
+
+.. code-block:: console
+
+   yosys -p 'read_verilog -sv tests/formal/rearm_compare.sv; prep -top rearm_compare;
+             sat -prove same 1 -verify'
+
+This ends with "SAT proof finished - no model found: SUCCESS!" for bit 7,
+and also for each of bits 0 to 19. With ``chparam -set FLIPPED_BIT 20
+rearm_compare`` before ``prep`` the proof fails, with ``difference`` = 0 as
+its counterexample. The proof covers the compare alone. That the mutant
+changes only the A input of that compare is taken from the mutant report.
+``make formal`` runs both proofs of this section, requires the one for bit 20
+to fail, and is part of ``make test``.
+
+Mutant 14. The mutant differs from the design only after a core reset that
+starts within 14 cycles of a ``set_sw`` pulse. The design clears the pulse,
+and the mutant shifts it on through the reset and beyond. A reset of more
+than 14 cycles shifts it out in both, because ``set_sw`` is low in reset. A
+pulse that is left over reaches its unit at most 14 cycles after ``set_sw``,
+so within 14 cycles of the reset's end. It loads the unit's copy from
+the ``set_*`` registers of ``cpr_cfg``:
+
+=======================  ==============  =================================  ==================
+delay                    unit            copies                             reset of both
+=======================  ==============  =================================  ==================
+``switch_delay[10]``     ``u_reduce``    offset table (low 10 bits)         default offsets
+``switch_delay[11]``     ``u_slip``      lock threshold                     0x1800
+``switch_delay[12]``     ``u_loop``      hold, KP, KI                       0, 0x28, 0x30
+``switch_delay[13]``     ``u_loop``      int_clear, FREQ_INIT               0, 0
+``switch_delay[14]``     ``u_slip``      int_clear, FREQ_INIT, lock pairs,  0, 0, 0x400, 12, 16
+                                         A, B
+=======================  ==============  =================================  ==================
+
+The same core reset sets the ``set_*`` registers and every unit copy to the
+same values. After the reset ``cpr_cfg`` changes ``set_*`` only at the
+switch of a served APPLY (``switch_load``). The post-reset load comes first
+and takes N_PH + 9 = 41 cycles, and its own switch leaves ``set_*`` as they
+are. The APPLY's switch then follows at step N_PH + 5 = 37 of its own
+sequence. ``switch_load`` is therefore low for 80 cycles after the last
+reset edge, which is proved below. A leftover pulse copies a reset value over
+the same reset value. A load has no other effect in these units. ``u_in``
+reads ``switch_delay[0]``, which is ``set_sw`` itself and is not in the
+mutated register. With ``test_mode`` high the reset can be a single cycle,
+and the argument is the same.
+
+Mutant 16. With its clock inverted, the gate's latch is open while ``clk``
+is high, and the gated clock rises at the falling edge of ``clk``. The shadow
+then loads at the falling edge inside the cycle in which ``write_en`` is
+high, instead of at the rising edge that ends that cycle. ``write_en``,
+``cos_edge`` and ``sin_edge`` come from the tile's edge registers and its
+reset flop, which change only at rising edges. Both copies therefore take
+the same value in the same cycle, and differ only in the second half of that
+cycle. The shadow is read only by the active copy, at a rising edge with
+``apply_edge`` or ``reset`` high, and in reset the active copy takes its
+reset value. The mutant can therefore show only when a write to that tile
+and phase meets an apply in the same cycle. ``cpr_cfg`` never raises both
+strobes together, which is proved below. ``cfg_wr`` follows steps 0 to 31
+of a sequence by three cycles, and ``cfg_apply`` follows step 38 by one. The
+step rises by one per cycle, and restarts at 0 only after step 40 and an
+idle cycle. A core reset clears both strobes and the step. ``cpr_bcast`` and
+the tile's edge registers delay both strobes equally.
+
+With ``scan_en`` high every gate is open, both copies load in every cycle,
+and the mutant shortens the path from the bus to the active copy by one
+cycle. ``scan_en`` is static and low in functional operation (Interface,
+section Integration), and the RTL has no specified function with it high, so
+the bench never raises it.
+
+``tests/formal/cfg_strobes.sv`` holds ``cpr_cfg`` and ``cpr_bcast`` with
+free inputs, ``rst`` and ``apply_request`` among them, from any start state.
+After the first reset edge it asserts that ``cfg_wr`` and ``cfg_apply``, and
+``tile_cfg_wr`` and ``tile_cfg_apply``, are never high together, and that
+``switch_load`` stays low for ``SETTLED_AFTER`` = 80 cycles after each reset
+edge:
+
+.. code-block:: console
+
+   sby -f -d build/formal/cfg_strobes tests/formal/cfg_strobes.sby
+
+The property-directed reachability engine proves all three in under 10 s.
+With ``SETTLED_AFTER`` = 81 the third assertion fails, and with a copy of
+``cpr_cfg`` whose STEP_APPLY is N_PH the first one fails. The proof steps
+every flop in every cycle, so the registers behind clock gates
+(``staged_offset``, ``set_offset`` and the bus fields of ``cpr_bcast``) are
+not modelled as gated. The assertions read only registers on ``clk``. The
+rest of both arguments, the reset values of the units and the timing inside
+``tile_cfg``, was judged from the RTL.
+
+A differential simulation, which is not kept in the repository, supports
+the two judgements. It compared every output in every cycle, and the unit
+copies of the table above, between the RTL and a copy with mutant 14, and a
+copy with mutant 16 applied to both phases of every tile. The stimulus used
+three seeds of 200,000 ``clk`` cycles each. It had random settings, random
+input and 610 to 634 APPLYs per seed, with 93 to 97 random core resets of
+0.1 to 20 ns and 621 to 716 resets of 0.1 to 4 ns started 0 to 13 cycles
+after a ``set_sw`` pulse. No difference was found. In seed 1, 476 resets
+ended with a pulse still in the mutant's ``switch_delay``, and the strobes
+never met on the tile bus. A copy whose active clock gate, rather than the
+shadow's, was on the inverted clock differed from cycle 739, so the
+comparison can fail.
 
 Tests
 -----
@@ -660,8 +773,11 @@ Not done
   whose counts differ. The other 29 stress runs were not traced.
 * ``N_TILES`` other than 16 and ``CTRL.enable`` 0 are modelled but not
   covered by a bench run.
-* The three survivors were judged from the RTL, not proved. The sign-off
-  tool's proof did not finish for them.
+* Survivors 14 and 16 were judged from the RTL, on two proved properties of
+  the sequencer and a differential simulation. They were not proved whole.
+  Survivor 7 was proved on the compare alone, not on ``cpr_slip`` or the
+  top. The sign-off tool's own proof did not finish for
+  any of the three. The bench has no test with ``scan_en`` high.
 * The ``detect`` checks name the cases, not the mutants. A change of the
   sequencer's steps can move the post-reset arrival that matters, and the
   run then needs its two arrivals checked again against the mutant report.

@@ -36,7 +36,7 @@ endif
 # Programs that the flow needs on the machine
 .PHONY: tools-present
 tools-present:
-	@for program in $(SYNTH) $(PNR) openroad signoff python3; do \
+	@for program in $(SYNTH) $(PNR) openroad signoff python3 yosys sby; do \
 	    command -v $$program > /dev/null || { echo "$$program is not installed" >&2; exit 1; }; \
 	done
 

@@ -166,6 +166,7 @@ the top) are described in [doc/test.rst](doc/test.rst).
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact, cycle-accurate Python model, stimulus, unit tests, vector generator |
 | `tb/`, `tests/cases/` | testbenches and the vectors generated from the model |
+| `tests/formal/` | proofs behind the top's three surviving mutants (reference model, section Sign-off of the bench) |
 | `constraints/` | SDC for each level and mode |
 | `flow/`, `scripts/`, `tools/` | Tcl stages under make, Python floorplan, pin, scan and check scripts, tool commands |
 | `signoff/` | sign-off configurations, locked limits, pending items, report excerpts |
