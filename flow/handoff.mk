@@ -132,7 +132,7 @@ $(HANDOFF)/work/cpr_top.views.sdc: FORCE | $(HANDOFF)/work
 	python3 scripts/sdc_variant.py constraints/cpr_top.func.sdc $@ --drop '^set_driving_cell '
 
 $(HANDOFF)/work/top_views.stamp: $(HANDOFF)/work/cpr_top_spef_match.txt $(HANDOFF)/work/cpr_top.views.sdc FORCE
-	@$(STAMP) $@ flow/handoff/top_views.tcl flow/top/libraries.tcl $(HANDOFF)/work/inputs.stamp \
+	@$(STAMP) $@ flow/handoff/top_views.tcl tools/timing_model.tcl flow/top/libraries.tcl $(HANDOFF)/work/inputs.stamp \
 	    $(HANDOFF)/work/cpr_top.views.sdc --text "$(TOOL_VERSIONS)"
 
 # One session for each corner, one at a time; the SS session also writes the LEF.

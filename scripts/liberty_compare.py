@@ -13,8 +13,11 @@ timer twice: flat (the level's netlist and extraction, the top's tiles by their
 model) and on the model. It compares, port by port: the setup and hold slack of
 the paths from each input, the latest and earliest arrival at each output
 (clock to output), and the model's clock tree arcs, at the slew at its clock
-pin, against the earliest and latest clock arrival of the level's own registers
-without derates.
+pin, against the earliest and latest clock arrival of every register of the
+level without derates. The timing model counts a tile's registers in its clock
+tree arcs, at the arrival at the tile's clock pin plus the tile model's own
+clock tree arc at the slew there, so the flat figure of the top counts them so
+too, with the tile model of the same corner.
 
 Prints one table for all levels and corners and writes the port rows to
 OUT/ports.tsv. A difference is the model's figure minus the flat one: a
@@ -50,6 +53,9 @@ DRIVER = "BUFx4_ASAP7_75t_L"
 # The clock pins take a set transition instead of the driver, so that the flat clock
 # latency and the model's clock tree arcs count from the same pin at the same slew.
 CLOCK_SLEW_PS = 20
+# Hardened blocks inside a level, timed flat by their own model: their registers' clock
+# latency is the arrival at the block's clock pin plus the model's clock tree arc.
+BLOCKS = {"cpr_tile": None, "cpr_top": "cpr_tile"}
 # Classes in which a higher model figure than the flat one hides a miss
 OPTIMISTIC_IF_HIGHER = {"setup", "hold", "output_min"}
 
@@ -208,6 +214,35 @@ def run_view(args, level, corner, view, wrapper, sdc, out):
     return values
 
 
+def block_clock_latency(args, level, corner, flat):
+    """{clock: [(earliest, latest, pin)]} of the registers inside each hardened block.
+
+    The arrival and slew at the block's clock pin come from the flat session; the
+    block model's clock tree arcs at that slew add the latency inside it."""
+    block = BLOCKS[level]
+    arrivals = collections.defaultdict(dict)
+    for (kind, name), value in flat.items():
+        if kind.startswith("tile_"):
+            arrivals[name][kind] = value
+    if not arrivals:
+        return {}
+    if block is None:
+        raise CompareError(f"{level} {corner}: block clock pins in a level without blocks")
+    block_pins = read_model(pathlib.Path(args.handoff) / f"{block}_{corner.lower()}.lib")
+    latency = collections.defaultdict(list)
+    for name, found in sorted(arrivals.items()):
+        clock, pin = name.split(" ", 1)
+        port = pin.rsplit("/", 1)[-1]
+        tree = block_pins.get(port, {}).get("tree", {})
+        if (set(tree) != {"min_clock_tree_path", "max_clock_tree_path"} or len(found) != 4
+                or None in found.values()):
+            raise CompareError(f"{level} {corner}: no clock tree arcs or arrivals for {pin}")
+        early = found["tile_arrival_min"] + interpolate(*tree["min_clock_tree_path"], found["tile_slew_min"])
+        late = found["tile_arrival_max"] + interpolate(*tree["max_clock_tree_path"], found["tile_slew_max"])
+        latency[clock].append((early, late, pin))
+    return latency
+
+
 def compare(args, level, corner, out, rows):
     """Returns the summary lines and the faults of one level and corner."""
     model_path = pathlib.Path(args.handoff) / f"{level}_{corner.lower()}.lib"
@@ -265,23 +300,34 @@ def compare(args, level, corner, out, rows):
                      f"{bounded:.2f} ps under {PERIODS_PS['clk']} ps without clock latency; not in the model")
         rows.append(f"{level}\t{corner}\treset_bound\t{name}\t{bounded:.2f}\t\t")
 
+    block_latency = block_clock_latency(args, level, corner, flat)
     for clock in sorted(name for name, pin in pins.items() if pin["clock"]):
         tree = pins[clock]["tree"]
         slew = model.get(("clock_slew", clock))
         if slew is None or set(tree) != {"min_clock_tree_path", "max_clock_tree_path"}:
             faults.append(f"{level} {corner}: no clock tree arcs or slew for {clock}")
             continue
-        earliest = flat.get(("clock_earliest", clock))
-        latest = flat.get(("clock_latest", clock))
+        own_earliest = flat.get(("clock_earliest", clock))
+        own_latest = flat.get(("clock_latest", clock))
         mean = flat.get(("clock_mean", clock))
         count = flat.get(("clock_registers", clock))
+        blocks = block_latency.get(clock, [])
+        earliest = min([own_earliest] + [early for early, _, _ in blocks])
+        latest = max([own_latest] + [late for _, late, _ in blocks])
         low = interpolate(*tree["min_clock_tree_path"], slew)
         high = interpolate(*tree["max_clock_tree_path"], slew)
+        inside_low = inside_high = ""
+        if blocks:
+            first = min(blocks)
+            last = max(blocks, key=lambda block: block[1])
+            inside_low = f"; tile registers from {first[0]:.2f} at {first[2]}"
+            inside_high = f"; tile registers to {last[1]:.2f} at {last[2]}"
         lines.append(f"{level:9} {corner:3} {'clock tree, ' + clock + ' min':28} {int(count):5d} "
                      f"{'':8} {low - earliest:+8.2f}  model {low:.2f}, flat earliest {earliest:.2f} "
-                     f"(mean {mean:.2f}) ps")
+                     f"(own registers {own_earliest:.2f}, mean {mean:.2f}{inside_low}) ps")
         lines.append(f"{level:9} {corner:3} {'clock tree, ' + clock + ' max':28} {int(count):5d} "
-                     f"{'':8} {high - latest:+8.2f}  model {high:.2f}, flat latest {latest:.2f} ps")
+                     f"{'':8} {high - latest:+8.2f}  model {high:.2f}, flat latest {latest:.2f} "
+                     f"(own registers {own_latest:.2f}{inside_high}) ps")
         rows.append(f"{level}\t{corner}\tclock_min\t{clock}\t{earliest:.2f}\t{low:.2f}\t{low - earliest:+.2f}")
         rows.append(f"{level}\t{corner}\tclock_max\t{clock}\t{latest:.2f}\t{high:.2f}\t{high - latest:+.2f}")
         for label, difference in (("min", low - earliest), ("max", high - latest)):

@@ -74,8 +74,10 @@ if {$view eq "flat" && $::env(COMPARE_RESETS) ne ""} {
 
 # CLOCK LATENCY
 # Without derates, which a model's clock tree arcs do not hold. Flat: earliest, mean and
-# latest arrival of the level's own registers (clock gates and the tiles' models aside).
-# Model: the slew at its clock pin, at which its clock tree arcs are read.
+# latest arrival of the level's own registers (clock gates aside), and the arrival and
+# slew at each tile clock pin, to which the comparison adds the tile model's clock tree
+# arcs for the tile's own registers. Model: the slew at its clock pin, at which its
+# clock tree arcs are read.
 set_timing_derate -early 1.0 -cell_delay
 set_timing_derate -late 1.0 -cell_delay
 set_timing_derate -early 1.0 -net_delay
@@ -91,8 +93,16 @@ foreach clock [all_clocks] {
     set late {}
     set middles {}
     foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
-        set cell [get_cells -of_objects $pin]
-        if {[string match ICG* [get_property $cell ref_name]] || [get_property $cell ref_name] eq "cpr_tile"} {
+        set cell_name [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match ICG* $cell_name]} {
+            continue
+        }
+        if {$cell_name eq "cpr_tile"} {
+            set name "$clock_name [get_full_name $pin]"
+            puts $table "tile_arrival_min\t$name\t[get_property $pin arrival_min_rise]"
+            puts $table "tile_arrival_max\t$name\t[get_property $pin arrival_max_rise]"
+            puts $table "tile_slew_min\t$name\t[get_property $pin slew_min_rise]"
+            puts $table "tile_slew_max\t$name\t[get_property $pin slew_max_rise]"
             continue
         }
         set min [get_property $pin arrival_min_rise]

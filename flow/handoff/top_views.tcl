@@ -23,6 +23,8 @@ set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 
 # VIEWS
+# The timer's setting for gates whose inputs share a net, which is laypnr's own command.
+source tools/timing_model.tcl
 set corner_name [string tolower $corner]
 write_timing_model -library_name cpr_top_$corner_name $handoff/cpr_top_$corner_name.lib
 if {$corner eq "SS"} {
