@@ -48,3 +48,4 @@ top-hm-1,cpr_top,2026-12-20,stages 9 to 12 on signoff-2's clock tree with more h
 signoff-3,both,2026-12-20,make signoff from a clean clone of 718a772 with the record file of 973facd (tile SIGNOFF PASS; top 28 checks pass and record fails on four figures with no row; 13 of 14 parts pass),50.3 (top sign-off),0.0,10.0 (top FF sign-off),0,0 judged (deck; 244 windows),4183.1,signoff_3.rst
 signoff-3r,cpr_top,2026-12-20,the four missing figures of signoff-3's layout recorded (--record on constrained exceptions sdc),,,,,,,signoff_3.rst
 top-mutants-2,cpr_top,2026-12-20,signoff mutants check alone on the RTL and bench of f1f65ae (27 of 30 and 20 of 20; survivors 7 and 14 and 16 proved or judged equivalent with make formal),,,,,,,../doc/model.rst
+handoff-3,cpr_top,2026-12-20,make handoff and make handoff-liberty-compare on a rebuild of the layouts of f1f65ae (the comparison now counts the tiles registers; joint gate inputs found to cause the APB rows),,,,,,,handoff_3.rst
