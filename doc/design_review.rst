@@ -38,7 +38,7 @@ Findings of the first review
      - The model takes the loop latency as a parameter; the phase-step run is
        matched against every latency from 10 to 24, all shown to differ.
      - top bench ``latency`` prints ``loop_latency_cycles``.
-     - passing (15 cycles)
+     - passing (15 cycles, signoff-4)
    * - R3
      - With an open rotation sign, +1 degree of residual gives a -1 degree
        offset and the loop runs away.
@@ -55,7 +55,7 @@ Findings of the first review
        STATUS.ready.
      - tile bench ``reset``; gate simulation from random and all-ones starts;
        top bench ``reset_core``.
-     - passing (tile bench ``reset``; gate simulation at both levels)
+     - passing (tile bench ``reset``; gate simulation at both levels, signoff-4)
    * - R5
      - Toggle crossings made or lost events when one domain was reset alone.
      - high
@@ -84,7 +84,8 @@ Findings of the first review
      - medium
      - Four rows for every count; twelve tiles in three columns.
      - floorplan script run for 12 and 16 tiles reports the aspect ratio.
-     - passing (1.16:1 for 16, 1.08:1 for 12)
+     - passing (1.16:1 for 16, 1.08:1 for 12; the routed top of signoff-4
+       1.162:1)
    * - R9
      - A 100 um bump array could not hold 3 % static drop, and the 3 % was not
        split between levels.
@@ -92,27 +93,28 @@ Findings of the first review
      - 50 um bump arrays per rail; 2 % top plus 1 % tile, summed by the
        project's script.
      - sign-off ir at both levels with the bump sources; the sum script.
-     - passing (tile 1.00 % and 0.87 %; top grid 1.66 % and 1.88 % at the tile pins, sum 2.66 % and 2.75 %, signoff-1 and signoff-3)
+     - passing (tile 1.00 % and 0.87 %; top grid 1.66 % and 1.88 % at the tile pins, sum 2.66 % and 2.75 %, signoff-4 as signoff-3)
    * - R10
      - The clock budget gave the tile 150 ps, about 100 ps too little.
      - medium
      - Tile 230 ps measured first, top 290 ps, reserve 70 ps.
      - tile insertion delay before the top tree; latency and skew report
        across the hierarchy.
-     - passing (tile 148 ps; 525.5 ps and 62.9 ps across the hierarchy, signoff-3)
+     - passing (tile 148 ps; 525.5 ps and 62.9 ps across the hierarchy, signoff-4 as signoff-3)
    * - R11
      - Tile outputs required by 70 % left the top 229 ps for its heaviest
        stage.
      - high
      - Tile output delay 80 %, input delay 70 %.
      - tile sign-off with these budgets; flat timing on every tile port.
-     - passing (tile sign-off passes; flat timing meets every path and both sides of every port budget, worst top side setup +22.6 ps and hold +17.1 ps, tile side setup +17.1 ps and hold +6.3 ps, signoff-3)
+     - passing (tile sign-off passes; flat timing meets every path and both sides of every port budget, worst top side setup +22.6 ps and hold +17.1 ps, tile side setup +17.1 ps and hold +6.3 ps, signoff-4 as signoff-3)
    * - R12
      - Cycle 12 held an add, the unwrap and a gain multiply.
      - high
      - Split over cycles 12 to 15 (15 of 20 cycles).
      - placed timing at SS with the loop's stages named in the worst paths.
-     - passing (loop stages 9 to 15 at +50 ps or more, top-place-5)
+     - passing (loop stages 9 to 15 at +50 ps or more, top-place-5; every
+       path of the routed top at +50.3 ps or more at SS, signoff-4)
 
 Cases of the second review
 --------------------------
@@ -174,4 +176,4 @@ Cases of the second review
        and clock-gate enable comes from it.
      - crossings check in sign-off (reset scheme); top bench ``reset_core``
        checks the output in the cycles after ``rst_n`` falls.
-     - passing (sign-off crossings at the top)
+     - passing (sign-off crossings at the top, signoff-4)

@@ -7,11 +7,11 @@ what the chip must provide around a copy: supplies, clocks, resets, test
 access, pins and placement. The views themselves are described in "Hand-off
 views", and the ports' behaviour in "Interface".
 
-Every figure below names its run: signoff-1, the closing build (the tile
-signed off; the top passed every sign-off check but the record of its
-figures, with the open items the README lists), or handoff-1, hand-off views
-of the earlier layouts top-route-6 and tile-route-2 (their timing-model
-figures are of those layouts).
+Every figure below names its run: signoff-4, the release build (``make
+signoff`` from a clean clone with an empty ``build/``: SIGNOFF PASS at both
+levels and every project check passing), or handoff-4, the hand-off views of
+that build and their two checks ("Hand-off views"). The layouts of signoff-4
+are those of signoff-3, and every figure of the two runs is the same.
 
 Supplies
 --------
@@ -47,14 +47,17 @@ it is the chip's to budget, and the bumps must stand at the corner voltage.
 =========================================  ==========  ==========  ======
 static drop                                VDD         VSS         limit
 =========================================  ==========  ==========  ======
-top grid, worst tile pin (signoff-1)       1.66 %      1.88 %      2 %
-tile's own (signoff-1)                     0.996 %     0.870 %     1 %
-sum at the worst tile pin                  2.66 %      2.75 %      3 %
+top grid, worst tile pin (signoff-4)       1.66 %      1.88 %      2 %
+tile's own (signoff-4)                     0.996 %     0.870 %     1 %
+sum at the worst tile pin (signoff-4)      2.66 %      2.75 %      3 %
 =========================================  ==========  ==========  ======
 
-The block draws 219.95 mW at TT (signoff-1), about 314 mA a rail.
+The block draws 220.27 mW at TT (signoff-4), about 315 mA a rail at 0.70 V.
+The sixteen tiles take 203.35 mW of it, 12.71 mW each. signoff-1 read
+219.95 mW on its earlier layout.
 
-Both shares and the sum are met. The worst pins lie next to a bump of their
+Both shares and the sum are met. The worst pins are at ``u_tile[3]`` for VDD
+and ``u_tile[13]`` for VSS (signoff-4). They lie next to a bump of their
 rail's outermost column, in the middle of a tile's M5 pins, where the
 solver draws the tile's current; the top's M8 straps, 0.6 um every 2.7 um per
 rail, put an M5 to M8 stack on each tile pin every 2.7 um (specification,
@@ -71,40 +74,53 @@ to ``s_axis`` and ``m_axis`` are balanced against the block's mean clock
 arrival at its registers, from which the port budgets count:
 
 =====================================  ==========  ==========  =========
-``clk`` after the pin (signoff-1)      SS          FF          limit
+``clk`` after the pin (signoff-4)      SS          FF          limit
 =====================================  ==========  ==========  =========
-mean arrival at the top's registers    487.2 ps    295.1 ps
-latest arrival, whole block            535.6 ps    345.4 ps    590 ps
-earliest arrival, whole block          477.9 ps    289.7 ps
-skew across the hierarchy              57.7 ps     55.7 ps     100 ps
+mean arrival at the top's registers    459.5 ps    285.1 ps
+latest arrival, whole block            525.5 ps    340.4 ps    590 ps
+earliest arrival, whole block          462.6 ps    278.7 ps
+skew across the hierarchy              62.9 ps     61.7 ps     100 ps
 =====================================  ==========  ==========  =========
 
 The mean is the sign-off figure. The latest and earliest are late arrivals,
 with the derates, over all 52,356 registers of the block, tiles included
-(``runs/signoff_1_clock_report.txt``). On top-route-6, the timing model's clock tree arcs
-give 450.9 to 531.3 ps at SS and 279.5 to 340.0 ps at FF for the top's own
-registers without derates, at a 20 ps transition at the pin (handoff-1).
+(signoff-4, ``build/top/clock_report.txt``; the same report is kept as
+``runs/signoff_3_clock_report.txt``). The latest register is a top register
+at SS (``u_bcast.tile_cfg_cos[4]``) and a tile register at FF (in
+``u_tile[5]``). These figures changed since signoff-1 (mean 487.2 and
+295.1 ps, latest 535.6 and 345.4 ps, skew 57.7 and 55.7 ps): the top's own
+registers now lie 62.9 ps apart at SS, against 37.9 ps, and the mean from
+which the port budgets count is 27.7 ps earlier at SS and 10.0 ps earlier at
+FF. A chip that balanced its registers to signoff-1's mean must balance them
+again. The top's timing model counts the tiles' registers in its clock
+tree arcs. Timed with the 5 % derates and a 20 ps transition at the pin, its
+``clk`` arcs give 425.6 to 514.8 ps at SS and 259.4 to 343.5 ps at FF, the
+latest in ``u_tile[5]`` at both corners, and agree with flat timing within
+0.15 ps (handoff-4).
 
 With the chip's registers balanced so, the block's port budgets hold as the
 specification writes them: ``s_axis`` arrives within 376 ps of the clock
 edge, and ``m_axis`` is needed 470 ps before the next one. Timed from the
-hand-off views in handoff-1, the worst paths from the block's inputs have
-79.7 ps of setup at SS and 9.5 ps of hold at FF, and those to its outputs
-119.1 ps of setup at SS. That input hold is the block's worst hold path. The
-timing model reads up to 7.2 ps too much hold on ``s_axis`` at FF with a weak
-driver ("Hand-off views", "Timing models").
+hand-off netlist, extraction and SDC in handoff-4, the worst paths from the
+block's inputs have 79.4 ps of setup at SS and 13.9 ps of hold at FF, and
+those to its outputs 148.1 ps of setup at SS and 54.4 ps of hold at FF. The
+block's worst hold path at FF (+10.0 ps) is internal. The timing model reads
+up to 9.3 ps too much hold on ``s_axis`` at FF, and 18.8 ps at SS, with the
+project's driver, and fails the project's comparison on these ports
+("Hand-off views", "Timing models"). A chip should time these ports from
+the netlist, the extraction and the hand-off SDC.
 
 APB clock and its crossing
 --------------------------
 
 ``pclk`` (10 ns) enters on the north edge at x = 156.204 um, and its mean
-arrival at the APB registers is 128.4 ps at SS and 75.8 ps at FF
-(signoff-1). It is
+arrival at the APB registers is 131.4 ps at SS and 79.5 ps at FF
+(signoff-4; signoff-1 read 128.4 and 75.8 ps). It is
 asynchronous to ``clk``. The block crosses between the two itself: four-phase
 request and acknowledge levels through two-flop synchronisers, and held data
 (the configuration shadows and the status snapshot) loaded behind a
 synchronised request. Its constraints bound every crossing path to one
-``clk`` period, and the sign-off's crossing check passes on signoff-1. The
+``clk`` period, and the sign-off's crossing check passes on signoff-4. The
 chip needs no phase relation between the two clocks and times no path between
 them. ``pclk`` runs at 100 MHz as specified, and the APB ports have 5.0 ns each
 way on it.
@@ -131,9 +147,10 @@ that flop, so both clocks must run while their reset is asserted.
 In functional mode the constraints bound both reset inputs to one ``clk``
 period from the pin to their synchronisers, with the clock latency ignored
 and no hold check. Inside the block, with the project's driving cell, the
-path to the synchronisers and their recovery time take 308 ps of that for
-``rst_n`` and 98 ps for ``presetn`` at SS (handoff-1), so the chip's reset
-drivers have the rest. In scan shift ``test_mode`` bypasses the synchronisers, and both resets
+path to the synchronisers and their recovery time take 329 ps of that for
+``rst_n`` and 114 ps for ``presetn`` at SS (handoff-4; 308 and 98 ps on the
+earlier layouts of handoff-1), so the chip's reset drivers have the rest:
+612 ps and 827 ps. In scan shift ``test_mode`` bypasses the synchronisers, and both resets
 are plain inputs timed on their clocks.
 
 Test
@@ -157,11 +174,14 @@ ports                        clock      flops                 output
 scan shift both are 1, and ``clk`` and ``pclk`` run at 100 MHz with 5.0 ns
 each way on every port, against the clock of its chain. The tile chains'
 ``scan_in`` ports reach the tiles through port buffers with no register.
-Sign-off on signoff-1 gives shift setup +515.3 ps at SS and hold +6.5 ps at
-FF. In signoff-1 chains 48 to 50 held 1,096 flops each, and one flop of
-``u_nco`` was on no chain (the README's open items); the counts above are of
-top-route-6. The constraints hold two modes, functional and scan shift; no other test
-mode is constrained.
+Sign-off gives the top shift setup +500.2 ps at SS and hold +10.0 ps at FF,
+and flat timing of the whole block shift setup +497.0 ps at SS (signoff-4).
+The chain counts above are those of signoff-4, whose chain flush passes on
+all 52 chains in 1,193 shift cycles. Every flop but the 22 synchroniser flops
+is on a chain. In signoff-1 chains 48 to 50 held 1,096 flops each and one
+flop of ``u_nco`` was on no chain; the scan swap has taken SLVT flops too
+since then. The constraints hold two modes, functional and scan shift; no
+other test mode is constrained.
 
 Pins
 ----
@@ -169,7 +189,8 @@ Pins
 All signal pins are 0.024 um wide and 0.4 um deep from the outline, on the
 routing tracks of their layer (offset 0.012 um, pitch 0.048 um from the
 block's origin). They are placed by ``scripts/pins_top.py`` from the port list
-(``build/top/ports.txt``):
+(``build/top/ports.txt``). The table is read from the routed DEF of
+signoff-4:
 
 =======  =====  =====  ===========================  =================================================
 edge     layer  pins   span (um along the edge)     ports
@@ -238,5 +259,10 @@ What was not done
   conditions are worked out from the block's DEF, not checked in a layout.
 * DRC and LVS of a mirrored copy, and the static drop with any bumps other
   than those above, were not run.
-* The block does not sign off yet: static drop, DRC of the grid's via stacks
-  and end-of-line markers at the tile pins are open (README).
+* The block signs off at both levels in signoff-4. ``signoff run --release``
+  is not part of that run.
+* Sign-off's DRC deck read 244 of the top's 1,216 windows in signoff-4; the
+  other windows were not checked by it.
+* The top's timing models fail the project's Liberty comparison on the
+  ``s_axis_*`` inputs and some ``scan_in`` inputs, and are optimistic on their
+  hold (handoff-4, "Hand-off views").

@@ -564,9 +564,10 @@ In ``shift`` the period is 10 ns and the same shares hold (7,000 ps in,
 register clock: the tile's outputs may change from it on, plus the hold
 uncertainty, and its inputs must hold to it.
 
-Measured on the closing build (run signoff-3; the tile side from the tile's
-own placement in the flat timing, the top side and flat at SS for setup and
-FF for hold; worst over all 16 tiles and every bit, ps):
+Measured on the release build (run signoff-4, every figure as in signoff-3;
+the tile side from the tile's own placement in the flat timing, the top side
+and flat at SS for setup and FF for hold; worst over all 16 tiles and every
+bit, ps):
 
 =========  ======  ========  =========  ========  ========  =========  ========  ==========
 ports      mode    budget    setup top  setup     setup     hold top   hold      hold flat
@@ -588,7 +589,7 @@ times, which beat the budgets, so the top flow also times every tile pin at
 its budget on the setup side, and gives the registers that capture from a tile
 output 15 ps more hold margin (signoff-1 missed the top's side of the
 ``res_sym`` hold budget by 3.3 ps without it). The tile's own sign-off meets
-every port (run signoff-3, tile setup +46.9 ps and hold +9.6 ps).
+every port (run signoff-4, tile setup +46.9 ps and hold +9.6 ps).
 
 Floorplan
 ---------
@@ -618,12 +619,15 @@ N_TILES    columns (west + east)  width                           height        
 12         2 + 1                  ``3T + 12 + S + 2*10``          ``4T + 3*12 + 2*10``    337 x 376 um, 1.12:1
 =========  =====================  ==============================  ======================  =====================
 
-The built floorplan has ``T`` 65.6 um (the measured tile) and ``S`` 64.9 um:
+The built floorplan has ``T`` 65.61 um (the measured tile) and ``S`` 64.9 um:
 371.5 x 319.7 um (1.16:1) with 16 tiles and 295.9 x 319.7 um (1.08:1) with 12
-(run top-place-5; the routed top of signoff-1 keeps the outline, 118,768 um2, with
-the widest plain channel 11.958 um). With 13 to 15 tiles the empty slots are at the bank ends. The floorplan
-script takes ``N_TILES`` and builds only the chosen one. The measured figures
-are in the README.
+(run top-place-5). The routed top of the release build keeps the 16-tile
+outline: 371.52 x 319.68 um (1.162:1), 118,768 um2, the widest plain channel
+11.958 um, the spine 64.854 um at its narrowest and die margins of 10.03 to
+11.33 um (run signoff-4, floorplan check). The 12-tile floorplan was built
+through the power grid only (run top-fp12). With 13 to 15 tiles the empty
+slots are at the bank ends. The floorplan script takes ``N_TILES`` and builds
+only the chosen one. The measured figures are in the README.
 
 Pins. ``s_axis_*`` on the west edge and ``m_axis_*`` on the east edge, each
 centred on the middle channel; APB on the north edge above the spine; ``clk``
@@ -641,17 +645,27 @@ internal insertion delay so that both levels see one clock.
 ===============================  ===========  ===============================
 insertion delay at SS, derated   budget       measured
 ===============================  ===========  ===============================
-tile tree (measured first)       230 ps       148 ps mean (signoff-1)
-top trunk and distribution       290 ps       about 330 to 385 ps to the tile pins
+tile tree (measured first)       230 ps       148 ps mean (signoff-4)
+top trunk and distribution       290 ps       313 to 350 ps to the tile pins
+                                              (handoff-4)
 reserve                          70 ps
-total, corner pin to register    590 ps       535.6 ps (signoff-1)
-skew across the hierarchy        100 ps       57.7 ps at SS, 55.7 ps at FF (signoff-1)
+total, corner pin to register    590 ps       525.5 ps (signoff-4)
+skew across the hierarchy        100 ps       62.9 ps at SS, 61.7 ps at FF
+                                              (signoff-4)
 ===============================  ===========  ===============================
 
-The tile's tree came in 80 ps under its budget and the top's trunk up to
-100 ps over its own, so the total holds with 43 ps to spare. The top's trunk
-runs on M6 and M7 at double spacing and the least width: double width is not
-legal there in this kit (its width table steps from 0.032 to 0.16 um, and
+The total and the skew are the project's clock report over all 52,356
+registers of the block in the release build. The arrivals at the tile clock
+pins are late arrivals from the flat timing of the Liberty comparison, with
+a 20 ps transition at the corner pin (run handoff-4). The tile's tree came in
+about 80 ps under its budget and the top's trunk up to 60 ps over its own, so
+the total holds with 64.5 ps to spare. signoff-1 read 535.6 ps, 57.7 ps and
+55.7 ps on its earlier layout. In signoff-4 the latest register at SS is a
+top register (``u_bcast.tile_cfg_cos[4]``, 525.5 ps), and the top's own
+registers span 62.9 ps, the whole skew.
+
+The top's trunk runs on M6 and M7 at double spacing and the least width:
+double width is not legal there in this kit (its width table steps from 0.032 to 0.16 um, and
 rule M6.W.3 bars even multiples of the least width). The tile's trunk has
 double spacing on M4 and M5 for the same reason.
 
@@ -684,8 +698,12 @@ Most of the top's drop at a tile runs along the tile's 0.12 um M5 pins to the
 nearest stack, since sign-off's solver draws a tile's current at the middle
 of each pin; the stack pitch along a pin sets it. With stacks every 10.8 um
 the top read 3.56 % and 3.72 % (top-route-6); every 2.7 um, 1.66 % and
-1.88 % (top-ir-3 and the closing build signoff-1, with the tile's own 1.00 % and
-0.87 % 2.66 % and 2.75 % summed). The block draws 219.95 mW at TT (signoff-1). The split by layer is in the run record of top-ir-1 to 3.
+1.88 % (top-ir-3 and the release build signoff-4). With the tile's own
+1.00 % and 0.87 % (signoff-4) the sums at the worst tile pins are 2.66 % and
+2.75 %, within the 3 % (signoff-4, IR sum). The block draws 220.27 mW at TT,
+203.35 mW of it in the sixteen tiles at 12.71 mW each (signoff-4); signoff-1
+read 219.95 mW on its earlier layout. The split by layer is in the run record
+of top-ir-1 to 3.
 
 Test
 ----
@@ -704,20 +722,27 @@ Size
 ----
 
 The plan estimated the tile at 26,000 cells and the top's own logic at
-18,000, about 434,000 placed cells with 16 tiles. The trial runs measured:
+18,000, about 434,000 placed cells with 16 tiles. The trial runs (tile-place-1
+and top-place-5) measured 13,336 and 20,626 cells after synthesis and 14,268
+and 25,062 placed. The release build measured (run signoff-4; placed and
+routed counts without taps, from ``build/tile/place.def``,
+``build/top/6_place.def`` and the cell count check):
 
-===================  ===========  ======================  =========================
-level                synthesis    placed (scan, repair)   run
-===================  ===========  ======================  =========================
-``cpr_tile``         13,336       14,268                  tile-place-1
-``cpr_top`` own      20,626       25,062                  top-place-5
-whole, 16 tiles      234,002      253,350                 sum of the two
-===================  ===========  ======================  =========================
+===================  ===========  ======================  ===========
+level                synthesis    placed (scan, repair)   routed
+===================  ===========  ======================  ===========
+``cpr_tile``         13,355       14,272                  15,114
+``cpr_top`` own      20,534       25,134                  30,495
+whole, 16 tiles      234,214      253,486                 272,319
+===================  ===========  ======================  ===========
 
 The tile is about half the estimate, because its 16 multiplies are Booth
 coded with carry-save products and its window sums are exact running sums
 over a delay line, not a 32-term adder. Even 16 tiles, the most the
 requirements allow, come nearest to 434,000, so ``N_TILES`` is 16 and the
 planned size is corrected to about 253,000 placed cells before the clock
-tree and hold buffers; routed, the block holds 271,260 cells (tile 15,114,
-top 29,436; run signoff-1). The design is never padded or cut to reach a size.
+tree and hold buffers. Routed, the block holds 272,319 cells (run
+signoff-4). The tile is the same as in signoff-1 (15,114 cells); the top has
+1,059 cells more than signoff-1's 29,436, mostly the hold buffers of the
+hold margins added since (run record of closure 2). The design is never padded
+or cut to reach a size.
