@@ -150,6 +150,56 @@ passes, so the target failed, but a fault deep in the top can take most of the
 budget of 30 minutes. Without the stages as hints, the good top had no answer
 after 4 minutes.
 
+Workload on the gates
+---------------------
+
+``make gatesim-workload`` runs the bench's ``workload`` run (30,000 cycles
+at the core period of 0.941 ns, which it reads from ``design.json``) on the
+whole block in gates: the top's last netlist (``TOP_NETLIST_LAST``) with all
+16 tiles from the tile's netlist (``TILE_NETLIST``). On the release netlists
+that is 272,319 cells and 52,908 flops. Sign-off's own gate simulation takes
+the tiles as RTL, so this run is the one behind the slip target on the
+routed netlists.
+
+Poppy runs it in four states with the chain flush's cell models, except that
+each flop output moves 10 ps after its edge
+(``scan_flush.py cells --flop-delay 0.01``). The run is repeated from five
+starts of every flop and clock-gate latch: unknown, three random seeds
+(``-initreg random:1`` to ``random:3``) and all ones. A start passes when
+the simulator exits 0, the bench's last line is BENCH PASS, and the slip
+figure (``FIGURE cycle_slips``) reads 0. The bench compares every output
+cycle with the model from cycle 3 on, while the core is still held in reset,
+so no output is judged before the reset has acted.
+``build/verify/gatesim/summary.txt`` gets one line for each start.
+
+The flush models delay flop outputs by 1 ns, which is longer than the core
+period. With that delay, every flop-to-flop stage loses a cycle. The reset
+reached the output flops two edges late, and the first checked cycle saw
+``m_axis`` unknown (run gatesim-1). A delay of 10 ps is far inside the
+period, and it still keeps the zero-delay clock trees from racing the
+flops. A trial with no delay at all also passed from the unknown start.
+
+Results of run gatesim-1, on the netlists of the release build signoff-4:
+
+===========  ==========  =====  =================  ======
+start        result      slips  symbols per cycle  time
+===========  ==========  =====  =================  ======
+unknown      BENCH PASS  0      2.0                3.0 s
+random 1     BENCH PASS  0      2.0                4.8 s
+random 2     BENCH PASS  0      2.0                4.6 s
+random 3     BENCH PASS  0      2.0                4.1 s
+all ones     BENCH PASS  0      2.0                4.3 s
+===========  ==========  =====  =================  ======
+
+The target took 22 s, models included. The symbol rate is the bench's
+window from cycle 2,000 to 29,900.
+
+The check was seen to fail. A copy of the tile netlist in which one XOR2
+(``_21665_``) was changed to XNOR2 failed every start at cycle 171
+("m_axis expected tvalid 1 tdata ff58e40f58f9b6, got tvalid 1 tdata
+ff58e40f57f9b4"). The same change to ``_26998_`` of the top netlist failed
+at cycle 171 as well, in other bits.
+
 Not done
 --------
 
@@ -161,3 +211,8 @@ Not done
 - The top's tile chains were flushed through the routed tile netlist. The
   top was placed with the views of the tile then current, which may differ
   from that netlist.
+- The workload on the gates is a zero-delay run with no SDF, so it checks
+  function alone. It also passed at a period of 1.5 ns, so it gives no
+  evidence about speed. Timing is left to sign-off and flat timing. The
+  other eleven bench runs were not run on the whole block in gates, and
+  ``make signoff`` does not run this target.

@@ -1,7 +1,7 @@
 # NETLIST CHECKS OF BOTH LEVELS
-# The scan flush through every chain, the unscanned flops, and the equivalence of each
-# level's last netlist with the RTL. Everything is written under build/verify. A check
-# whose netlist is missing fails.
+# The scan flush through every chain, the unscanned flops, the equivalence of each
+# level's last netlist with the RTL, and the workload on the gates of the whole block.
+# Everything is written under build/verify. A check whose netlist is missing fails.
 
 include tools/verify.mk
 
@@ -12,7 +12,7 @@ TOP_OUT ?= build/top
 TILE_NETLIST ?= $(TILE)/final.v
 TOP_NETLIST_LAST ?= $(TOP_OUT)/final.v
 
-.PHONY: verify scan-flush-tile scan-flush-top equivalence-tile equivalence-top
+.PHONY: verify scan-flush-tile scan-flush-top equivalence-tile equivalence-top gatesim-workload
 
 verify: scan-flush-tile scan-flush-top equivalence-tile equivalence-top
 
@@ -45,3 +45,18 @@ equivalence-top: $(TOP_NETLIST_LAST)
 	cmp -s $(VERIFY)/top/synth/synth.v $(TOP_OUT)/synth.v || echo "equivalence-top: the synthesis differs from $(TOP_OUT)/synth.v, so the hints may guide less"
 	$(call equiv_reference,cpr_top,$(VERIFY)/top/reference,--blackbox cpr_tile -G N_TILES=$(N_TILES),$(TOP_RTL))
 	$(call equiv_run,tools/equivalence_top.yml,$(VERIFY)/top/reference/ref.v,$(VERIFY)/top/synth/stages,$(TOP_NETLIST_LAST),$(VERIFY)/top/equivalence,TILE_LIB=$$(realpath $(TILE_VIEWS)/cpr_tile_ss.lib))
+
+# WORKLOAD ON THE GATES
+# The bench's workload on the top's netlist with all sixteen tiles from the tile's netlist,
+# at the core clock of design.json, once from each start: unknown, three random, all ones.
+# The flops switch 10 ps after their edge, well inside the period, so that the zero-delay
+# clock trees cannot race them.
+GATESIM_STARTS ?= x random:1 random:2 random:3 1
+GATESIM_PERIOD_NS ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+gatesim-workload: $(TOP_NETLIST_LAST) $(TILE_NETLIST)
+	mkdir -p $(VERIFY)/gatesim
+	python3 scripts/scan_flush.py cells --flop-delay 0.01 --netlist $(TOP_NETLIST_LAST) $(TILE_NETLIST) \
+	    --out $(VERIFY)/gatesim/cells.v
+	$(call workload_sim,$(VERIFY)/gatesim,$(VERIFY)/gatesim/cells.v $(TILE_NETLIST) $(TOP_NETLIST_LAST) \
+	    tb/cpr_top_tb.sv,$(GATESIM_STARTS),$(GATESIM_PERIOD_NS))

@@ -49,3 +49,4 @@ signoff-3,both,2026-12-20,make signoff from a clean clone of 718a772 with the re
 signoff-3r,cpr_top,2026-12-20,the four missing figures of signoff-3's layout recorded (--record on constrained exceptions sdc),,,,,,,signoff_3.rst
 top-mutants-2,cpr_top,2026-12-20,signoff mutants check alone on the RTL and bench of f1f65ae (27 of 30 and 20 of 20; survivors 7 and 14 and 16 proved or judged equivalent with make formal),,,,,,,../doc/model.rst
 handoff-3,cpr_top,2026-12-20,make handoff and make handoff-liberty-compare on a rebuild of the layouts of f1f65ae (the comparison now counts the tiles registers; joint gate inputs found to cause the APB rows),,,,,,,handoff_3.rst
+gatesim-1,both,2026-12-20,make gatesim-workload on the routed netlists of signoff-4 (whole block in gates; 5 starts BENCH PASS with 0 slips; first try with the flush models' 1 ns flop delay FAIL at cycle 3),,,,,,,gatesim_1.rst

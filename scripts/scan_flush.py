@@ -15,15 +15,15 @@ synchroniser's first stage, a chain over 2,000 flops or across two clocks, and
 an unscanned flop without a known reason.
 
     python3 scripts/scan_flush.py trace --netlist N.v [--macro cpr_tile=T.v] --out DIR
-    python3 scripts/scan_flush.py cells --out cells.v --netlist N.v [N2.v ..]
+    python3 scripts/scan_flush.py cells --out cells.v --netlist N.v [N2.v ..] [--flop-delay NS]
     python3 scripts/scan_flush.py damage --netlist N.v --chain K --position P --out BAD.v
 
 The cells command writes the simulation models: the kit's models renamed for
 each threshold flavour, with timing checks and specify blocks taken out and a
-delay of one unit on every flop output (below), plus empty modules for the
-physical-only cells. The damage command writes a copy of a netlist in which
-flop P of chain K takes its scan input from flop P-2, so that flop P-1 drops
-out of the chain.
+delay on every flop output (below; 1 ns unless --flop-delay gives another),
+plus empty modules for the physical-only cells. The damage command writes a
+copy of a netlist in which flop P of chain K takes its scan input from flop
+P-2, so that flop P-1 drops out of the chain.
 """
 
 import argparse
@@ -281,7 +281,7 @@ def model_pins(text):
     return pins
 
 
-def simulation_model(text):
+def simulation_model(text, flop_delay):
     # The kit's models sample through delayed_* nets that only their timing checks drive,
     # so without the specify block each is tied to its pin.
     text = re.sub(r"\bspecify\b.*?\bendspecify\b", "", text, flags=re.S)
@@ -291,8 +291,9 @@ def simulation_model(text):
         delayed.extend(n.strip()[8:] for n in names.split(",") if n.strip()[8:] in pins)
     ties = "".join(f"\tassign delayed_{pin} = {pin};\n" for pin in delayed)
     text = text.replace("\n\t// Function\n", "\n" + ties + "\n\t// Function\n", 1)
-    # Zero-delay clock trees race their own flops: each flop output moves one unit after the edge.
-    text = re.sub(r"\b(altos_dff(?:_r|_s|_sr_0|_sr_1)?)\s+\(", r"\1 #1 (", text)
+    # Zero-delay clock trees race their own flops: each flop output moves a little after the edge.
+    # The delay must stay below the clock period, or every flop adds a cycle.
+    text = re.sub(r"\b(altos_dff(?:_r|_s|_sr_0|_sr_1)?)\s+\(", rf"\1 #{flop_delay:g} (", text)
     return text
 
 
@@ -305,7 +306,7 @@ def cell_directions():
     return directions
 
 
-def write_cells(out_path, netlists):
+def write_cells(out_path, netlists, flop_delay=1.0):
     modules, primitives = kit_models()
     used = set()
     for path in netlists:
@@ -319,7 +320,7 @@ def write_cells(out_path, netlists):
              "`timescale 1ns/10ps"]
     lines.extend(primitives.values())
     for base, text in sorted(modules.items()):
-        model = simulation_model(text)
+        model = simulation_model(text, flop_delay)
         for flavour in KIT_FLAVOURS:
             lines.append(model.replace(f"{base}_ASAP7_75t_R", f"{base}_ASAP7_75t_{flavour}", 1))
     known = {f"{base}_ASAP7_75t_{flavour}" for base in modules for flavour in KIT_FLAVOURS}
@@ -668,6 +669,8 @@ def main():
     p_cells = sub.add_parser("cells")
     p_cells.add_argument("--netlist", nargs="+", required=True)
     p_cells.add_argument("--out", required=True)
+    p_cells.add_argument("--flop-delay", type=float, default=1.0,
+                         help="flop output delay in ns, at least the models' 10 ps precision")
     p_damage = sub.add_parser("damage")
     p_damage.add_argument("--netlist", required=True)
     p_damage.add_argument("--macro", action="append")
@@ -678,7 +681,9 @@ def main():
 
     try:
         if args.command == "cells":
-            write_cells(args.out, args.netlist)
+            if args.flop_delay < 0.01:
+                raise NetlistError(f"a flop delay of {args.flop_delay} ns is under the models' 10 ps precision")
+            write_cells(args.out, args.netlist, args.flop_delay)
             return 0
         directions = cell_directions()
         macros = load_macros(args.macro, directions)

@@ -37,3 +37,27 @@ $(6) python3 tools/equivalence_job.py --template $(1) --reference $(2) --stages 
 cd $$(realpath $(5)) && { $(EQUIV) --config job.yml > run.log 2>&1; status=$$?; \
     grep -E "Verdict" run.log || tail -5 run.log; exit $$status; }
 endef
+
+# WORKLOAD GATE SIMULATION
+# workload_sim FOLDER, SOURCES, STARTS, PERIOD: the bench's workload run once for each start of
+# the flops (x for unknown, 0, 1 or random:SEED), each with its own log. A start passes when
+# the simulator exits 0, the last line is BENCH PASS and every slip figure reads 0.
+define workload_sim
+@status=0; \
+printf "%-10s %-6s %-6s %-8s %s\n" start result slips symbols seconds | tee $(1)/summary.txt; \
+for start in $(3); do \
+    log=$(1)/workload_$${start/:/_}.log; \
+    begin=$$(date +%s%N); \
+    $(SIM) sim --top cpr_top_tb -nospecify --threads $(THREADS) --timescale 1ns/100fs \
+        $$(test $$start = x || echo -initreg $$start) $(2) +test=workload +period_ns=$(4) > $$log 2>&1; \
+    code=$$?; \
+    seconds=$$(awk "BEGIN { printf \"%.1f\", ($$(date +%s%N) - $$begin) / 1e9 }"); \
+    slips=$$(grep "^FIGURE cycle_slips " $$log | awk '{print $$3}' | sort -u | paste -sd,); \
+    symbols=$$(grep "^FIGURE symbols_per_cycle " $$log | awk '{print $$3}' | paste -sd,); \
+    result=FAIL; \
+    if [ $$code -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && [ "$$slips" = 0 ]; then result=PASS; else status=1; fi; \
+    printf "%-10s %-6s %-6s %-8s %s\n" $$start $$result "$${slips:-none}" "$${symbols:-none}" $$seconds | tee -a $(1)/summary.txt; \
+    grep -m1 "BENCH FAIL" $$log; \
+done; \
+exit $$status
+endef
