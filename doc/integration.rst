@@ -259,8 +259,8 @@ What was not done
   conditions are worked out from the block's DEF, not checked in a layout.
 * DRC and LVS of a mirrored copy, and the static drop with any bumps other
   than those above, were not run.
-* The block signs off at both levels in signoff-4. ``signoff run --release``
-  is not part of that run.
+* The block signs off at both levels in signoff-4, and ``signoff run
+  --release`` passes on both levels on its layouts (release-1).
 * Sign-off's DRC deck read 244 of the top's 1,216 windows in signoff-4; the
   other windows were not checked by it.
 * The top's timing models fail the project's Liberty comparison on the

@@ -50,3 +50,7 @@ signoff-3r,cpr_top,2026-12-20,the four missing figures of signoff-3's layout rec
 top-mutants-2,cpr_top,2026-12-20,signoff mutants check alone on the RTL and bench of f1f65ae (27 of 30 and 20 of 20; survivors 7 and 14 and 16 proved or judged equivalent with make formal),,,,,,,../doc/model.rst
 handoff-3,cpr_top,2026-12-20,make handoff and make handoff-liberty-compare on a rebuild of the layouts of f1f65ae (the comparison now counts the tiles registers; joint gate inputs found to cause the APB rows),,,,,,,handoff_3.rst
 gatesim-1,both,2026-12-20,make gatesim-workload on the routed netlists of signoff-4 (whole block in gates; 5 starts BENCH PASS with 0 slips; first try with the flush models' 1 ns flop delay FAIL at cycle 3),,,,,,,gatesim_1.rst
+ci-2,both,2026-12-20,.ci/run from a clean clone of 25428b8 with an empty HOME: pass in 977 s,,,,,,,release_1.rst
+signoff-4,both,2026-12-20,make signoff from a clean clone of f1f65ae with an empty build: PASS on all 14 parts (tile and top SIGNOFF PASS; 80 minutes),50.3 (top sign-off),0.0,10.0 (top FF sign-off),0,0 judged (deck; 244 windows),4183.1,release_1.rst
+handoff-4,both,2026-12-20,make handoff and both hand-off checks on signoff-4 in a clean clone of 2ae5f36 (SDC check pass within 0.51 ps; Liberty compare FAIL on s_axis and scan_in inputs of the top),,,,,,,release_1.rst
+release-1,both,2026-12-20,signoff run --release on each level of signoff-4 in a clean clone of 2ae5f36: tile SIGNOFF PASS (28 passed) and top SIGNOFF PASS (30 passed),50.3 (top sign-off),0.0,10.0 (top FF sign-off),0,0 judged (deck; 244 windows),4183.1,release_1.rst
