@@ -54,3 +54,4 @@ ci-2,both,2026-12-20,.ci/run from a clean clone of 25428b8 with an empty HOME: p
 signoff-4,both,2026-12-20,make signoff from a clean clone of f1f65ae with an empty build: PASS on all 14 parts (tile and top SIGNOFF PASS; 80 minutes),50.3 (top sign-off),0.0,10.0 (top FF sign-off),0,0 judged (deck; 244 windows),4183.1,release_1.rst
 handoff-4,both,2026-12-20,make handoff and both hand-off checks on signoff-4 in a clean clone of 2ae5f36 (SDC check pass within 0.51 ps; Liberty compare FAIL on s_axis and scan_in inputs of the top),,,,,,,release_1.rst
 release-1,both,2026-12-20,signoff run --release on each level of signoff-4 in a clean clone of 2ae5f36: tile SIGNOFF PASS (28 passed) and top SIGNOFF PASS (30 passed),50.3 (top sign-off),0.0,10.0 (top FF sign-off),0,0 judged (deck; 244 windows),4183.1,release_1.rst
+ci-3,both,2026-12-20,.ci/run from a clean clone of e4bc0c3 with an empty HOME: pass in 989 s,,,,,,,release_1.rst

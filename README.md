@@ -105,8 +105,8 @@ Closed:
   arcs within 0.15 ps and its APB inputs within 1.13 ps.
 * Every design-review finding and second-review case has its test or run
   (`doc/design_review.rst`).
-* CI: `.ci/run` from a clean clone with an empty `HOME` passed in 977 s
-  (run ci-2, commit 25428b8).
+* CI: `.ci/run` from a clean clone with an empty `HOME` passed in 989 s
+  (run ci-3, commit e4bc0c3; 977 s in ci-2 at 25428b8).
 
 Open:
 
@@ -153,7 +153,7 @@ is read where it is installed (`$FLOW_HOME/platforms/asap7`).
 
 | command | what it does |
 |---|---|
-| `make test` | model unit tests, the proofs of `make formal`, four-state x-check, function sign-off of both levels (design, bench, coverage, mutants), early sign-off of both levels, equivalence and chain flush of the stitched tile; the CI command (`.ci/run`, 16.3 minutes from a clean clone, run ci-2) |
+| `make test` | model unit tests, the proofs of `make formal`, four-state x-check, function sign-off of both levels (design, bench, coverage, mutants), early sign-off of both levels, equivalence and chain flush of the stitched tile; the CI command (`.ci/run`, 16.5 minutes from a clean clone, run ci-3) |
 | `make signoff` | from an empty `build/`: both levels to GDS, the whole sign-off of the tile and then of the top, then the project's own checks (flat timing with the tile port table, clock insertion and skew across the levels, the IR sum, chain flush of both levels, four-state check, floorplan, utilization, cell and Vt counts); one summary in `build/signoff/summary.txt`; fails when any part fails (80 minutes on four threads in signoff-4) |
 | `make handoff` | hand-off views of both levels in `build/handoff/` from the layouts that `make signoff` signed off (needs its sign-off runs) |
 | `make handoff-sdc-check`, `make handoff-liberty-compare` | the hand-off SDC in a plain timer against sign-off; each Liberty model against flat timing of its level |
