@@ -117,8 +117,11 @@ Open:
   `BUFx4_ASAP7_75t_L` driver. The model takes each long input net as a lumped
   load on the parent's driver. The hold rows are optimistic: time these
   ports from the netlist, extraction and hand-off SDC
-  ([doc/handoff.rst](doc/handoff.rst)). An input buffer at each west pin
-  would cure it in the layout; it is not built.
+  ([doc/handoff.rst](doc/handoff.rst)). The flow's port buffers stand at
+  the spine, not at the pins: `s_axis_tdata[37]`'s first cell is 155 um
+  east of its pin, and `s_axis_tdata[0]`'s a length-repair buffer 151 um
+  south of it (read from signoff-4's database). Placing each input's first
+  buffer at its pin would cure the difference in the layout; it is not built.
 
 Known limits, found by the model or the checks and listed so that nobody
 relies on them:
