@@ -120,8 +120,11 @@ Open:
   ([doc/handoff.rst](doc/handoff.rst)). The flow's port buffers stand at
   the spine, not at the pins: `s_axis_tdata[37]`'s first cell is 155 um
   east of its pin, and `s_axis_tdata[0]`'s a length-repair buffer 151 um
-  south of it (read from signoff-4's database). Placing each input's first
-  buffer at its pin would cure the difference in the layout; it is not built.
+  south of it (read from signoff-4's database). The floorplan has rows only in the
+  spine (x 163.4 to 208.1 um at the middle channel) and along the south
+  margin, none at the west pins. A first buffer at each pin, on rows added at
+  the middle channel's west end, would cure the difference in the layout; it
+  is not built.
 
 Known limits, found by the model or the checks and listed so that nobody
 relies on them:
