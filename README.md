@@ -123,8 +123,8 @@ Open:
   south of it (read from signoff-4's database). The floorplan has rows only in the
   spine (x 163.4 to 208.1 um at the middle channel) and along the south
   margin, none at the west pins. A first buffer at each pin, on rows added at
-  the middle channel's west end, would cure the difference in the layout; it
-  is not built.
+  the middle channel's west end, is the likely cure in the layout; it has not
+  been tried.
 
 Known limits, found by the model or the checks and listed so that nobody
 relies on them:
