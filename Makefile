@@ -11,6 +11,7 @@ SHELL := /bin/bash
 # built against another tile's views names their folder, which then has no rules:
 # make top TILE_VIEWS=FOLDER TILE_DIR=FOLDER.
 include tools/tools.mk
+include flow/base.mk
 include flow/tile.mk
 include flow/top.mk
 include flow/verify.mk
@@ -41,6 +42,7 @@ test:
 	$(MAKE) function-checks || status=1; \
 	$(MAKE) early-checks || status=1; \
 	$(MAKE) TILE_NETLIST=build/tile/scan_stitch.v build/tile/scan_stitch.v equivalence-tile scan-flush-tile || status=1; \
+	python3 -m unittest discover -s tests -p 'test_port_reach.py' || status=1; \
 	exit $$status
 
 # PROOFS BEHIND THE TOP'S SURVIVING MUTANTS (reference model, section Sign-off of the bench)
@@ -105,8 +107,9 @@ SIGNOFF_TILE_FILES = $(TILE)/final.def $(TILE)/final.v $(TILE)/final.gds $(TILE)
 SIGNOFF_TOP_FILES = $(TOP_OUT)/final.def $(TOP_OUT)/final.v $(TOP_OUT)/final.gds $(TOP_OUT)/final_func.spef
 
 # Parts in the order they run, and the report of each
-SIGNOFF_PARTS = tile-flow top-flow tile-signoff top-signoff flat-timing clock-tree ir-sum \
-	scan-flush-tile scan-flush-top xcheck tile-checks tile-utilization top-floorplan cells-vt
+SIGNOFF_PARTS = base-1.0 tile-flow top-flow tile-signoff top-signoff flat-timing worst-paths clock-tree ir-sum \
+	scan-flush-tile scan-flush-top xcheck tile-checks tile-utilization top-floorplan port-reach frozen-compare cells-vt
+SIGNOFF_REPORT_base-1.0 = $(BASE_OUT)/done.txt
 SIGNOFF_REPORT_tile-flow = $(TILE)/reports/route_summary.txt
 SIGNOFF_REPORT_top-flow = $(TOP_OUT)/12_func_summary.txt
 SIGNOFF_REPORT_tile-signoff = $(SIGNOFF_TILE_OUT)/report.json
@@ -121,6 +124,9 @@ SIGNOFF_REPORT_tile-checks = $(SIGNOFF_LOGS)/tile-checks.log
 SIGNOFF_REPORT_tile-utilization = $(SIGNOFF_LOGS)/tile-utilization.log
 SIGNOFF_REPORT_top-floorplan = $(SIGNOFF_LOGS)/top-floorplan.log
 SIGNOFF_REPORT_cells-vt = $(SIGNOFF_LOGS)/cells-vt.log
+SIGNOFF_REPORT_worst-paths = $(SIGNOFF_OUT)/worst_paths/flat.txt
+SIGNOFF_REPORT_port-reach = $(TOP_OUT)/port_reach.txt
+SIGNOFF_REPORT_frozen-compare = $(SIGNOFF_LOGS)/frozen-compare.log
 
 # Own checks whose misses stand in signoff/pending under a key of their own
 SIGNOFF_PENDING_flat-timing = tile_port_budgets
@@ -152,6 +158,7 @@ signoff:
 	@test -n "$(SIGNOFF_TILE_OUT)" || { echo "signoff: signoff/cpr_top.toml names no report of cpr_tile" >&2; exit 1; }
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
+	$(call signoff_part,base-1.0,,$(MAKE) base-1.0 scan-order-check)
 	$(call signoff_part,tile-flow,,$(MAKE) tile-final tile-route-report tile-views)
 	$(call signoff_part,top-flow,$(TILE_VIEW_LEF) $(TILE_VIEW_LIBS) $(TILE)/final.gds $(TILE)/reports/route_summary.txt,\
 	    $(MAKE) top-final top-route-report)
@@ -161,6 +168,9 @@ signoff:
 	    signoff run -j $(THREADS) signoff/cpr_top.toml --out $(SIGNOFF_TOP_OUT))
 	$(call signoff_part,flat-timing,$(SIGNOFF_TILE_FILES) $(SIGNOFF_TOP_FILES) $(SIGNOFF_TILE_OUT)/report.json,\
 	    $(MAKE) flat-timing FLAT_OUT=$(SIGNOFF_OUT)/flat FLAT_TILE_SIGNOFF=$(SIGNOFF_TILE_OUT)/report.json)
+	$(call signoff_part,worst-paths,$(SIGNOFF_TILE_FILES) $(SIGNOFF_TOP_FILES) $(SIGNOFF_TILE_OUT)/report.json $(SIGNOFF_TOP_OUT)/report.json,\
+	    $(MAKE) worst-paths WORST_PATHS_TILE_SIGNOFF=$(SIGNOFF_TILE_OUT) WORST_PATHS_TOP_SIGNOFF=$(SIGNOFF_TOP_OUT) \
+	    WORST_PATHS_OUT=$(SIGNOFF_OUT)/worst_paths WORST_PATHS_WORK=$(SIGNOFF_OUT)/worst_paths_work)
 	$(call signoff_part,clock-tree,$(SIGNOFF_TILE_FILES) $(SIGNOFF_TOP_FILES) $(TOP_OUT)/12_func_summary.txt,\
 	    $(MAKE) top-clock-report)
 	$(call signoff_part,ir-sum,$(SIGNOFF_TOP_OUT)/report.json $(SIGNOFF_TILE_OUT)/report.json,\
@@ -178,6 +188,8 @@ signoff:
 	    python3 scripts/check_aspect.py $(TOP_OUT)/final.def || status=1; \
 	    python3 scripts/check_channels.py $(TOP_OUT)/final.def --lef $(TILE_VIEW_LEF) || status=1; \
 	    exit $$status)
+	$(call signoff_part,port-reach,$(TOP_OUT)/final.def $(TILE_VIEW_LEF),$(MAKE) port-reach)
+	$(call signoff_part,frozen-compare,$(TILE)/final.v $(TOP_OUT)/final.v,$(MAKE) frozen-compare)
 	$(call signoff_part,cells-vt,$(TOP_OUT)/final.def $(TILE)/final.def,\
 	    status=0; \
 	    python3 scripts/cell_count.py --level cpr_top=$(TOP_OUT)/final.def --level cpr_tile=$(TILE)/final.def || status=1; \

@@ -30,7 +30,9 @@ TOP_FUNC_SDC := constraints/cpr_top.func.sdc
 TOP_VIEWS := $(TILE_VIEWS)/cpr_tile.lef $(TILE_VIEWS)/cpr_tile_ss.lib
 TOP_COMMON := flow/top/libraries.tcl $(TOP_FUNC_SDC) $(TOP_VIEWS)
 
-export ASAP7_PLATFORM THREADS N_TILES TOP_SPINE_UM TILE_VIEWS TILE_INSERTION_PS
+# Global placement starts from release 1.0's (flow/base.mk); empty runs the placer.
+TOP_GPLACE_START ?= $(BASE_GPLACE_START)
+export ASAP7_PLATFORM THREADS N_TILES TOP_SPINE_UM TILE_VIEWS TILE_INSERTION_PS TOP_GPLACE_START
 export TOP_OUT
 export TOP_NETLIST := $(TOP_OUT)/synth.v
 
@@ -52,6 +54,7 @@ top-pins: $(TOP_OUT)/2_pins.odb
 top-pdn: $(TOP_OUT)/3_pdn.odb
 top-gplace: $(TOP_OUT)/4_gplace.odb
 top-scan: $(TOP_OUT)/5_scan.odb
+top-ports: $(TOP_OUT)/5_ports.odb
 top-place: $(TOP_OUT)/6_place.odb
 top-report: $(TOP_OUT)/7_report.txt
 top-image: doc/img/cpr_top_placed.png
@@ -60,12 +63,17 @@ top-image: doc/img/cpr_top_placed.png
 # The tile stays a black box with its Liberty view. Like every stage up to the reports, it
 # is redone when the content of its inputs changes, so a fresh checkout or a tile view
 # written again with the same content redoes nothing.
-$(TOP_OUT)/synth.stamp: $(TILE_VIEWS)/cpr_tile_ss.lib FORCE
-	+@$(STAMP) $@ $(TOP_RTL) $(TOP_FUNC_SDC) tools/top_synth.tcl $(TILE_VIEWS)/cpr_tile_ss.lib --text "$(TOOL_VERSIONS)"
+# Release 1.1 keeps release 1.0's top netlist: synthesis is timing-driven through the tile's
+# view, so it reads the 1.0 tile's SS view (flow/base.mk), rebuilt from its commit, and not
+# the 1.1 tile's, whose timing moved by a few picoseconds with the spare cells. The layout
+# stages read the 1.1 tile's views.
+TOP_SYNTH_TILE_LIB ?= $(BASE_TILE_SS_LIB)
+$(TOP_OUT)/synth.stamp: $(TOP_SYNTH_TILE_LIB) FORCE
+	+@$(STAMP) $@ $(TOP_RTL) $(TOP_FUNC_SDC) tools/top_synth.tcl $(TOP_SYNTH_TILE_LIB) --text "$(TOOL_VERSIONS)"
 
 $(TOP_OUT)/synth.v: $(TOP_OUT)/synth.stamp
 	mkdir -p $(TOP_OUT)
-	TOP_RTL="$(TOP_RTL)" TOP_SDC=$(TOP_FUNC_SDC) TILE_LIB=$(TILE_VIEWS)/cpr_tile_ss.lib \
+	TOP_RTL="$(TOP_RTL)" TOP_SDC=$(TOP_FUNC_SDC) TILE_LIB=$(TOP_SYNTH_TILE_LIB) \
 	$(SYNTH_RUN) tools/top_synth.tcl > $(TOP_OUT)/synth.log 2>&1 || (tail -40 $(TOP_OUT)/synth.log; exit 1)
 
 # LAYOUT STAGES
@@ -78,14 +86,15 @@ $(TOP_OUT)/$(1).odb: $(TOP_OUT)/$(1).stamp
 	$$(call top_stage,flow/top/$(1).tcl,$(1))
 endef
 
-$(eval $(call top_placed_stage,1_floorplan,$(TOP_OUT)/synth.v,scripts/floorplan_top.py))
+$(eval $(call top_placed_stage,1_floorplan,$(TOP_OUT)/synth.v,scripts/floorplan_top.py flow/top/port_rows.tcl))
 $(eval $(call top_placed_stage,2_pins,$(TOP_OUT)/1_floorplan.odb,scripts/pins_top.py))
-$(eval $(call top_placed_stage,3_pdn,$(TOP_OUT)/2_pins.odb))
-$(eval $(call top_placed_stage,4_gplace,$(TOP_OUT)/3_pdn.odb))
-$(eval $(call top_placed_stage,5_scan,$(TOP_OUT)/4_gplace.odb))
+$(eval $(call top_placed_stage,3_pdn,$(TOP_OUT)/2_pins.odb,flow/top/port_rows.tcl))
+$(eval $(call top_placed_stage,4_gplace,$(TOP_OUT)/3_pdn.odb $(TOP_GPLACE_START)))
+$(eval $(call top_placed_stage,5_scan,$(TOP_OUT)/4_gplace.odb,flow/top/scan_order.txt))
 # Stages 6, 8 and 9 also time the tile pins at the tile's budgets, read from its constraints.
 TOP_BUDGETS := flow/top/tile_budgets.tcl constraints/cpr_tile.func.sdc
-$(eval $(call top_placed_stage,6_place,$(TOP_OUT)/5_scan.odb,$(TOP_BUDGETS),$$(TILE_INSERTION_PS)))
+$(eval $(call top_placed_stage,5_ports,$(TOP_OUT)/5_scan.odb,flow/top/port_rows.tcl scripts/port_buffer_places.py $(TOP_OUT)/floorplan.tcl))
+$(eval $(call top_placed_stage,6_place,$(TOP_OUT)/5_ports.odb,$(TOP_BUDGETS) flow/spares.tcl $(TOP_OUT)/floorplan.tcl,$$(TILE_INSERTION_PS)))
 
 $(TOP_OUT)/7_report.txt: $(TOP_OUT)/6_place.odb flow/top/7_report.tcl scripts/check_channels.py scripts/check_aspect.py $(TOP_COMMON)
 	$(call top_stage,flow/top/7_report.tcl,7_report)
@@ -205,5 +214,16 @@ TILE_SIGNOFF ?= $(TILE_DIR)/so_full
 
 top-ir-sum:
 	python3 scripts/ir_sum.py --top $(TOP_SIGNOFF) --tile $(TILE_SIGNOFF) --volts 0.7 --limit 3
+
+# PORT REACH OF THE ROUTED TOP
+# Distance from each port's pin to its first cell, or to its driver for an output. The
+# table is kept whatever the verdict; the target fails with the script.
+PORT_REACH_LEFS := $(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(TILE_VIEWS)/cpr_tile.lef
+
+.PHONY: port-reach
+port-reach: $(TOP_OUT)/final.def $(TILE_VIEWS)/cpr_tile.lef scripts/port_reach.py
+	python3 scripts/port_reach.py --def $(TOP_OUT)/final.def --lef $(PORT_REACH_LEFS) > $(TOP_OUT)/port_reach.txt; \
+	status=$$?; cat $(TOP_OUT)/port_reach.txt; exit $$status
 
 FORCE:

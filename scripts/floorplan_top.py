@@ -127,13 +127,25 @@ def plan(n_tiles, tile_width, tile_height, spine, channel, margin, node_strip=8.
     regions = {name: [round(value, 3) for value in box] for name, box in regions.items()}
 
     # ROW AREAS
-    # The channels and side margins stay plain: rows only in the spine, and in the south
-    # margin west of it, where the clock trunk runs from the corner pin to the spine's foot.
+    # The channels stay plain. Rows stand in the spine, where the logic is; in the south
+    # margin west of it, where the clock trunk runs from the corner pin to the spine's foot;
+    # and in the west and east margins beside the symbol pins (port_margins), where each
+    # symbol port's buffer stands at its pin, so that the pin's net is short and the block's
+    # timing model holds on those ports. The symbol pins sit at the middle channel's ends,
+    # so each port margin spans the channel and port_margin_reach beyond it on either side.
     trunk = [0, 0, round(spine_x0, 3), row_y[0]]
     row_areas = [[spine_x0, 0, spine_x1, height], trunk]
     row_areas = [[round(value, 3) for value in box] for box in row_areas]
 
     middle_channel = [row_y[1] + tile_height, row_y[2]]
+    port_margin_reach = 4.0
+    margin_y0 = middle_channel[0] - port_margin_reach
+    margin_y1 = middle_channel[1] + port_margin_reach
+    west_edge = min(west_x)
+    east_edge = max(east_x) + tile_width
+    port_margins = {"west": [0, margin_y0, west_edge, margin_y1],
+                    "east": [east_edge, margin_y0, width, margin_y1]}
+    port_margins = {side: [round(value, 3) for value in box] for side, box in port_margins.items()}
     aspect = max(width, height) / min(width, height)
     return {
         "n_tiles": n_tiles, "tile": [tile_width, tile_height], "die": [0, 0, width, height],
@@ -141,6 +153,7 @@ def plan(n_tiles, tile_width, tile_height, spine, channel, margin, node_strip=8.
         "margin": margin, "channel_limit": channel, "columns": [west, east],
         "row_y": row_y, "middle_channel": [round(v, 3) for v in middle_channel],
         "tiles": tiles, "channels": channels, "regions": regions, "row_areas": row_areas, "trunk": trunk,
+        "port_margins": port_margins,
         "aspect_ratio": round(aspect, 4),
     }
 
@@ -156,6 +169,9 @@ def write_tcl(data, path):
     for name, box in data["regions"].items():
         lines.append("dict set floorplan_regions %s {%s}" % (name, " ".join(str(v) for v in box)))
     lines.append("set floorplan_trunk {%s}" % " ".join(str(v) for v in data["trunk"]))
+    lines.append("set floorplan_port_margins {}")
+    for side, box in data["port_margins"].items():
+        lines.append("dict set floorplan_port_margins %s {%s}" % (side, " ".join(str(v) for v in box)))
     lines.append("set floorplan_row_areas {}")
     for box in data["row_areas"]:
         lines.append("lappend floorplan_row_areas {%s}" % " ".join(str(v) for v in box))

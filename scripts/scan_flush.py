@@ -50,6 +50,8 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAPx\d+)_ASAP7_75t_(R|L|SL)
 
 # Flops that may stay off the chains, by instance name, with the reason
 UNSCANNED_REASONS = [
+    (re.compile(r"(^|\.)spare_\d+_dffhqnx1_\d+$"),
+     "spare flop for a metal-only change: D and clock tied low, output open; it holds no state of the design"),
     (re.compile(r"(^|\.)u_sync_\w+\.first_stage"),
      "synchroniser first stage (cpr_sync2): a scan mux would put logic in front of it"),
     (re.compile(r"(^|\.)u_sync_\w+\.second_stage"),

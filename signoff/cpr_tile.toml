@@ -1,10 +1,26 @@
 include = ["signoff/cpr_tile.limits.toml", "signoff/cpr_tile.function.toml"]
 design = "designs/cpr_tile.json"
 
+[vars]
+# Release 1.0's layouts, rebuilt from their commit by make base-1.0: the start of [frozen]
+base_build = "build/base-1.0/src/build"
+
 [files]
 synth = "build/tile/synth.v"
 def = "build/tile/final.def"
 gds = "build/tile/final.gds"
+
+# RELEASE 1.1 AGAINST RELEASE 1.0
+# A base-layer revision: ports, pins, their order on each edge and the outline stay as in
+# 1.0, and the logic changes only by buffers, sizes, inverter pairs, cloned gates and swaps
+# of like pins. The tile's flow is 1.0's through placement; the spare cells come after it,
+# and the later repairs rebuild no gate cone. The spare cells are the one stated exception:
+# 180 cells, named spare_*, tied at their inputs and open at their outputs.
+[frozen]
+start = "$base_build/tile/final.def"
+keep = ["ports", "logic", "pins", "pin_order", "outline"]
+except = ["spare_*"]
+reason = "the 180 spare cells of release 1.1, tied at their inputs and open at their outputs, added for later metal-only changes"
 
 # MODES
 [[mode]]

@@ -12,11 +12,26 @@ top_build = "build/top"
 tile_build = "build/tile"
 # The tile's whole sign-off run, which make signoff writes before the top's
 tile_signoff = "build/signoff/cpr_tile"
+# Release 1.0's layouts, rebuilt from their commit by make base-1.0: the start of [frozen]
+base_build = "build/base-1.0/src/build"
 
 [files]
 synth = "$top_build/synth.v"
 def = "$top_build/final.def"
 gds = "$top_build/final.gds"
+
+# RELEASE 1.1 AGAINST RELEASE 1.0
+# A base-layer revision: ports, pins, their order on each edge and the outline stay as in
+# 1.0. The logic item is left out here. The top is laid out again from 1.0's synthesized
+# netlist, and the repairs rebuild gate cones (remap cells: 860 in 1.0) differently in each
+# layout, so the two netlists differ by more than buffers and sizes although sign-off's
+# equiv check proves each equal to the same synthesized netlist. make frozen-compare
+# (scripts/frozen_compare.py) stands in: the same ports, the same registers by name and kind
+# (sizes aside), and every scan chain in 1.0's order; the 356 spare cells, named spare_*,
+# are the one stated exception. The tile's own [frozen] check keeps the logic item.
+[frozen]
+start = "$base_build/top/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 # MODES
 [[mode]]

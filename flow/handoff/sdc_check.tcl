@@ -8,21 +8,12 @@ set summary_file $::env(HANDOFF_SUMMARY)
 set corner_name [string tolower $corner]
 
 # LIBERTY
-# In scan shift the clock gates' test enable is held at 1. The timer then takes the
-# condition on the kit gate's falling clock arc as constant and passes no clock through
-# the gate, so that mode reads sequential cells from a copy without that condition.
-set lib_dir $::env(ASAP7_PLATFORM)/lib/NLDM
-set seq_dir $lib_dir
-if {[info exists ::env(HANDOFF_GATE_LIBERTY)] && $::env(HANDOFF_GATE_LIBERTY) ne ""} {
-    set seq_dir $::env(HANDOFF_GATE_LIBERTY)
+# Scan shift reads the kit's sequential cells from copies without the clock gates' arc
+# condition.
+if {[info exists ::env(HANDOFF_GATE_LIBERTY)]} {
+    set sequential_dir $::env(HANDOFF_GATE_LIBERTY)
 }
-foreach vt {LVT SLVT} {
-    read_liberty $seq_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-}
+source flow/kit_liberty.tcl
 if {$level eq "cpr_top"} {
     read_liberty $handoff/cpr_tile_$corner_name.lib
 }

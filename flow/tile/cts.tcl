@@ -6,6 +6,34 @@ read_db $build/place.odb
 tile_settings
 read_sdc $build/flow.sdc
 
+# SPARE CELLS
+# Twelve clusters (flow/spares.tcl), 180 cells, about 1.2 % of the tile's cells, on a 4 by 3
+# grid over the core, so that every cell of the tile has spares within about 11 um. They come
+# after the placement stage, which is then release 1.0's own, and are legalised among the
+# placed cells before the tree is built.
+source flow/spares.tcl
+set spare_columns 4
+set spare_rows 3
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set spare_points {}
+for {set row 0} {$row < $spare_rows} {incr row} {
+    for {set column 0} {$column < $spare_columns} {incr column} {
+        lappend spare_points [list \
+            [expr {([$core xMin] + ($column + 0.5) * [$core dx] / $spare_columns) / double($dbu)}] \
+            [expr {([$core yMin] + ($row + 0.5) * [$core dy] / $spare_rows) / double($dbu)}]]
+    }
+}
+insert_spares $spare_points
+detailed_placement
+
+# LOGIC KEPT
+# Release 1.1 changes the tile's logic only by buffers and sizes (a base-layer revision):
+# the repairs from here on rebuild no cones of logic. Release 1.0 rebuilt none after the
+# placement stage either.
+set_opt_config -keep_logic 1
+
 # CLOCK TREE
 # BUFx12 drives the tree from the pin at the middle of the spine edge; smaller buffers
 # drive the leaf clusters. The skew bound keeps the tree from spending skew on timing.

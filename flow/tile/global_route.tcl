@@ -23,6 +23,9 @@ if {$antenna_violations > 0} {
 }
 
 # TIMING REPAIR ON ROUTES
+# No cone of logic is rebuilt, as after the tree (release 1.1 changes logic only by buffers
+# and sizes).
+set_opt_config -keep_logic 1
 # The same 10 ps hold margin as after the tree, for flat timing of the whole block.
 set hold_margin 10
 estimate_parasitics -global_routing

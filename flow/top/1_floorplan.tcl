@@ -110,6 +110,15 @@ tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L \
     -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $row_halo -halo_width_y $row_halo \
     -row_min_width $shortest_row
 
+# PORT MARGIN ROWS
+# Rows in the west and east margins beside the symbol pins (flow/top/port_rows.tcl), for
+# the port buffers that stand at those pins. Here they are made without taps, only so that
+# the power grid stage lays their rails; that stage then takes them away, so that global
+# placement and the scan chains are those of release 1.0, and the port stage makes them
+# again, with their taps, after the scan chains are stitched.
+source flow/top/port_rows.tcl
+make_port_rows $floorplan_port_margins $row_halo 0
+
 # CLOCK TRUNK MARGIN
 # Global placement leaves the trunk's rows free; the tree and later repairs may use them.
 lassign $floorplan_trunk x0 y0 x1 y1
@@ -203,6 +212,9 @@ proc fit_to_rows {block box spine_x0 dbu} {
     set right {}
     foreach row [$block getRows] {
         set row_box [$row getBBox]
+        if {[string match PORT_ROW_* [$row getName]]} {
+            continue
+        }
         if {[$row_box yMin] >= round($y0 * $dbu) && [$row_box yMax] <= round($y1 * $dbu)
                 && [$row_box xMax] > round($spine_x0 * $dbu)} {
             lappend left [expr {[$row_box xMin] / double($dbu)}]

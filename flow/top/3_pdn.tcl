@@ -209,4 +209,10 @@ if {$bare_rails > 0} {
     error "$bare_rails row rails are not joined to M2 along their whole length"
 }
 
+# PORT MARGIN ROWS
+# Their rails stay; the rows go until the port stage makes them again with their taps, so
+# that global placement sees the rows of release 1.0 (flow/top/port_rows.tcl).
+source flow/top/port_rows.tcl
+puts "port margin rows: [remove_port_rows] taken away after their rails were laid"
+
 write_db $out/3_pdn.odb

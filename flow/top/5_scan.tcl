@@ -26,26 +26,55 @@ foreach clock {clk pclk} {
     }
 }
 
-# Each clock's flops are cut into columns across the spine, one per chain. A chain runs
-# north up the west half of its column and back south down the east half, so that it
-# starts and ends near its ports on the south edge.
-proc order_column {flops} {
-    set by_x [lsort -integer -index 0 $flops]
-    set half [expr {[llength $by_x] / 2}]
-    set north [lsort -integer -index 1 [lrange $by_x 0 [expr {$half - 1}]]]
-    set south [lsort -integer -decreasing -index 1 [lrange $by_x $half end]]
-    return [concat $north $south]
-}
-
-set chains {}
-foreach clock {clk pclk} {
-    set columns [llength [lsearch -all $chain_clocks $clock]]
-    set flops [lsort -integer -index 0 [dict get $flops_of_clock $clock]]
-    set per_column [expr {int(ceil([llength $flops] / double($columns)))}]
-    for {set column 0} {$column < $columns} {incr column} {
-        set part [lrange $flops [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]
-        lappend chains [list $clock [order_column $part]]
+# The chains keep release 1.0's order (flow/top/scan_order.txt, traced from 1.0's routed top
+# by scripts/scan_order.tcl), so that 1.0's test patterns still apply and the logic is that
+# of 1.0. Release 1.0 cut each clock's flops into columns across the spine, one per chain,
+# each running north up the west half of its column and back south down the east half,
+# from its global placement. Each chain must hold exactly the flops of its clock that the
+# order lists: a flop missing from the order, or listed but not found, stops the stage.
+set order_file flow/top/scan_order.txt
+set order [dict create]
+set handle [open $order_file]
+while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+        continue
     }
+    lassign [split $line " "] chain position name
+    dict lappend order $chain $name
+}
+close $handle
+set listed [dict create]
+set chains {}
+for {set chain $first_chain} {$chain < $chain_count} {incr chain} {
+    if {![dict exists $order $chain]} {
+        error "scan order: $order_file lists no flop of chain $chain"
+    }
+    set clock [lindex $chain_clocks [expr {$chain - $first_chain}]]
+    set flops {}
+    foreach name [dict get $order $chain] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "scan order: $name of chain $chain is not in the design"
+        }
+        dict set listed $name $clock
+        lappend flops [list 0 0 $inst]
+    }
+    lappend chains [list $clock $flops]
+}
+foreach clock {clk pclk} {
+    foreach flop [dict get $flops_of_clock $clock] {
+        set name [[lindex $flop 2] getName]
+        if {![dict exists $listed $name]} {
+            error "scan order: flop $name of $clock is on no chain of $order_file"
+        }
+        if {[dict get $listed $name] ne $clock} {
+            error "scan order: flop $name is on a $clock chain of $order_file, but clocked by $clock"
+        }
+        dict unset listed $name
+    }
+}
+if {[dict size $listed] > 0} {
+    error "scan order: [dict size $listed] listed flops are not scan flops of their chain's clock"
 }
 
 # PORT BUFFERS
@@ -83,6 +112,8 @@ foreach entry $chains {
     [$in_buffer findITerm A] connect $in_net
     set link [odb::dbNet_create $block "scan_chain_${chain}_head"]
     [$in_buffer findITerm Y] connect $link
+    # Held as the port's first stage, as the other port buffers are (global-placement stage)
+    $in_buffer setDoNotTouch 1
 
     # each flop's SI from the one before
     foreach flop $flops {
@@ -114,6 +145,27 @@ foreach entry $chains {
     set out_buffer [port_buffer $block $db "scan_output_buffer_$chain" $x $y]
     [$out_buffer findITerm A] connect $link
     [$out_buffer findITerm Y] connect $out_net
+    $out_buffer setDoNotTouch 1
+
+    # Length of the chain's links, from flop centre to flop centre, as a check on the order
+    # against this placement: release 1.0's chains measured 3.6 um a link on average.
+    set link_length 0.0
+    set longest_link 0.0
+    set previous ""
+    foreach flop $flops {
+        set box [[lindex $flop 2] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+        if {$previous ne ""} {
+            lassign $previous px py
+            set length [expr {abs($x - $px) + abs($y - $py)}]
+            set link_length [expr {$link_length + $length}]
+            set longest_link [expr {max($longest_link, $length)}]
+        }
+        set previous [list $x $y]
+    }
+    puts [format "scan chain %d: links %.0f um in all, %.2f um on average, longest %.1f um" $chain \
+        $link_length [expr {$link_length / max(1, [llength $flops] - 1)}] $longest_link]
 
     set first_flop [[lindex $flops 0 2] getName]
     set last_flop [[lindex $flops end 2] getName]

@@ -1,5 +1,5 @@
 source flow/top/libraries.tcl
-read_db $out/5_scan.odb
+read_db $out/5_ports.odb
 read_sdc constraints/cpr_top.func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -26,6 +26,36 @@ estimate_parasitics -placement
 repair_design -case_ports
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+
+# SPARE CELLS
+# Twenty-four clusters (flow/spares.tcl), about 1.2 % of the top's cells: twenty over the
+# spine's rows, two columns of ten from south to north, where the top's logic sits, and two
+# in each port margin beside the symbol pins, for a change at a port. The margin clusters
+# have no flop: a port's path holds no register between its pin and the spine, and a flop
+# there would need a clock branch 150 um from the spine's tree. They come after
+# the tie cells are split, since each cluster keeps one tie cell for all its inputs, and
+# before the detailed placement that legalises them.
+source flow/spares.tcl
+source $out/floorplan.tcl
+set block [ord::get_db_block]
+set spare_points {}
+lassign $floorplan_spine x0 y0 x1 y1
+set spine_spare_rows 10
+foreach share {0.3 0.7} {
+    for {set row 0} {$row < $spine_spare_rows} {incr row} {
+        lappend spare_points [list [expr {$x0 + $share * ($x1 - $x0)}] \
+            [expr {$y0 + ($row + 0.5) * ($y1 - $y0) / $spine_spare_rows}]]
+    }
+}
+insert_spares $spare_points
+set margin_points {}
+dict for {side box} $floorplan_port_margins {
+    lassign $box x0 y0 x1 y1
+    foreach share {0.2 0.8} {
+        lappend margin_points [list [expr {($x0 + $x1) / 2}] [expr {$y0 + $share * ($y1 - $y0)}]]
+    }
+}
+insert_spares $margin_points 0
 detailed_placement
 
 # SETUP REPAIR AT SS

@@ -14,7 +14,7 @@
 # clock arrives later routed than estimated), and a port path has hundreds of ps of setup
 # to spare (input delay 376 ps).
 set hold_uncertainty 8
-set extra_hold_margin [dict create input 35 tile 15]
+set extra_hold_margin [dict create input 0 tile 15]
 set hold_groups [dict create \
     input [get_ports s_axis_*] \
     tile [get_pins -of_objects [get_cells -filter "ref_name == cpr_tile"] -filter "direction == output"]]
