@@ -634,6 +634,32 @@ centred on the middle channel; APB on the north edge above the spine; ``clk``
 at the south-west corner with ``rst_n`` beside it; ``scan_en``,
 ``test_mode``, ``scan_in*`` and ``scan_out*`` on the south edge.
 
+Port buffers (release 1.1). Every input but the two clock roots drives one
+buffer (``BUFx4_ASAP7_75t_L``, the driver that the constraints assume
+outside) that stands at its pin, fixed and dont_touch, with the net between
+them dont_touch too. The ``s_axis_*`` buffers stand in rows of the west
+margin beside the middle channel (x 0 to 8.4 um, y 149.2 to 169.2 um, 73
+rows with a tap at either end); the APB, test and reset inputs' buffers in
+the spine's and the trunk's rows at the north and south edges. The
+project's port check (``make port-reach``) holds each input's cell within
+20 um of its pin with a fanout of one at the pin, each clock root's first
+stage within 20 um, and each output's driver within 175 um. The outputs
+keep their drivers in the spine: their timing models, transitions and
+budgets hold there, and rows in the east margin would widen the rows'
+extent beyond release 1.0's. In release 1.0 the inputs' buffers stood at the
+spine's edge, up to 155 um from the west pins, and the top's timing model,
+which lumps the net at a pin onto the parent's driver, was up to 18.8 ps
+optimistic in hold on those inputs (run handoff-4).
+
+Placement start (release 1.1). The top is laid out again from release 1.0's
+synthesized netlist (its synthesis reads the 1.0 tile's timing view, so the
+gates come out as in 1.0) and starts from 1.0's global placement: the global
+placement stage makes its netlist and its cells' places those of 1.0's globally
+placed top, rebuilt from 1.0's commit (``make base-1.0``), the 2,584 buffers and
+1,469 sizes of 1.0's timing-driven placement included. The tile's flow is
+1.0's own through its placement stage. Both levels are then legalised, repaired,
+clocked and routed again with the spare cells and the port buffers in place.
+
 Clocking
 --------
 
@@ -717,6 +743,62 @@ mixes clocks or exceeds 2,000 flops, and none ends on a synchroniser's first
 stage. The kit has no scan flop with an asynchronous reset, so the reset
 synchronisers' flops stay off the chains and are listed, and ``test_mode``
 bypasses them. Clock gates take ``scan_en`` on their test enable.
+
+Release 1.1 keeps release 1.0's chains: the tile's flow is 1.0's through
+placement, so its chains are stitched as in 1.0, and the top's four chains
+follow the order traced from 1.0's routed top (``flow/top/scan_order.txt``,
+``scripts/scan_order.tcl``), on 1.0's global placement. Test patterns of 1.0
+therefore still apply. The spare flops (below) are on no chain.
+
+Spare cells
+-----------
+
+Release 1.1 adds spare cells to both levels for later metal-only changes.
+They come in clusters of one mix, each with its own tie cell
+(``flow/spares.tcl``):
+
+=======================  =======  =========  ==========================================================
+cell                     count    um2 each   reason
+=======================  =======  =========  ==========================================================
+``INVx2``                2        0.058      inversions, and the select of a multiplexer
+``BUFx2``, ``BUFx4``     1 each   0.073,     a repeater or a hold delay on a changed path
+                                  0.102
+``NAND2x1``              1        0.087      control and status decode
+``NOR2x1``               2        0.087      the most used gate of the tile's logic (2,016 of 15,114)
+``AND2x2``, ``OR2x2``    1 each   0.087      enables and status flags
+``XOR2x1``, ``XNOR2x1``  1 each   0.175      the slip detector's and status compares
+``AO21x1``               1        0.087      a gated term of control logic
+``AO22x1``               1        0.131      a 2:1 multiplexer with an inverter (the kit has no mux cell)
+``DFFHQNx1``             1        0.292      a state bit or a pipeline stage
+``TIELOx1``              1        0.044      ties every spare input of the cluster low
+=======================  =======  =========  ==========================================================
+
+A cluster holds 15 cells and 1.633 um2 (14 cells and 1.341 um2 without the
+flop).
+
+==========  ========  =====  =======  =============================================
+level       clusters  cells  um2      where
+==========  ========  =====  =======  =============================================
+cpr_tile    12        180    19.6     a 4 by 3 grid over the core, added after the
+                                      placement stage (1.2 % of the tile's cells;
+                                      0.5 % of its core, beside its 58 % start)
+cpr_top     22        328    35.3     20 over the spine's rows, two columns of ten;
+                                      2 without a flop in the west port margin
+                                      (1.1 % of the top's cells)
+==========  ========  =====  =======  =============================================
+
+The gates and tie cells are dont_touch, and so is each cluster's tie net: no
+repair sizes, removes or buffers them. The flops are left free, since the tree
+builder stops on a dont_touch flop. Every spare input is tied low, the flop's
+D and clock pin too, and every output is open. A metal-only change that uses
+a spare flop moves its clock pin from the tie net to the nearest leaf net of
+the clock branch that its function needs (a clock gate's output, or a leaf
+buffer of the ungated branch); one more flop pin on a leaf moves that leaf's
+arrival by well under a picosecond. The flops are not on the tree now,
+because twelve flops on the tile's root clock net made the tree builder add a
+level there, and every register of the tile then saw its clock 15 ps later
+(a trial build of 1.1). Where the cells stand is listed in "Hand-off views",
+section "Spare cells".
 
 Size
 ----

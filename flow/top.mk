@@ -217,13 +217,23 @@ top-ir-sum:
 
 # PORT REACH OF THE ROUTED TOP
 # Distance from each port's pin to its first cell, or to its driver for an output. The
-# table is kept whatever the verdict; the target fails with the script.
+# table is kept whatever the verdict; the target fails with the script. Limits: every data
+# input drives one cell within 20 um of its pin, and so does each clock root (the tree's
+# first stage). Outputs keep their drivers in the spine's rows, whose east edge stands
+# 163.4 um from the east pins across the margin and two tile columns: the outputs' models,
+# transitions and budgets hold there (run handoff-4), and 175 um catches a driver that
+# strays beyond the spine.
+PORT_REACH_INPUT_UM = 20
+PORT_REACH_CLOCK_UM = 20
+PORT_REACH_OUTPUT_UM = 175
 PORT_REACH_LEFS := $(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(TILE_VIEWS)/cpr_tile.lef
 
 .PHONY: port-reach
 port-reach: $(TOP_OUT)/final.def $(TILE_VIEWS)/cpr_tile.lef scripts/port_reach.py
-	python3 scripts/port_reach.py --def $(TOP_OUT)/final.def --lef $(PORT_REACH_LEFS) > $(TOP_OUT)/port_reach.txt; \
+	python3 scripts/port_reach.py --def $(TOP_OUT)/final.def --lef $(PORT_REACH_LEFS) \
+	    --input-limit $(PORT_REACH_INPUT_UM) --clock-limit $(PORT_REACH_CLOCK_UM) \
+	    --output-limit $(PORT_REACH_OUTPUT_UM) > $(TOP_OUT)/port_reach.txt; \
 	status=$$?; cat $(TOP_OUT)/port_reach.txt; exit $$status
 
 FORCE:

@@ -129,10 +129,13 @@ def plan(n_tiles, tile_width, tile_height, spine, channel, margin, node_strip=8.
     # ROW AREAS
     # The channels stay plain. Rows stand in the spine, where the logic is; in the south
     # margin west of it, where the clock trunk runs from the corner pin to the spine's foot;
-    # and in the west and east margins beside the symbol pins (port_margins), where each
-    # symbol port's buffer stands at its pin, so that the pin's net is short and the block's
-    # timing model holds on those ports. The symbol pins sit at the middle channel's ends,
-    # so each port margin spans the channel and port_margin_reach beyond it on either side.
+    # and in the west margin beside the symbol input pins (port_margins), where each input's
+    # buffer stands at its pin, so that the pin's net is short and the block's timing model
+    # holds on those ports. The pins sit at the middle channel's west end, so the port margin
+    # spans the channel and port_margin_reach beyond it on either side. The east margin has
+    # no rows: the outputs' models agreed with flat timing with their drivers at the spine
+    # (within 1 ps, run handoff-4), and rows there would widen the rows' extent, which is the
+    # core that the layout's DEF gives, beyond release 1.0's.
     trunk = [0, 0, round(spine_x0, 3), row_y[0]]
     row_areas = [[spine_x0, 0, spine_x1, height], trunk]
     row_areas = [[round(value, 3) for value in box] for box in row_areas]
@@ -142,9 +145,7 @@ def plan(n_tiles, tile_width, tile_height, spine, channel, margin, node_strip=8.
     margin_y0 = middle_channel[0] - port_margin_reach
     margin_y1 = middle_channel[1] + port_margin_reach
     west_edge = min(west_x)
-    east_edge = max(east_x) + tile_width
-    port_margins = {"west": [0, margin_y0, west_edge, margin_y1],
-                    "east": [east_edge, margin_y0, width, margin_y1]}
+    port_margins = {"west": [0, margin_y0, west_edge, margin_y1]}
     port_margins = {side: [round(value, 3) for value in box] for side, box in port_margins.items()}
     aspect = max(width, height) / min(width, height)
     return {

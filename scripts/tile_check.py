@@ -98,8 +98,12 @@ def check_layers(setup, report):
 
 def check_scan(design, chains_file, report):
     cells = design["cells"]
-    unscanned = [n for n, c in cells.items() if re.match(r"^(DFF|DHL|DLL)", c["master"])]
-    report("every flop has scan", not unscanned, f"{len(unscanned)} without, {unscanned[:5]}")
+    plain = [n for n, c in cells.items() if re.match(r"^(DFF|DHL|DLL)", c["master"])]
+    # Spare flops (flow/spares.tcl) hold no state of the design and stay off the chains.
+    spares = [n for n in plain if re.match(r"^spare_\d+_dffhqnx1_\d+$", n)]
+    unscanned = [n for n in plain if n not in spares]
+    report("every flop has scan, spare flops aside", not unscanned,
+           f"{len(unscanned)} without, {unscanned[:5]}; {len(spares)} spare flops")
 
     # loads of each net, and the net on each instance pin
     loads = {}

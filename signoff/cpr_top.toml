@@ -27,7 +27,7 @@ gds = "$top_build/final.gds"
 # layout, so the two netlists differ by more than buffers and sizes although sign-off's
 # equiv check proves each equal to the same synthesized netlist. make frozen-compare
 # (scripts/frozen_compare.py) stands in: the same ports, the same registers by name and kind
-# (sizes aside), and every scan chain in 1.0's order; the 356 spare cells, named spare_*,
+# (sizes aside), and every scan chain in 1.0's order; the 328 spare cells, named spare_*,
 # are the one stated exception. The tile's own [frozen] check keeps the logic item.
 [frozen]
 start = "$base_build/top/final.def"

@@ -12,18 +12,21 @@ source flow/top/port_rows.tcl
 set row_halo 2.0
 make_port_rows $floorplan_port_margins $row_halo 1
 
-# PORT BUFFERS AT THE PINS
+# INPUT BUFFERS AT THE PINS
 # Every switching input and output has a buffer of its own, as strong as the driver that
 # the constraints assume outside: buffer_ports gave them in the global-placement stage, and
 # the scan stage gave the top's own chains theirs. Global placement put them where release
 # 1.0 had them, at the spine's edge, up to 155 um from the west pins, and the block's timing
-# model, which lumps the net at a pin onto the parent's driver, was up to 18.8 ps optimistic
-# in hold there. Each now stands at its pin, fixed and dont_touch, so that the net at the pin
-# is short; the repairs of the placement stage buffer the nets behind it. The symbol pins'
-# buffers take the port margin rows; the others the spine's and the trunk's rows at the
-# south and north edges. clk and pclk are not buffered: each is the root of its tree, whose
-# first stage the tree builder places. port_buffer_reach is the farthest a buffer's centre
-# may stand from its pin; the placing script fails past it.
+# model, which lumps the net at an input pin onto the parent's driver, was up to 18.8 ps
+# optimistic in hold there. Each input's buffer now stands at its pin, fixed and dont_touch,
+# with the net between them dont_touch too, so that the net at the pin stays short; the
+# repairs of the placement stage buffer the nets behind it. The symbol inputs' buffers take
+# the port margin rows; the others the spine's and the trunk's rows at the south and north
+# edges. clk and pclk are not buffered: each is the root of its tree, whose first stage the
+# tree builder places. port_buffer_reach is the farthest a buffer's centre may stand from
+# its pin; the placing script fails past it. Output buffers stay where placement puts them:
+# the outputs' models agreed with flat timing with the drivers at the spine (within 1 ps,
+# run handoff-4), and their transitions and budgets were met there.
 set port_buffer_reach 20.0
 # buffer_ports leaves out the inputs under case analysis in the functional constraints
 # (scan_en and test_mode), so every other input that does not yet drive one buffer alone
@@ -84,11 +87,11 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set iterms [$net getITerms]
-    if {[llength $iterms] != 1} {
+    if {[$bterm getIoType] ne "INPUT" || [llength $iterms] != 1} {
         continue
     }
     set inst [[lindex $iterms 0] getInst]
-    if {![string match BUFx4_ASAP7_75t_L [[$inst getMaster] getName]] || ![regexp $port_buffer_names [$inst getName]]} {
+    if {![string match BUF* [[$inst getMaster] getName]] || ![regexp $port_buffer_names [$inst getName]]} {
         continue
     }
     set pin_box [[lindex [$bterm getBPins] 0] getBBox]
@@ -107,11 +110,19 @@ proc place_port_buffer {name x y orient} {
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
-    # Held as the port's first stage: no repair may size it away or remove it.
+    # Held as the port's first stage: no repair may size it away or remove it, and the net
+    # between it and its pin takes no cell (a hold repair put buffers there, up to 21.6 um
+    # from the APB pins, before the nets were held).
     $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]] > 0} {
+            $net setDoNotTouch 1
+        }
+    }
 }
 source $out/port_buffers.tcl
-puts "port buffers: $port_buffers fixed at their pins"
+puts "input buffers: $port_buffers fixed at their pins"
 if {$port_buffers == 0} {
     error "no port buffer was found to place"
 }

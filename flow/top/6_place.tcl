@@ -28,9 +28,9 @@ repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 
 # SPARE CELLS
-# Twenty-four clusters (flow/spares.tcl), about 1.2 % of the top's cells: twenty over the
+# Twenty-two clusters (flow/spares.tcl), about 1.1 % of the top's cells: twenty over the
 # spine's rows, two columns of ten from south to north, where the top's logic sits, and two
-# in each port margin beside the symbol pins, for a change at a port. The margin clusters
+# in the port margin beside the symbol input pins, for a change at a port. The margin clusters
 # have no flop: a port's path holds no register between its pin and the spine, and a flop
 # there would need a clock branch 150 um from the spine's tree. They come after
 # the tie cells are split, since each cluster keeps one tie cell for all its inputs, and

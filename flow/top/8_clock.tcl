@@ -156,6 +156,36 @@ set tree_skew 30
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -max_skew $tree_skew -apply_ndr none
 
+# PCLK'S FIRST STAGE AT ITS PIN
+# The tree builder puts pclk's root buffer where its sinks pull it: 13.7 um from the pin in
+# one build, 73.2 um in the next, once the APB inputs' buffers held the rows at the pins.
+# The block's timing model lumps the net at a pin onto the parent's driver, so the root
+# buffer is moved beside the pin, legalised and held; every sink's arrival moves alike.
+# pclk_root_reach is the farthest the legalised buffer may stand from the pin.
+set pclk_root_reach 20.0
+set pclk_term [$block findBTerm pclk]
+set pclk_loads [[$pclk_term getNet] getITerms]
+if {[llength $pclk_loads] != 1} {
+    error "pclk drives [llength $pclk_loads] pins, not one root buffer"
+}
+set pclk_root [[lindex $pclk_loads 0] getInst]
+set pin_box [[lindex [$pclk_term getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set root_master [$pclk_root getMaster]
+$pclk_root setLocation [expr {$pin_x - [$root_master getWidth] / 2}] \
+    [expr {$pin_y - [$root_master getHeight] - round(1.0 * $dbu)}]
+$pclk_root setPlacementStatus PLACED
+detailed_placement
+$pclk_root setPlacementStatus FIRM
+set root_box [$pclk_root getBBox]
+set root_distance [expr {(abs(([$root_box xMin] + [$root_box xMax]) / 2 - $pin_x) \
+    + abs(([$root_box yMin] + [$root_box yMax]) / 2 - $pin_y)) / double($dbu)}]
+puts [format "pclk root: %s %.2f um from its pin" [$pclk_root getName] $root_distance]
+if {$root_distance > $pclk_root_reach} {
+    error "pclk root: [$pclk_root getName] stands $root_distance um from its pin"
+}
+
 # PORT BUDGETS AFTER THE TREE
 # The SDC read again counts the port delays from the mean arrival of the built tree.
 read_modes

@@ -2,19 +2,22 @@
 # Sourced by the global-route stage before its hold repair, after the modes are read; the
 # current mode is func and the margins are set again in shift.
 #
-# Input ports: the block's long input nets (s_axis_*, up to 27 fF) read about 13 ps less
-# hold routed than this stage's estimate: -1.1 ps at s_axis_tdata[41] into u_in.in_data[41]
-# after repair with a 12 ps margin (the flow of run signoff-2).
+# Input ports: in release 1.0 the block's long input nets (s_axis_*, up to 27 fF, from the
+# pin to a buffer at the spine) read about 13 ps less hold routed than this stage's
+# estimate, and the registers behind them had 35 ps more hold uncertainty. In release 1.1
+# each input's buffer stands at its pin and the long net behind it is driven and repaired
+# inside the block. Derived again on that layout: with no extra margin the routed top's
+# worst input paths read +2.2 and +5.6 ps at FF in the flow's report (s_axis_tdata[33] and
+# [34] into u_in.in_data), where this stage's repair had left every path at its margin or
+# more, so the routed input paths lose about 10 ps; 12 ps more on the input registers covers
+# that with 2 ps to spare.
 # Tile outputs: the top's repairs see the tile's real output times, which come later than
 # its budget lets them; the top's side of the res_sym hold budget read -3.3 ps (run
 # signoff-1) while the flat path met.
 # The registers that capture from an input port or a tile output get more hold uncertainty,
-# so that the repair pads their paths; hold uncertainty does not touch setup. The input
-# registers get more: with 15 ps the same path still read +2.9 ps routed (its register's
-# clock arrives later routed than estimated), and a port path has hundreds of ps of setup
-# to spare (input delay 376 ps).
+# so that the repair pads their paths; hold uncertainty does not touch setup.
 set hold_uncertainty 8
-set extra_hold_margin [dict create input 0 tile 15]
+set extra_hold_margin [dict create input 12 tile 15]
 set hold_groups [dict create \
     input [get_ports s_axis_*] \
     tile [get_pins -of_objects [get_cells -filter "ref_name == cpr_tile"] -filter "direction == output"]]
