@@ -9,7 +9,8 @@ database units. Writes a Tcl file of one line per buffer,
 
 with X on the row's site grid, for the stage to source. Each buffer takes the
 free run of sites nearest to its pin (Manhattan distance from the pin's centre
-to the buffer's centre) among the rows within --reach of the pin; buffers are
+to the buffer's centre) among the rows within --reach of the pin, at least
+--pin-clearance from every pin's shape; buffers are
 placed in order of their pins along the edge, so neighbours stay in pin order.
 Fails when a buffer finds no spot within the reach.
 """
@@ -53,6 +54,8 @@ def main():
     parser.add_argument("--tcl", required=True, help="Tcl file to write")
     parser.add_argument("--reach", type=float, default=25.0,
                         help="largest distance in um from a pin to its buffer's centre")
+    parser.add_argument("--pin-clearance", type=float, default=1.0,
+                        help="least gap in um between a buffer and any pin's shape")
     args = parser.parse_args()
 
     data = json.load(open(args.data))
@@ -62,6 +65,16 @@ def main():
     occupied = {row["name"]: [] for row in rows}
     for cell in data["fixed"]:
         x0, y0, x1, y1 = cell
+        for row in rows:
+            if row["y0"] < y1 and y0 < row["y1"] and row["x0"] < x1 and x0 < row["x1"]:
+                bisect.insort(occupied[row["name"]], [x0, x1])
+
+    # No buffer stands on or beside a pin's shape: a route that lay wholly inside the pin
+    # shape, from the pin to a buffer under it, read as open in sign-off's extraction.
+    clearance = int(round(args.pin_clearance * dbu))
+    for buffer in data["buffers"]:
+        x0, y0, x1, y1 = buffer["pin_box"]
+        x0, y0, x1, y1 = x0 - clearance, y0 - clearance, x1 + clearance, y1 + clearance
         for row in rows:
             if row["y0"] < y1 and y0 < row["y1"] and row["x0"] < x1 and x0 < row["x1"]:
                 bisect.insort(occupied[row["name"]], [x0, x1])
@@ -87,7 +100,7 @@ def main():
         cost, row, x = best
         bisect.insort(occupied[row["name"]], [x, x + width])
         worst = max(worst, cost)
-        lines.append(f"place_port_buffer {{{buffer['name']}}} {x} {row['y0']} {row['orient']}")
+        lines.append(f"place_port_buffer {{{buffer['name']}}} {int(x)} {row['y0']} {row['orient']}")
     with open(args.tcl, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"port_buffer_places: {len(data['buffers'])} buffers placed, farthest centre "

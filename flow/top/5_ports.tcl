@@ -95,9 +95,10 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-    puts -nonewline $port_data [format {%s{"name": "%s", "port": "%s", "width": %d, "pin_x": %.1f, "pin_y": %.1f}} \
+    puts -nonewline $port_data [format {%s{"name": "%s", "port": "%s", "width": %d, "pin_x": %.1f, "pin_y": %.1f, "pin_box": [%d, %d, %d, %d]}} \
         $separator [$inst getName] [$bterm getName] [[$inst getMaster] getWidth] \
-        [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]]
+        [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}] \
+        [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]
     set separator ",\n"
     incr port_buffers
 }
