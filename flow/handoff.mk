@@ -76,7 +76,26 @@ $(eval $(call handoff_copy,cpr_tile.v,$(HANDOFF_TILE)/final.v))
 $(eval $(call handoff_copy,cpr_tile.lef,$(HANDOFF_TILE_VIEWS)/cpr_tile.lef))
 $(HANDOFF)/cpr_tile.spef: $(HANDOFF)/work/cpr_tile_spef_match.txt
 	cp $(HANDOFF_TILE_SPEF) $@
-$(foreach c,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,cpr_tile_$(c).lib,$(HANDOFF_TILE_VIEWS)/cpr_tile_$(c).lib)))
+# TILE VIEWS
+# The tile's timing models, written from the extraction handed over (flow/handoff/tile_views.tcl),
+# one session for each corner, one at a time.
+$(HANDOFF)/work/cpr_tile.views.sdc: FORCE | $(HANDOFF)/work
+	python3 scripts/sdc_variant.py constraints/cpr_tile.func.sdc $@ --drop '^set_driving_cell '
+
+$(HANDOFF)/work/tile_views.stamp: $(HANDOFF)/work/cpr_tile_spef_match.txt $(HANDOFF)/work/cpr_tile.views.sdc FORCE
+	@$(STAMP) $@ flow/handoff/tile_views.tcl flow/tile/setup.tcl $(HANDOFF)/work/inputs.stamp \
+	    $(HANDOFF)/work/cpr_tile.views.sdc --text "$(TOOL_VERSIONS)"
+
+$(HANDOFF)/cpr_tile_%.lib: $(HANDOFF)/work/tile_views.stamp
+	TILE_CORNER=$$(echo $* | tr a-z A-Z) HANDOFF_OUT=$(HANDOFF) HANDOFF_SDC=$(HANDOFF)/work/cpr_tile.views.sdc \
+	    HANDOFF_SPEF=$(HANDOFF_TILE_SPEF) HANDOFF_TILE_DB=$(HANDOFF_TILE)/final.odb TILE_BUILD=$(HANDOFF_TILE) \
+	    ASAP7_PLATFORM=$(ASAP7_PLATFORM) THREADS=$(THREADS) \
+	    $(PNR_RUN) -threads $(THREADS) flow/handoff/tile_views.tcl \
+	    > $(HANDOFF)/work/tile_views_$*.log 2>&1 || (tail -30 $(HANDOFF)/work/tile_views_$*.log; exit 1)
+	test -s $@
+
+$(HANDOFF)/cpr_tile_tt.lib: | $(HANDOFF)/cpr_tile_ss.lib
+$(HANDOFF)/cpr_tile_ff.lib: | $(HANDOFF)/cpr_tile_tt.lib
 $(eval $(call handoff_copy,cpr_top.gds,$(TOP_FINAL)/final.gds))
 $(eval $(call handoff_copy,cpr_top.v,$(TOP_FINAL)/final.v))
 $(HANDOFF)/cpr_top.spef: $(HANDOFF)/work/cpr_top_spef_match.txt

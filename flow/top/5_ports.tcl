@@ -30,7 +30,8 @@ make_port_rows $floorplan_port_margins $row_halo 1
 set port_buffer_reach 20.0
 # buffer_ports leaves out the inputs under case analysis in the functional constraints
 # (scan_en and test_mode), so every other input that does not yet drive one buffer alone
-# gets one here, which takes all the port net's loads. Its name is input_ and the port's.
+# gets one here, which takes all the port net's loads. Its name is input_ and the port's, with
+# a bus bit's brackets left out.
 set clock_roots {clk pclk}
 # Names of the port buffers: buffer_ports's, this stage's and the scan stage's
 set port_buffer_names {^((input|output)(\d+|_.*)|scan_(input|output)_buffer_\d+)$}
@@ -45,15 +46,18 @@ foreach bterm [$block getBTerms] {
     if {[llength $iterms] == 1 && [regexp $port_buffer_names [[[lindex $iterms 0] getInst] getName]]} {
         continue
     }
-    set buffer [odb::dbInst_create $block $port_buffer_master "input_[$bterm getName]"]
-    set load_net [odb::dbNet_create $block "[$bterm getName]_buffered"]
+    # Plain names: a bus bit's brackets in an instance name did not match between the
+    # netlist and sign-off's extraction, which left those nets without parasitics.
+    set plain_name [string map {[ _ ] {}} [$bterm getName]]
+    set buffer [odb::dbInst_create $block $port_buffer_master "input_$plain_name"]
+    set load_net [odb::dbNet_create $block "${plain_name}_buffered"]
     foreach iterm $iterms {
         $iterm disconnect
         $iterm connect $load_net
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $load_net
-    puts "port buffer: input_[$bterm getName] for [llength $iterms] loads of [$bterm getName]"
+    puts "port buffer: input_$plain_name for [llength $iterms] loads of [$bterm getName]"
 }
 global_connect
 set port_data [open $out/port_buffers.json w]
