@@ -6,18 +6,19 @@
 # pin to a buffer at the spine) read about 13 ps less hold routed than this stage's
 # estimate, and the registers behind them had 35 ps more hold uncertainty. In release 1.1
 # each input's buffer stands at its pin and the long net behind it is driven and repaired
-# inside the block. Derived again on that layout: with no extra margin the routed top's
-# worst input paths read +2.2 and +5.6 ps at FF in the flow's report (s_axis_tdata[33] and
-# [34] into u_in.in_data), where this stage's repair had left every path at its margin or
-# more, so the routed input paths lose about 10 ps; 12 ps more on the input registers covers
-# that with 2 ps to spare.
+# inside the block. Derived again on that layout, in trial builds of 1.1 whose repair here
+# had left every path at its margin or more: with no extra margin the worst routed input
+# path read +2.2 ps at FF in the flow's report (s_axis_tdata[33] into u_in.in_data[33]), and
+# with 12 ps more it read +6.1 ps in one build and +1.4 ps in the next (s_axis_tdata[32]):
+# the routed input paths lose up to about 20 ps against this stage's estimate. 24 ps more on
+# the input registers covers that; these paths have about 500 ps of setup to spare.
 # Tile outputs: the top's repairs see the tile's real output times, which come later than
 # its budget lets them; the top's side of the res_sym hold budget read -3.3 ps (run
 # signoff-1) while the flat path met.
 # The registers that capture from an input port or a tile output get more hold uncertainty,
 # so that the repair pads their paths; hold uncertainty does not touch setup.
 set hold_uncertainty 8
-set extra_hold_margin [dict create input 12 tile 15]
+set extra_hold_margin [dict create input 24 tile 15]
 set hold_groups [dict create \
     input [get_ports s_axis_*] \
     tile [get_pins -of_objects [get_cells -filter "ref_name == cpr_tile"] -filter "direction == output"]]
