@@ -7,11 +7,21 @@ what the chip must provide around a copy: supplies, clocks, resets, test
 access, pins and placement. The views themselves are described in "Hand-off
 views", and the ports' behaviour in "Interface".
 
-Every figure below names its run: signoff-4, the release build (``make
-signoff`` from a clean clone with an empty ``build/``: SIGNOFF PASS at both
-levels and every project check passing), or handoff-4, the hand-off views of
-that build and their two checks ("Hand-off views"). The layouts of signoff-4
-are those of signoff-3, and every figure of the two runs is the same.
+This page describes release 1.1, a base-layer revision of release 1.0. The
+RTL, the ports, the pins, the outline and the tile's pin order are those of
+1.0. Every input but the two clock roots now drives one buffer at its pin,
+the top's ``pclk`` tree starts beside its pin, and both levels carry spare
+cells.
+
+Every figure below names its run: signoff-5, the release build of 1.1
+(``make signoff`` from a clean clone of commit 8314e22 with an empty
+``build/``), handoff-5, the hand-off views of that build and their two checks
+("Hand-off views"), or release-2, ``signoff run --release`` on its layouts.
+Where a figure moved, the figure of release 1.0 (signoff-4 or handoff-4)
+stands beside it. In signoff-5 the tile signed off and every project check
+passed. The top's sign-off passed 30 checks and failed its record check
+alone, whose recorded figures predated 1.1; the record was renewed on these
+layouts before release-2 ("What was not done").
 
 Supplies
 --------
@@ -44,21 +54,21 @@ and shares it out as 2 % in the top grid and 1 % inside each tile. The
 chip's own drop, from its supply to these bumps, is not part of the 3 %:
 it is the chip's to budget, and the bumps must stand at the corner voltage.
 
-=========================================  ==========  ==========  ======
-static drop                                VDD         VSS         limit
-=========================================  ==========  ==========  ======
-top grid, worst tile pin (signoff-4)       1.66 %      1.88 %      2 %
-tile's own (signoff-4)                     0.996 %     0.870 %     1 %
-sum at the worst tile pin (signoff-4)      2.66 %      2.75 %      3 %
-=========================================  ==========  ==========  ======
+=========================================  ==========  ==========  ======  ====================
+static drop                                VDD         VSS         limit   1.0 (signoff-4)
+=========================================  ==========  ==========  ======  ====================
+top grid, worst tile pin (signoff-5)       1.66 %      1.89 %      2 %     1.66 %, 1.88 %
+tile's own (signoff-5)                     0.950 %     0.895 %     1 %     0.996 %, 0.870 %
+sum at the worst tile pin (signoff-5)      2.61 %      2.78 %      3 %     2.66 %, 2.75 %
+=========================================  ==========  ==========  ======  ====================
 
-The block draws 220.27 mW at TT (signoff-4), about 315 mA a rail at 0.70 V.
-The sixteen tiles take 203.35 mW of it, 12.71 mW each. signoff-1 read
-219.95 mW on its earlier layout.
+The block draws 221.00 mW at TT (signoff-5; 220.27 mW in signoff-4), about
+316 mA a rail at 0.70 V. The sixteen tiles take 203.84 mW of it, 12.74 mW
+each.
 
 Both shares and the sum are met. The worst pins are at ``u_tile[3]`` for VDD
-and ``u_tile[13]`` for VSS (signoff-4). They lie next to a bump of their
-rail's outermost column, in the middle of a tile's M5 pins, where the
+and ``u_tile[13]`` for VSS (signoff-5), as in 1.0. They lie next to a bump of
+their rail's outermost column, in the middle of a tile's M5 pins, where the
 solver draws the tile's current; the top's M8 straps, 0.6 um every 2.7 um per
 rail, put an M5 to M8 stack on each tile pin every 2.7 um (specification,
 "Power").
@@ -73,57 +83,58 @@ The chip's tree delivers ``clk`` to this pin, and its own registers that talk
 to ``s_axis`` and ``m_axis`` are balanced against the block's mean clock
 arrival at its registers, from which the port budgets count:
 
-=====================================  ==========  ==========  =========
-``clk`` after the pin (signoff-4)      SS          FF          limit
-=====================================  ==========  ==========  =========
-mean arrival at the top's registers    459.5 ps    285.1 ps
-latest arrival, whole block            525.5 ps    340.4 ps    590 ps
-earliest arrival, whole block          462.6 ps    278.7 ps
-skew across the hierarchy              62.9 ps     61.7 ps     100 ps
-=====================================  ==========  ==========  =========
+=====================================  ==========  ==========  =========  ======================
+``clk`` after the pin (signoff-5)      SS          FF          limit      1.0 (signoff-4), SS, FF
+=====================================  ==========  ==========  =========  ======================
+mean arrival at the top's registers    485.5 ps    301.1 ps               459.5, 285.1 ps
+latest arrival, whole block            538.2 ps    332.6 ps    590 ps     525.5, 340.4 ps
+earliest arrival, whole block          475.8 ps    299.7 ps               462.6, 278.7 ps
+skew across the hierarchy              62.4 ps     32.9 ps     100 ps     62.9, 61.7 ps
+=====================================  ==========  ==========  =========  ======================
 
 The mean is the sign-off figure. The latest and earliest are late arrivals,
 with the derates, over all 52,356 registers of the block, tiles included
-(signoff-4, ``build/top/clock_report.txt``; the same report is kept as
-``runs/signoff_3_clock_report.txt``). The latest register is a top register
-at SS (``u_bcast.tile_cfg_cos[4]``) and a tile register at FF (in
-``u_tile[5]``). These figures changed since signoff-1 (mean 487.2 and
-295.1 ps, latest 535.6 and 345.4 ps, skew 57.7 and 55.7 ps): the top's own
-registers now lie 62.9 ps apart at SS, against 37.9 ps, and the mean from
-which the port budgets count is 27.7 ps earlier at SS and 10.0 ps earlier at
-FF. A chip that balanced its registers to signoff-1's mean must balance them
-again. The top's timing model counts the tiles' registers in its clock
-tree arcs. Timed with the 5 % derates and a 20 ps transition at the pin, its
-``clk`` arcs give 425.6 to 514.8 ps at SS and 259.4 to 343.5 ps at FF, the
-latest in ``u_tile[5]`` at both corners, and agree with flat timing within
-0.15 ps (handoff-4).
+(signoff-5, ``build/top/clock_report.txt``, kept as
+``runs/signoff_5_clock_report.txt``). The spare flops are not among them,
+because their clock pins are tied low. The latest register is a top register
+at both corners (``u_reduce.offset_table[243]`` at SS, ``u_loop.integral[15]``
+at FF), and the earliest a tile register (in ``u_tile[13]`` at SS and
+``u_tile[12]`` at FF). The mean from which the port budgets count is 26.0 ps
+later at SS and 16.0 ps later at FF than in 1.0, so a chip that balanced its
+registers to 1.0's mean must balance them again. The top's timing model
+counts the tiles' registers in its clock tree arcs. Timed with the 5 %
+derates and a 20 ps transition at the pin, its ``clk`` arcs give 440.9 to
+514.3 ps at SS and 279.7 to 324.1 ps at FF, the latest at a top register at
+both corners, and agree with flat timing within 0.50 ps (handoff-5).
 
 With the chip's registers balanced so, the block's port budgets hold as the
 specification writes them: ``s_axis`` arrives within 376 ps of the clock
 edge, and ``m_axis`` is needed 470 ps before the next one. Timed from the
-hand-off netlist, extraction and SDC in handoff-4, the worst paths from the
-block's inputs have 79.4 ps of setup at SS and 13.9 ps of hold at FF, and
-those to its outputs 148.1 ps of setup at SS and 54.4 ps of hold at FF. The
-block's worst hold path at FF (+10.0 ps) is internal. The timing model reads
-up to 9.3 ps too much hold on ``s_axis`` at FF, and 18.8 ps at SS, with the
-project's driver, and fails the project's comparison on these ports
-("Hand-off views", "Timing models"). A chip should time these ports from
-the netlist, the extraction and the hand-off SDC.
+hand-off netlist, extraction and SDC in handoff-5, the worst paths from the
+block's inputs have 28.7 ps of setup at SS and 9.9 ps of hold at FF (79.4 and
+13.9 ps in handoff-4), and those to its outputs 140.0 ps of setup at SS and
+52.6 ps of hold at FF (148.1 and 54.4 ps). The block's worst hold path at FF
+(+9.86 ps) is internal. The timing model now agrees with flat timing within
+0.88 ps on every input and 1.89 ps on every output, and passes the project's
+comparison ("Hand-off views", "Timing models"). In release 1.0 it read up to
+18.8 ps too much hold on ``s_axis`` and failed there. A chip can time these
+ports from the model, or from the netlist, the extraction and the hand-off
+SDC.
 
 APB clock and its crossing
 --------------------------
 
-``pclk`` (10 ns) enters on the north edge at x = 156.204 um, and its mean
-arrival at the APB registers is 131.4 ps at SS and 79.5 ps at FF
-(signoff-4; signoff-1 read 128.4 and 75.8 ps). It is
-asynchronous to ``clk``. The block crosses between the two itself: four-phase
-request and acknowledge levels through two-flop synchronisers, and held data
-(the configuration shadows and the status snapshot) loaded behind a
-synchronised request. Its constraints bound every crossing path to one
-``clk`` period, and the sign-off's crossing check passes on signoff-4. The
-chip needs no phase relation between the two clocks and times no path between
-them. ``pclk`` runs at 100 MHz as specified, and the APB ports have 5.0 ns each
-way on it.
+``pclk`` (10 ns) enters on the north edge at x = 156.204 um. The root of its
+tree stands 1.03 um from the pin (``make port-reach`` in signoff-5), and its
+mean arrival at the APB registers is 119.6 ps at SS and 73.1 ps at FF
+(signoff-5; 131.4 and 79.5 ps in signoff-4). It is asynchronous to ``clk``.
+The block crosses between the two itself: four-phase request and acknowledge
+levels through two-flop synchronisers, and held data (the configuration
+shadows and the status snapshot) loaded behind a synchronised request. Its
+constraints bound every crossing path to one ``clk`` period, and the
+sign-off's crossing check passes on signoff-5. The chip needs no phase
+relation between the two clocks and times no path between them. ``pclk`` runs
+at 100 MHz as specified, and the APB ports have 5.0 ns each way on it.
 
 Resets
 ------
@@ -147,11 +158,11 @@ that flop, so both clocks must run while their reset is asserted.
 In functional mode the constraints bound both reset inputs to one ``clk``
 period from the pin to their synchronisers, with the clock latency ignored
 and no hold check. Inside the block, with the project's driving cell, the
-path to the synchronisers and their recovery time take 329 ps of that for
-``rst_n`` and 114 ps for ``presetn`` at SS (handoff-4; 308 and 98 ps on the
-earlier layouts of handoff-1), so the chip's reset drivers have the rest:
-612 ps and 827 ps. In scan shift ``test_mode`` bypasses the synchronisers, and both resets
-are plain inputs timed on their clocks.
+path to the synchronisers and their recovery time take 353 ps of that for
+``rst_n`` and 152 ps for ``presetn`` at SS (handoff-5), so the chip's reset
+drivers have the rest: 588 ps and 789 ps. In handoff-4 the block took 329
+and 114 ps and left 612 and 827 ps. In scan shift ``test_mode`` bypasses the
+synchronisers, and both resets are plain inputs timed on their clocks.
 
 Test
 ----
@@ -170,18 +181,25 @@ ports                        clock      flops                 output
 ``scan_*[51]``               ``pclk``   541                   inverted
 ===========================  =========  ====================  ==============
 
+The chains are those of release 1.0, in 1.0's order: the tile's flow is
+1.0's own through placement, and the top's chains are stitched in the order
+traced from 1.0's routed top (specification, "Test"). Test patterns made for
+1.0 therefore still apply. The project's comparison with 1.0 (``make
+frozen-compare`` in signoff-5) found the ports, every register and the order
+of every chain as in 1.0, the spare flops aside. Every flop but the 22
+synchroniser flops and the spare flops (12 in each tile, 20 in the top) is on
+a chain. The chain flush passes on all 52 chains in 1,193 shift cycles
+(signoff-5).
+
 ``scan_en`` and ``test_mode`` are static. Both are 0 in functional mode. In
 scan shift both are 1, and ``clk`` and ``pclk`` run at 100 MHz with 5.0 ns
 each way on every port, against the clock of its chain. The tile chains'
-``scan_in`` ports reach the tiles through port buffers with no register.
-Sign-off gives the top shift setup +500.2 ps at SS and hold +10.0 ps at FF,
-and flat timing of the whole block shift setup +497.0 ps at SS (signoff-4).
-The chain counts above are those of signoff-4, whose chain flush passes on
-all 52 chains in 1,193 shift cycles. Every flop but the 22 synchroniser flops
-is on a chain. In signoff-1 chains 48 to 50 held 1,096 flops each and one
-flop of ``u_nco`` was on no chain; the scan swap has taken SLVT flops too
-since then. The constraints hold two modes, functional and scan shift; no
-other test mode is constrained.
+``scan_in`` ports reach the tiles through the buffer at their pin and a
+repeater held beside each tile's ``scan_in`` pin (``BUFx12f_ASAP7_75t_L``),
+with no register. Sign-off gives the top shift setup +524.1 ps at SS and hold
++9.9 ps at FF, and flat timing of the whole block shift setup +514.8 ps at SS
+(signoff-5; +500.2, +10.0 and +497.0 ps in signoff-4). The constraints hold
+two modes, functional and scan shift; no other test mode is constrained.
 
 Pins
 ----
@@ -189,8 +207,8 @@ Pins
 All signal pins are 0.024 um wide and 0.4 um deep from the outline, on the
 routing tracks of their layer (offset 0.012 um, pitch 0.048 um from the
 block's origin). They are placed by ``scripts/pins_top.py`` from the port list
-(``build/top/ports.txt``). The table is read from the routed DEF of
-signoff-4:
+(``build/top/ports.txt``) and are those of release 1.0. The table is read from
+the routed DEF of signoff-5:
 
 =======  =====  =====  ===========================  =================================================
 edge     layer  pins   span (um along the edge)     ports
@@ -208,6 +226,22 @@ south    M5     108    x 5.004 to 215.964           ``clk`` (5.004), ``rst_n`` (
 The symbol pins sit on the middle channel between the tile rows, and APB and
 the test ports above and below the spine.
 
+Every input but the two clock roots drives one buffer that stands at its pin,
+fixed and dont_touch, with the net between them dont_touch too (specification,
+"Floorplan", "Port buffers"). The constraints assume a ``BUFx4_ASAP7_75t_L``
+driving each data input from outside, and the chip's driver of an input must
+be as strong or be timed again. Each buffer's centre lies within 1.84 um of
+its pin, with a fanout of one at the pin (``make port-reach`` in signoff-5,
+limit 20 um). Their sizes vary: in signoff-5, 110 are ``BUFx2``, 12 ``BUFx3``,
+34 ``BUFx4``, 3 ``BUFx6f`` and one ``BUFx10`` (all ``_ASAP7_75t_L``). The
+``s_axis_*`` buffers stand on 73 rows in the west margin beside the middle
+channel (x 0 to 8.4 um, y 149.2 to 169.2 um in the block's frame), and the
+APB, test and reset inputs' buffers in the spine's and the trunk's rows at the
+north and south edges. The outputs keep their drivers in the spine, as in 1.0,
+up to 159.7 um from their pins (``m_axis_tvalid``; limit 175 um). Each clock
+root's first stage stands beside its pin: 5.08 um away for ``clk`` and 1.03 um
+for ``pclk`` (limit 20 um).
+
 Keep-outs and routing over the block
 ------------------------------------
 
@@ -215,8 +249,13 @@ The block routes its signals on M1 to M7 and its supply mesh on M8 and M9 over
 the whole die. The abstract obstructs M9 over the whole die and M1 to M8
 wherever the block has shapes. The chip routes nothing over the block: its
 wires reach the pins from outside, on M4 at the west and east edges and on M5
-at the north and south edges. The block's sign-off checked no outside wires
-over it, for spacing or for coupling. Some of the block's M1 and M9 shapes end
+at the north and south edges. The block's 10 um die margin is no longer empty
+at the west edge: the rows of the ``s_axis`` buffers fill x 0 to 8.4 um,
+y 149.2 to 169.2 um, right behind the pins, with two spare clusters among
+them. That area is part of the hard block and a keep-out for the chip's own
+cells, which stand outside the outline and reach the ``s_axis`` pins on M4.
+The block's sign-off checked no outside wires over it, for spacing or for
+coupling. Some of the block's M1 and M9 shapes end
 0.009 um past the outline (rail and strap ends), so a neighbour keeps its
 layer's spacing from them. The abstracts carry no antenna data.
 
@@ -252,6 +291,14 @@ surroundings change:
 The abstracts state no ``SYMMETRY``. The tiles inside the block are already
 placed mirrored (MY) in the east bank.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for later metal-only changes, on no clock
+tree and no scan chain, with every input tied low: 12 clusters (180 cells)
+in each tile and 22 (328 cells) in the top. Their mix, names and places are
+in "Hand-off views", section "Spare cells".
+
 What was not done
 -----------------
 
@@ -259,10 +306,17 @@ What was not done
   conditions are worked out from the block's DEF, not checked in a layout.
 * DRC and LVS of a mirrored copy, and the static drop with any bumps other
   than those above, were not run.
-* The block signs off at both levels in signoff-4, and ``signoff run
-  --release`` passes on both levels on its layouts (release-1).
-* Sign-off's DRC deck read 244 of the top's 1,216 windows in signoff-4; the
-  other windows were not checked by it.
-* The top's timing models fail the project's Liberty comparison on the
-  ``s_axis_*`` inputs and some ``scan_in`` inputs, and are optimistic on their
-  hold (handoff-4, "Hand-off views").
+* The top's sign-off in signoff-5 failed its record check: the figures in
+  ``runs/signoff.csv`` predated release 1.1 (setup +36.2 ps and 4,183.1 um2
+  of cells recorded, +14.9 ps and 4,279.3 um2 measured). Every other check
+  of both levels passed. The record was renewed on the same layouts, and
+  ``signoff run --release`` on both levels passed on them (run release-2:
+  SIGNOFF PASS, 29 checks on the tile and 31 on the top, the lock and the
+  record compared).
+* Sign-off's DRC deck read 244 of the top's 1,216 windows in
+  signoff-5; the other windows were not checked by it.
+* The project makes no test patterns. That 1.0's patterns still apply rests
+  on the chain order and the registers (``make frozen-compare``) and on
+  sign-off's equivalence of each netlist with the RTL; no pattern was
+  simulated on the 1.1 netlists beyond the chain flush.
+* No metal-only change was made with the spare cells.

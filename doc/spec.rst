@@ -671,24 +671,27 @@ internal insertion delay so that both levels see one clock.
 ===============================  ===========  ===============================
 insertion delay at SS, derated   budget       measured
 ===============================  ===========  ===============================
-tile tree (measured first)       230 ps       148 ps mean (signoff-4)
-top trunk and distribution       290 ps       313 to 350 ps to the tile pins
-                                              (handoff-4)
+tile tree (measured first)       230 ps       149 ps mean (signoff-5; 148 ps in
+                                              signoff-4)
+top trunk and distribution       290 ps       308 to 342 ps to the tile pins
+                                              (handoff-5; 313 to 350 ps in
+                                              handoff-4)
 reserve                          70 ps
-total, corner pin to register    590 ps       525.5 ps (signoff-4)
-skew across the hierarchy        100 ps       62.9 ps at SS, 61.7 ps at FF
-                                              (signoff-4)
+total, corner pin to register    590 ps       538.2 ps (signoff-5; 525.5 ps in
+                                              signoff-4)
+skew across the hierarchy        100 ps       62.4 ps at SS, 32.9 ps at FF
+                                              (signoff-5; 62.9 and 61.7 ps in
+                                              signoff-4)
 ===============================  ===========  ===============================
 
 The total and the skew are the project's clock report over all 52,356
 registers of the block in the release build. The arrivals at the tile clock
 pins are late arrivals from the flat timing of the Liberty comparison, with
-a 20 ps transition at the corner pin (run handoff-4). The tile's tree came in
-about 80 ps under its budget and the top's trunk up to 60 ps over its own, so
-the total holds with 64.5 ps to spare. signoff-1 read 535.6 ps, 57.7 ps and
-55.7 ps on its earlier layout. In signoff-4 the latest register at SS is a
-top register (``u_bcast.tile_cfg_cos[4]``, 525.5 ps), and the top's own
-registers span 62.9 ps, the whole skew.
+a 20 ps transition at the corner pin (run handoff-5). The total holds with
+51.8 ps to spare (signoff-5). signoff-1 read 535.6 ps, 57.7 ps and 55.7 ps
+on its earlier layout, and signoff-4 525.5 ps, 62.9 ps and 61.7 ps. In
+signoff-5 the top's own registers span 45.7 ps at SS (492.5 to 538.2 ps)
+and the whole block 62.4 ps.
 
 The top's trunk runs on M6 and M7 at double spacing and the least width:
 double width is not legal there in this kit (its width table steps from 0.032 to 0.16 um, and
@@ -806,25 +809,24 @@ Size
 The plan estimated the tile at 26,000 cells and the top's own logic at
 18,000, about 434,000 placed cells with 16 tiles. The trial runs (tile-place-1
 and top-place-5) measured 13,336 and 20,626 cells after synthesis and 14,268
-and 25,062 placed. The release build measured (run signoff-4; placed and
-routed counts without taps, from ``build/tile/place.def``,
-``build/top/6_place.def`` and the cell count check):
+and 25,062 placed. The release builds measured (release 1.1: run signoff-5;
+release 1.0: run signoff-4; routed counts without taps, from the cell count
+check):
 
-===================  ===========  ======================  ===========
-level                synthesis    placed (scan, repair)   routed
-===================  ===========  ======================  ===========
-``cpr_tile``         13,355       14,272                  15,114
-``cpr_top`` own      20,534       25,134                  30,495
-whole, 16 tiles      234,214      253,486                 272,319
-===================  ===========  ======================  ===========
+===================  ===========  ================  ================
+level                synthesis    routed, 1.1       routed, 1.0
+===================  ===========  ================  ================
+``cpr_tile``         13,355       15,356            15,114
+``cpr_top`` own      20,534       31,542            30,495
+whole, 16 tiles      234,214      277,238           272,319
+===================  ===========  ================  ================
 
 The tile is about half the estimate, because its 16 multiplies are Booth
 coded with carry-save products and its window sums are exact running sums
 over a delay line, not a 32-term adder. Even 16 tiles, the most the
 requirements allow, come nearest to 434,000, so ``N_TILES`` is 16 and the
-planned size is corrected to about 253,000 placed cells before the clock
-tree and hold buffers. Routed, the block holds 272,319 cells (run
-signoff-4). The tile is the same as in signoff-1 (15,114 cells); the top has
-1,059 cells more than signoff-1's 29,436, mostly the hold buffers of the
-hold margins added since (run record of closure 2). The design is never padded
+planned size is corrected to about 277,000 placed cells. Release 1.1 holds
+the spare cells (180 a tile, 328 in the top, 3,208 in all, about 1.2 %) and
+the top's port buffers and scan-input repeaters; the rest of the growth over
+1.0 is repair and hold buffers of the new layout. The design is never padded
 or cut to reach a size.

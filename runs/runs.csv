@@ -55,3 +55,9 @@ signoff-4,both,2026-12-20,make signoff from a clean clone of f1f65ae with an emp
 handoff-4,both,2026-12-20,make handoff and both hand-off checks on signoff-4 in a clean clone of 2ae5f36 (SDC check pass within 0.51 ps; Liberty compare FAIL on s_axis and scan_in inputs of the top),,,,,,,release_1.rst
 release-1,both,2026-12-20,signoff run --release on each level of signoff-4 in a clean clone of 2ae5f36: tile SIGNOFF PASS (28 passed) and top SIGNOFF PASS (30 passed),50.3 (top sign-off),0.0,10.0 (top FF sign-off),0,0 judged (deck; 244 windows),4183.1,release_1.rst
 ci-3,both,2026-12-20,.ci/run from a clean clone of e4bc0c3 with an empty HOME: pass in 989 s,,,,,,,release_1.rst
+trials-1.1,top,2026-12-20,trial builds of the 1.1 top flow in the working build: a fresh global placement with 1.0's chain order (links 9.1 um on average against 3.4; global routing overflowed; stopped); 1.0's places without its placement buffers (+10.5 ps setup in the flow's report); 1.0's globally placed netlist (+38.1 to +8.4 ps); tile scan_in repeaters by estimate then at every pin; input hold margin 0 / 12 / 24 ps,+8.4 to +38.1 (flow report),,+1.4 to +12.2 (flow FF),,,,release_1_1.rst
+signoff-5,both,2026-12-20,make signoff from a clean clone of 8314e22 with an empty build: 17 of 18 parts pass (tile SIGNOFF PASS; top 30 passed and its record check failed on figures recorded before 1.1; 97 minutes),14.9 (top sign-off),0.0,9.9 (top FF sign-off),0,0 judged (deck; 244 windows),4279.3,release_1_1.rst
+gatesim-2,both,2026-12-20,make gatesim-workload on signoff-5's routed netlists: five starts BENCH PASS and 0 slips,,,,,,,release_1_1.rst
+ci-4,both,2026-12-20,.ci/run from a clean clone of 8314e22 with an empty HOME: pass in 1037 s,,,,,,,release_1_1.rst
+handoff-5,both,2026-12-20,make handoff and both hand-off checks on signoff-5 in the clean clone: SDC check PASS within 0.83 ps; Liberty compare PASS on both levels at SS TT and FF (worst 0.97 ps tile and 1.89 ps top),,,,,,,release_1_1.rst
+release-2,both,2026-12-20,signoff run --release on each level of signoff-5 in a clean clone of 1b62712: tile SIGNOFF PASS (29 passed) and top SIGNOFF PASS (31 passed) with the lock compared,14.9 (top sign-off),0.0,9.9 (top FF sign-off),0,0 judged (deck; 244 windows),4279.3,release_1_1.rst
