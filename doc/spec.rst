@@ -635,9 +635,12 @@ at the south-west corner with ``rst_n`` beside it; ``scan_en``,
 ``test_mode``, ``scan_in*`` and ``scan_out*`` on the south edge.
 
 Port buffers (release 1.1). Every input but the two clock roots drives one
-buffer (``BUFx4_ASAP7_75t_L``, the driver that the constraints assume
-outside) that stands at its pin, fixed and dont_touch, with the net between
-them dont_touch too. The ``s_axis_*`` buffers stand in rows of the west
+buffer that stands at its pin, fixed and dont_touch, with the net between
+them dont_touch too. The buffers are inserted as ``BUFx4_ASAP7_75t_L``, the
+driver that the constraints assume outside; release 1.0's global placement,
+which the top starts from, had resized many of them, so in signoff-5 they
+are 110 ``BUFx2``, 12 ``BUFx3``, 34 ``BUFx4``, 3 ``BUFx6f`` and one
+``BUFx10``. The ``s_axis_*`` buffers stand in rows of the west
 margin beside the middle channel (x 0 to 8.4 um, y 149.2 to 169.2 um, 73
 rows with a tap at either end); the APB, test and reset inputs' buffers in
 the spine's and the trunk's rows at the north and south edges. The
