@@ -790,7 +790,7 @@ cpr_tile    12        180    19.6     a 4 by 3 grid over the core, added after t
                                       0.5 % of its core, beside its 58 % start)
 cpr_top     22        328    35.3     20 over the spine's rows, two columns of ten;
                                       2 without a flop in the west port margin
-                                      (1.1 % of the top's cells)
+                                      (1.0 % of the top's cells)
 ==========  ========  =====  =======  =============================================
 
 The gates and tie cells are dont_touch, and so is each cluster's tie net: no
