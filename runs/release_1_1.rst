@@ -196,6 +196,9 @@ Other runs of 1.1
 * ci-4: ``.ci/run`` from a clean clone of 8314e22 with an empty ``HOME``:
   pass in 1,037 s (17.3 minutes), at commit 8314e22. Commit 1b62712
   changes only ``runs/signoff.csv``, which no part of CI reads.
+* ci-5: ``.ci/run`` from a clean clone of dfe6a8f (documentation changed
+  since 8314e22, nothing the flow or the tests read) with an empty ``HOME``:
+  pass in 1,077 s (18.0 minutes).
 
 What failed or was not run
 --------------------------

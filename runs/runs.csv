@@ -61,3 +61,4 @@ gatesim-2,both,2026-12-20,make gatesim-workload on signoff-5's routed netlists: 
 ci-4,both,2026-12-20,.ci/run from a clean clone of 8314e22 with an empty HOME: pass in 1037 s,,,,,,,release_1_1.rst
 handoff-5,both,2026-12-20,make handoff and both hand-off checks on signoff-5 in the clean clone: SDC check PASS within 0.83 ps; Liberty compare PASS on both levels at SS TT and FF (worst 0.97 ps tile and 1.89 ps top),,,,,,,release_1_1.rst
 release-2,both,2026-12-20,signoff run --release on each level of signoff-5 in a clean clone of 1b62712: tile SIGNOFF PASS (29 passed) and top SIGNOFF PASS (31 passed) with the lock compared,14.9 (top sign-off),0.0,9.9 (top FF sign-off),0,0 judged (deck; 244 windows),4279.3,release_1_1.rst
+ci-5,both,2026-12-21,.ci/run from a clean clone of dfe6a8f with an empty HOME: pass in 1077 s,,,,,,,release_1_1.rst
