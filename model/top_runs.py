@@ -129,8 +129,10 @@ class TopRun:
         self.script.release_resets()
         self.figures = {}
 
-    def simulate(self, latency=DEFAULT_LATENCY):
+    def simulate(self, latency=DEFAULT_LATENCY, watch=None):
         model = TopModel(N_TILES, latency)
+        if watch:
+            watch(model)
         for line in self.script.lines:
             line.start = line.completed = line.prdata = line.pslverr = line.waited = None
         result = model.run(self.cycles, self.stream.valid, self.stream.data, self.script.lines,
@@ -593,27 +595,98 @@ def run_flat(cycles=73000):
     return run, result, None
 
 
-def run_freq(cycles=16000):
+FREQ_OFFSET = 5e-5  # cycles per symbol
+QUADRANT_WORD = 0x400000  # pi/2 per pair: the NCO turns every pair by a quadrant, which the slicer does not see
+FREQ_EXCURSION_PAIRS = 2500
+FREQ_SECOND_PART = 16000
+FREQ_SECOND_EXCURSION = 22600
+
+
+def excursion_ramp(pairs):
+    return np.linspace(0.0, math.radians(70.0), 2 * pairs)
+
+
+def arming_watch(arming):
+    """A watch for simulate() that records the detector's arming after each loop update."""
+    def watch(model):
+        detector = model.loop.slip
+        update = detector.update
+
+        def watched(phr, fw, settings):
+            counted = update(phr, fw, settings)
+            arming.append(detector.armed)
+            return counted
+        detector.update = watched
+    return watch
+
+
+def run_freq(cycles=25600):
+    """Two int_clear releases on one carrier with a large frequency offset.
+
+    First part: FREQ_INIT 2 % above the offset, released; then a 70° carrier excursion over 2,500
+    pairs, which the loop follows and the detector counts once. Second part: SLIP_COUNT cleared,
+    int_clear with FREQ_INIT a quadrant per pair above the first, released. The loop stays locked,
+    because the extra pi/2 per pair turns every pair by a whole quadrant, and the release counts no
+    slip. The detector re-arms after about 2**A * ln(4) pairs (5,700 with A 12); the same excursion
+    then moves the recovered phase by 70°. Its lag passes pi/4 once, the tracker moves by pi/2 to
+    a lag near -pi/4, and the lag returns within pi/8 without passing pi/4 again, so it counts once.
+    """
     run = TopRun("freq", cycles)
-    frequency = 5e-5
-    pairs = cycles - 400
-    stimulus = Stimulus(2 * pairs, seed=109, frequency=frequency)
-    excursion_pair = 10000
-    ramp = np.linspace(0.0, math.radians(70.0), 2 * 2500)
-    stimulus.add_phase(2 * excursion_pair, ramp)
-    run.stream.place(stimulus, continuous(400, cycles))
+    first = Stimulus(2 * (FREQ_SECOND_PART - 400), seed=109, frequency=FREQ_OFFSET)
+    first_excursion = 10400
+    first.add_phase(2 * (first_excursion - 400), excursion_ramp(FREQ_EXCURSION_PAIRS))
+    run.stream.place(first, continuous(400, FREQ_SECOND_PART))
+    # the same carrier goes on, with its phase and the first excursion carried over
+    second = Stimulus(2 * (cycles - FREQ_SECOND_PART), seed=117, frequency=FREQ_OFFSET,
+                      phase0=first.phase[-1] + 2 * math.pi * FREQ_OFFSET)
+    second.add_phase(2 * (FREQ_SECOND_EXCURSION - FREQ_SECOND_PART), excursion_ramp(FREQ_EXCURSION_PAIRS))
+    run.stream.place(second, continuous(FREQ_SECOND_PART, cycles))
+
     s = run.script
-    s.acquire(6, freq_init_for(frequency * 1.02))
+    s.acquire(6, freq_init_for(FREQ_OFFSET * 1.02))
     s.write(pclk_of_clk(2400), CTRL, 0x3)
     s.apply(0)
-    expect(s.read(pclk_of_clk(400 + excursion_pair) - 10, SLIP_COUNT), prdata=0)
+    expect(s.read(pclk_of_clk(first_excursion) - 10, SLIP_COUNT), prdata=0)
     expect(s.read(0, STATUS), prdata=0x3)
-    final_reads(run, status=None)
+    first_count = expect(s.read(pclk_of_clk(FREQ_SECOND_PART) - 40, SLIP_COUNT), prdata=1)
+    s.write(0, SLIP_COUNT, 0)
+    fast_word = QUADRANT_WORD + freq_init_for(FREQ_OFFSET * 1.02)
+    s.acquire(pclk_of_clk(FREQ_SECOND_PART), fast_word)
+    s.write(pclk_of_clk(FREQ_SECOND_PART + 400), CTRL, 0x3)
+    release = s.apply(0)
+    release_count = expect(s.read(pclk_of_clk(FREQ_SECOND_PART + 1000), SLIP_COUNT), prdata=0)
+    expect(s.read(0, STATUS), prdata=0x3)
+    last = pclk_of_clk(cycles) - 40
+    expect(s.read(last, STATUS), prdata=0x3)
+    final_count = expect(s.read(last + 6, SLIP_COUNT), prdata=1)
     s.end()
-    model, result = run.simulate()
-    standard_checks(run, model, result)
-    check(result["count"] == 1, f"freq: the excursion counted {result['count']} times")
+    arming = []
+    model, result = run.simulate(watch=arming_watch(arming))
+
+    # first part: no slip at the release, one for the excursion
+    first_slips = [k for k in model.slip_events if k < clk_of_pclk(first_count.start)]
+    check(len(first_slips) == 1 and first_slips[0] > first_excursion and first_count.prdata == 1,
+          f"freq: the first excursion counted at {first_slips}")
+
+    # second part: the release counts nothing while the detector is disarmed
+    switch = next(a for a in model.applies if a["R"] > clk_of_pclk(release.start))["C"]
+    released = [(k, armed) for (k, _), armed in zip(model.update_log, arming) if k >= switch]
+    release_slips = [k for k in model.slip_events if switch <= k < FREQ_SECOND_EXCURSION]
+    check(not release_slips and release_count.prdata == 0,
+          f"freq: the int_clear release with FREQ_INIT {fast_word:#x} counted slips at clk {release_slips}")
+    rearm = next((n for n, (_, armed) in enumerate(released) if armed), None)
+    check(rearm is not None and released[rearm][0] < FREQ_SECOND_EXCURSION,
+          "freq: the detector had not re-armed when the second excursion began")
+
+    # then a real excursion is counted once
+    second_slips = [k for k in model.slip_events if k >= FREQ_SECOND_EXCURSION]
+    check(len(second_slips) == 1 and final_count.prdata == 1,
+          f"freq: the second excursion counted at {second_slips}, SLIP_COUNT {final_count.prdata}")
     check(result["true_slips"] == 0, f"freq: true slips {result['true_slips']}")
+    check(result["lock"] == 1, "freq: not locked at the end")
+    standard_checks(run, model, result)
+    run.figures.update(rearm_updates=rearm + 1, rearm_clk=released[rearm][0], release_clk=switch,
+                       slips=len(model.slip_events))
     return run, result, None
 
 
