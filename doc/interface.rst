@@ -86,6 +86,31 @@ settings after a core reset waits for STATUS.ready (or for STATUS to stop
 answering PSLVERR) and writes APPLY. After ``presetn`` alone the shadows read
 their reset values while the core keeps the last applied setting.
 
+Frequency acquisition
+---------------------
+
+While ``CTRL.int_clear`` is applied, every loop update loads the integrator
+with ``FREQ_INIT * 256`` and sets the slip detector's tracker to the recovered
+phase. An APPLY with the bit clear releases it (specification, "Slip
+detector").
+
+=========================================  =============================================
+event                                      outcome at SLIP_COUNT
+=========================================  =============================================
+updates while ``int_clear`` is applied     no count
+release of ``int_clear``, at any           no count; the slip detector stays disarmed
+frequency word and any ``FREQ_INIT``       until its difference is back within pi/8
+slip before the detector has re-armed      not counted
+slip after the detector has re-armed       counted once
+=========================================  =============================================
+
+With ``FREQ_INIT`` equal to the loop's frequency word ``w``, the detector
+re-arms about ``2**A * ln(|w| / (pi/8))`` pairs after the release, with
+``A = SLIP_CFG[4:0]``, and at once for ``|w| < pi/8``. At pi/2 per pair and
+the default A of 12 that is 5,679 pairs. A ``FREQ_INIT`` more than
+``1/(16 * 2**A)`` cycles per pair away from the word can keep the detector
+blind much longer, or make it count slips that did not happen.
+
 Integration
 -----------
 

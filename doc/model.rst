@@ -291,7 +291,10 @@ the slower pull-in falls inside the measured span. The default gains (KP 40,
 KI 48), LOCK_CFG (0x18000400) and SLIP_CFG (0x0000100C) are unchanged.
 
 The frequency runs apply FREQ_INIT at 1.02 times the offset with
-``int_clear``. The valid stream starts after that APPLY, ``int_clear`` is
+``int_clear``. They gave the same figures again with the detector that the
+clear leaves disarmed (``freq --pairs 30000 --seeds 1,2``, 45 s): each
+release sees only the small word as its difference and re-arms the detector
+at its first update. The valid stream starts after that APPLY, ``int_clear`` is
 released after 2,000 pairs, and the offset is then held without a count.
 
 With the miss counter of the specification's lock detector, the lock flag
@@ -322,7 +325,42 @@ The detector follows the recovered phase and the true count follows the
 carrier. The two agree while the loop follows the carrier and its slips are
 quick and far apart. The ``freq`` bench run shows one case where they must
 differ: a 70° carrier excursion over 2,500 pairs that the loop follows counts
-once on the detector (as the specification asks) and zero true slips.
+once on the detector (as the specification asks) and zero true slips. Its
+second part repeats the excursion after an ``int_clear`` release (below),
+where the true count cannot follow the recovered phase at all.
+
+Release of ``int_clear``. The clear leaves the detector disarmed
+(specification, "Slip detector"), so the release counts nothing at any word,
+and the detector re-arms once the difference is back within pi/8. Release 1.1
+armed the detector at the clear instead, and counted a slip at the first
+update after every release above pi/4 per pair.
+``DetectorLimits.test_blind_time_after_a_release`` measures the updates from
+the release to the one that re-arms the detector, on a loop locked at the word
+with FREQ_INIT equal to it. At pi/2 per pair and A = 12 that is 5,679
+updates, and ``2**A * ln(4) + 1`` gives 5,679.3. The other cases of the
+specification's table (356 to 7,340 updates) are each within one update of
+the formula. ``DetectorLimits.test_freq_init_away_from_the_word`` gives the
+cases with FREQ_INIT away from the word.
+
+The second part of the ``freq`` bench run makes the same release in the
+closed loop. On the carrier of the first part (5e-5 cycles per symbol, a loop
+word of about 1,678 NCO units per pair) it clears SLIP_COUNT and applies
+``int_clear`` with FREQ_INIT 0x4006AF, which is pi/2 per pair above
+1.02 times the offset. The extra quadrant per pair turns both symbols of
+every pair by pi/2, which the slicer does not see, so the loop stays locked
+(STATUS 0x3). The release switches at ``clk`` 16,486, and the first update after it sees a
+difference of 89.95°. The detector counts nothing and re-arms at the update of the pair captured at ``clk`` 21,781,
+5,296 updates after the release. That is earlier than the 5,679 of the locked
+loop, because FREQ_INIT stands 33 units per pair above the loop's word, and
+the ideal detector gives 5,312 updates for that mismatch (specification,
+"Slip detector"). The generator prints these figures as ``release_clk``,
+``rearm_clk`` and ``rearm_updates``. The excursion then starts at ``clk``
+22,600, 819 pairs after the re-arm, from a lag of +16.1°. The lag passes
+pi/4 at ``clk`` 24,218 and the count lands at 24,233 (the loop latency
+later). The tracker moves by pi/2 to a lag near -pi/4, which returns within
+pi/8 at ``clk`` 24,737 (it stays between -44.9° and -10.3° to the end), so
+the excursion counts once. SLIP_COUNT reads 0 after the release and 1 at the end, equal to the
+detector's count.
 
 Slips were provoked with a stretch of low SNR on the reference 4096-QAM
 carrier, followed by the reference SNR (42 dB) to the end of the run. Each
@@ -380,10 +418,12 @@ the SNR recovers, and the run ends unlocked, as this one does.
 Bench vectors
 -------------
 
-``python3 model/gen_cases.py`` writes all runs in 122 to 140 s. Two runs gave
-the same 84 files byte for byte, and ``detect`` and ``flat`` written from a
-clean copy of the package matched them. It stops with an error when a run
-does not show what it must. The tree is 9.2 MB.
+``python3 model/gen_cases.py`` writes all runs in 122 to 140 s with the
+machine loaded, and in 61 s (``make cases``) at a load average of about 2.
+Two runs gave the same 84 files byte for byte, and ``detect`` and ``flat``
+written from a clean copy of the package matched them. ``freq`` and
+``detect`` written again after ``make cases`` matched too. It stops with an
+error when a run does not show what it must. The tree is 9.4 MB.
 The reset runs place a few lines from a first pass of the model (an access
 in the first cycle after a reset, a pulse just after an acknowledge or a
 snapshot request) and then check that the second pass hit that case.
@@ -423,8 +463,12 @@ flat         73,000  600 pairs of zeros and 600 of railed pairs: phase error 0 i
                      slip; then LOCK_CFG 0x80000400, which passes zero input, and
                      65,700 pairs of zeros: locked, the lock run counter held at
                      65,535 for the last 1,901 updates
-freq         16,000  5e-5 cycles per symbol acquired with ``int_clear`` and FREQ_INIT:
-                     SLIP_COUNT 0; then a 70° excursion over 2,500 pairs: SLIP_COUNT 1
+freq         25,600  5e-5 cycles per symbol acquired with ``int_clear`` and FREQ_INIT:
+                     SLIP_COUNT 0; then a 70° excursion over 2,500 pairs: SLIP_COUNT 1;
+                     then SLIP_COUNT cleared and ``int_clear`` with FREQ_INIT 0x4006AF
+                     (pi/2 per pair more) released: SLIP_COUNT 0, locked, the detector
+                     re-armed at update 5,296; the same excursion after it: SLIP_COUNT
+                     1, detector 1 (see Slips)
 stress       12,000  29 dB stretch, seed 6 (see Slips): SLIP_COUNT 5 = detector 5,
                      checked; true count 5, recorded only; then a clear, which reads
                      back 0
@@ -433,8 +477,8 @@ apb           6,000  reset values, read-back with unused bits, unmapped, unalign
                      reset, the SLIP_COUNT clear that waits
 detect       16,700  railed pairs under a LOCK_CFG threshold of 0x7C00, 8 below their
                      rounded sum: offset 0 wins every window, lock lost (STATUS
-                     0x1); ``int_clear`` with FREQ_INIT 0x400000, released: one slip
-                     at the first update after (SLIP_COUNT 1); FREQ_INIT 0x7FFFFF and
+                     0x1); ``int_clear`` with FREQ_INIT 0x400000, released: no slip
+                     (SLIP_COUNT 0); FREQ_INIT 0x7FFFFF and
                      0x800000: integrator on both rails; an APPLY of LOCK_CFG 16
                      pairs and SLIP_CFG B 0 pending across ``rst_n``: the 34 updates
                      before it switches keep the reset settings (no lock), then A and
@@ -444,7 +488,7 @@ detect       16,700  railed pairs under a LOCK_CFG threshold of 0x7C00, 8 below 
                      70° excursion over 2,000 pairs that counts once
 ===========  ======  ================================================================
 
-The top runs add up to 204,700 ``clk`` cycles. ``qam1024``, ``gaps`` and
+The top runs add up to 214,300 ``clk`` cycles. ``qam1024``, ``gaps`` and
 the first part of ``flat`` were shortened from 10,000, 9,000 and 8,000
 cycles. Each still ends locked, ``flat`` (the closest) 470 cycles before its
 STATUS read near cycle 6,580. The tile runs are ``config``, ``ties``,
@@ -461,8 +505,10 @@ cases an output that differs when the logic behind it is wrong:
   the recovered phase without the advance by the frequency average, so the
   first update after it sees the whole frequency word as the difference.
   With 0x400000 (pi/2 per pair, which the 4-fold constellation does not
-  see) that difference is pi/2 and the armed detector counts one slip. The
-  loop stays locked.
+  see) that difference is pi/2. The clear leaves the detector disarmed, so
+  SLIP_COUNT reads 0. A detector that the clear arms, as in release 1.1,
+  counts one slip there. The loop stays locked. The ``freq`` run makes the
+  same release and then counts a real excursion after the re-arm.
 * The post-reset load. It switches the reset settings in, and an APPLY
   that waits over it switches at Q + N_PH + 10. The settings are held by
   the stream: pairs only in the 42 cycles between the two switches, and none
@@ -489,23 +535,35 @@ lies in the same range, by at most the distance.
 Sign-off of the bench
 ---------------------
 
-``signoff run signoff/cpr_top.toml --only design,bench,coverage,mutants -j 4
---out build/model/so_mut`` ran the 12 top runs on the RTL:
+``signoff run -j 4 signoff/cpr_top.toml --only lock,design,bench,coverage,mutants
+--out build/fx/top`` ran the 12 top runs on the RTL in which ``int_clear``
+leaves the detector disarmed, with the vectors of the longer ``freq`` run:
 
 =====================  ====================================================
 item                   result
 =====================  ====================================================
-bench                  16 of 16 items passed, 16.2 s of simulation
-coverage               100 % of lines and of branches, with two exclusions
+bench                  16 of 16 items passed, 15.4 s of simulation
+coverage               100 % of lines (780) and of branches (288), with two
+                       exclusions
 mutants, whole design  27 of 30 caught (bar 26)
 mutants, control       20 of 20 caught (bar 14)
 =====================  ====================================================
 
+The survivors are the three below, as with the RTL of release 1.1. The draw
+holds no mutant of the clear's arming, so ``signoff/cpr_top.function.toml``
+plants that fault itself: ``tests/faults/old_arming.patch`` puts the arming of
+release 1.1 back and must fail the bench. ``signoff run -j 4
+signoff/cpr_top.toml --only lock,design,bench,faults --out build/fx/faults``
+passed it: the ``freq`` run failed at its SLIP_COUNT read after the release
+(expected 0, read 1). The same vectors on the RTL of release 1.1 fail
+``freq`` there and ``detect`` at its own read after the release, and pass
+the other ten runs.
+
 Before the ``detect`` run the same draw gave 25 of 30 and 17 of 20
-(``build/model/so_mut0``). The five mutants that ``detect`` now catches are a
-threshold with bit 6 set, bit 3 of the staged A that flips every cycle, a
-detector that ``int_clear`` does not arm, and LOCK_CFG pairs and SLIP_CFG B
-taken at the post-reset load. The integrator's rails and the lock run
+(``build/model/so_mut0``). The five mutants that ``detect`` then caught were
+a threshold with bit 6 set, bit 3 of the staged A that flips every cycle, a
+detector that ``int_clear`` does not arm (the RTL of that time armed it), and
+LOCK_CFG pairs and SLIP_CFG B taken at the post-reset load. The integrator's rails and the lock run
 counter's hold were the branches not reached before.
 
 ``signoff run signoff/cpr_top.toml --only mutants -j 4`` (run top-mutants-2,
@@ -639,9 +697,9 @@ comparison can fail.
 Tests
 -----
 
-``python3 -m unittest discover -s model -t .`` runs 43 tests in 14.1 to
-16.7 s (three runs on a machine with a load average of 14 to 18 on 15
-cores). They cover
+``python3 -m unittest discover -s model -t .`` runs 45 tests in 6.8 s
+(``make model-test`` at a load average of about 2; 43 tests took 14.1 to
+16.7 s at a load average of 14 to 18). They cover
 the sine and cosine table, the rotation sign, the slicer in both modes with
 saturation, the window against a brute-force sum, ties, the outward offset
 order, zero and railed input, and zero input that never sets lock. They cover
@@ -654,12 +712,30 @@ is counted (the count reads 0) and apart from it, APPLY under ``rst_n`` alone
 and under ``presetn`` alone, and the fact that latencies 10 to 24 all give
 different outputs.
 
-Five tests in ``DetectorLimits`` cover the limits of the loop and the
+Seven tests in ``DetectorLimits`` cover the limits of the loop and the
 detectors: the integrator on both rails, the lock run counter held at 65,535,
-a frequency average that meets neither rail for any B from either end of its
-range, a detector that ``int_clear`` arms after a slip (and that stays
-disarmed without it), and the one slip counted when ``int_clear`` with a
-frequency word of pi/2 per pair is released.
+and a frequency average that meets neither rail for any B from either end of
+its range. The other four cover the detector around ``int_clear``:
+
+================================================  =========================================
+test                                              case and outcome
+================================================  =========================================
+``test_int_clear_disarms_the_detector``           armed or disarmed before the clear: a
+                                                  jump beyond pi/4 at the release is not
+                                                  counted, the same jump after the re-arm
+                                                  is
+``test_release_of_a_fast_int_clear_counts_``      released at pi/2 per pair: no count in
+``nothing``                                       6,490 updates, then one slip counted once
+``test_blind_time_after_a_release``               updates to the re-arm at 3pi/8, +-pi/2
+                                                  and 3pi/4 per pair (A 8, 10, 12), each
+                                                  within one update of
+                                                  ``2**A * ln(|d_0| / 2**20) + 1``
+``test_freq_init_away_from_the_word``             FREQ_INIT 240 and 480 units per pair off
+                                                  the word: no count; 1,024 above it: a
+                                                  count at update 6,058
+================================================  =========================================
+
+With the model of release 1.1 (the clear arms the detector) all four fail.
 
 Four tests, in the classes ``ReadsAtTheEdge`` and ``StatusOverCoreReset``,
 cover the readings of the APB slave and the status copy:
@@ -742,23 +818,27 @@ well. Other faults check them: ``test_rst_n_before_the_apply_finished`` a
 sequencer that starts only on a new request, and
 ``test_both_resets_clear_everything`` the last two faults.
 
-Nineteen more faults check the tests in ``DetectorLimits`` and the checks of
-the ``detect`` and ``flat`` runs. For a run check the named test is the
-generator for that run alone, which must stop with that check's message.
-Some of these faults break the model as the RTL could be broken (a threshold
-with bit 6 set, ``int_clear`` that leaves the detector's arming to its usual
-rule, a post-reset load that switches to the shadows of a waiting APPLY).
-Others take the stimulus away from the case (FREQ_INIT 0x3FFFFF instead of
-0x7FFFFF, a zero stretch of 60,000 pairs, an APPLY placed after the load).
-In all, 57 faults give 70 named failures, and the last run caught every one
-(3 min 39 s).
+Twenty-three more faults check the tests in ``DetectorLimits`` and the
+checks of the ``detect``, ``flat`` and ``freq`` runs. For a run check the
+named test is the generator for that run alone, which must stop with that
+check's message. Some of these faults break the model as the RTL could be
+broken (a threshold with bit 6 set, ``int_clear`` that leaves the detector's
+arming to its usual rule, ``int_clear`` that arms the detector as in release
+1.1, a frequency average that the clear takes from the word instead of
+FREQ_INIT, a post-reset load that switches to the shadows of a waiting
+APPLY). Others take the stimulus away from the case (FREQ_INIT 0x3FFFFF
+instead of 0x7FFFFF, a zero stretch of 60,000 pairs, an APPLY placed after
+the load, the second excursion of ``freq`` placed before the re-arm or at
+half its size). In all, 61 faults give 79 named failures, and the last run
+caught every one (3 min 16 s).
 
 Not done
 --------
 
 * The model is compared with the RTL only through the bench vectors. The
-  sign-off run above covers the top. The tile bench was not run, because the
-  tile vectors did not change. Earlier, ``signoff run signoff/cpr_top.toml
+  sign-off run above covers the top. The tile vectors did not change, and the
+  tile's own function sign-off (``--out build/fx/tile``) passed again.
+  Earlier, ``signoff run signoff/cpr_top.toml
   --only bench`` passed the 11 top runs of that time on the RTL with the
   revised reset rules. The same command on the RTL before that change, with
   the vectors of that time, failed ``reset_core`` at cycle 6,819 and
@@ -767,6 +847,15 @@ Not done
   (``reset_apb``). These two failures were not traced further. The other
   nine top runs changed only in their APB scripts, through the later
   power-on release, and pass on both.
+* The release of ``int_clear`` has no bench run of its own. The bench takes
+  at most 12 runs and holds 12, so the case is the second part of ``freq``.
+* The true count cannot follow the second part of ``freq``. The recovered
+  phase turns by pi/2 at every pair there, so no quadrant holds for 1,024
+  updates, and its count of 0 says nothing. The run checks the detector's
+  count and SLIP_COUNT only.
+* The blind time after a release was measured in the closed loop at one word
+  and one seed (the ``freq`` run). The figures with FREQ_INIT away from the
+  word come from the detector alone, on a loop locked at a constant word.
 * The lock limit was checked on seeds 1 to 8 of both reference runs only.
   The longest bad stretch in them is 54 pairs, against the limit of 128.
 * The causes in the slip section were read from traces of the three seeds

@@ -397,7 +397,8 @@ NCO adds, so a slip moves the recovered phase away from it. At each update,
 with ``A = SLIP_CFG[4:0]`` and ``B = SLIP_CFG[12:8]``:
 
 1. ``d = signed_24(phr - th)``.
-2. If ``CTRL.int_clear``: ``th = phr``, ``fa = FREQ_INIT * 256``, armed; stop.
+2. If ``CTRL.int_clear``: ``th = phr``, ``fa = FREQ_INIT * 256``, the detector
+   disarms; stop.
 3. If armed and ``|d| > 2**21`` (pi/4): the count adds one (saturating at
    65,535), ``th`` moves by ``2**22`` (pi/2) toward ``phr``, the detector
    disarms, and ``d`` is taken again from the moved ``th``. Otherwise, if
@@ -418,6 +419,70 @@ the detector neither counts nor stays disarmed): ``df < 1/(16 * 2**A)``, that is
 acquired with ``CTRL.int_clear`` and ``FREQ_INIT`` near the offset, which also
 aligns the tracker. ``B`` (16) keeps ``fa`` much slower than any slip, so a
 slip driven by the integrator is also counted.
+
+Release of ``CTRL.int_clear``. Step 2 sets ``th`` without the advance by
+``fa``, so the first update after the release sees about the NCO's whole
+advance as its difference: ``d_0 = signed_24(fw)``, with ``fw`` of the last
+update with the clear. The clear leaves the detector disarmed, so the release
+counts no slip at any frequency word or ``FREQ_INIT``. The detector re-arms by
+the rule of step 3 and counts no slip, real or not, until then. With
+``FREQ_INIT`` equal to the word ``w`` at which the loop runs, ``fa = w * 256``
+and the difference decays as ``d_n = d_0 * (1 - 2**-A)**n``. The detector
+re-arms at the first update with ``|d| < 2**20`` (pi/8), about
+``2**A * ln(|d_0| / 2**20)`` pairs after the release, or at once when
+``|d_0| < 2**20``. The pairs from the release to the update that re-arms the
+detector are (model test ``DetectorLimits.test_blind_time_after_a_release``,
+a loop locked at ``w``):
+
+==================  ==========  ==========  ==========
+``w`` per pair      ``A = 8``   ``A = 10``  ``A = 12``
+==================  ==========  ==========  ==========
+3pi/8 (0x300000)                            4,501
+pi/2 (0x400000)     356         1,420       5,679
+3pi/4 (0x600000)                            7,340
+==================  ==========  ==========  ==========
+
+At pi/2 per pair and ``A = 12`` that is 5,679 pairs, 5.3 us with a pair in
+every 941 ps cycle. The second part of the top bench's ``freq`` run releases
+the clear in the closed loop, with an offset of 1e-4 cycles per pair and
+``FREQ_INIT`` 0x4006AF (pi/2 per pair above 1.02 times the offset). There the
+detector re-arms 5,296 pairs after the release, earlier, because
+``FREQ_INIT`` stands 33 NCO units per pair above the loop's word (below).
+
+With ``FREQ_INIT`` away from the word, ``FREQ_INIT = w + dw``, ``fa`` moves from
+``(w + dw) * 256`` to ``w * 256`` with the time constant ``2**B`` (step 5), and
+
+``d_n = d_0 * a**n - dw * (b**n - a**n) / (2**-A - 2**-B)``, with
+``a = 1 - 2**-A`` and ``b = 1 - 2**-B``.
+
+The mismatch acts as a frequency step of ``-dw`` at the release (time
+constants above). Its lag grows toward ``-dw * 2**A`` and then decays with
+``2**B``. Within ``|dw| < 2**20 / 2**A`` (256 NCO units, 1.5e-5 cycles, per
+pair for ``A = 12``) that lag stays within pi/8 and nothing is counted. A
+``dw`` of the sign of ``d_0`` takes ``d`` through zero, so the detector re-arms
+earlier than with ``dw = 0``. A ``dw`` of the other sign re-arms it later. If
+that lag is beyond pi/8, the detector stays blind until ``fa`` has converged,
+at least ``2**B * ln(|dw| * 2**A / 2**20)`` pairs. ``fa`` stops within 128
+units per pair of the word, where its correction rounds to zero, so the
+measured time is longer. A large ``dw`` of the sign of ``d_0`` re-arms the
+detector while the lag still grows, and the lag can then pass pi/4 and count
+slips that did not happen. Model figures
+(``DetectorLimits.test_freq_init_away_from_the_word``, ``w`` = pi/2 per pair,
+``A = 12``, ``B = 16``):
+
+=================  ==================================================
+``dw`` per pair    detector after the release
+=================  ==================================================
++240               re-armed after 3,877 pairs, no count
+-240               re-armed after 11,595 pairs, no count
+-480               re-armed after 49,153 pairs (45,426 by the bound
+                   above), no count
++1,024             re-armed after 1,946 pairs, then counts a slip at
+                   pair 6,058
+=================  ==================================================
+
+``FREQ_INIT`` must therefore lie within ``1/(16 * 2**A)`` cycles per pair of the
+offset that the loop will follow, the same bound as for a frequency step.
 
 Interfaces
 ----------

@@ -200,6 +200,50 @@ The check was seen to fail. A copy of the tile netlist in which one XOR2
 ff58e40f57f9b4"). The same change to ``_26998_`` of the top netlist failed
 at cycle 171 as well, in other bits.
 
+The int_clear release on the gates
+----------------------------------
+
+``make gatesim-clear-release`` runs the bench's ``freq`` run in the same way,
+on the same netlists and from the same five starts. The second part of that
+run releases ``int_clear`` at pi/2 per pair above the carrier's offset, reads
+SLIP_COUNT 0 after the release, and reads 1 after an excursion that follows
+the detector's re-arm (reference model notes, "Slips"). A start passes when
+the simulator exits 0 and the bench's last line is BENCH PASS. The bench
+compares every SLIP_COUNT read and every output cycle with the model.
+``build/verify/gatesim_clear_release/summary.txt`` gets one line for each
+start.
+
+The bench is read before the cell models in this target. The models set a
+timescale of 1ns/10ps, which carries over to the files read after them. A
+bench read after them loses the 0.5 ps that keeps the ``clk`` and ``pclk``
+edges apart, and an APPLY can then cross a cycle later than in the model.
+In that order the netlists of release 1.1 failed the ``freq`` vectors of
+release 1.1 at cycle 2,547, the first output after the first release of
+``int_clear``, and so did the RTL simulated with the same cell models. With
+the bench read first, the netlists pass the ``freq``, ``detect`` and ``apply``
+vectors of release 1.1 from the unknown start. ``make gatesim-workload`` reads the bench last. Its
+run applies nothing while the stream runs.
+
+Results on the netlists of release 1.1 (``build/base-1.1/src/build``, which
+``make base-1.1`` rebuilt equal to the release build), with
+``TOP_NETLIST_LAST``, ``TILE_NETLIST`` and ``VERIFY`` pointing at copies of
+them:
+
+===========  ======  ===============================================  ======
+start        result  first error                                      time
+===========  ======  ===============================================  ======
+unknown      FAIL    apb.hex line 17 (SLIP_COUNT, ``pclk`` 1,599):    3.3 s
+                     PRDATA expected 0, got 1
+random 1     FAIL    the same                                         3.9 s
+random 2     FAIL    the same                                         3.8 s
+random 3     FAIL    the same                                         3.8 s
+all ones     FAIL    the same                                         3.4 s
+===========  ======  ===============================================  ======
+
+These netlists still arm the detector at the clear, so the release counts a
+slip, as the RTL of release 1.1 does in the bench. The target is meant for
+the routed netlist of the change, which stands in no release build yet.
+
 Not done
 --------
 
@@ -214,5 +258,12 @@ Not done
 - The workload on the gates is a zero-delay run with no SDF, so it checks
   function alone. It also passed at a period of 1.5 ns, so it gives no
   evidence about speed. Timing is left to sign-off and flat timing. The
-  other eleven bench runs were not run on the whole block in gates, and
-  ``make signoff`` does not run this target.
+  other ten bench runs were not run on the whole block in gates, and
+  ``make signoff`` runs neither target.
+- Every flop output moves 10 ps after its edge in the gate runs, while the
+  model lets a ``clk`` flop see a ``pclk`` flop's new value from 0.5 ps after
+  its edge. A crossing whose two edges fall within 10 ps would land a cycle
+  later than in the model. The ``freq``, ``detect`` and ``apply`` vectors of
+  release 1.1 pass on the netlists of release 1.1 from the unknown start, so
+  none of their crossings meets that case. The second part of the new
+  ``freq`` run has not run to its end on the netlists of a release.

@@ -60,3 +60,18 @@ gatesim-workload: $(TOP_NETLIST_LAST) $(TILE_NETLIST)
 	    --out $(VERIFY)/gatesim/cells.v
 	$(call workload_sim,$(VERIFY)/gatesim,$(VERIFY)/gatesim/cells.v $(TILE_NETLIST) $(TOP_NETLIST_LAST) \
 	    tb/cpr_top_tb.sv,$(GATESIM_STARTS),$(GATESIM_PERIOD_NS))
+
+# THE int_clear RELEASE ON THE GATES
+# The bench's freq run on the same netlists, from the same starts: its second part releases
+# int_clear at pi/2 per pair above the offset, which must count no slip, and then an excursion
+# after the detector has re-armed, which must count exactly one.
+# The bench is read before the cell models. Their timescale of 1ns/10ps would otherwise carry
+# over to the bench and round away the 0.5 ps that keeps clk and pclk edges apart, and the
+# APPLYs of the run would then cross a cycle later than in the model.
+.PHONY: gatesim-clear-release
+gatesim-clear-release: $(TOP_NETLIST_LAST) $(TILE_NETLIST)
+	mkdir -p $(VERIFY)/gatesim_clear_release
+	python3 scripts/scan_flush.py cells --flop-delay 0.01 --netlist $(TOP_NETLIST_LAST) $(TILE_NETLIST) \
+	    --out $(VERIFY)/gatesim_clear_release/cells.v
+	$(call run_sim,$(VERIFY)/gatesim_clear_release,tb/cpr_top_tb.sv $(VERIFY)/gatesim_clear_release/cells.v \
+	    $(TILE_NETLIST) $(TOP_NETLIST_LAST),$(GATESIM_STARTS),$(GATESIM_PERIOD_NS),freq)

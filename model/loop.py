@@ -37,7 +37,7 @@ class SlipDetector:
         if settings.int_clear:
             self.th = phr
             self.fa = settings.freq_init * 256
-            self.armed = 1
+            self.armed = 0
             return 0
         counted = 0
         if self.armed and abs(d) > (1 << 21):

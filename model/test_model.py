@@ -289,27 +289,80 @@ class DetectorLimits(unittest.TestCase):
         self.assertEqual(detector.update(0x200000 + 8192, 0, settings), 1)
         self.assertEqual(detector.armed, 0)
 
-    def test_int_clear_arms_the_detector(self):
+    def test_int_clear_disarms_the_detector(self):
+        # armed or not before it, the clear leaves the detector disarmed: a jump beyond pi/4 at
+        # the release is not counted, and the same jump counts once the difference is back
+        # within pi/8
         settings = self.settings()
         cleared = self.settings({CTRL: 0xB})
-        for clear, counts in ((True, 1), (False, 0)):
+        jump = 0x200000 + 8192
+        for disarmed_before in (False, True):
             detector = SlipDetector()
-            self.disarm(detector, settings)
-            phr = 0x200000 + 8192
-            detector.update(phr, 0, cleared if clear else settings)
-            self.assertEqual(detector.update((phr + 0x200000 + 8192) & 0xFFFFFF, 0, settings), counts)
+            detector.update(0, 0, settings)
+            phr = 0
+            if disarmed_before:
+                self.disarm(detector, settings)
+                phr = jump
+            detector.update(phr, 0, cleared)
+            self.assertEqual(detector.armed, 0)
+            phr = (phr + jump) & 0xFFFFFF
+            counts = [detector.update(phr, 0, settings) for _ in range(3000)]
+            self.assertEqual((sum(counts), detector.armed), (0, 1))
+            phr = (phr + jump) & 0xFFFFFF
+            self.assertEqual(detector.update(phr, 0, settings), 1)
 
-    def test_release_of_a_fast_int_clear_counts_once(self):
+    def test_release_of_a_fast_int_clear_counts_nothing(self):
         # th is set to phr without the advance, so the first update after int_clear sees the
-        # whole frequency word of pi/2 per pair as the difference
+        # whole frequency word of pi/2 per pair as the difference; the detector is disarmed
+        # until it is back within pi/8, and a slip after that counts once
         cleared = self.settings({CTRL: 0xB, FREQ_INIT: 0x400000})
         released = self.settings({FREQ_INIT: 0x400000})
         detector = SlipDetector()
         counts = []
-        for n in range(40):
-            phr = (n * 0x400000 + 300 * (n % 3)) & 0xFFFFFF
+        for n in range(7000):
+            phr = (n * 0x400000 + 300 * (n % 3) + (0x200000 + 8192 if n >= 6500 else 0)) & 0xFFFFFF
             counts.append(detector.update(phr, 0x400000, cleared if n < 10 else released))
-        self.assertEqual(counts, [0] * 10 + [1] + [0] * 29)
+        self.assertEqual(counts.index(1), 6500)
+        self.assertEqual(sum(counts), 1)
+
+    def blind_updates(self, word, shift_a, freq_init):
+        """Updates from the release to the re-arm, on a loop locked at word, and the slips counted."""
+        registers = {FREQ_INIT: freq_init & 0xFFFFFF, SLIP_CFG: 0x1000 | shift_a}
+        cleared = self.settings({CTRL: 0xB, **registers})
+        released = self.settings(registers)
+        detector = SlipDetector()
+        for n in range(10):
+            detector.update((n * word) & 0xFFFFFF, word & 0xFFFFFF, cleared)
+        counts = 0
+        for n in range(1, 100000):
+            counts += detector.update(((n + 9) * word) & 0xFFFFFF, word & 0xFFFFFF, released)
+            if detector.armed:
+                return n, counts
+        return None, counts
+
+    def test_blind_time_after_a_release(self):
+        # with FREQ_INIT equal to the word, d_n = d_0 (1 - 2**-A)**n with d_0 the word, so the
+        # detector re-arms at the first update with |d| < pi/8: 2**A * ln(|d_0| / 2**20) + 1
+        for shift_a, word, updates in ((12, 0x400000, 5679), (12, -0x400000, 5679), (12, 0x300000, 4501),
+                                       (12, 0x600000, 7340), (10, 0x400000, 1420), (8, 0x400000, 356)):
+            measured = self.blind_updates(word, shift_a, word)
+            self.assertEqual(measured, (updates, 0), (shift_a, word))
+            self.assertLess(abs(updates - 1 - 2 ** shift_a * math.log(abs(word) / (1 << 20))), 1.0)
+
+    def test_freq_init_away_from_the_word(self):
+        # fa moves from FREQ_INIT * 256 to the word with 2**B, so the mismatch acts as a frequency
+        # step at the release: 240 units per pair on either side stays within pi/8 of lag, 480
+        # below the word holds the lag near pi/8 until fa has converged, and 1024 above it
+        # gives a lag beyond pi/4 after the re-arm, which counts
+        word = 0x400000
+        for mismatch, updates in ((240, 3877), (-240, 11595), (-480, 49153), (1024, 1946)):
+            self.assertEqual(self.blind_updates(word, 12, word + mismatch), (updates, 0), mismatch)
+        cleared = self.settings({CTRL: 0xB, FREQ_INIT: word + 1024})
+        released = self.settings({FREQ_INIT: word + 1024})
+        detector = SlipDetector()
+        counts = [detector.update((n * word) & 0xFFFFFF, word, cleared if n < 10 else released)
+                  for n in range(6100)]
+        self.assertEqual((counts.index(1) - 9, sum(counts)), (6058, 1))
 
 
 class SlipCountClear(unittest.TestCase):

@@ -275,7 +275,7 @@ module cpr_slip #(
     if (int_clear) begin
       tracker_phase_next = recovered_phase;
       freq_average_next  = {freq_init, 8'd0};
-      armed_next         = 1'b1;
+      armed_next         = 1'b0;
     end
     else begin
       tracker_phase_next = moved_phase + freq_advance + phase_correction;

@@ -10,3 +10,9 @@ reason = "test_mode is a static test input, low in every functional run; the res
 module = "cpr_slip"
 text = ["freq_average_sum > 34'sh0_7FFF_FFFF", "freq_average_sum < -34'sh0_8000_0000"]
 reason = "the frequency average starts inside -2**31 to 2**31 - 256 (0 at reset, FREQ_INIT * 256 at int_clear) and each update moves it toward fw * 256, which lies in the same range, by at most the distance, so it never meets either rail; the model's test DetectorLimits.test_frequency_average_stays_inside_its_rails runs every B from both ends"
+
+# The slip detector's arming by int_clear as release 1.1 had it: the release at a frequency
+# word above pi/4 per pair counts a slip, which the freq and detect runs read as SLIP_COUNT.
+[[fault]]
+patch = "tests/faults/old_arming.patch"
+fails = "bench"

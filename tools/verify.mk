@@ -61,3 +61,24 @@ for start in $(3); do \
 done; \
 exit $$status
 endef
+
+# run_sim FOLDER, SOURCES, STARTS, PERIOD, RUN: one named bench run once for each start of the
+# flops, each with its own log. A start passes when the simulator exits 0 and the last line is
+# BENCH PASS; the bench itself compares every output and every SLIP_COUNT read with the model.
+define run_sim
+@status=0; \
+printf "%-10s %-6s %s\n" start result seconds | tee $(1)/summary.txt; \
+for start in $(3); do \
+    log=$(1)/$(5)_$${start/:/_}.log; \
+    begin=$$(date +%s%N); \
+    $(SIM) sim --top cpr_top_tb -nospecify --threads $(THREADS) --timescale 1ns/100fs \
+        $$(test $$start = x || echo -initreg $$start) $(2) +test=$(5) +period_ns=$(4) > $$log 2>&1; \
+    code=$$?; \
+    seconds=$$(awk "BEGIN { printf \"%.1f\", ($$(date +%s%N) - $$begin) / 1e9 }"); \
+    result=FAIL; \
+    if [ $$code -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then result=PASS; else status=1; fi; \
+    printf "%-10s %-6s %s\n" $$start $$result $$seconds | tee -a $(1)/summary.txt; \
+    grep -m1 -E "^ERROR|BENCH FAIL" $$log; \
+done; \
+exit $$status
+endef
