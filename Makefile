@@ -17,6 +17,7 @@ include flow/top.mk
 include flow/verify.mk
 include flow/flat.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 .PHONY: help test cases model-test function-checks early-checks signoff signoff-summary
 
@@ -24,8 +25,10 @@ help:
 	@echo "make test           model tests, x-check, function and early checks of both levels (CI)"
 	@echo "make cases          regenerate the bench vectors"
 	@echo "make tile           tile flow: synthesis to GDS, reports, views, checks and pictures"
-	@echo "make top            top flow through routing, from the tile's views"
-	@echo "make top-route      top flow from placement to GDS, with its reports"
+	@echo "make top            release 1.1's routed top with the metal-only patch of 1.2, its reports and checks"
+	@echo "make top-route      the patched top to GDS, with its reports"
+	@echo "make base-1.1       release 1.1 rebuilt from its commit (base-1.0 likewise for 1.0)"
+	@echo "make eco-patch      the changed RTL resynthesised, compared and mapped onto spare cells"
 	@echo "make flat-timing    flat timing of the whole block and the tile port table"
 	@echo "make verify         chain flush and equivalence of both levels' last netlists"
 	@echo "make handoff        hand-off views of both levels"
@@ -107,9 +110,15 @@ SIGNOFF_TILE_FILES = $(TILE)/final.def $(TILE)/final.v $(TILE)/final.gds $(TILE)
 SIGNOFF_TOP_FILES = $(TOP_OUT)/final.def $(TOP_OUT)/final.v $(TOP_OUT)/final.gds $(TOP_OUT)/final_func.spef
 
 # Parts in the order they run, and the report of each
-SIGNOFF_PARTS = base-1.0 tile-flow top-flow tile-signoff top-signoff flat-timing worst-paths clock-tree ir-sum \
-	scan-flush-tile scan-flush-top xcheck tile-checks tile-utilization top-floorplan port-reach frozen-compare cells-vt
-SIGNOFF_REPORT_base-1.0 = $(BASE_OUT)/done.txt
+SIGNOFF_PARTS = base-1.1 tile-flow tile-unchanged eco top-flow eco-checks tile-signoff top-signoff flat-timing worst-paths clock-tree \
+	ir-sum scan-flush-tile scan-flush-top gatesim xcheck tile-checks tile-utilization top-floorplan port-reach frozen-compare \
+	cells-vt spares
+SIGNOFF_REPORT_base-1.1 = $(BASE11_OUT)/done.txt
+SIGNOFF_REPORT_eco = $(ECO_OUT)/compare.txt
+SIGNOFF_REPORT_tile-unchanged = $(ECO_OUT)/tile_unchanged.txt
+SIGNOFF_REPORT_gatesim = $(SIGNOFF_OUT)/verify/gatesim_clear_release/summary.txt
+SIGNOFF_REPORT_eco-checks = $(TOP_OUT)/eco_masks.txt
+SIGNOFF_REPORT_spares = $(SIGNOFF_LOGS)/spares.log
 SIGNOFF_REPORT_tile-flow = $(TILE)/reports/route_summary.txt
 SIGNOFF_REPORT_top-flow = $(TOP_OUT)/12_func_summary.txt
 SIGNOFF_REPORT_tile-signoff = $(SIGNOFF_TILE_OUT)/report.json
@@ -131,6 +140,7 @@ SIGNOFF_REPORT_frozen-compare = $(SIGNOFF_LOGS)/frozen-compare.log
 # Own checks whose misses stand in signoff/pending under a key of their own
 SIGNOFF_PENDING_flat-timing = tile_port_budgets
 SIGNOFF_PENDING_ir-sum = ir_sum
+SIGNOFF_PENDING_tile-signoff = cpr_tile:frozen
 
 # signoff_part NAME, INPUTS, COMMAND: COMMAND with its output in the part's log and its exit
 # code in the part's status, or the missing inputs in the status instead. Under make -n only
@@ -158,13 +168,16 @@ signoff:
 	@test -n "$(SIGNOFF_TILE_OUT)" || { echo "signoff: signoff/cpr_top.toml names no report of cpr_tile" >&2; exit 1; }
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
-	$(call signoff_part,base-1.0,,$(MAKE) base-1.0 scan-order-check)
+	$(call signoff_part,base-1.1,,$(MAKE) base-1.0 scan-order-check base-1.1)
 	$(call signoff_part,tile-flow,,$(MAKE) tile-final tile-route-report tile-views)
-	$(call signoff_part,top-flow,$(TILE_VIEW_LEF) $(TILE_VIEW_LIBS) $(TILE)/final.gds $(TILE)/reports/route_summary.txt,\
-	    $(MAKE) top-final top-route-report)
+	$(call signoff_part,tile-unchanged,$(TILE)/final.gds,$(MAKE) tile-unchanged)
+	$(call signoff_part,eco,$(BASE11_OUT)/done.txt,$(MAKE) eco-synth eco-compare eco-patch)
+	$(call signoff_part,top-flow,$(BASE11_OUT)/done.txt $(TILE_VIEW_LEF) $(TILE_VIEW_LIBS) $(TILE)/final.gds $(TILE)/reports/route_summary.txt,\
+	    $(MAKE) top-final top-route-report eco-patched-paths)
+	$(call signoff_part,eco-checks,$(TOP_OUT)/final.def $(TOP_OUT)/final.gds,$(MAKE) eco-checks)
 	$(call signoff_part,tile-signoff,$(TILE)/synth.v $(TILE)/final.def $(TILE)/final.gds,\
 	    signoff run -j $(THREADS) signoff/cpr_tile.toml --out $(SIGNOFF_TILE_OUT))
-	$(call signoff_part,top-signoff,$(TOP_OUT)/synth.v $(SIGNOFF_TOP_FILES) $(SIGNOFF_TILE_FILES) $(SIGNOFF_TILE_OUT)/report.json,\
+	$(call signoff_part,top-signoff,$(ECO_SYNTH) $(SIGNOFF_TOP_FILES) $(SIGNOFF_TILE_FILES) $(SIGNOFF_TILE_OUT)/report.json,\
 	    signoff run -j $(THREADS) signoff/cpr_top.toml --out $(SIGNOFF_TOP_OUT))
 	$(call signoff_part,flat-timing,$(SIGNOFF_TILE_FILES) $(SIGNOFF_TOP_FILES) $(SIGNOFF_TILE_OUT)/report.json,\
 	    $(MAKE) flat-timing FLAT_OUT=$(SIGNOFF_OUT)/flat FLAT_TILE_SIGNOFF=$(SIGNOFF_TILE_OUT)/report.json)
@@ -179,6 +192,9 @@ signoff:
 	    $(MAKE) scan-flush-tile VERIFY=$(SIGNOFF_OUT)/verify TILE_NETLIST=$(TILE)/final.v)
 	$(call signoff_part,scan-flush-top,$(TILE)/final.v $(TOP_OUT)/final.v,\
 	    $(MAKE) scan-flush-top VERIFY=$(SIGNOFF_OUT)/verify TILE_NETLIST=$(TILE)/final.v TOP_NETLIST_LAST=$(TOP_OUT)/final.v)
+	$(call signoff_part,gatesim,$(TILE)/final.v $(TOP_OUT)/final.v,\
+	    $(MAKE) gatesim-workload gatesim-clear-release VERIFY=$(SIGNOFF_OUT)/verify TILE_NETLIST=$(TILE)/final.v \
+	    TOP_NETLIST_LAST=$(TOP_OUT)/final.v)
 	$(call signoff_part,xcheck,,$(MAKE) xcheck)
 	$(call signoff_part,tile-checks,$(SIGNOFF_TILE_FILES) $(TILE)/scan_chains.txt,$(MAKE) tile-checks tile-pin-reach)
 	$(call signoff_part,tile-utilization,$(TILE)/scan_swap.def,\
@@ -195,6 +211,8 @@ signoff:
 	    python3 scripts/cell_count.py --level cpr_top=$(TOP_OUT)/final.def --level cpr_tile=$(TILE)/final.def || status=1; \
 	    python3 scripts/vt_mix.py --level cpr_top=$(TOP_OUT)/final.def --level cpr_tile=$(TILE)/final.def || status=1; \
 	    exit $$status)
+	$(call signoff_part,spares,$(TOP_OUT)/final.def $(TILE)/final.def,\
+	    python3 scripts/spare_report.py --level cpr_tile=$(TILE)/final.def --level cpr_top=$(TOP_OUT)/final.def)
 	$(SIGNOFF_SUMMARY)
 
 # The table of the last run; make signoff ends with it.

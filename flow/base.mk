@@ -58,30 +58,3 @@ scan-order-check: $(BASE_OUT)/done.txt
 	    $(PNR_RUN) scripts/scan_order.tcl > $(BASE_OUT)/scan_order.log 2>&1 || (tail -20 $(BASE_OUT)/scan_order.log; exit 1)
 	diff -q $(BASE_OUT)/scan_order.txt flow/top/scan_order.txt
 	@echo "scan-order-check: flow/top/scan_order.txt equals the order of the rebuilt 1.0 top"
-
-# OWN COMPARISON WITH RELEASE 1.0
-# Ports, register names and kinds, and the order of every scan chain of each level's
-# routed netlist against the rebuilt 1.0 netlist (scripts/frozen_compare.py). It stands in
-# for the logic item of sign-off's [frozen] check at the top, where the start and the final
-# are laid out independently and their remapped gate cones differ (equiv proves both equal
-# to the same synthesized netlist); the tile is compared here too. The comparison is also
-# run on a copy of the tile's netlist with one chain link cut, and must fail there.
-FROZEN_COMPARE_OUT ?= $(BASE_OUT)/frozen_compare
-.PHONY: frozen-compare
-frozen-compare: $(BASE_OUT)/done.txt
-	mkdir -p $(FROZEN_COMPARE_OUT)
-	status=0; \
-	python3 scripts/frozen_compare.py --start $(BASE_SRC)/build/tile/final.v --final $(TILE)/final.v \
-	    --except 'spare_*' > $(FROZEN_COMPARE_OUT)/cpr_tile.txt || status=1; \
-	cat $(FROZEN_COMPARE_OUT)/cpr_tile.txt; \
-	python3 scripts/frozen_compare.py --start $(BASE_SRC)/build/top/final.v --final $(TOP_OUT)/final.v \
-	    --macro cpr_tile=$(BASE_SRC)/build/tile/final.v,$(TILE)/final.v \
-	    --except 'spare_*' > $(FROZEN_COMPARE_OUT)/cpr_top.txt || status=1; \
-	cat $(FROZEN_COMPARE_OUT)/cpr_top.txt; \
-	python3 scripts/scan_flush.py damage --netlist $(TILE)/final.v --chain 1 --position 100 \
-	    --out $(FROZEN_COMPARE_OUT)/tile_damaged.v > /dev/null || status=1; \
-	if python3 scripts/frozen_compare.py --start $(BASE_SRC)/build/tile/final.v \
-	    --final $(FROZEN_COMPARE_OUT)/tile_damaged.v --except 'spare_*' > $(FROZEN_COMPARE_OUT)/damaged.txt; then \
-	    echo "frozen-compare: a netlist with a cut chain link passed" >&2; status=1; \
-	else echo "frozen-compare: a netlist with a cut chain link fails, as it must"; fi; \
-	exit $$status

@@ -46,7 +46,8 @@ endef
 	top-report top-image top-early top-ci top-summary top-clock top-route top-final \
 	top-route-report top-clock-report top-signoff top-ir-sum FORCE
 
-top: top-report top-image top-early top-route
+# Release 1.2: the top is release 1.1's routed top with the metal-only patch (flow/eco.mk).
+top: top-route eco-checks
 
 top-synth: $(TOP_OUT)/synth.v
 top-floorplan: $(TOP_OUT)/1_floorplan.odb
@@ -126,7 +127,7 @@ TOP_ROUTE_COMMON := flow/top/libraries.tcl $(TOP_FUNC_SDC) constraints/cpr_top.s
 	$(TILE_VIEWS)/cpr_tile_ff.lib
 
 top-clock: $(TOP_OUT)/8_clock.odb
-top-route: $(TOP_OUT)/final.gds top-route-report top-clock-report doc/img/cpr_top_routed.png
+top-route: $(TOP_OUT)/final.gds top-route-report top-clock-report doc/img/cpr_top_routed.png doc/img/cpr_top_eco_closeup.png
 top-final: $(TOP_OUT)/final.gds
 
 # top_routed_stage NAME, database written, database read, other inputs
@@ -141,7 +142,8 @@ endef
 $(eval $(call top_routed_stage,8_clock,8_clock.odb,$(TOP_OUT)/6_place.odb,$(TILE_CLOCK_REPORT) $(TOP_BUDGETS)))
 $(eval $(call top_routed_stage,9_global_route,9_global_route.odb,$(TOP_OUT)/8_clock.odb,$(TOP_BUDGETS) flow/top/hold_margins.tcl))
 $(eval $(call top_routed_stage,10_detail_route,10_detail_route.odb,$(TOP_OUT)/9_global_route.odb))
-$(eval $(call top_routed_stage,11_final,final.odb,$(TOP_OUT)/10_detail_route.odb))
+# Release 1.2: the final database is release 1.1's routed top with the metal-only patch
+# (flow/eco.mk); stages 1 to 10 and 1.1's final stage run in the rebuild of 1.1.
 
 $(TOP_OUT)/final.def $(TOP_OUT)/final.v: $(TOP_OUT)/final.odb
 

@@ -54,12 +54,14 @@ equivalence-top: $(TOP_NETLIST_LAST)
 GATESIM_STARTS ?= x random:1 random:2 random:3 1
 GATESIM_PERIOD_NS ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
+# The bench is read before the cell models, whose timescale would otherwise carry over to it
+# (make gatesim-clear-release below).
 gatesim-workload: $(TOP_NETLIST_LAST) $(TILE_NETLIST)
 	mkdir -p $(VERIFY)/gatesim
 	python3 scripts/scan_flush.py cells --flop-delay 0.01 --netlist $(TOP_NETLIST_LAST) $(TILE_NETLIST) \
 	    --out $(VERIFY)/gatesim/cells.v
-	$(call workload_sim,$(VERIFY)/gatesim,$(VERIFY)/gatesim/cells.v $(TILE_NETLIST) $(TOP_NETLIST_LAST) \
-	    tb/cpr_top_tb.sv,$(GATESIM_STARTS),$(GATESIM_PERIOD_NS))
+	$(call workload_sim,$(VERIFY)/gatesim,tb/cpr_top_tb.sv $(VERIFY)/gatesim/cells.v $(TILE_NETLIST) \
+	    $(TOP_NETLIST_LAST),$(GATESIM_STARTS),$(GATESIM_PERIOD_NS))
 
 # THE int_clear RELEASE ON THE GATES
 # The bench's freq run on the same netlists, from the same starts: its second part releases

@@ -2,25 +2,23 @@ include = ["signoff/cpr_tile.limits.toml", "signoff/cpr_tile.function.toml"]
 design = "designs/cpr_tile.json"
 
 [vars]
-# Release 1.0's layouts, rebuilt from their commit by make base-1.0: the start of [frozen]
-base_build = "build/base-1.0/src/build"
+# Release 1.1's layouts, rebuilt from their commit by make base-1.1: the start of [frozen]
+base_build = "build/base-1.1/src/build"
 
 [files]
 synth = "build/tile/synth.v"
 def = "build/tile/final.def"
 gds = "build/tile/final.gds"
 
-# RELEASE 1.1 AGAINST RELEASE 1.0
-# A base-layer revision: ports, pins, their order on each edge and the outline stay as in
-# 1.0, and the logic changes only by buffers, sizes, inverter pairs, cloned gates and swaps
-# of like pins. The tile's flow is 1.0's through placement; the spare cells come after it,
-# and the later repairs rebuild no gate cone. The spare cells are the one stated exception:
-# 180 cells, named spare_*, tied at their inputs and open at their outputs.
+# RELEASE 1.2 AGAINST RELEASE 1.1
+# Release 1.2 is a metal-only change of the top; the tile is not touched. Its flow in this
+# checkout is 1.1's and rebuilds 1.1's tile, which every item of the check compares with
+# the tile of 1.1's rebuilt release build: every cell, connection, place and wire, the
+# clock tree, the pins and the outline, and every metal and via layer.
 [frozen]
 start = "$base_build/tile/final.def"
-keep = ["ports", "logic", "pins", "pin_order", "outline"]
-except = ["spare_*"]
-reason = "the 180 spare cells of release 1.1, tied at their inputs and open at their outputs, added for later metal-only changes"
+keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
 
 # MODES
 [[mode]]

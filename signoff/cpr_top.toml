@@ -4,34 +4,37 @@ design = "design.json"
 # tile's: every tool's time-out is tripled.
 patience = 3
 
-# The routed top: its DEF and netlist from the final stage, its GDS with the cells' and the
-# tile's layouts merged in. A run may take a frozen copy of the three files elsewhere, with
+# The routed top: release 1.1's routed top with the metal-only patch of release 1.2
+# (flow/eco.mk), its GDS with the cells' and the tile's layouts merged in. A run may take a frozen copy of the three files elsewhere, with
 # -D top_build=FOLDER, so that a rebuild during the hour of the run does not mix layouts.
 [vars]
 top_build = "build/top"
 tile_build = "build/tile"
 # The tile's whole sign-off run, which make signoff writes before the top's
 tile_signoff = "build/signoff/cpr_tile"
-# Release 1.0's layouts, rebuilt from their commit by make base-1.0: the start of [frozen]
-base_build = "build/base-1.0/src/build"
+# Release 1.1's layouts, rebuilt from their commit by make base-1.1: the start of [frozen]
+base_build = "build/base-1.1/src/build"
+# The changed RTL synthesised by 1.1's own script (make eco-synth): the netlist that the
+# patched layout must equal
+eco_synth = "build/eco/src/build/top/synth.v"
 
 [files]
-synth = "$top_build/synth.v"
+synth = "$eco_synth"
 def = "$top_build/final.def"
 gds = "$top_build/final.gds"
 
-# RELEASE 1.1 AGAINST RELEASE 1.0
-# A base-layer revision: ports, pins, their order on each edge and the outline stay as in
-# 1.0. The logic item is left out here. The top is laid out again from 1.0's synthesized
-# netlist, and the repairs rebuild gate cones (remap cells: 860 in 1.0) differently in each
-# layout, so the two netlists differ by more than buffers and sizes although sign-off's
-# equiv check proves each equal to the same synthesized netlist. make frozen-compare
-# (scripts/frozen_compare.py) stands in: the same ports, the same registers by name and kind
-# (sizes aside), and every scan chain in 1.0's order; the 328 spare cells, named spare_*,
-# are the one stated exception. The tile's own [frozen] check keeps the logic item.
+# RELEASE 1.2 AGAINST RELEASE 1.1: A METAL-ONLY FUNCTIONAL CHANGE
+# The slip detector's int_clear step changed (specification, "Slip detector"). The layout
+# is 1.1's routed top, rebuilt from its commit, with one spare AO21 of cluster 12
+# reconnected and the touched nets routed on M1 to M4 (eco/1.2/spares.patch): ports, every
+# base layer (the same cells in the same places, fill too), pins, their order and the
+# outline stay as in 1.1, and so do M5 to M9 and the vias V4 to V8. The logic item cannot
+# hold, since the function changed: equiv holds the patched netlist to the changed RTL's
+# netlist (files.synth) and rtl to the changed RTL.
 [frozen]
 start = "$base_build/top/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+keep = ["ports", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
 
 # MODES
 [[mode]]

@@ -1,0 +1,210 @@
+# RELEASE 1.2: A METAL-ONLY FUNCTIONAL CHANGE OF THE TOP
+# Release 1.2 changes the slip detector's int_clear step (specification, "Slip detector")
+# and nothing else. The top is not laid out again: release 1.1's routed top is rebuilt from
+# its commit (make base-1.1), and a scripted stage reconnects its spare cells and routes
+# the nets whose pins changed, on M1 to M4 only. The tile is not touched; its flow in this
+# checkout is 1.1's and gives 1.1's tile byte for byte, which sign-off's [frozen] check
+# compares.
+#
+#   make base-1.1      release 1.1 rebuilt from its commit; fails unless equal to its release build
+#   make eco-synth     the changed RTL synthesised by 1.1's own script, in a copy of 1.1's
+#                      sources with eco/1.2/function.patch applied
+#   make eco-compare   1.1's and the changed RTL's netlists compared register by register
+#   make eco-patch     the spare-cell patch written again; fails if eco/1.2/spares.patch differs
+#   make top-final     the patched routed top (build/top/final.*), then its GDS
+#   make eco-checks    the patched layout against 1.1's: cells, untouched nets and masks
+
+# RELEASE 1.1, REBUILT
+# As base-1.0 does for 1.0: a worktree of the release commit with a build folder of its own.
+# The 1.1 top starts from 1.0's placement and reads the 1.0 tile's SS view (flow/top.mk of
+# that commit), so its build/base-1.0 is a link to this checkout's rebuild of 1.0. The
+# digests of the rebuilt layouts, netlists and views must equal those of the 1.1 release
+# build (eco/1.2/base_1_1.sha256; GDS digests with the file's times taken out, which
+# scripts/release_digest.py does).
+BASE11_COMMIT := 1b62712d2d825ab868a3b41c025db77bf2fb406f
+BASE11_OUT ?= build/base-1.1
+BASE11_SRC := $(BASE11_OUT)/src
+BASE11_TILE := $(BASE11_SRC)/build/tile
+BASE11_TOP := $(BASE11_SRC)/build/top
+BASE11_DIGESTS := eco/1.2/base_1_1.sha256
+
+.PHONY: base-1.1 eco-synth eco-compare eco-patch eco-checks eco-masks
+
+base-1.1: $(BASE11_OUT)/done.txt
+
+$(BASE11_OUT)/done.txt: $(BASE_OUT)/done.txt $(BASE11_DIGESTS) scripts/release_digest.py
+	mkdir -p $(BASE11_OUT)
+	git worktree prune
+	if [ "$$(git -C $(BASE11_SRC) rev-parse HEAD 2>/dev/null)" != "$(BASE11_COMMIT)" ]; then \
+	    rm -rf $(BASE11_SRC); git worktree prune; \
+	    git worktree add --detach $(BASE11_SRC) $(BASE11_COMMIT); \
+	fi
+	mkdir -p $(BASE11_SRC)/build
+	ln -sfn $(abspath $(BASE_OUT)) $(BASE11_SRC)/build/base-1.0
+	$(MAKE) -C $(BASE11_SRC) THREADS=$(THREADS) tile-final tile-views top-final > $(BASE11_OUT)/make.log 2>&1 \
+	    || (tail -40 $(BASE11_OUT)/make.log; exit 1)
+	cd $(BASE11_SRC) && python3 $(CURDIR)/scripts/release_digest.py --check $(CURDIR)/$(BASE11_DIGESTS) \
+	    > $(CURDIR)/$(BASE11_OUT)/digests.txt; status=$$?; cat $(CURDIR)/$(BASE11_OUT)/digests.txt; exit $$status
+	cp $(BASE11_OUT)/digests.txt $@
+
+# THE CHANGED RTL, SYNTHESISED AS 1.1 WAS
+# The RTL and test change of release 1.2 stands as a patch (eco/1.2/function.patch, the
+# difference from 1.1 in rtl/, model/, tb/ and tests/, written by make eco-function-patch).
+# It is applied to a copy of 1.1's sources, whose own synthesis script and tile view then
+# give the netlist that sign-off's equiv check holds the patched layout to. The patch must
+# be this checkout's difference from 1.1 in those folders, so the copy's RTL is this one's.
+ECO_OUT ?= build/eco
+ECO_SRC := $(ECO_OUT)/src
+ECO_SYNTH := $(ECO_SRC)/build/top/synth.v
+ECO_FUNCTION_PATCH := eco/1.2/function.patch
+ECO_FUNCTION_DIRS := rtl model tb tests
+
+eco-synth: $(ECO_SYNTH)
+
+$(ECO_OUT)/src.stamp: $(ECO_FUNCTION_PATCH) $(BASE_OUT)/done.txt FORCE
+	+@$(STAMP) $@ $(ECO_FUNCTION_PATCH) --text "$(BASE11_COMMIT)"
+
+$(ECO_SYNTH): $(ECO_OUT)/src.stamp
+	mkdir -p $(ECO_OUT)
+	git worktree prune
+	rm -rf $(ECO_SRC); git worktree prune
+	git worktree add --detach $(ECO_SRC) $(BASE11_COMMIT)
+	git -C $(ECO_SRC) apply $(CURDIR)/$(ECO_FUNCTION_PATCH)
+	git diff --binary $(BASE11_COMMIT) -- $(ECO_FUNCTION_DIRS) | cmp -s - $(ECO_FUNCTION_PATCH) \
+	    || { echo "eco-synth: $(ECO_FUNCTION_PATCH) is not this checkout's difference from 1.1" >&2; exit 1; }
+	mkdir -p $(ECO_SRC)/build
+	ln -sfn $(abspath $(BASE_OUT)) $(ECO_SRC)/build/base-1.0
+	$(MAKE) -C $(ECO_SRC) THREADS=$(THREADS) top-synth > $(ECO_OUT)/synth_make.log 2>&1 \
+	    || (tail -40 $(ECO_OUT)/synth_make.log; exit 1)
+
+# The patch's generator: the difference from 1.1 in the function's folders.
+.PHONY: eco-function-patch
+eco-function-patch:
+	git diff --binary $(BASE11_COMMIT) -- $(ECO_FUNCTION_DIRS) > $(ECO_FUNCTION_PATCH)
+
+# REGISTER-BY-REGISTER COMPARISON
+# Every register, clock gate, tile pin and output compared between 1.1's synthesized
+# netlist and the changed RTL's (scripts/eco_compare.py). The comparison also runs on 1.1's
+# netlist against itself, where it must find no change and fail.
+eco-compare: $(ECO_OUT)/compare.json
+
+$(ECO_OUT)/compare.json: $(ECO_SYNTH) $(BASE11_OUT)/done.txt scripts/eco_compare.py scripts/netlist_sim.py
+	python3 scripts/eco_compare.py --start $(BASE11_TOP)/synth.v --changed $(ECO_SYNTH) --expect-change \
+	    --out $(ECO_OUT)/compare.txt --json $(ECO_OUT)/compare_new.json
+	@if python3 scripts/eco_compare.py --start $(BASE11_TOP)/synth.v --changed $(BASE11_TOP)/synth.v \
+	    --expect-change --words 16 --out $(ECO_OUT)/compare_self.txt --json $(ECO_OUT)/compare_self.json > /dev/null; then \
+	    echo "eco-compare: 1.1's netlist against itself showed a change" >&2; exit 1; \
+	else echo "eco-compare: 1.1's netlist against itself shows no change, and the check fails there, as it must"; fi
+	mv $(ECO_OUT)/compare_new.json $@
+
+# THE SPARE-CELL PATCH
+# Generated from the comparison and 1.1's routed top (scripts/eco_map.py) and committed as
+# eco/1.2/spares.patch, which the layout stage reads. The target writes it again and fails
+# if the committed copy differs.
+ECO_PATCH := eco/1.2/spares.patch
+ECO_TOP_LAYER := 4
+
+eco-patch: $(ECO_OUT)/compare.json
+	python3 scripts/eco_map.py --compare $(ECO_OUT)/compare.json --start-synth $(BASE11_TOP)/synth.v \
+	    --changed-synth $(ECO_SYNTH) --routed-netlist $(BASE11_TOP)/final.v --routed-def $(BASE11_TOP)/final.def \
+	    --name eco_1_2 --top-layer $(ECO_TOP_LAYER) --out $(ECO_OUT)/spares.patch > $(ECO_OUT)/map.log
+	diff $(ECO_OUT)/spares.patch $(ECO_PATCH) && echo "eco-patch: eco/1.2/spares.patch is what the generator writes"
+
+# THE PATCHED ROUTED TOP
+# flow/eco/1_patch.tcl on 1.1's routed database: the spares reconnected, the touched nets
+# routed on M1 to M4. It writes build/top/final.odb, final.def and final.v, which every
+# later target of the top reads as it read the final stage's.
+ECO_LAYERS := M2-M$(ECO_TOP_LAYER)
+$(TOP_OUT)/eco.stamp: $(BASE11_OUT)/done.txt $(TOP_VIEWS) FORCE
+	+@$(STAMP) $@ flow/eco/1_patch.tcl $(ECO_PATCH) $(BASE11_TOP)/final.odb $(TOP_ROUTE_COMMON) \
+	    --text "$(TOOL_VERSIONS) $(ECO_LAYERS)"
+
+$(TOP_OUT)/final.odb: $(TOP_OUT)/eco.stamp
+	mkdir -p $(TOP_OUT)
+	ECO_START=$(BASE11_TOP)/final.odb ECO_PATCH=$(ECO_PATCH) ECO_LAYERS=$(ECO_LAYERS) \
+	    $(PNR_RUN) flow/eco/1_patch.tcl > $(TOP_OUT)/eco_patch.log 2>&1 || (tail -40 $(TOP_OUT)/eco_patch.log; exit 1)
+
+# CHECKS OF THE PATCHED LAYOUT
+# The DEF against 1.1's: every cell, pin, supply wire and untouched net as it was, and the
+# touched nets' wiring changed on M1 to M4 only (scripts/eco_check.py); the GDS mask by mask
+# (scripts/gds_layers.py), with M5 to M9 and V4 to V8 held.
+ECO_HELD := M5 M6 M7 M8 M9 V4 V5 V6 V7 V8
+eco-checks: $(TOP_OUT)/final.def $(TOP_OUT)/final.gds
+	status=0; \
+	python3 scripts/eco_check.py --start $(BASE11_TOP)/final.def --patched $(TOP_OUT)/final.def --patch $(ECO_PATCH) \
+	    --top-layer $(ECO_TOP_LAYER) --out $(TOP_OUT)/eco_check.txt > /dev/null || status=1; \
+	tail -4 $(TOP_OUT)/eco_check.txt; \
+	python3 scripts/gds_layers.py --start $(BASE11_TOP)/final.gds --patched $(TOP_OUT)/final.gds \
+	    --held $(ECO_HELD) --out $(TOP_OUT)/eco_masks.txt > /dev/null || status=1; \
+	tail -5 $(TOP_OUT)/eco_masks.txt; \
+	exit $$status
+
+# OWN COMPARISON WITH RELEASE 1.1
+# Ports, register names and kinds, and the order of every scan chain of each level's
+# routed netlist against the rebuilt 1.1 netlist (scripts/frozen_compare.py): the patch
+# adds, removes and renames no register and leaves every chain as it was. Sign-off's
+# [frozen] check judges the layouts, and its equiv and rtl checks the changed logic; this
+# one covers the chains, which they do not trace. The spare cells (spare_*) are left out.
+# The comparison is also run on a copy of the tile's netlist with one chain link cut, and
+# must fail there.
+FROZEN_COMPARE_OUT ?= $(BASE11_OUT)/frozen_compare
+.PHONY: frozen-compare
+frozen-compare: $(BASE11_OUT)/done.txt
+	mkdir -p $(FROZEN_COMPARE_OUT)
+	status=0; \
+	python3 scripts/frozen_compare.py --start $(BASE11_SRC)/build/tile/final.v --final $(TILE)/final.v \
+	    --except 'spare_*' > $(FROZEN_COMPARE_OUT)/cpr_tile.txt || status=1; \
+	cat $(FROZEN_COMPARE_OUT)/cpr_tile.txt; \
+	python3 scripts/frozen_compare.py --start $(BASE11_SRC)/build/top/final.v --final $(TOP_OUT)/final.v \
+	    --macro cpr_tile=$(BASE11_SRC)/build/tile/final.v,$(TILE)/final.v \
+	    --except 'spare_*' > $(FROZEN_COMPARE_OUT)/cpr_top.txt || status=1; \
+	cat $(FROZEN_COMPARE_OUT)/cpr_top.txt; \
+	python3 scripts/scan_flush.py damage --netlist $(TILE)/final.v --chain 1 --position 100 \
+	    --out $(FROZEN_COMPARE_OUT)/tile_damaged.v > /dev/null || status=1; \
+	if python3 scripts/frozen_compare.py --start $(BASE11_SRC)/build/tile/final.v \
+	    --final $(FROZEN_COMPARE_OUT)/tile_damaged.v --except 'spare_*' > $(FROZEN_COMPARE_OUT)/damaged.txt; then \
+	    echo "frozen-compare: a netlist with a cut chain link passed" >&2; status=1; \
+	else echo "frozen-compare: a netlist with a cut chain link fails, as it must"; fi; \
+	exit $$status
+
+# PATCHED PATHS
+# The worst setup path at SS and hold path at FF through each net of the patch, in both
+# modes, from the route report's extraction (flow/eco/2_patched_paths.tcl).
+.PHONY: eco-patched-paths
+eco-patched-paths: $(TOP_OUT)/12_func_summary.txt $(TOP_OUT)/12_shift_summary.txt
+	for mode in func shift; do \
+	    TOP_MODE=$$mode ECO_PATCH=$(ECO_PATCH) $(PNR_RUN) flow/eco/2_patched_paths.tcl \
+	        > $(TOP_OUT)/eco_patched_paths_$$mode.log 2>&1 || { tail -20 $(TOP_OUT)/eco_patched_paths_$$mode.log; exit 1; }; \
+	done
+	for mode in func shift; do awk 'NF == 0 {exit} {print}' $(TOP_OUT)/eco_patched_paths_$$mode.txt; done \
+	    > $(TOP_OUT)/eco_patched_paths.txt
+	cat $(TOP_OUT)/eco_patched_paths.txt
+
+# THE TILE, UNCHANGED
+# Release 1.2 does not touch the tile. Sign-off's [frozen] check of the tile stops with
+# "frozen.start is the final layout itself" when the start's DEF has the content of the
+# final DEF, as the untouched tile's does (signoff/pending). This check stands in: the
+# tile's synthesized netlist, DEF, netlist, GDS and views equal those of the 1.1 release
+# build (eco/1.2/base_1_1.sha256). It also runs the same comparison on the patched top's
+# DEF, which must differ, to show that it fails on a changed file.
+.PHONY: tile-unchanged
+tile-unchanged: $(TILE)/final.gds $(TILE_VIEW_LEF) $(TILE_VIEW_LIBS)
+	mkdir -p $(ECO_OUT)
+	grep ' build/tile/' $(BASE11_DIGESTS) > $(ECO_OUT)/tile_digests.sha256
+	set -o pipefail; python3 scripts/release_digest.py --check $(ECO_OUT)/tile_digests.sha256 | tee $(ECO_OUT)/tile_unchanged.txt
+	@grep ' build/top/final.def' $(BASE11_DIGESTS) > $(ECO_OUT)/top_def_digest.sha256
+	@if python3 scripts/release_digest.py --check $(ECO_OUT)/top_def_digest.sha256 > /dev/null; then \
+	    echo "tile-unchanged: the patched top's DEF passed as 1.1's" >&2; exit 1; \
+	else echo "tile-unchanged: the patched top's DEF differs from 1.1's, and the comparison fails there, as it must" \
+	    | tee -a $(ECO_OUT)/tile_unchanged.txt; fi
+
+# CLOSE-UP OF THE PATCH
+# The patched nets around the used spare, new wire bright and kept wire dim, beside the
+# routed top's picture (scripts/eco_picture.py, SVG turned into PNG by ImageMagick).
+ECO_PICTURE_LEFS := $(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(TILE_VIEWS)/cpr_tile.lef
+doc/img/cpr_top_eco_closeup.png: $(TOP_OUT)/final.def $(ECO_PATCH) scripts/eco_picture.py
+	mkdir -p doc/img
+	python3 scripts/eco_picture.py --def $(TOP_OUT)/final.def --start $(BASE11_TOP)/final.def \
+	    --lef $(ECO_PICTURE_LEFS) --patch $(ECO_PATCH) --out $(TOP_OUT)/eco_closeup.svg
+	convert $(TOP_OUT)/eco_closeup.svg -resize 800x -colors 64 $@
