@@ -9,14 +9,74 @@ with its pin order. The run records stay in ``runs/``, and the integration
 notes (supplies, clocks, resets, test, pins and placement) are a page of their
 own ("Integration notes").
 
-This page describes release 1.1, a base-layer revision of release 1.0 with
-the same RTL, ports, pins, outline and tile pin order. Every input of the top
-now drives one buffer at its pin, both levels carry spare cells for later
-metal-only changes, and the tile's timing models are written from sign-off's
-extraction. The figures are of the release build signoff-5, its views
-handoff-5 and the release runs release-2, unless a figure names another run.
-Figures of release 1.0 (signoff-4, handoff-4) stand beside them where they
-moved.
+This page describes release 1.2, a metal-only change of release 1.1. One spare
+cell of the top is taken into use and five nets are routed again on M1 to M4,
+so that releasing ``CTRL.int_clear`` counts no slip (specification, "Slip
+detector"). Every base layer of the top is 1.1's: the same cells in the same
+places, fill included, and so are M5 to M9 and the vias V4 to V8. The tile is
+1.1's byte for byte. The tile's LEF and pin order are unchanged from 1.1, and
+so are the top's pins and size; the top's LEF differs from 1.1's in a few M4
+obstructions over the patch ("Release 1.2: the metal-only change", below).
+Release 1.1 was a base-layer revision of release 1.0 with the same RTL, ports,
+pins, outline and tile pin order, which added the input buffers at the top's
+pins and the spare cells. The sections after the next one describe the views
+as release 1.1 built them, with the figures of its release build signoff-5,
+its views handoff-5 and its release runs release-2, and of release 1.0
+(signoff-4, handoff-4) beside them where they moved. Release 1.2's views
+(handoff-6, from its release build signoff-6) are built by the same targets;
+what changed in them, and their two checks, are in the next section.
+
+Release 1.2: the metal-only change
+----------------------------------
+
+The patch (``eco/1.2/spares.patch``, written by ``scripts/eco_map.py``) takes
+the spare ``spare_12_ao21x1_0`` (cluster 12, at 198.774, 79.920 um) into use
+for the data input of ``u_slip.armed``:
+
+============================  ===============================================
+pin of the spare              net
+============================  ===============================================
+``A1``                        ``eco_1_2_1``, new: the old data function, from
+                              ``_40648_`` (AO21x1), which drove ``_24030_``
+``A2``                        ``net1004``: ``u_slip.int_clear``'s QN, buffered
+``B``                         ``net1074``: the core reset, a leaf of its tree
+``Y``                         ``_24030_``: the data net of ``u_slip.armed``
+============================  ===============================================
+
+The three inputs leave the cluster's tie net ``spare_12_tie_lo``. Five nets
+changed (``eco_1_2_1``, ``_24030_``, ``net1004``, ``net1074`` and the tie
+net); every other net keeps its wiring word for word in the DEF
+(``scripts/eco_check.py``). No cell is added, removed, moved or resized, and
+no gate is left without a load. Measured on the GDS of 1.1 against 1.2
+(``scripts/gds_layers.py``, run signoff-6):
+
+===================  ===========================================
+masks                in 1.2
+===================  ===========================================
+M1, M2, M3, M4       changed (wires and via landings of the five nets)
+V1, V2, V3           changed (vias of the five nets)
+V0, M5 to M9,        held: the same shapes as 1.1
+V4 to V8
+base layers          held: the same cells in the same places
+===================  ===========================================
+
+Measured against 1.1's hand-off (handoff-5) in handoff-6: the tile's LEF and
+its pin order are 1.1's byte for byte (``make handoff-unchanged``). The top's
+LEF keeps its class, size, site, pins and every obstruction but five of the
+16,249 on M4, which are replaced by six inside 198.1 to 200.0 by 69.2 to
+81.4 um, where the patch added M4 wire (``scripts/lef_compare.py``,
+``runs/handoff_6_lef_compare.txt``). So the top's LEF is not unchanged from
+1.1: it differs in these M4 obstructions alone. A patch on M1 to M3 would
+likely keep it as 1.1's, since the abstract merges the M2 and M3 shapes and
+those did not change; that was not tried. The other views change with the
+patch: the top's GDS, netlist, SPEF and Liberty models. The tile's views are
+1.1's.
+
+Both checks of the views pass in handoff-6: every hand-off SDC in plain
+OpenSTA is within 0.69 ps of sign-off (the tile's setup at TT), and every
+Liberty model of both levels agrees with flat timing within 3 ps at SS, TT
+and FF, with 1.1's worst rows (the tile -0.97 ps at ``res_sym[93]``, the top
++1.89 ps at ``scan_out[22]``).
 
 Building them
 -------------

@@ -871,6 +871,22 @@ level there, and every register of the tile then saw its clock 15 ps later
 (a trial build of 1.1). Where the cells stand is listed in "Hand-off views",
 section "Spare cells".
 
+Release 1.2 uses one spare. Its change (section "Slip detector", step 2)
+alters the data function of one register, ``u_slip.armed``: the clear's branch
+gives 0 where 1.1 gave 1. With ``old D`` the function of that register's data
+input in 1.1, the new one is ``(old D & int_clear's QN) | rst``, where ``rst``
+is the core's synchronised reset and ``int_clear`` the detector setting
+register. It takes one ``AO21x1`` (``spare_12_ao21x1_0``, cluster 12, 19 um
+from the register by Manhattan distance), no inverter and no flop: ``A1``
+takes the old data function (the old cone's last gate, moved to a new net),
+``A2`` a buffered copy of ``int_clear``'s QN, and ``B`` a leaf of the reset
+tree, each chosen where its wiring lies on M1 to M4; the spare's output drives
+the register's data net (``eco/1.2/spares.patch``, written by
+``scripts/eco_map.py``). No clock net is touched, so no spare flop needs the
+clock. After the patch the top has 305 spares left (21 ``AO21x1``), the tile
+all 168; ``scripts/spare_report.py`` lists them per level. The patch leaves no
+gate without a load: the old cone's last gate now drives the spare.
+
 Size
 ----
 

@@ -208,3 +208,13 @@ doc/img/cpr_top_eco_closeup.png: $(TOP_OUT)/final.def $(ECO_PATCH) scripts/eco_p
 	python3 scripts/eco_picture.py --def $(TOP_OUT)/final.def --start $(BASE11_TOP)/final.def \
 	    --lef $(ECO_PICTURE_LEFS) --patch $(ECO_PATCH) --out $(TOP_OUT)/eco_closeup.svg
 	convert $(TOP_OUT)/eco_closeup.svg -resize 800x -colors 64 $@
+
+# HAND-OFF VIEWS THAT RELEASE 1.2 IS TO KEEP
+# The LEF abstracts of both levels and the tile's pin order, against release 1.1's hand-off
+# (handoff-5) by digest (eco/1.2/handoff_1_1.sha256). Run after make handoff. In handoff-6 the
+# tile's LEF and pin order are equal and the top's LEF is not: scripts/lef_compare.py against
+# a copy of 1.1's (runs/handoff_6_lef_compare.txt) finds its pins and size equal and five M4
+# obstructions over the patch replaced by six.
+.PHONY: handoff-unchanged
+handoff-unchanged:
+	set -o pipefail; python3 scripts/release_digest.py --check eco/1.2/handoff_1_1.sha256 | tee build/handoff/unchanged.txt
