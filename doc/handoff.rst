@@ -68,7 +68,9 @@ LEF keeps its class, size, site, pins and every obstruction but five of the
 ``runs/handoff_6_lef_compare.txt``). So the top's LEF is not unchanged from
 1.1: it differs in these M4 obstructions alone. A patch on M1 to M3 would
 likely keep it as 1.1's, since the abstract merges the M2 and M3 shapes and
-those did not change; that was not tried. The other views change with the
+those did not change. A first trial of that (the new net held to M2 and M3)
+still routed the register net's new branch on M4 and moved a neighbouring
+net; it was not taken. The other views change with the
 patch: the top's GDS, netlist, SPEF and Liberty models. The tile's views are
 1.1's.
 

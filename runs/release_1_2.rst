@@ -224,7 +224,11 @@ The LEF is therefore not unchanged from 1.1, as release 1.2 asked: it
 differs in these M4 obstructions alone. The M2 and M3
 obstructions did not change although the patch's wires changed there (the
 abstract merges those layers' shapes), so a patch on M1 to M3 alone would
-likely keep the LEF as 1.1's; that is the next try. The hand-off checks ran
+likely keep the LEF as 1.1's. One trial after the release runs held the new
+net to M2 and M3 and chose the taps for M3 (``scripts/eco_map.py --top-layer
+3``, ``ECO_LAYERS=M2-M3``): the register net's new branch still took M4, and
+the router moved the neighbouring net ``net3446``, which
+``scripts/eco_check.py`` refused. A patch that keeps to M3 is the next try. The hand-off checks ran
 once by hand beside the top's release run and again in the release script
 afterwards, with the same results.
 
@@ -250,6 +254,9 @@ Other runs
 
 * ci-6: ``.ci/run`` from a clean clone of 84d30e9 with an empty ``HOME``:
   pass in 1,087 s (18.1 minutes).
+* ci-7: ``.ci/run`` from a clean clone of f51527e (the documents of 1.2,
+  ``make handoff-unchanged`` and ``scripts/lef_compare.py`` beside 84d30e9)
+  with an empty ``HOME``: pass in 1,034 s (17.2 minutes).
 
 What failed or was not run
 --------------------------

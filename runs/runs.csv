@@ -63,8 +63,9 @@ handoff-5,both,2026-12-20,make handoff and both hand-off checks on signoff-5 in 
 release-2,both,2026-12-20,signoff run --release on each level of signoff-5 in a clean clone of 1b62712: tile SIGNOFF PASS (29 passed) and top SIGNOFF PASS (31 passed) with the lock compared,14.9 (top sign-off),0.0,9.9 (top FF sign-off),0,0 judged (deck; 244 windows),4279.3,release_1_1.rst
 ci-5,both,2026-12-21,.ci/run from a clean clone of dfe6a8f with an empty HOME: pass in 1077 s,,,,,,,release_1_1.rst
 bench-1.2,cpr_top,2026-12-21,"the freq run's second part (int_clear released at pi/2 per pair above the offset, then a 70 degree excursion) written first: the generator's check fails on 1.1's model; the new vectors fail on 1.1's RTL (freq and detect: SLIP_COUNT 1 where 0 is expected) and pass on 1.2's (bench 16 of 16)",,,,,,,release_1_2.rst
-trials-1.2,top,2026-12-21,"trial applications of the patch on 1.1's rebuilt top in the working build: touched nets' wires taken out whole (M5 to M7 and V4 to V6 changed); wires kept but the touched nets held to M2-M4 (the same); wires kept with the int_clear tap on _03794_ (a new via to its M5 wire: M5 and V4 changed); wires kept with the tap on net1004 (M1 to M4 and V1 to V3 only, the patch of record)",+14.3 (flow report),0.0,+8.5 (flow FF),,,,release_1_2.rst
+trials-1.2,top,2026-12-21,"trial applications of the patch on 1.1's rebuilt top in the working build: touched nets' wires taken out whole (M5 to M7 and V4 to V6 changed); wires kept but the touched nets held to M2-M4 (the same); wires kept with the int_clear tap on _03794_ (a new via to its M5 wire: M5 and V4 changed); wires kept with the tap on net1004 (M1 to M4 and V1 to V3 only, the patch of record); after release-3, the new net held to M2-M3 with the taps chosen for M3 (the register net's branch still on M4, neighbour net3446 moved: refused by the layout check)",+14.3 (flow report),0.0,+8.5 (flow FF),,,,release_1_2.rst
 signoff-6,both,2026-12-21,"make signoff from a clean clone of 84d30e9 with an empty build: 21 of 23 parts pass; tile OPEN (28 passed, frozen open: tool row) and top OPEN (31 passed, levels open on the tile's run); 114 minutes",14.9 (top sign-off),0.0,9.9 (top FF sign-off),0,0 judged (deck; 244 windows),4279.3,release_1_2.rst
 ci-6,both,2026-12-21,.ci/run from a clean clone of 84d30e9 with an empty HOME: pass in 1087 s,,,,,,,release_1_2.rst
 release-3,both,2026-12-21,"signoff run --release on each level of signoff-6 in a clean clone of 84d30e9: tile SIGNOFF FAIL (28 passed; frozen failed: the tool row, no open item allowed) and top SIGNOFF FAIL (31 passed; levels failed on the tile's run), the lock compared",14.9 (top sign-off),0.0,9.9 (top FF sign-off),0,0 judged (deck; 244 windows),4279.3,release_1_2.rst
 handoff-6,both,2026-12-21,"make handoff and both hand-off checks on signoff-6 in the clean clone: SDC check PASS within 0.69 ps; Liberty compare PASS on both levels at SS TT and FF (worst 0.97 ps tile and 1.89 ps top); tile LEF and pin order equal 1.1's, top LEF differs in 5 of 16,249 M4 obstructions",,,,,,,release_1_2.rst
+ci-7,both,2026-12-21,.ci/run from a clean clone of f51527e with an empty HOME: pass in 1034 s,,,,,,,release_1_2.rst

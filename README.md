@@ -142,8 +142,10 @@ Closed:
   sequencer (`make formal`, reference model notes, "Sign-off of the bench").
 * Every design-review finding and second-review case has its test or run
   (`doc/design_review.rst`).
-* CI: `.ci/run` from a clean clone of 84d30e9 with an empty `HOME` passed in
-  1,087 s (run ci-6).
+* CI: `.ci/run` from a clean clone with an empty `HOME` passed in 1,087 s at
+  84d30e9 (run ci-6) and in 1,034 s at f51527e (run ci-7, the documents of
+  1.2, `make handoff-unchanged` and `scripts/lef_compare.py`); the later
+  commits change documents and the run table only.
 
 Open:
 
@@ -162,7 +164,10 @@ Open:
   1.1's, but 5 of its 16,249 M4 obstructions are replaced by 6 over the patch
   (198.1 to 200.0 by 69.2 to 81.4 um), where the patch added M4 wire
   (`runs/handoff_6_lef_compare.txt`). A patch on M1 to M3 alone would likely
-  keep it, since the abstract merges the M2 and M3 shapes; not tried.
+  keep it, since the abstract merges the M2 and M3 shapes. One trial held the
+  new net to M2 and M3 (run trials-1.2): the register net's new branch still
+  took M4, and the router moved a neighbouring net, which the layout check
+  refuses; a patch that keeps to M3 is the next try.
 * The setup margins are 1.1's, smaller than 1.0's (table above); the top's
   worst path would need a base-layer change.
 
@@ -236,7 +241,7 @@ is read where it is installed (`$FLOW_HOME/platforms/asap7`).
 
 | command | what it does |
 |---|---|
-| `make test` | model unit tests, the proofs of `make formal`, the port-reach check's own test, four-state x-check, function sign-off of both levels (design, bench, coverage, mutants), early sign-off of both levels (the top's synthesis reads the rebuilt 1.0 tile's view, so this also rebuilds release 1.0's tile), equivalence and chain flush of the stitched tile; the CI command (`.ci/run`, 17.3 minutes from a clean clone, run ci-4) |
+| `make test` | model unit tests, the proofs of `make formal`, the port-reach check's own test, four-state x-check, function sign-off of both levels (design, bench, coverage, mutants), early sign-off of both levels (the top's synthesis reads the rebuilt 1.0 tile's view, so this also rebuilds release 1.0's tile), equivalence and chain flush of the stitched tile; the CI command (`.ci/run`, 17.2 minutes from a clean clone, run ci-7) |
 | `make signoff` | from an empty `build/`: the rebuilds of release 1.0 and 1.1 (`make base-1.1`, which fails unless 1.1 equals its release build by digest) with 1.0's scan-order check, the tile to GDS and its check against 1.1 (`make tile-unchanged`), the changed RTL resynthesised and compared with 1.1's netlist and the spare-cell patch written again (`make eco-patch`), the patched top to GDS with its reports and patched paths, the layout checks against 1.1 (`make eco-checks`), the whole sign-off of the tile and then of the top, then the project's own checks (flat timing with the tile port table, worst-path excerpts, clock insertion and skew across the levels, the IR sum, chain flush of both levels, gate simulation of the workload and of the `int_clear` release on the routed netlists, four-state check, tile checks, utilization, floorplan, port reach, comparison with 1.1, cell and Vt counts, the spare-cell report); one summary in `build/signoff/summary.txt`; fails when any part fails (114 minutes on four threads in signoff-6) |
 | `make handoff` | hand-off views of both levels in `build/handoff/` from the layouts that `make signoff` signed off (needs its sign-off runs) |
 | `make handoff-sdc-check`, `make handoff-liberty-compare` | the hand-off SDC in a plain timer against sign-off; each Liberty model against flat timing of its level |
