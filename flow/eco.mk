@@ -2,7 +2,7 @@
 # Release 1.2 changes the slip detector's int_clear step (specification, "Slip detector")
 # and nothing else. The top is not laid out again: release 1.1's routed top is rebuilt from
 # its commit (make base-1.1), and a scripted stage reconnects its spare cells and routes
-# the nets whose pins changed, on M1 to M4 only. The tile is not touched; its flow in this
+# the nets whose pins changed, on M1 to M3 only. The tile is not touched; its flow in this
 # checkout is 1.1's and gives 1.1's tile byte for byte, which sign-off's [frozen] check
 # compares.
 #
@@ -102,7 +102,7 @@ $(ECO_OUT)/compare.json: $(ECO_SYNTH) $(BASE11_OUT)/done.txt scripts/eco_compare
 # eco/1.2/spares.patch, which the layout stage reads. The target writes it again and fails
 # if the committed copy differs.
 ECO_PATCH := eco/1.2/spares.patch
-ECO_TOP_LAYER := 4
+ECO_TOP_LAYER := 3
 
 eco-patch: $(ECO_OUT)/compare.json
 	python3 scripts/eco_map.py --compare $(ECO_OUT)/compare.json --start-synth $(BASE11_TOP)/synth.v \
@@ -111,32 +111,61 @@ eco-patch: $(ECO_OUT)/compare.json
 	diff $(ECO_OUT)/spares.patch $(ECO_PATCH) && echo "eco-patch: eco/1.2/spares.patch is what the generator writes"
 
 # THE PATCHED ROUTED TOP
-# flow/eco/1_patch.tcl on 1.1's routed database: the spares reconnected, the touched nets
-# routed on M1 to M4. It writes build/top/final.odb, final.def and final.v, which every
-# later target of the top reads as it read the final stage's.
+# flow/eco/1_patch.tcl reads 1.1's routed top as DEF in a scratch session, applies the
+# patch, holds every other net as special wiring and routes the touched nets, adding wire on
+# M2 to M3 only. scripts/eco_splice.py copies the touched nets' items from the scratch DEF
+# into the start DEF, which is then the patched layout (build/top/final.def): every other
+# line is 1.1's. flow/eco/1_database.tcl reads it and writes build/top/final.odb and final.v,
+# which every later target of the top reads as it read the final stage's.
 ECO_LAYERS := M2-M$(ECO_TOP_LAYER)
+ECO_ENV = ASAP7_PLATFORM=$(ASAP7_PLATFORM) THREADS=$(THREADS) TILE_VIEWS=$(TILE_VIEWS) TOP_OUT=$(TOP_OUT)
 $(TOP_OUT)/eco.stamp: $(BASE11_OUT)/done.txt $(TOP_VIEWS) FORCE
-	+@$(STAMP) $@ flow/eco/1_patch.tcl $(ECO_PATCH) $(BASE11_TOP)/final.odb $(TOP_ROUTE_COMMON) \
-	    --text "$(TOOL_VERSIONS) $(ECO_LAYERS)"
+	+@$(STAMP) $@ flow/eco/1_patch.tcl flow/eco/1_database.tcl scripts/eco_splice.py $(ECO_PATCH) \
+	    $(BASE11_TOP)/final.def $(TILE_VIEWS)/cpr_tile.lef --text "$(TOOL_VERSIONS) $(ECO_LAYERS) $(THREADS)"
 
 $(TOP_OUT)/final.odb: $(TOP_OUT)/eco.stamp
 	mkdir -p $(TOP_OUT)
-	ECO_START=$(BASE11_TOP)/final.odb ECO_PATCH=$(ECO_PATCH) ECO_LAYERS=$(ECO_LAYERS) \
+	$(ECO_ENV) ECO_START_DEF=$(BASE11_TOP)/final.def ECO_PATCH=$(ECO_PATCH) ECO_LAYERS=$(ECO_LAYERS) \
+	    ECO_START_DRC=$(TOP_OUT)/eco_start_drc.rpt ECO_SCRATCH_DEF=$(TOP_OUT)/eco_scratch.def \
+	    ECO_SCRATCH_DRC=$(TOP_OUT)/eco_scratch_drc.rpt \
 	    $(PNR_RUN) flow/eco/1_patch.tcl > $(TOP_OUT)/eco_patch.log 2>&1 || (tail -40 $(TOP_OUT)/eco_patch.log; exit 1)
+	python3 scripts/eco_splice.py --start $(BASE11_TOP)/final.def --scratch $(TOP_OUT)/eco_scratch.def \
+	    --scratch-drc $(TOP_OUT)/eco_scratch_drc.rpt --patch $(ECO_PATCH) --out $(TOP_OUT)/final.def
+	$(ECO_ENV) ECO_DRC=$(TOP_OUT)/eco_patched_drc.rpt \
+	    $(PNR_RUN) flow/eco/1_database.tcl > $(TOP_OUT)/eco_database.log 2>&1 || (tail -40 $(TOP_OUT)/eco_database.log; exit 1)
+	rm -f $(TOP_OUT)/eco_scratch.def
 
 # CHECKS OF THE PATCHED LAYOUT
 # The DEF against 1.1's: every cell, pin, supply wire and untouched net as it was, and the
-# touched nets' wiring changed on M1 to M4 only (scripts/eco_check.py); the GDS mask by mask
-# (scripts/gds_layers.py), with M5 to M9 and V4 to V8 held.
-ECO_HELD := M5 M6 M7 M8 M9 V4 V5 V6 V7 V8
+# touched nets' wiring changed on M1 to M3 only (scripts/eco_check.py); the GDS mask by mask
+# (scripts/gds_layers.py), with M4 to M9 and V3 to V8 held; the router's rule violations of
+# the patched layout against the start's. Both the comparison of violations and the splice
+# are also run with a short on a touched net added to the reports, and must fail there.
+ECO_HELD := M4 M5 M6 M7 M8 M9 V3 V4 V5 V6 V7 V8
 eco-checks: $(TOP_OUT)/final.def $(TOP_OUT)/final.gds
 	status=0; \
 	python3 scripts/eco_check.py --start $(BASE11_TOP)/final.def --patched $(TOP_OUT)/final.def --patch $(ECO_PATCH) \
-	    --top-layer $(ECO_TOP_LAYER) --out $(TOP_OUT)/eco_check.txt > /dev/null || status=1; \
+	    --top-layer $(ECO_TOP_LAYER) --start-drc $(TOP_OUT)/eco_start_drc.rpt --patched-drc $(TOP_OUT)/eco_patched_drc.rpt \
+	    --out $(TOP_OUT)/eco_check.txt > /dev/null || status=1; \
 	tail -4 $(TOP_OUT)/eco_check.txt; \
 	python3 scripts/gds_layers.py --start $(BASE11_TOP)/final.gds --patched $(TOP_OUT)/final.gds \
 	    --held $(ECO_HELD) --out $(TOP_OUT)/eco_masks.txt > /dev/null || status=1; \
 	tail -5 $(TOP_OUT)/eco_masks.txt; \
+	printf 'violation type: Short\n\tsrcs: net:net1004 net:net3446\n\tbbox = (198.1000, 79.0000) - (198.2000, 79.1000) on Layer M2\n' \
+	    > $(TOP_OUT)/eco_bad_violation.rpt; \
+	cat $(TOP_OUT)/eco_patched_drc.rpt $(TOP_OUT)/eco_bad_violation.rpt > $(TOP_OUT)/eco_bad_patched_drc.rpt; \
+	if python3 scripts/eco_check.py --start $(BASE11_TOP)/final.def --patched $(TOP_OUT)/final.def --patch $(ECO_PATCH) \
+	    --top-layer $(ECO_TOP_LAYER) --start-drc $(TOP_OUT)/eco_start_drc.rpt --patched-drc $(TOP_OUT)/eco_bad_patched_drc.rpt \
+	    --out $(TOP_OUT)/eco_check_bad.txt > /dev/null; then \
+	    echo "eco-checks: a short added to the patched layout's violations passed" >&2; status=1; \
+	else echo "eco-checks: a short added to the patched layout's violations fails the check, as it must"; fi; \
+	cat $(TOP_OUT)/eco_scratch_drc.rpt $(TOP_OUT)/eco_bad_violation.rpt > $(TOP_OUT)/eco_bad_scratch_drc.rpt; \
+	if python3 scripts/eco_splice.py --start $(BASE11_TOP)/final.def --scratch $(TOP_OUT)/final.def \
+	    --scratch-drc $(TOP_OUT)/eco_bad_scratch_drc.rpt --patch $(ECO_PATCH) --out $(TOP_OUT)/eco_splice_bad.def \
+	    > /dev/null 2>&1; then \
+	    echo "eco-checks: the splice took a route with a short on a touched net" >&2; status=1; \
+	else echo "eco-checks: the splice refuses a route with a short on a touched net, as it must"; fi; \
+	rm -f $(TOP_OUT)/eco_splice_bad.def; \
 	exit $$status
 
 # OWN COMPARISON WITH RELEASE 1.1
@@ -211,10 +240,8 @@ doc/img/cpr_top_eco_closeup.png: $(TOP_OUT)/final.def $(ECO_PATCH) scripts/eco_p
 
 # HAND-OFF VIEWS THAT RELEASE 1.2 IS TO KEEP
 # The LEF abstracts of both levels and the tile's pin order, against release 1.1's hand-off
-# (handoff-5) by digest (eco/1.2/handoff_1_1.sha256). Run after make handoff. In handoff-6 the
-# tile's LEF and pin order are equal and the top's LEF is not: scripts/lef_compare.py against
-# a copy of 1.1's (runs/handoff_6_lef_compare.txt) finds its pins and size equal and five M4
-# obstructions over the patch replaced by six.
+# (handoff-5) by digest (eco/1.2/handoff_1_1.sha256); fails if any differs. Run after make
+# handoff. scripts/lef_compare.py tells where two abstracts differ, layer by layer.
 .PHONY: handoff-unchanged
 handoff-unchanged:
 	set -o pipefail; python3 scripts/release_digest.py --check eco/1.2/handoff_1_1.sha256 | tee build/handoff/unchanged.txt

@@ -13,8 +13,15 @@ Writes a report (--out) with the touched nets, their pins and the layers of thei
 before and after, and the metal and via layers on which any wiring was added or removed.
 With --top-layer N, the patch's wiring must stay on M1 to MN and the vias between them:
 a piece added or removed above is a fault, and the masks above are held.
+With --start-drc and --patched-drc (the router's violation reports of the start and of the
+patched layout, counted in the same way), every violation of the patched layout must stand
+in the start as well: the same rule between the same nets on the same layer, inside a box
+of the start's. (The router's check of 1.1's held edge wiring reports some violations as
+slices of no height, and which slices it reports varies from one read of the design to the
+next; a slice inside a violation of the start is that violation.)
 Exits 1 on any difference outside the touched nets, on a touched net that the patch does
-not name, on wiring changed above the top layer, or if a DEF cannot be read.
+not name, on wiring changed above the top layer, on a violation that the start does not
+have, or if a DEF or report cannot be read.
 """
 
 import argparse
@@ -70,6 +77,41 @@ def segments(wiring):
     return {re.sub(r"\s+", " ", p.strip().rstrip(";").strip()) for p in parts if p.strip()}
 
 
+def violations(path):
+    """Sorted list of (rule, nets, box and layer) of a router's violation report."""
+    result = []
+    entry = None
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if line.startswith("violation type:"):
+                entry = [line.split(":", 1)[1].strip()]
+            elif line.startswith("srcs:") and entry is not None:
+                entry.append(" ".join(sorted(line.split()[1:])))
+            elif line.startswith("bbox") and entry is not None:
+                entry.append(line.split("=", 1)[1].strip())
+                result.append(tuple(entry))
+                entry = None
+            elif line:
+                raise ValueError(f"{path}: line not understood: {line}")
+    if entry is not None:
+        raise ValueError(f"{path}: report ends inside a violation")
+    return sorted(result)
+
+
+def inside(item, old):
+    """True if violation item has old's rule, nets and layer, and lies inside old's box."""
+    pattern = r"\(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)"
+    box, old_box = re.fullmatch(pattern, item[2]), re.fullmatch(pattern, old[2])
+    if not box or not old_box:
+        raise ValueError(f"violation box not understood: {item[2]} or {old[2]}")
+    if item[:2] != old[:2] or box.group(5) != old_box.group(5):
+        return False
+    x1, y1, x2, y2 = (float(v) for v in box.groups()[:4])
+    ox1, oy1, ox2, oy2 = (float(v) for v in old_box.groups()[:4])
+    return ox1 <= x1 <= x2 <= ox2 and oy1 <= y1 <= y2 <= oy2
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--start", required=True)
@@ -77,15 +119,22 @@ def main():
     parser.add_argument("--patch", required=True)
     parser.add_argument("--top-layer", type=int, default=None,
                         help="highest metal that the patch's wiring may change")
+    parser.add_argument("--start-drc", help="router's violation report of the start")
+    parser.add_argument("--patched-drc", help="router's violation report of the patched layout")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    if (args.start_drc is None) != (args.patched_drc is None):
+        parser.error("--start-drc and --patched-drc go together")
 
     try:
         start = sections(args.start)
         patched = sections(args.patched)
         with open(args.patch) as handle:
             patch_lines = [l.split() for l in handle if l.strip() and not l.startswith("#")]
-    except OSError as error:
+        if args.start_drc:
+            start_drc = violations(args.start_drc)
+            patched_drc = violations(args.patched_drc)
+    except (OSError, ValueError) as error:
         print(f"eco_check: {error}", file=sys.stderr)
         return 1
     named = set()
@@ -151,6 +200,12 @@ def main():
         lines.append(f"layers above M{args.top_layer} changed: {' '.join(above) or 'none'}")
         if above:
             faults.append(f"wiring changed above M{args.top_layer}: {' '.join(above)}")
+    if args.start_drc:
+        new = [item for item in patched_drc if not any(inside(item, old) for old in start_drc)]
+        lines.append(f"router's rule check: {len(start_drc)} violations in the start, {len(patched_drc)} patched, "
+                     f"{len(new)} not in the start")
+        for rule, nets, box in new[:20]:
+            faults.append(f"violation {rule} of {nets} at {box} is not in the start")
     if faults:
         lines.extend(f"FAIL: {f}" for f in faults[:50])
         if len(faults) > 50:

@@ -4,7 +4,7 @@ Reads the comparison of scripts/eco_compare.py (--compare, JSON), the start's an
 changed RTL's synthesized netlists, the routed start netlist and DEF (release 1.1's routed
 top), and the Liberty files of the SS corner. Writes the patch (--out): the spare cells
 used, with their cluster and place, every connection broken and made, and the new nets.
-flow/eco/1_patch.tcl applies it to the routed database.
+flow/eco/1_patch.tcl applies it to the routed layout (read from its DEF).
 
 For each register whose data function changed, the new function T is sought as one spare
 gate over the old data net O (which keeps its driver and cone) and at most two existing

@@ -26,15 +26,15 @@ gds = "$top_build/final.gds"
 # RELEASE 1.2 AGAINST RELEASE 1.1: A METAL-ONLY FUNCTIONAL CHANGE
 # The slip detector's int_clear step changed (specification, "Slip detector"). The layout
 # is 1.1's routed top, rebuilt from its commit, with one spare AO21 of cluster 12
-# reconnected and the touched nets routed on M1 to M4 (eco/1.2/spares.patch): ports, every
+# reconnected and the touched nets routed on M1 to M3 (eco/1.2/spares.patch): ports, every
 # base layer (the same cells in the same places, fill too), pins, their order and the
-# outline stay as in 1.1, and so do M5 to M9 and the vias V4 to V8. The logic item cannot
+# outline stay as in 1.1, and so do M4 to M9 and the vias V3 to V8. The logic item cannot
 # hold, since the function changed: equiv holds the patched netlist to the changed RTL's
 # netlist (files.synth) and rtl to the changed RTL.
 [frozen]
 start = "$base_build/top/final.def"
 keep = ["ports", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+layers = ["M4", "M5", "M6", "M7", "M8", "M9", "V3", "V4", "V5", "V6", "V7", "V8"]
 
 # MODES
 [[mode]]
