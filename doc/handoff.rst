@@ -10,21 +10,20 @@ notes (supplies, clocks, resets, test, pins and placement) are a page of their
 own ("Integration notes").
 
 This page describes release 1.2, a metal-only change of release 1.1. One spare
-cell of the top is taken into use and five nets are routed again on M1 to M4,
-so that releasing ``CTRL.int_clear`` counts no slip (specification, "Slip
-detector"). Every base layer of the top is 1.1's: the same cells in the same
-places, fill included, and so are M5 to M9 and the vias V4 to V8. The tile is
-1.1's byte for byte. The tile's LEF and pin order are unchanged from 1.1, and
-so are the top's pins and size; the top's LEF differs from 1.1's in a few M4
-obstructions over the patch ("Release 1.2: the metal-only change", below).
-Release 1.1 was a base-layer revision of release 1.0 with the same RTL, ports,
-pins, outline and tile pin order, which added the input buffers at the top's
-pins and the spare cells. The sections after the next one describe the views
-as release 1.1 built them, with the figures of its release build signoff-5,
-its views handoff-5 and its release runs release-2, and of release 1.0
-(signoff-4, handoff-4) beside them where they moved. Release 1.2's views
-(handoff-6, from its release build signoff-6) are built by the same targets;
-what changed in them, and their two checks, are in the next section.
+cell of the top is taken into use and five nets are routed again, their new
+wire on M2 and M3 only, so that releasing ``CTRL.int_clear`` counts no slip
+(specification, "Slip detector"). Every base layer of the top is 1.1's: the
+same cells in the same places, fill included, and so are M4 to M9 and the vias
+V3 to V8. The tile is 1.1's byte for byte. The LEF abstracts of both levels and
+the tile's pin order are 1.1's byte for byte ("Release 1.2: the metal-only
+change", below). Release 1.1 was a base-layer revision of release 1.0 with the
+same RTL, ports, pins, outline and tile pin order, which added the input
+buffers at the top's pins and the spare cells. The sections after the next one
+describe the views as release 1.1 built them, with the figures of its release
+build signoff-5, its views handoff-5 and its release runs release-2, and of
+release 1.0 (signoff-4, handoff-4) beside them where they moved. Release 1.2's
+views (handoff-7, from its release build signoff-7) are built by the same
+targets; what changed in them, and their two checks, are in the next section.
 
 Release 1.2: the metal-only change
 ----------------------------------
@@ -47,34 +46,37 @@ The three inputs leave the cluster's tie net ``spare_12_tie_lo``. Five nets
 changed (``eco_1_2_1``, ``_24030_``, ``net1004``, ``net1074`` and the tie
 net); every other net keeps its wiring word for word in the DEF
 (``scripts/eco_check.py``). No cell is added, removed, moved or resized, and
-no gate is left without a load. Measured on the GDS of 1.1 against 1.2
-(``scripts/gds_layers.py``, run signoff-6):
+no gate is left without a load.
+
+The patch is routed in a scratch session that reads 1.1's routed top as DEF
+(``flow/eco/1_patch.tcl``): every net that the patch does not touch is made
+special there, its wires and vias copied into special wiring, which the router
+takes as fixed, so that no neighbour moves; the touched nets keep their wires,
+and what the router adds to them is held to M2 and M3. ``scripts/eco_splice.py``
+then copies the five nets' items from the scratch DEF into 1.1's DEF, which is
+the patched layout; every other line of it is 1.1's. Measured on the GDS of 1.1
+against 1.2 (``scripts/gds_layers.py``, run signoff-7):
 
 ===================  ===========================================
 masks                in 1.2
 ===================  ===========================================
-M1, M2, M3, M4       changed (wires and via landings of the five nets)
-V1, V2, V3           changed (vias of the five nets)
-V0, M5 to M9,        held: the same shapes as 1.1
+M1, M2, M3           changed (wires and via landings of the five nets)
+V1, V2               changed (vias of the five nets)
+V0, V3, M4 to M9,    held: the same shapes as 1.1
 V4 to V8
 base layers          held: the same cells in the same places
 ===================  ===========================================
 
-Measured against 1.1's hand-off (handoff-5) in handoff-6: the tile's LEF and
-its pin order are 1.1's byte for byte (``make handoff-unchanged``). The top's
-LEF keeps its class, size, site, pins and every obstruction but five of the
-16,249 on M4, which are replaced by six inside 198.1 to 200.0 by 69.2 to
-81.4 um, where the patch added M4 wire (``scripts/lef_compare.py``,
-``runs/handoff_6_lef_compare.txt``). So the top's LEF is not unchanged from
-1.1: it differs in these M4 obstructions alone. A patch on M1 to M3 would
-likely keep it as 1.1's, since the abstract merges the M2 and M3 shapes and
-those did not change. A first trial of that (the new net held to M2 and M3)
-still routed the register net's new branch on M4 and moved a neighbouring
-net; it was not taken. The other views change with the
-patch: the top's GDS, netlist, SPEF and Liberty models. The tile's views are
-1.1's.
+Measured against 1.1's hand-off (handoff-5) in handoff-7: the LEF abstracts of
+both levels and the tile's pin order are 1.1's byte for byte (``make
+handoff-unchanged``; ``scripts/lef_compare.py`` finds every obstruction layer of
+the top equal, ``runs/handoff_7_lef_compare.txt``). A first build of 1.2 (commit 84d30e9, handoff-6) had routed the
+patch in the routed database with M4 allowed; five of the top's 16,249 M4
+obstructions were then replaced by six over the patch
+(``runs/handoff_6_lef_compare.txt``). The other views change with the patch:
+the top's GDS, netlist, SPEF and Liberty models. The tile's views are 1.1's.
 
-Both checks of the views pass in handoff-6: every hand-off SDC in plain
+Both checks of the views pass in handoff-7: every hand-off SDC in plain
 OpenSTA is within 0.69 ps of sign-off (the tile's setup at TT), and every
 Liberty model of both levels agrees with flat timing within 3 ps at SS, TT
 and FF, with 1.1's worst rows (the tile -0.97 ps at ``res_sym[93]``, the top

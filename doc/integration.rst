@@ -8,9 +8,9 @@ access, pins and placement. The views themselves are described in "Hand-off
 views", and the ports' behaviour in "Interface".
 
 This page describes release 1.2, a metal-only change of release 1.1: one
-spare cell of the top is taken into use and five nets are routed again on M1
-to M4, so that releasing ``CTRL.int_clear`` counts no slip. Every cell, place
-and base layer of the top is 1.1's, and so are M5 to M9 and the vias V4 to
+spare cell of the top is taken into use and five nets are routed again, on M1
+to M3, so that releasing ``CTRL.int_clear`` counts no slip. Every cell, place
+and base layer of the top is 1.1's, and so are M4 to M9 and the vias V3 to
 V8; the tile is 1.1's byte for byte; the ports, pins, outline, LEF abstracts
 and the tile's pin order are unchanged. For the chip nothing changes but the
 top's GDS, netlist, SPEF and timing models, and one behaviour that software
@@ -30,15 +30,17 @@ Every figure below names its run: signoff-5, the release build of 1.1
 (``make signoff`` from a clean clone of commit 8314e22 with an empty
 ``build/``), handoff-5, the hand-off views of that build and their two checks
 ("Hand-off views"), or release-2, ``signoff run --release`` on its layouts.
-The release build of 1.2, signoff-6 (a clean clone of commit 84d30e9),
+The release build of 1.2, signoff-7 (a clean clone of commit bbd322d),
 measured every one of them again, supply drop, power, clock arrivals, port
-budgets and pins, and found each equal to signoff-5's. Where a figure moved
+budgets and pins, and found each equal to signoff-5's, as the first build of
+1.2 (signoff-6, commit 84d30e9) had. Where a figure moved
 from release 1.0, the figure of 1.0 (signoff-4 or handoff-4) stands beside
 it. In signoff-5 the tile signed off and every project check passed. The
 top's sign-off passed 30 checks and failed its record check alone, whose
 recorded figures predated 1.1; the record was renewed on these layouts
-before release-2 ("What was not done"). In signoff-6 neither level reached
-SIGNOFF PASS, for a limit of the sign-off command ("What was not done").
+before release-2 ("What was not done"). In signoff-6 and signoff-7 neither
+level reached SIGNOFF PASS, for a limit of the sign-off command ("What was not
+done").
 
 Supplies
 --------
@@ -330,15 +332,18 @@ What was not done
   ``signoff run --release`` on both levels passed on them (run release-2:
   SIGNOFF PASS, 29 checks on the tile and 31 on the top, the lock and the
   record compared).
-* Release 1.2 (signoff-6, release-3): the tile's ``[frozen]`` check stops
-  with "frozen.start is the final layout itself", since the tile is 1.1's
-  byte for byte; it stands as a ``tool:`` row in ``signoff/pending``, with
+* Release 1.2 (signoff-7, release-4; before them signoff-6 and release-3):
+  the tile's ``[frozen]`` check stops with "frozen.start is the final layout
+  itself", since the tile is 1.1's byte for byte; it stands as a ``tool:`` row in ``signoff/pending``, with
   the tile's digests against 1.1's release build standing in, and the top's
   ``levels`` check is open with it. Every other check of both levels passed.
 * Sign-off's DRC deck read 244 of the top's 1,216 windows in
-  signoff-5 and signoff-6; the other windows were not checked by it.
+  signoff-5, signoff-6 and signoff-7; the other windows were not checked by
+  it.
 * The project makes no test patterns. That 1.0's patterns still apply rests
   on the chain order and the registers (``make frozen-compare``) and on
   sign-off's equivalence of each netlist with the RTL; no pattern was
   simulated on the 1.1 netlists beyond the chain flush.
-* No metal-only change was made with the spare cells.
+* Release 1.2 used one spare gate of the top; no spare flop has been used in
+  a change, so the way a spare flop reaches the clock (specification, "Spare
+  cells") has not been exercised.

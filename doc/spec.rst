@@ -880,9 +880,10 @@ register. It takes one ``AO21x1`` (``spare_12_ao21x1_0``, cluster 12, 19 um
 from the register by Manhattan distance), no inverter and no flop: ``A1``
 takes the old data function (the old cone's last gate, moved to a new net),
 ``A2`` a buffered copy of ``int_clear``'s QN, and ``B`` a leaf of the reset
-tree, each chosen where its wiring lies on M1 to M4; the spare's output drives
+tree, each chosen where its wiring lies on M1 to M3; the spare's output drives
 the register's data net (``eco/1.2/spares.patch``, written by
-``scripts/eco_map.py``). No clock net is touched, so no spare flop needs the
+``scripts/eco_map.py``). The new wire of the five nets lies on M2 and M3, with
+vias V1 and V2; M4 to M9 and V3 to V8 are 1.1's. No clock net is touched, so no spare flop needs the
 clock. After the patch the top has 305 spares left (21 ``AO21x1``), the tile
 all 168; ``scripts/spare_report.py`` lists them per level. The patch leaves no
 gate without a load: the old cone's last gate now drives the spare.

@@ -1,13 +1,17 @@
-Release 1.2: the metal-only change, its release build signoff-6, its views handoff-6 and the release runs release-3
-===================================================================================================================
+Release 1.2: the metal-only change, its release build signoff-7, its views handoff-7 and the release runs release-4; the first build (signoff-6, handoff-6, release-3)
+======================================================================================================================================================================
 
-Release 1.2 is commit 84d30e9, a metal-only functional change of release 1.1
+Release 1.2 is commit bbd322d, a metal-only functional change of release 1.1
 (commit 1b62712): releasing ``CTRL.int_clear`` counts no slip. The RTL
 changes by one constant (commit 00ebfd2); the top's layout is 1.1's routed
-top with one spare cell reconnected and five nets routed again on M1 to M4;
-the tile is 1.1's. Runs at four threads, in a clean clone of 84d30e9 placed
-beside the project (so that sign-off finds and compares the lock), with an
-empty ``build/``.
+top with one spare cell reconnected and five nets routed again, their new
+wire on M2 and M3; the tile is 1.1's. A first build of 1.2, commit 84d30e9
+(runs signoff-6, release-3, handoff-6, recorded in the later sections), routed
+the patch in the routed database with M4 allowed; it changed M4 and V3 and
+five of the top's M4 obstructions in its LEF. Commit bbd322d routes the
+patch in a scratch session in which every other net is held, on M1 to M3.
+Runs at four threads, in clean clones placed beside the project (so that
+sign-off finds and compares the lock), with an empty ``build/``.
 
 The change, test first
 ----------------------
@@ -47,8 +51,167 @@ the same three survivors as 1.1; the tile's unchanged (10 of 10, 100 %, 30
 of 30 and 20 of 20). Model tests 45 pass; the model's own mutation list
 (61 faults) is killed whole.
 
-signoff-6: ``make signoff``
----------------------------
+signoff-7: ``make signoff`` (commit bbd322d)
+--------------------------------------------
+
+``make signoff`` in a clean clone of bbd322d, from 06:02 to 07:44, 102
+minutes of wall time. The summary (``runs/signoff_7_summary.txt``): **21 of
+23 parts pass; the tile's and the top's sign-off are OPEN**, on the same item
+as in signoff-6: the tile's ``[frozen]`` (the ``tool:`` row), and with it the
+top's ``levels``. Every part's verdict is signoff-6's (below). Excerpts:
+``signoff/reports/cpr_tile/signoff_7.txt``,
+``signoff/reports/cpr_top/signoff_7.txt``.
+
+* Tile: 28 passed; open: ``frozen`` (``frozen.start is the final layout
+  itself``). The item was run again beforehand on the working build with
+  ``signoff run signoff/cpr_tile.toml --only frozen`` and signoff 1.6d, the
+  version on this machine: the same error.
+* Top: 31 passed; open: ``levels``. ``[frozen]`` 17 of 17 (ports, base
+  layers, pins, pin order, outline, and the layers M4 to M9 and V3 to V8;
+  figures 0 cells added, removed, resized or moved, 5 nets rerouted),
+  ``equiv``, ``rtl``, ``faults`` and the record (18 of 18) pass, the lock
+  compared.
+
+Every figure of both levels equals signoff-6's, and so 1.1's within 0.3 ps:
+setup at SS tile +34.3 ps, top +14.9 ps (+14.868), flat +14.3 ps; top at TT
++132.4 ps (+132.356; +132.1 in signoff-6) and FF +189.3 ps; hold at FF tile
++6.8, top +9.9, flat +8.6 ps; shift setup top +524.1, flat +514.8 ps; the
+tile port table line for line (the same file as signoff-6's); clock insertion
+538.2 ps, skew 62.4 and 32.9 ps; static drop 2.614 and 2.784 % summed;
+221.00 mW at TT; 277,238 cells, SLVT 11.3 %; port reach 1.84 um; the spare
+report as signoff-6's (top 1 used, 305 left; tile 168 left). The worst-path
+excerpts of 1.2 (``signoff/reports/*/worst_paths_1_2.txt``) and the clock
+report (``runs/signoff_6_clock_report.txt``) stand for signoff-7 too: their
+figures are the same.
+
+The patch, held to M1 to M3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The comparison and the patch are signoff-6's (next sections): one compare
+point of 5,707 changed, and ``scripts/eco_map.py`` writes the same
+``eco/1.2/spares.patch`` with ``--top-layer 3`` as with 4, since each tap it
+chose lies on M1 to M3.
+
+``flow/eco/1_patch.tcl`` reads 1.1's routed top as DEF in a scratch session
+(``signoff help closing``, "ECOs": from the database such a session crashes),
+applies the patch, and makes each of the 35,132 nets that the patch does not
+touch special, its 746,879 wire and via shapes copied into special wiring,
+which the router takes as fixed. The five touched nets keep their wires, and
+``set_net_routing -layers M2-M3`` holds what the router adds to them; no top
+routing layer is set, since the router routes a net with wire above it anew.
+The route took 3 s. ``scripts/eco_splice.py`` copies the five nets' items
+from the scratch DEF into 1.1's DEF, which is the patched layout, and
+``flow/eco/1_database.tcl`` reads it into the database and netlist that the
+later stages read. The router's check (``detailed_route -check_only``) finds
+18 violations in 1.1's layout and 18 in the patched one, all
+``Lef58EolKeepOut`` on M4 between ``VDD`` and the ``s_axis_tdata`` pins at the
+west edge, in the same places. Four in each report are slices of no height,
+and which slices the check reports varies from one read to the next: the
+start's report has one at ``s_axis_tdata[30]`` (y 159.576 um) that the
+patched one lacks, and the patched one one at ``s_axis_tdata[2]`` (y 154.182
+um) on the edge of a violation of the start there (``scripts/eco_check.py``
+takes a violation inside one of the start, with its rule and nets, as that
+one). The scratch
+route left 19, all between held nets and supplies, none on a touched net.
+
+Two scratch sessions were tried first in the working build (run
+trials-1.2b): with the routing layers set to M2-M3 for the whole design, the
+router routed the three touched nets that have wire above M3 anew, on M2 and
+M3 alone (their M4 to M7 wire would have gone); with ``set_net_routing`` on
+the touched nets alone, their wire stayed and the new pieces kept to M2 and
+M3, which ``scripts/eco_check.py --top-layer 3`` passed. The second is the
+stage of record.
+
+``scripts/eco_check.py --top-layer 3`` (``runs/signoff_7_eco_check.txt``):
+96,570 cells as in 1.1; pins, supply nets, blockages, rows and tracks as in
+1.1; 5 of 35,137 nets changed, all named by the patch, with wiring removed
+and added on M1 to M3 and V1, V2 only; no violation of the patched layout
+that the start lacks. The pieces per net:
+
+=====================  =======  =====  ====
+net                    removed  added  kept
+=====================  =======  =====  ====
+``_24030_``            4        16     9
+``eco_1_2_1``          0        21     0
+``net1004``            1        4      41
+``net1074``            2        6      177
+``spare_12_tie_lo``    9        1      66
+=====================  =======  =====  ====
+
+The register net ``_24030_`` runs from the spare's ``Y`` on M2 and M3 to the
+upper end of 1.1's wire (at 193.87, 75.61 um), and from there down 1.1's M5
+wire to the flop's ``D``: the router kept that wire and took out the four
+pieces that led to ``_40648_``. The new net ``eco_1_2_1`` runs from
+``_40648_/Y`` to the spare's ``A1`` on M2 and M3.
+
+``scripts/gds_layers.py`` on 1.1's GDS against 1.2's
+(``runs/signoff_7_eco_masks.txt``): M1 (0.003 um2 of XOR), M2 (0.199), M3
+(0.161), V1 (0.002) and V2 (0.006) changed; V0, V3, M4 to M9, V4 to V8, the
+pins and labels held; the 96,570 cell placements and the cell layouts the
+same.
+
+Paths through the patched nets (``runs/signoff_7_eco_patched_paths.txt``):
+
+=============  =====  ============  ==========  ================================
+net            mode   setup SS ps   hold FF ps  setup endpoint
+=============  =====  ============  ==========  ================================
+``eco_1_2_1``  func   +74.1         +92.8       ``u_slip.armed``/D
+``_24030_``    func   +74.1         +64.0       ``u_slip.armed``/D
+``net1004``    func   +358.6        +64.0       ``u_slip.st_slip_count[6]``/D
+``net1074``    func   +211.8        +175.0      ``u_in.u_cg_data.u_icg``/ENA
+``eco_1_2_1``  shift  +9,133.1      +92.8       ``u_slip.armed``/D
+``_24030_``    shift  +9,133.1      +64.0       ``u_slip.armed``/D
+``net1004``    shift  +9,417.6      +64.0       ``u_slip.st_slip_count[6]``/D
+``net1074``    shift  +9,270.8      +175.0      ``u_in.u_cg_data.u_icg``/ENA
+=============  =====  ============  ==========  ================================
+
+Against signoff-6, the setup path through ``eco_1_2_1`` and ``_24030_`` has
+4.6 ps less slack, and the hold paths 1.3 to 1.9 ps more.
+The project's V4 check at the tiles' pins (``scripts/check_pin_cuts.py``, by
+hand on the GDS of signoff-7): 16 tiles, 303 pin shapes each, 125,136 V4
+shapes within 1 um of a pin, 0 pairs under 33 nm.
+
+release-4: ``signoff run --release``
+------------------------------------
+
+In the same clone at bbd322d, on the layouts of signoff-7:
+
+* ``signoff run -j 4 signoff/cpr_tile.toml --release --out
+  build/release/cpr_tile``: **SIGNOFF FAIL cpr_tile, 28 passed; failed:
+  frozen** (the release bars allow no open item), 590 s; every other check
+  passed, the lock and the record compared.
+* ``signoff run -j 4 signoff/cpr_top.toml --release -D
+  tile_signoff=build/release/cpr_tile --out build/release/cpr_top``:
+  **SIGNOFF FAIL cpr_top, 31 passed; failed: levels** (``fail cpr_tile:
+  build/release/cpr_tile/report.json says FAIL``), 57.5 minutes; every other
+  check passed, among them ``[frozen]`` (17 of 17), ``equiv``, ``rtl``,
+  ``faults`` and the record (18 of 18), the lock compared.
+
+Every figure equals signoff-7's. Excerpts:
+``signoff/reports/cpr_tile/release_4.txt``,
+``signoff/reports/cpr_top/release_4.txt``.
+
+handoff-7: the views and their checks
+-------------------------------------
+
+In the same clone, after ``make signoff``: ``make handoff`` wrote the views of
+both levels in 35 s. ``make handoff-sdc-check``: **PASS**, every hand-off SDC
+in plain OpenSTA within 0.69 ps of sign-off (the tile's setup at TT).
+``make handoff-liberty-compare``: **PASS**, 0 rows beyond 3 ps on either level
+at any corner; the worst rows are 1.1's: the tile -0.89, -0.97 and -0.89 ps
+(``res_sym[93]`` earliest output) and the top +1.89, +1.34 and +1.14 ps
+(``scan_out`` latest outputs) at SS, TT and FF. ``make handoff-unchanged``:
+**PASS**, the LEF abstracts of both levels and the tile's pin order equal
+those of 1.1's hand-off (handoff-5) byte for byte
+(``eco/1.2/handoff_1_1.sha256``); ``scripts/lef_compare.py`` on the top's
+finds the size, site, pins and every obstruction layer the same
+(``runs/handoff_7_lef_compare.txt``). Before the release build, the top's
+abstract written from the working build's patched DEF was compared with 1.1's
+by ``scripts/lef_compare.py``: the same on every layer, and the same file
+byte for byte.
+
+First build: signoff-6, ``make signoff`` (commit 84d30e9)
+----------------------------------------------------------
 
 ``make signoff`` in the clean clone of 84d30e9, from 01:59 to 03:54, 114
 minutes of wall time. The summary (``runs/signoff_6_summary.txt``):
@@ -182,8 +345,8 @@ the top's ``levels`` check, which needs the tile's run to say PASS, leaves
 the top OPEN (``fail cpr_tile: build/signoff/cpr_tile/report.json says
 OPEN``).
 
-release-3: ``signoff run --release``
-------------------------------------
+First build: release-3, ``signoff run --release``
+-------------------------------------------------
 
 In the same clone at 84d30e9, on the layouts of signoff-6:
 
@@ -202,8 +365,8 @@ Every figure equals signoff-6's. Excerpts:
 ``signoff/reports/cpr_tile/release_3.txt``,
 ``signoff/reports/cpr_top/release_3.txt``.
 
-handoff-6: the views and their checks
--------------------------------------
+First build: handoff-6, the views and their checks
+--------------------------------------------------
 
 In the same clone, after ``make signoff``: ``make handoff`` wrote the views of
 both levels in 45 s. ``make handoff-sdc-check``: **PASS**, every hand-off SDC
@@ -243,11 +406,21 @@ New project checks, each seen to fail on a bad input
 * ``scripts/eco_check.py --top-layer 4``: fails on the trial whose tap added a
   via to M5 (``wiring changed above M4: M5 VIA45``, trials-1.2).
 * ``scripts/gds_layers.py``: with M4 named as held, on 1.1's GDS against
-  1.2's, fails (``changed although held: M4``).
+  the first build's, fails (``changed although held: M4``); with M3 and M4
+  named as held, on 1.1's GDS against signoff-7's (the working build, by
+  hand), fails (``changed although held: M3``).
+* ``scripts/eco_check.py --start-drc --patched-drc`` (signoff-7): with a short
+  between ``net1004`` and ``net3446`` added to the patched layout's
+  violations, fails (``violation Short ... is not in the start``), in every
+  run of ``make eco-checks``.
+* ``scripts/eco_splice.py`` (signoff-7): with the same short added to the
+  scratch route's violations, refuses to write the layout (``1 violations
+  left on touched nets``), in every run of ``make eco-checks``.
 * ``scripts/spare_report.py``: on release 1.0's top, which has no spare,
   fails (``no spare cell``).
-* ``scripts/lef_compare.py``: on the top's LEF of 1.2 against 1.1's, reports
-  the M4 difference and fails (above); on the tile's, passes.
+* ``scripts/lef_compare.py``: on the top's LEF of the first build against
+  1.1's, reports the M4 difference and fails; on the tile's, and on the top's
+  of signoff-7, passes.
 
 Other runs
 ----------
@@ -257,15 +430,18 @@ Other runs
 * ci-7: ``.ci/run`` from a clean clone of f51527e (the documents of 1.2,
   ``make handoff-unchanged`` and ``scripts/lef_compare.py`` beside 84d30e9)
   with an empty ``HOME``: pass in 1,034 s (17.2 minutes).
+* ci-8: ``.ci/run`` from a clean clone of bbd322d with an empty ``HOME``:
+  pass in 1,025 s (17.1 minutes).
 
 What failed or was not run
 --------------------------
 
 * Neither level reached SIGNOFF PASS, for the reason above; the release runs
-  fail on the same item.
+  fail on the same item (release-3 and release-4).
 * Sign-off's DRC deck ran on 244 of the top's 1,216 windows and 36 of the
   tile's 49, as before. The project's own V4 check at every tile pin
-  (``scripts/check_pin_cuts.py``) was not run on 1.2's GDS; V4 is held from
-  1.1, where it found 0 pairs under 33 nm.
+  (``scripts/check_pin_cuts.py``) ran by hand on signoff-7's GDS (0 pairs
+  under 33 nm); it is not a part of ``make signoff``, and was not run on the
+  first build's GDS.
 * The patched paths are timed by the flow's timer; sign-off's slack check
   times every path of the top, these among them, and passed.

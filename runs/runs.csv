@@ -69,3 +69,8 @@ ci-6,both,2026-12-21,.ci/run from a clean clone of 84d30e9 with an empty HOME: p
 release-3,both,2026-12-21,"signoff run --release on each level of signoff-6 in a clean clone of 84d30e9: tile SIGNOFF FAIL (28 passed; frozen failed: the tool row, no open item allowed) and top SIGNOFF FAIL (31 passed; levels failed on the tile's run), the lock compared",14.9 (top sign-off),0.0,9.9 (top FF sign-off),0,0 judged (deck; 244 windows),4279.3,release_1_2.rst
 handoff-6,both,2026-12-21,"make handoff and both hand-off checks on signoff-6 in the clean clone: SDC check PASS within 0.69 ps; Liberty compare PASS on both levels at SS TT and FF (worst 0.97 ps tile and 1.89 ps top); tile LEF and pin order equal 1.1's, top LEF differs in 5 of 16,249 M4 obstructions",,,,,,,release_1_2.rst
 ci-7,both,2026-12-21,.ci/run from a clean clone of f51527e with an empty HOME: pass in 1034 s,,,,,,,release_1_2.rst
+trials-1.2b,top,2026-12-21,"scratch sessions from 1.1's routed DEF with every untouched net held as special wiring (working build): routing layers M2-M3 for the whole design (the three touched nets with wire above M3 routed anew on M2-M3, their M4 to M7 wire gone); set_net_routing M2-M3 on the touched nets alone (their wire kept, new pieces on M2-M3 only, 3 s; the stage of record); the top's abstract from that DEF equal to 1.1's hand-off LEF byte for byte",,,,,,,release_1_2.rst
+signoff-7,both,2026-12-21,"make signoff from a clean clone of bbd322d with an empty build: 21 of 23 parts pass; tile OPEN (28 passed, frozen open: tool row) and top OPEN (31 passed, levels open on the tile's run; frozen 17 of 17 with M4 and V3 held); 102 minutes",14.9 (top sign-off),0.0,9.9 (top FF sign-off),0,0 judged (deck; 244 windows),4279.3,release_1_2.rst
+handoff-7,both,2026-12-21,"make handoff and both hand-off checks on signoff-7 in the clean clone: SDC check PASS within 0.69 ps; Liberty compare PASS on both levels at SS TT and FF (worst 0.97 ps tile and 1.89 ps top); LEF of both levels and the tile's pin order equal 1.1's byte for byte",,,,,,,release_1_2.rst
+ci-8,both,2026-12-21,.ci/run from a clean clone of bbd322d with an empty HOME: pass in 1025 s,,,,,,,release_1_2.rst
+release-4,both,2026-12-21,"signoff run --release on each level of signoff-7 in a clean clone of bbd322d: tile SIGNOFF FAIL (28 passed; frozen failed: the tool row, no open item allowed) and top SIGNOFF FAIL (31 passed; levels failed on the tile's run; frozen 17 of 17), the lock compared",14.9 (top sign-off),0.0,9.9 (top FF sign-off),0,0 judged (deck; 244 windows),4279.3,release_1_2.rst
