@@ -432,6 +432,8 @@ Other runs
   with an empty ``HOME``: pass in 1,034 s (17.2 minutes).
 * ci-8: ``.ci/run`` from a clean clone of bbd322d with an empty ``HOME``:
   pass in 1,025 s (17.1 minutes).
+* ci-9: ``.ci/run`` from a clean clone of c6116ec (the documents of 1.2 on
+  bbd322d) with an empty ``HOME``: pass in 1,051 s (17.5 minutes).
 
 What failed or was not run
 --------------------------

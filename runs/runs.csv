@@ -74,3 +74,4 @@ signoff-7,both,2026-12-21,"make signoff from a clean clone of bbd322d with an em
 handoff-7,both,2026-12-21,"make handoff and both hand-off checks on signoff-7 in the clean clone: SDC check PASS within 0.69 ps; Liberty compare PASS on both levels at SS TT and FF (worst 0.97 ps tile and 1.89 ps top); LEF of both levels and the tile's pin order equal 1.1's byte for byte",,,,,,,release_1_2.rst
 ci-8,both,2026-12-21,.ci/run from a clean clone of bbd322d with an empty HOME: pass in 1025 s,,,,,,,release_1_2.rst
 release-4,both,2026-12-21,"signoff run --release on each level of signoff-7 in a clean clone of bbd322d: tile SIGNOFF FAIL (28 passed; frozen failed: the tool row, no open item allowed) and top SIGNOFF FAIL (31 passed; levels failed on the tile's run; frozen 17 of 17), the lock compared",14.9 (top sign-off),0.0,9.9 (top FF sign-off),0,0 judged (deck; 244 windows),4279.3,release_1_2.rst
+ci-9,both,2026-12-21,.ci/run from a clean clone of c6116ec with an empty HOME: pass in 1051 s,,,,,,,release_1_2.rst

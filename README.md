@@ -152,8 +152,8 @@ Closed:
 * Every design-review finding and second-review case has its test or run
   (`doc/design_review.rst`).
 * CI: `.ci/run` from a clean clone with an empty `HOME` passed in 1,025 s
-  at bbd322d (run ci-8); the later commits change documents, run records and
-  report excerpts only.
+  at bbd322d (run ci-8) and in 1,051 s at c6116ec (run ci-9, the documents
+  of 1.2); the later commits change documents and the run table only.
 
 Open:
 
