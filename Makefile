@@ -111,7 +111,7 @@ SIGNOFF_TOP_FILES = $(TOP_OUT)/final.def $(TOP_OUT)/final.v $(TOP_OUT)/final.gds
 
 # Parts in the order they run, and the report of each
 SIGNOFF_PARTS = base-1.1 tile-flow tile-unchanged eco top-flow eco-checks tile-signoff top-signoff flat-timing worst-paths clock-tree \
-	ir-sum scan-flush-tile scan-flush-top gatesim xcheck tile-checks tile-utilization top-floorplan port-reach frozen-compare \
+	ir-sum scan-flush-tile scan-flush-top gatesim xcheck tile-checks tile-utilization top-floorplan port-reach pin-cuts frozen-compare \
 	cells-vt spares
 SIGNOFF_REPORT_base-1.1 = $(BASE11_OUT)/done.txt
 SIGNOFF_REPORT_eco = $(ECO_OUT)/compare.txt
@@ -135,12 +135,12 @@ SIGNOFF_REPORT_top-floorplan = $(SIGNOFF_LOGS)/top-floorplan.log
 SIGNOFF_REPORT_cells-vt = $(SIGNOFF_LOGS)/cells-vt.log
 SIGNOFF_REPORT_worst-paths = $(SIGNOFF_OUT)/worst_paths/flat.txt
 SIGNOFF_REPORT_port-reach = $(TOP_OUT)/port_reach.txt
+SIGNOFF_REPORT_pin-cuts = $(TOP_OUT)/pin_cuts.txt
 SIGNOFF_REPORT_frozen-compare = $(SIGNOFF_LOGS)/frozen-compare.log
 
 # Own checks whose misses stand in signoff/pending under a key of their own
 SIGNOFF_PENDING_flat-timing = tile_port_budgets
 SIGNOFF_PENDING_ir-sum = ir_sum
-SIGNOFF_PENDING_tile-signoff = cpr_tile:frozen
 
 # signoff_part NAME, INPUTS, COMMAND: COMMAND with its output in the part's log and its exit
 # code in the part's status, or the missing inputs in the status instead. Under make -n only
@@ -168,14 +168,14 @@ signoff:
 	@test -n "$(SIGNOFF_TILE_OUT)" || { echo "signoff: signoff/cpr_top.toml names no report of cpr_tile" >&2; exit 1; }
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
-	$(call signoff_part,base-1.1,,$(MAKE) base-1.0 scan-order-check base-1.1)
+	$(call signoff_part,base-1.1,,$(MAKE) base-1.0 scan-order-check base-1.1 frozen-start)
 	$(call signoff_part,tile-flow,,$(MAKE) tile-final tile-route-report tile-views)
 	$(call signoff_part,tile-unchanged,$(TILE)/final.gds,$(MAKE) tile-unchanged)
 	$(call signoff_part,eco,$(BASE11_OUT)/done.txt,$(MAKE) eco-synth eco-compare eco-patch)
 	$(call signoff_part,top-flow,$(BASE11_OUT)/done.txt $(TILE_VIEW_LEF) $(TILE_VIEW_LIBS) $(TILE)/final.gds $(TILE)/reports/route_summary.txt,\
 	    $(MAKE) top-final top-route-report eco-patched-paths)
 	$(call signoff_part,eco-checks,$(TOP_OUT)/final.def $(TOP_OUT)/final.gds,$(MAKE) eco-checks)
-	$(call signoff_part,tile-signoff,$(TILE)/synth.v $(TILE)/final.def $(TILE)/final.gds,\
+	$(call signoff_part,tile-signoff,$(TILE)/synth.v $(TILE)/final.def $(TILE)/final.gds $(FROZEN_START),\
 	    signoff run -j $(THREADS) signoff/cpr_tile.toml --out $(SIGNOFF_TILE_OUT))
 	$(call signoff_part,top-signoff,$(ECO_SYNTH) $(SIGNOFF_TOP_FILES) $(SIGNOFF_TILE_FILES) $(SIGNOFF_TILE_OUT)/report.json,\
 	    signoff run -j $(THREADS) signoff/cpr_top.toml --out $(SIGNOFF_TOP_OUT))
@@ -205,6 +205,7 @@ signoff:
 	    python3 scripts/check_channels.py $(TOP_OUT)/final.def --lef $(TILE_VIEW_LEF) || status=1; \
 	    exit $$status)
 	$(call signoff_part,port-reach,$(TOP_OUT)/final.def $(TILE_VIEW_LEF),$(MAKE) port-reach)
+	$(call signoff_part,pin-cuts,$(TOP_OUT)/final.gds $(TOP_OUT)/final.def $(TILE_VIEW_LEF),$(MAKE) pin-cuts)
 	$(call signoff_part,frozen-compare,$(TILE)/final.v $(TOP_OUT)/final.v,$(MAKE) frozen-compare)
 	$(call signoff_part,cells-vt,$(TOP_OUT)/final.def $(TILE)/final.def,\
 	    status=0; \

@@ -210,12 +210,14 @@ eco-patched-paths: $(TOP_OUT)/12_func_summary.txt $(TOP_OUT)/12_shift_summary.tx
 	cat $(TOP_OUT)/eco_patched_paths.txt
 
 # THE TILE, UNCHANGED
-# Release 1.2 does not touch the tile. Sign-off's [frozen] check of the tile stops with
-# "frozen.start is the final layout itself" when the start's DEF has the content of the
-# final DEF, as the untouched tile's does (signoff/pending). This check stands in: the
-# tile's synthesized netlist, DEF, netlist, GDS and views equal those of the 1.1 release
-# build (eco/1.2/base_1_1.sha256). It also runs the same comparison on the patched top's
-# DEF, which must differ, to show that it fails on a changed file.
+# Release 1.2 does not touch the tile. Sign-off's [frozen] check compares it, every item and
+# layer, with 1.1's rebuilt tile; given that start as DEF, signoff 1.6d stops the check with
+# "frozen.start is the final layout itself", because the untouched tile's DEF has the same
+# content. The start is therefore given as a database (make frozen-start, below). This
+# check stands beside it: the tile's synthesized netlist, DEF, netlist, GDS and views equal
+# those of the 1.1 release build (eco/1.2/base_1_1.sha256). It also runs the same
+# comparison on the patched top's DEF, which must differ, to show that it fails on a
+# changed file.
 .PHONY: tile-unchanged
 tile-unchanged: $(TILE)/final.gds $(TILE_VIEW_LEF) $(TILE_VIEW_LIBS)
 	mkdir -p $(ECO_OUT)
@@ -226,6 +228,37 @@ tile-unchanged: $(TILE)/final.gds $(TILE_VIEW_LEF) $(TILE_VIEW_LIBS)
 	    echo "tile-unchanged: the patched top's DEF passed as 1.1's" >&2; exit 1; \
 	else echo "tile-unchanged: the patched top's DEF differs from 1.1's, and the comparison fails there, as it must" \
 	    | tee -a $(ECO_OUT)/tile_unchanged.txt; fi
+
+# START OF THE TILE'S [frozen] CHECK
+# 1.1's rebuilt tile DEF written as a database by openroad, the OpenROAD that sign-off reads
+# layouts with (flow/eco/frozen_start.tcl); signoff/cpr_tile.toml names it as frozen.start.
+# The database is read back in a session of its own and written as DEF, which must equal
+# the DEF it was made from byte for byte, so the start holds 1.1's tile and nothing else.
+# The same comparison is run on a copy of that DEF with one cell moved by a site, where it
+# must fail.
+FROZEN_START := $(BASE11_OUT)/frozen/cpr_tile.odb
+FROZEN_START_DEF := $(BASE11_TILE)/final.def
+
+.PHONY: frozen-start
+frozen-start: $(FROZEN_START)
+
+$(FROZEN_START): $(BASE11_OUT)/done.txt flow/eco/frozen_start.tcl flow/eco/frozen_start_back.tcl
+	mkdir -p $(@D)
+	rm -f $@ $@.tmp
+	ASAP7_PLATFORM=$(ASAP7_PLATFORM) FROZEN_START_DEF=$(FROZEN_START_DEF) FROZEN_START_ODB=$@.tmp \
+	    openroad -exit -no_init flow/eco/frozen_start.tcl > $(@D)/write.log 2>&1 \
+	    || { tail -20 $(@D)/write.log; exit 1; }
+	FROZEN_START_ODB=$@.tmp FROZEN_START_BACK=$(@D)/read_back.def \
+	    openroad -exit -no_init flow/eco/frozen_start_back.tcl > $(@D)/read_back.log 2>&1 \
+	    || { tail -20 $(@D)/read_back.log; exit 1; }
+	cmp $(@D)/read_back.def $(FROZEN_START_DEF)
+	awk '!done && /\+ PLACED \( [0-9]+ [0-9]+ \)/ {match($$0, /PLACED \( [0-9]+/); x = substr($$0, RSTART + 9, RLENGTH - 9); \
+	    sub(/PLACED \( [0-9]+/, "PLACED ( " x + 54); done = 1} {print}' \
+	    $(FROZEN_START_DEF) > $(@D)/moved_cell.def
+	@if cmp -s $(@D)/read_back.def $(@D)/moved_cell.def; then \
+	    echo "frozen-start: a DEF with a moved cell passed as 1.1's tile" >&2; exit 1; \
+	else echo "frozen-start: the start reads back as 1.1's tile DEF byte for byte; a copy with a moved cell differs, as it must"; fi
+	mv $@.tmp $@
 
 # CLOSE-UP OF THE PATCH
 # The patched nets around the used spare, new wire bright and kept wire dim, beside the

@@ -238,4 +238,18 @@ port-reach: $(TOP_OUT)/final.def $(TILE_VIEWS)/cpr_tile.lef scripts/port_reach.p
 	    --output-limit $(PORT_REACH_OUTPUT_UM) > $(TOP_OUT)/port_reach.txt; \
 	status=$$?; cat $(TOP_OUT)/port_reach.txt; exit $$status
 
+# V4 SPACING AT THE TILES' PINS
+# Sign-off's deck reads 244 of the top's 1,216 windows a run. This check reads the whole
+# GDS: every V4 shape within 1 um of a pin of each of the 16 tiles is measured against the
+# others, and a pair under the deck's 33 nm fails (scripts/check_pin_cuts.py; it found 12
+# such pairs on a top before the tile's pin band, run record "V4 spacing at the tile pins").
+PIN_CUTS_SPACE_UM = 0.033
+
+.PHONY: pin-cuts
+pin-cuts: $(TOP_OUT)/final.gds $(TOP_OUT)/final.def $(TILE_VIEWS)/cpr_tile.lef scripts/check_pin_cuts.py
+	python3 scripts/check_pin_cuts.py --gds $(TOP_OUT)/final.gds --lef $(TILE_VIEWS)/cpr_tile.lef \
+	    --def $(TOP_OUT)/final.def --lyt $(ASAP7_PLATFORM)/KLayout/asap7.lyt --layer V4 \
+	    --space $(PIN_CUTS_SPACE_UM) > $(TOP_OUT)/pin_cuts.txt; \
+	status=$$?; cat $(TOP_OUT)/pin_cuts.txt; exit $$status
+
 FORCE:
