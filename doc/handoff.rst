@@ -22,7 +22,7 @@ buffers at the top's pins and the spare cells. The sections after the next one
 describe the views as release 1.1 built them, with the figures of its release
 build signoff-5, its views handoff-5 and its release runs release-2, and of
 release 1.0 (signoff-4, handoff-4) beside them where they moved. Release 1.2's
-views (handoff-7, from its release build signoff-7) are built by the same
+views (handoff-9, from its release build signoff-9) are built by the same
 targets; what changed in them, and their two checks, are in the next section.
 
 Release 1.2: the metal-only change
@@ -55,7 +55,8 @@ takes as fixed, so that no neighbour moves; the touched nets keep their wires,
 and what the router adds to them is held to M2 and M3. ``scripts/eco_splice.py``
 then copies the five nets' items from the scratch DEF into 1.1's DEF, which is
 the patched layout; every other line of it is 1.1's. Measured on the GDS of 1.1
-against 1.2 (``scripts/gds_layers.py``, run signoff-7):
+against 1.2 (``scripts/gds_layers.py``, runs signoff-7, signoff-8 and
+signoff-9, each with the same report):
 
 ===================  ===========================================
 masks                in 1.2
@@ -67,7 +68,7 @@ V4 to V8
 base layers          held: the same cells in the same places
 ===================  ===========================================
 
-Measured against 1.1's hand-off (handoff-5) in handoff-7: the LEF abstracts of
+Measured against 1.1's hand-off (handoff-5) in handoff-7, handoff-8 and handoff-9: the LEF abstracts of
 both levels and the tile's pin order are 1.1's byte for byte (``make
 handoff-unchanged``; ``scripts/lef_compare.py`` finds every obstruction layer of
 the top equal, ``runs/handoff_7_lef_compare.txt``). A first build of 1.2 (commit 84d30e9, handoff-6) had routed the
@@ -76,7 +77,8 @@ obstructions were then replaced by six over the patch
 (``runs/handoff_6_lef_compare.txt``). The other views change with the patch:
 the top's GDS, netlist, SPEF and Liberty models. The tile's views are 1.1's.
 
-Both checks of the views pass in handoff-7: every hand-off SDC in plain
+Both checks of the views pass in handoff-9 (and in handoff-8 and handoff-7,
+whose views are the same): every hand-off SDC in plain
 OpenSTA is within 0.69 ps of sign-off (the tile's setup at TT), and every
 Liberty model of both levels agrees with flat timing within 3 ps at SS, TT
 and FF, with 1.1's worst rows (the tile -0.97 ps at ``res_sym[93]``, the top

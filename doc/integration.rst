@@ -30,17 +30,17 @@ Every figure below names its run: signoff-5, the release build of 1.1
 (``make signoff`` from a clean clone of commit 8314e22 with an empty
 ``build/``), handoff-5, the hand-off views of that build and their two checks
 ("Hand-off views"), or release-2, ``signoff run --release`` on its layouts.
-The release build of 1.2, signoff-7 (a clean clone of commit bbd322d),
+The release build of 1.2, signoff-9 (a clean clone of commit a5ccde6),
 measured every one of them again, supply drop, power, clock arrivals, port
-budgets and pins, and found each equal to signoff-5's, as the first build of
-1.2 (signoff-6, commit 84d30e9) had. Where a figure moved
+budgets and pins, and found each equal to signoff-5's, as the earlier builds
+of 1.2 (signoff-6, commit 84d30e9; signoff-7, commit bbd322d) had. Where a figure moved
 from release 1.0, the figure of 1.0 (signoff-4 or handoff-4) stands beside
 it. In signoff-5 the tile signed off and every project check passed. The
 top's sign-off passed 30 checks and failed its record check alone, whose
 recorded figures predated 1.1; the record was renewed on these layouts
-before release-2 ("What was not done"). In signoff-6 and signoff-7 neither
-level reached SIGNOFF PASS, for a limit of the sign-off command ("What was not
-done").
+before release-2 ("What was not done"). In signoff-9 and release-6 both
+levels signed off; in the earlier builds of 1.2 (signoff-6 and signoff-7)
+neither level reached SIGNOFF PASS ("What was not done").
 
 Supplies
 --------
@@ -332,14 +332,17 @@ What was not done
   ``signoff run --release`` on both levels passed on them (run release-2:
   SIGNOFF PASS, 29 checks on the tile and 31 on the top, the lock and the
   record compared).
-* Release 1.2 (signoff-7, release-4; before them signoff-6 and release-3):
-  the tile's ``[frozen]`` check stops with "frozen.start is the final layout
-  itself", since the tile is 1.1's byte for byte; it stands as a ``tool:`` row in ``signoff/pending``, with
-  the tile's digests against 1.1's release build standing in, and the top's
-  ``levels`` check is open with it. Every other check of both levels passed.
+* Release 1.2's earlier builds (signoff-6 and release-3, signoff-7 and
+  release-4): the tile's ``[frozen]`` check stopped with "frozen.start is the
+  final layout itself", since the tile is 1.1's byte for byte and its start
+  was given as DEF, and the top's ``levels`` check was open with it. Since
+  commit a5ccde6 the start is that DEF written as a database by openroad
+  (``make frozen-start``), and the check passes with every item and layer
+  (signoff-8, signoff-9, release-6).
 * Sign-off's DRC deck read 244 of the top's 1,216 windows in
-  signoff-5, signoff-6 and signoff-7; the other windows were not checked by
-  it.
+  signoff-5 to signoff-9; the other windows were not checked by it. The
+  project's V4 check at every tile pin of the whole GDS is a part of
+  ``make signoff`` since signoff-8 (0 pairs).
 * The project makes no test patterns. That 1.0's patterns still apply rests
   on the chain order and the registers (``make frozen-compare``) and on
   sign-off's equivalence of each netlist with the RTL; no pattern was

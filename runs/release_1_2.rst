@@ -1,15 +1,28 @@
-Release 1.2: the metal-only change, its release build signoff-7, its views handoff-7 and the release runs release-4; the first build (signoff-6, handoff-6, release-3)
-======================================================================================================================================================================
+Release 1.2: the metal-only change, its release build signoff-9, its views handoff-9 and the release runs release-6; the earlier builds (signoff-8, handoff-8, release-5; signoff-7, handoff-7, release-4; signoff-6, handoff-6, release-3)
+===========================================================================================================================================================================================================================================
 
-Release 1.2 is commit bbd322d, a metal-only functional change of release 1.1
+Release 1.2 is commit a5ccde6, a metal-only functional change of release 1.1
 (commit 1b62712): releasing ``CTRL.int_clear`` counts no slip. The RTL
 changes by one constant (commit 00ebfd2); the top's layout is 1.1's routed
 top with one spare cell reconnected and five nets routed again, their new
-wire on M2 and M3; the tile is 1.1's. A first build of 1.2, commit 84d30e9
-(runs signoff-6, release-3, handoff-6, recorded in the later sections), routed
-the patch in the routed database with M4 allowed; it changed M4 and V3 and
-five of the top's M4 obstructions in its LEF. Commit bbd322d routes the
-patch in a scratch session in which every other net is held, on M1 to M3.
+wire on M2 and M3; the tile is 1.1's. Its release build signoff-9 and its
+release runs release-6 signed off both levels. The first release build of
+the same commit (signoff-8, handoff-8, release-5) passed ``make signoff``
+and the tile's release run; a stop of the machine ended the top's release
+run before a verdict, and the build was lost with the machine, so signoff-9
+made it again from a new clean clone.
+
+Two earlier builds of the same change, of other commits, are recorded in the
+later sections.
+The first, commit 84d30e9 (runs signoff-6, release-3, handoff-6), routed the
+patch in the routed database with M4 allowed; it changed M4 and V3 and five
+of the top's M4 obstructions in its LEF. The second, commit bbd322d (runs
+signoff-7, release-4, handoff-7), routed the patch in a scratch session in
+which every other net is held, on M1 to M3; its layouts are signoff-8's byte
+for byte. In both, the tile's ``[frozen]`` check stopped on its DEF start
+(``frozen.start is the final layout itself``) and left both levels open.
+Commit a5ccde6 gives that check its start as a database (below) and adds the
+V4 check at the tiles' pins to ``make signoff``; it changes no layout.
 Runs at four threads, in clean clones placed beside the project (so that
 sign-off finds and compares the lock), with an empty ``build/``.
 
@@ -51,8 +64,167 @@ the same three survivors as 1.1; the tile's unchanged (10 of 10, 100 %, 30
 of 30 and 20 of 20). Model tests 45 pass; the model's own mutation list
 (61 faults) is killed whole.
 
-signoff-7: ``make signoff`` (commit bbd322d)
---------------------------------------------
+signoff-9: ``make signoff`` (commit a5ccde6), the release build
+---------------------------------------------------------------
+
+``make signoff THREADS=4`` in a new clean clone of a5ccde6 beside the
+project, with an empty ``build/``, from 11:47 to 14:27, 159 minutes of wall
+time, with nothing else running. The summary lists **all 24 parts pass**
+(``make signoff: PASS, all 24 parts pass``; ``runs/signoff_9_summary.txt``), part for part the same table as
+signoff-8's (``runs/signoff_8_summary.txt``). Excerpts:
+``signoff/reports/cpr_tile/signoff_9.txt``,
+``signoff/reports/cpr_top/signoff_9.txt``.
+
+* Tile: **SIGNOFF PASS, 29 passed** (17.5 minutes); ``[frozen]`` 26 of 26,
+  each item with 0 changes.
+* Top: **SIGNOFF PASS, 32 passed** (82.8 minutes; 55.8 in signoff-8, whose
+  build ran beside ci-10); ``levels``, ``[frozen]`` 17 of 17, ``equiv``,
+  ``rtl``, ``faults`` and the record pass, the lock compared.
+
+Against signoff-8, as read from the files of this run and those committed
+from signoff-8 and signoff-7: every check's verdict line and item count, and
+the figures line of each level, are the same; the patched-path table, the
+layout checks against 1.1 (``eco_check``), the mask comparison, the register
+comparison, the clock report, the tile port table, port reach (1.84 um) and
+the V4 check at the tiles' pins (0 pairs) are the same files. The worst-path
+excerpts are the same files but for the digest of the sign-off extraction of
+each level (same size; a SPEF carries the time it was written in its
+``*DATE`` line); the netlists read there, and the flow's extraction of both
+levels that flat timing reads, have the digests recorded in signoff-8's. The committed worst-path excerpts
+(``signoff/reports/*/worst_paths_1_2.txt``) are now signoff-9's. The DEF and
+GDS of signoff-8 were lost with its build, so they are not compared by
+digest; ``make base-1.1`` and ``make tile-unchanged`` passed again, so the
+start and the tile equal 1.1's release build by digest.
+
+release-6: ``signoff run --release``
+------------------------------------
+
+In the same clone at a5ccde6, on the layouts of signoff-9, after handoff-9
+(the tile's run began beside the last two hand-off checks):
+
+* ``signoff run -j 4 signoff/cpr_tile.toml --release --out
+  build/release/cpr_tile``: **SIGNOFF PASS cpr_tile, 29 passed**, 790 s;
+  ``[frozen]`` 26 of 26, the lock and the record compared. Every verdict line
+  and the figures equal release-5's.
+* ``signoff run -j 4 signoff/cpr_top.toml --release -D
+  tile_signoff=build/release/cpr_tile --out build/release/cpr_top``:
+  **SIGNOFF PASS cpr_top, 32 passed**, 4,947 s (82.5 minutes); ``levels``
+  reads the tile's release run as PASS, ``[frozen]`` 17 of 17, ``equiv``,
+  ``rtl``, ``faults`` and the record (18 of 18) pass, the lock compared.
+  Every verdict line and the figures equal signoff-9's.
+
+Excerpts: ``signoff/reports/cpr_tile/release_6.txt``,
+``signoff/reports/cpr_top/release_6.txt``.
+
+handoff-9: the views and their checks
+-------------------------------------
+
+In the same clone, after ``make signoff``: ``make handoff`` wrote the views of
+both levels in 55 s. ``make handoff-sdc-check``: **PASS**, every hand-off SDC
+in plain OpenSTA within 0.69 ps of sign-off (the tile's setup at TT).
+``make handoff-liberty-compare``: **PASS**, 0 rows beyond 3 ps on either level
+at any corner; the worst rows are 1.1's and handoff-8's: the tile -0.97 ps
+(``res_sym[93]`` earliest output at TT) and the top +1.89 ps
+(``scan_out[22]`` latest output at SS). ``make handoff-unchanged``:
+**PASS**, the LEF abstracts of both levels and the tile's pin order equal
+those of 1.1's hand-off (handoff-5) byte for byte
+(``eco/1.2/handoff_1_1.sha256``). The views of handoff-8 were lost with its
+build and are not compared with these by digest; the sizes of the netlists
+and SPEF files are those recorded for signoff-8's (worst-path excerpts).
+
+First release build of a5ccde6: signoff-8, ``make signoff``
+-----------------------------------------------------------
+
+``make signoff`` in a clean clone of a5ccde6, from 09:50 to 11:29,
+99 minutes of wall time. The summary (``runs/signoff_8_summary.txt``):
+**all 24 parts pass** (``make signoff: PASS, all 24 parts pass``). Excerpts: ``signoff/reports/cpr_tile/signoff_8.txt``,
+``signoff/reports/cpr_top/signoff_8.txt``.
+
+* Tile: **SIGNOFF PASS, 29 passed** (10.2 minutes). ``[frozen]`` 26 of 26:
+  ports, netlist, clock tree, logic, placement, base layers, pins, pin order,
+  outline and the layers M1 to M9 and V1 to V8, each with 0 changes; figures
+  0 cells added, removed, resized or moved, 0 nets rerouted.
+* Top: **SIGNOFF PASS, 32 passed** (55.8 minutes). ``levels`` reads the
+  tile's run as PASS; ``[frozen]`` 17 of 17 (ports, base layers, pins, pin
+  order, outline, and the layers M4 to M9 and V3 to V8; figures 0 cells
+  added, removed, resized or moved, 5 nets rerouted), ``equiv``, ``rtl``,
+  ``faults`` and the record (18 of 18) pass, the lock compared.
+
+The layouts, netlists and extraction equal signoff-7's by digest
+(``scripts/release_digest.py`` on both levels' final DEF, netlist, GDS and
+SPEF: every file equal), and every figure equals signoff-7's (below):
+the figures of both sign-off reports are the same numbers but for the
+simulator's run time and the tile's five ``[frozen]`` figures, new in this
+run (all 0). So are the tile port table, the clock report, the patched
+paths, the layout checks against 1.1 (``runs/signoff_7_eco_check.txt``,
+``runs/signoff_7_eco_masks.txt`` and ``runs/signoff_7_eco_patched_paths.txt``
+stand for signoff-8: the files are the same), port reach and the spare report.
+The worst-path excerpts (``signoff/reports/*/worst_paths_1_2.txt``) are now
+signoff-8's: they name the digests of this run's extraction, and the flat
+shift setup reads +514.826 ps where signoff-6's read +514.825.
+
+The tile's ``[frozen]`` start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Given 1.1's rebuilt tile DEF as ``frozen.start``, signoff 1.6d stops the check
+with ``frozen.start is the final layout itself``: the untouched tile's DEF has
+the final DEF's content (signoff-6, signoff-7; a copy in another folder gave
+the same). The check also takes a database as its start, but laypnr's is not
+readable by the check's OpenROAD (``incompatible database schema revision``).
+``make frozen-start`` (``flow/eco/frozen_start.tcl``) therefore has openroad,
+the OpenROAD that sign-off reads layouts with, read the rebuilt 1.1 tile's DEF
+and write it as a database (``build/base-1.1/frozen/cpr_tile.odb``), which
+``signoff/cpr_tile.toml`` names as the start. In a session of its own,
+openroad reads that database back and writes it as DEF, which equals the DEF
+it came from byte for byte; the same comparison with a copy of that DEF in
+which one filler cell is moved by 54 units fails, as it must. The database is
+the same file byte for byte from one run to the next (the working build and
+signoff-8). With it, the check compared every item and layer and passed:
+first on the working build (``signoff run signoff/cpr_tile.toml --only
+frozen``, 26 of 26, 38 s, the same start database), then in signoff-8 and
+release-5. The pending row of the check was removed, as the check's own note
+asked (``nothing fails under the pending row cpr_tile:frozen``).
+``make tile-unchanged`` still runs beside it.
+
+V4 spacing at the tiles' pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make pin-cuts`` (``scripts/check_pin_cuts.py`` on the top's whole GDS) is
+now a part of ``make signoff``: 16 tiles, 303 pin shapes each, 125,136 V4
+shapes within 1 um of a pin, 0 pairs under 33 nm. It takes 9 s.
+
+First release build of a5ccde6: release-5, ``signoff run --release``
+--------------------------------------------------------------------
+
+In the same clone at a5ccde6, on the layouts of signoff-8, after handoff-8:
+
+* ``signoff run -j 4 signoff/cpr_tile.toml --release --out
+  build/release/cpr_tile``: **SIGNOFF PASS cpr_tile, 29 passed**, 335 s;
+  ``[frozen]`` 26 of 26, the lock and the record compared (excerpt
+  ``signoff/reports/cpr_tile/release_5.txt``).
+* ``signoff run -j 4 signoff/cpr_top.toml --release -D
+  tile_signoff=build/release/cpr_tile --out build/release/cpr_top``: started
+  at 11:40; a stop of the machine ended it before a verdict, and its report
+  and log were lost with the build. It has no result. The release runs were
+  made again on a new build (signoff-9, release-6).
+
+First release build of a5ccde6: handoff-8, the views and their checks
+---------------------------------------------------------------------
+
+In the same clone, after ``make signoff``: ``make handoff`` wrote the views of
+both levels in 20 s. ``make handoff-sdc-check``: **PASS**, every hand-off SDC
+in plain OpenSTA within 0.69 ps of sign-off (the tile's setup at TT).
+``make handoff-liberty-compare``: **PASS**, 0 rows beyond 3 ps on either level
+at any corner; the worst rows are 1.1's: the tile -0.97 ps (``res_sym[93]``
+earliest output at TT) and the top +1.89 ps (``scan_out[22]`` latest output
+at SS). ``make handoff-unchanged``: **PASS**, the LEF abstracts of both levels
+and the tile's pin order equal those of 1.1's hand-off (handoff-5) byte for
+byte. Every view equals handoff-7's: 25 of the 28 files byte for byte, the
+top's GDS with its times taken out (``scripts/release_digest.py``), and the
+two SPEF files but for their ``*DATE`` line.
+
+Second build: signoff-7, ``make signoff`` (commit bbd322d)
+----------------------------------------------------------
 
 ``make signoff`` in a clean clone of bbd322d, from 06:02 to 07:44, 102
 minutes of wall time. The summary (``runs/signoff_7_summary.txt``): **21 of
@@ -171,8 +343,8 @@ The project's V4 check at the tiles' pins (``scripts/check_pin_cuts.py``, by
 hand on the GDS of signoff-7): 16 tiles, 303 pin shapes each, 125,136 V4
 shapes within 1 um of a pin, 0 pairs under 33 nm.
 
-release-4: ``signoff run --release``
-------------------------------------
+Second build: release-4, ``signoff run --release``
+--------------------------------------------------
 
 In the same clone at bbd322d, on the layouts of signoff-7:
 
@@ -191,8 +363,8 @@ Every figure equals signoff-7's. Excerpts:
 ``signoff/reports/cpr_tile/release_4.txt``,
 ``signoff/reports/cpr_top/release_4.txt``.
 
-handoff-7: the views and their checks
--------------------------------------
+Second build: handoff-7, the views and their checks
+---------------------------------------------------
 
 In the same clone, after ``make signoff``: ``make handoff`` wrote the views of
 both levels in 35 s. ``make handoff-sdc-check``: **PASS**, every hand-off SDC
@@ -211,7 +383,7 @@ by ``scripts/lef_compare.py``: the same on every layer, and the same file
 byte for byte.
 
 First build: signoff-6, ``make signoff`` (commit 84d30e9)
-----------------------------------------------------------
+---------------------------------------------------------
 
 ``make signoff`` in the clean clone of 84d30e9, from 01:59 to 03:54, 114
 minutes of wall time. The summary (``runs/signoff_6_summary.txt``):
@@ -418,6 +590,13 @@ New project checks, each seen to fail on a bad input
   left on touched nets``), in every run of ``make eco-checks``.
 * ``scripts/spare_report.py``: on release 1.0's top, which has no spare,
   fails (``no spare cell``).
+* ``make frozen-start`` (signoff-8): the start database read back as DEF,
+  compared with a copy of 1.1's tile DEF in which one filler cell is moved
+  by 54 units, differs, in every run of the target.
+* ``scripts/check_pin_cuts.py`` (``make pin-cuts``): found 12 pairs under
+  33 nm at the tiles' ``clk`` and ``scan_in[0]`` pins of the top
+  top-route-6, before the tile's pin band (run record "V4 spacing at the tile
+  pins").
 * ``scripts/lef_compare.py``: on the top's LEF of the first build against
   1.1's, reports the M4 difference and fails; on the tile's, and on the top's
   of signoff-7, passes.
@@ -434,16 +613,27 @@ Other runs
   pass in 1,025 s (17.1 minutes).
 * ci-9: ``.ci/run`` from a clean clone of c6116ec (the documents of 1.2 on
   bbd322d) with an empty ``HOME``: pass in 1,051 s (17.5 minutes).
+* ci-10: ``.ci/run`` from a clean clone of a5ccde6 with an empty ``HOME``:
+  pass in 1,061 s (17.7 minutes), beside the first hour of signoff-8.
 
 What failed or was not run
 --------------------------
 
-* Neither level reached SIGNOFF PASS, for the reason above; the release runs
-  fail on the same item (release-3 and release-4).
+* In the first and second builds (signoff-6, signoff-7) neither level reached
+  SIGNOFF PASS, and the release runs release-3 and release-4 failed, on the
+  tile's ``[frozen]`` check with its DEF start (above). The release builds
+  signoff-8 and signoff-9 are of a5ccde6.
+* The top's release run release-5, on signoff-8's layouts, was ended by a
+  stop of the machine before a verdict; it has no result, and signoff-8's
+  build and views were lost with the machine, so they were not compared with
+  signoff-9's by digest beyond the netlist and extraction digests that
+  signoff-8's worst-path excerpts record. The release runs of record are
+  release-6, on signoff-9's layouts.
 * Sign-off's DRC deck ran on 244 of the top's 1,216 windows and 36 of the
-  tile's 49, as before. The project's own V4 check at every tile pin
-  (``scripts/check_pin_cuts.py``) ran by hand on signoff-7's GDS (0 pairs
-  under 33 nm); it is not a part of ``make signoff``, and was not run on the
-  first build's GDS.
+  tile's 49, as before; the other windows were not checked by it. The
+  project's own V4 check at every tile pin (``make pin-cuts``) is a part of
+  ``make signoff`` since a5ccde6; it ran by hand on signoff-7's GDS and was
+  not run on the first build's GDS.
 * The patched paths are timed by the flow's timer; sign-off's slack check
   times every path of the top, these among them, and passed.
+* The setup margins are 1.1's; no base-layer change was made.

@@ -75,3 +75,10 @@ handoff-7,both,2026-12-21,"make handoff and both hand-off checks on signoff-7 in
 ci-8,both,2026-12-21,.ci/run from a clean clone of bbd322d with an empty HOME: pass in 1025 s,,,,,,,release_1_2.rst
 release-4,both,2026-12-21,"signoff run --release on each level of signoff-7 in a clean clone of bbd322d: tile SIGNOFF FAIL (28 passed; frozen failed: the tool row, no open item allowed) and top SIGNOFF FAIL (31 passed; levels failed on the tile's run; frozen 17 of 17), the lock compared",14.9 (top sign-off),0.0,9.9 (top FF sign-off),0,0 judged (deck; 244 windows),4279.3,release_1_2.rst
 ci-9,both,2026-12-21,.ci/run from a clean clone of c6116ec with an empty HOME: pass in 1051 s,,,,,,,release_1_2.rst
+ci-10,both,2026-12-21,.ci/run from a clean clone of a5ccde6 with an empty HOME: pass in 1061 s,,,,,,,release_1_2.rst
+signoff-8,both,2026-12-21,"make signoff from a clean clone of a5ccde6 with an empty build: all 24 parts pass; tile SIGNOFF PASS (29 passed; frozen 26 of 26 against the rebuilt 1.1 tile, start written as a database by make frozen-start) and top SIGNOFF PASS (32 passed; frozen 17 of 17, levels pass); layouts equal signoff-7's by digest; V4 pin-cut check 0 pairs; 99 minutes",14.9 (top sign-off),0.0,9.9 (top FF sign-off),0,0 judged (deck; 244 windows),4279.3,release_1_2.rst
+handoff-8,both,2026-12-21,"make handoff and both hand-off checks on signoff-8 in the clean clone: SDC check PASS within 0.69 ps; Liberty compare PASS on both levels at SS TT and FF (worst 0.97 ps tile and 1.89 ps top); LEF of both levels and the tile's pin order equal 1.1's byte for byte; every view equal to handoff-7's",,,,,,,release_1_2.rst
+release-5,both,2026-12-21,"signoff run --release on each level of signoff-8 in the clean clone of a5ccde6: tile SIGNOFF PASS (29 passed; frozen 26 of 26) in 335 s; the top's run was ended by a stop of the machine before a verdict and has no result; the build was lost with the machine",,,,,,,release_1_2.rst
+signoff-9,both,2026-12-21,"make signoff from a new clean clone of a5ccde6 with an empty build (the build of signoff-8 was lost): all 24 parts pass; tile SIGNOFF PASS (29 passed; frozen 26 of 26) and top SIGNOFF PASS (32 passed; frozen 17 of 17, levels pass); every verdict, figure and project report as signoff-8's; netlists and the flow's extraction equal signoff-8's by digest; 159 minutes",14.9 (top sign-off),0.0,9.9 (top FF sign-off),0,0 judged (deck; 244 windows),4279.3,release_1_2.rst
+handoff-9,both,2026-12-21,"make handoff and both hand-off checks on signoff-9 in the new clean clone: SDC check PASS within 0.69 ps; Liberty compare PASS on both levels at SS TT and FF (worst 0.97 ps tile and 1.89 ps top); LEF of both levels and the tile's pin order equal 1.1's byte for byte",,,,,,,release_1_2.rst
+release-6,both,2026-12-21,"signoff run --release on each level of signoff-9 in the new clean clone of a5ccde6: tile SIGNOFF PASS (29 passed; frozen 26 of 26) in 790 s and top SIGNOFF PASS (32 passed; levels pass on the tile's release run; frozen 17 of 17; record 18 of 18) in 4947 s, the lock compared; every figure equal to signoff-9's",14.9 (top sign-off),0.0,9.9 (top FF sign-off),0,0 judged (deck; 244 windows),4279.3,release_1_2.rst

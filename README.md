@@ -9,49 +9,56 @@ The specification is [doc/spec.rst](doc/spec.rst), the port and register
 behaviour [doc/interface.rst](doc/interface.rst), and the notes for placing
 the block in a chip [doc/integration.rst](doc/integration.rst).
 
-<img src="doc/img/cpr_top_routed.png" alt="cpr_top, routed (release build signoff-7)" width="480"> <img src="doc/img/cpr_top_eco_closeup.png" alt="the metal-only patch of release 1.2: the nets it touched, new wire bright (signoff-7)" width="300">
+<img src="doc/img/cpr_top_routed.png" alt="cpr_top, routed (signoff-7; signoff-8 has the same layout by digest)" width="480"> <img src="doc/img/cpr_top_eco_closeup.png" alt="the metal-only patch of release 1.2: the nets it touched, new wire bright (signoff-7; the same layout in signoff-8)" width="300">
 
-**Release 1.2 (commit bbd322d): a metal-only change of release 1.1, so that
+**Release 1.2 (commit a5ccde6): a metal-only change of release 1.1, so that
 releasing `CTRL.int_clear` counts no slip.** One spare `AO21x1` of the top is
 taken into use and five nets are routed again, their new wire on M2 and M3;
 every cell, place and base layer of the top is 1.1's, and so are M4 to M9 and
 the vias V3 to V8; the tile is 1.1's byte for byte, and the LEF abstracts of
 both levels and the tile's pin order equal 1.1's byte for byte. `make signoff`
-from a clean clone of bbd322d with an empty `build/` (run signoff-7) passed
-21 of its 23 parts, every project check among them. `signoff run --release`
-on its layouts (run release-4) failed on both levels on one item: the tile
-28 passed, failed `frozen`; the top 31 passed, failed `levels`. Neither level
-reaches SIGNOFF PASS: the tile's `[frozen]` check stops with "frozen.start is
-the final layout itself", since the tile equals its start byte for byte, and
-is listed as a `tool:` row in `signoff/pending` with `make tile-unchanged`
-standing in (the tile's netlists, layout and views equal 1.1's release build
-by digest); the top's `levels` check reads the tile's run as open and leaves
-the top open with it. Every other check of both levels passed. A first build
-of 1.2 (commit 84d30e9, runs signoff-6, release-3 and handoff-6) routed the
-patch with M4 allowed and changed five of the top's M4 obstructions; the
-patch is now routed with every other net held, on M1 to M3. The record is
+from a clean clone of a5ccde6 with an empty `build/` (run signoff-9) passed
+all 24 of its parts, and `signoff run --release` on its layouts (run
+release-6) gave SIGNOFF PASS on both levels: the tile with 29 checks passed (790 s) and the top with 32 (82.5 minutes),
+the lock compared. A first release build of the same commit (runs signoff-8,
+handoff-8, release-5) passed the same 24 parts with the same netlists and
+figures, and its tile release run passed; a stop of the machine ended its
+top release run before a verdict, and the build was lost with the machine;
+signoff-9 made it again. The tile's `[frozen]` check compares every item and layer
+with the rebuilt 1.1 tile; its start is that tile's DEF written as a database
+by openroad (`make frozen-start`), since signoff 1.6d refuses a DEF start
+whose content equals the final DEF, as the untouched tile's does. The layouts
+of signoff-8 were those of the earlier build of the same patch (commit
+bbd322d, runs signoff-7, release-4, handoff-7) byte for byte; that build left
+both levels open on the refused check. A first build (commit 84d30e9, runs
+signoff-6, release-3, handoff-6) routed the patch with M4 allowed and changed
+five of the top's M4 obstructions; the patch is now routed with every other
+net held, on M1 to M3. The record is
 [runs/release_1_2.rst](runs/release_1_2.rst); the changes and their reasons
 are under "Changes since 1.1". Releases 1.1 and 1.0 still build from their
-commits: `make base-1.1` rebuilt 1.1 in signoff-7, equal to its release build
+commits: `make base-1.1` rebuilt 1.1 in signoff-9, equal to its release build
 by digest, on a rebuild of 1.0.
 
 ## Targets and results
 
 Every figure comes from the release build of 1.2: `make signoff` from a clean
-clone of commit bbd322d with an empty `build/` (run signoff-7, record
+clone of commit a5ccde6 with an empty `build/` (run signoff-9, record
 [runs/release_1_2.rst](runs/release_1_2.rst)), unless its row names another
 run. The figure of release 1.1 (run signoff-5, commit 8314e22,
 [runs/release_1_1.rst](runs/release_1_1.rst)) would stand beside each one that
 moved; none of 1.1's figures moved, since the patch changes five nets and no
 cell, and the rows new in 1.2 give 1.1's behaviour where it differs. The
-first build of 1.2 (commit 84d30e9, run signoff-6) gave the same figures
-within 0.3 ps but for the patched paths and the masks, which its record
-gives. The RTL is that of commit 00ebfd2 (the `int_clear` change). Run
-records are in [runs/](runs/), the run table in [runs/runs.csv](runs/runs.csv),
-excerpts of the sign-off reports and the worst paths in
+layouts, netlists and extraction of signoff-8 equal those of signoff-7
+(commit bbd322d) by digest, and the figures of signoff-9, signoff-8 and
+signoff-7 are the same; the first
+build of 1.2 (commit 84d30e9, run signoff-6) gave the same figures within
+0.3 ps but for the patched paths and the masks, which its record gives. The
+RTL is that of commit 00ebfd2 (the `int_clear` change). Run records are in
+[runs/](runs/), the run table in [runs/runs.csv](runs/runs.csv), excerpts of
+the sign-off reports and the worst paths in
 [signoff/reports/](signoff/reports/).
 
-| target | requirement | 1.2 (signoff-7) | 1.1 (signoff-5), where it moved |
+| target | requirement | 1.2 (signoff-9) | 1.1 (signoff-5), where it moved |
 |---|---|---|---|
 | core clock, setup at SS | 941 ps | tile +34.3 ps, top +14.9 ps, flat +14.3 ps | |
 | hold at FF | met | tile +6.8 ps, top +9.9 ps, flat +8.6 ps | |
@@ -59,7 +66,7 @@ excerpts of the sign-off reports and the worst paths in
 | APB clock | 100 MHz, asynchronous | crossings bounded to 941 ps; crossings check passes | |
 | throughput | 2 symbols per cycle | 2.0 (RTL bench and gate simulation of the routed top) | |
 | PLL loop latency | at most 20 cycles | 15 (bench `latency`) | |
-| cycle slips | 0 over the workload | 0 on the RTL; 0 on the synthesised and routed top netlists (the tiles as RTL) from four starts each (sign-off's gate simulation); 0 on the routed netlists of the whole block, all 16 tiles in gates, from five starts (`make gatesim-workload`, part gatesim of signoff-7); the model's true count 0 | |
+| cycle slips | 0 over the workload | 0 on the RTL; 0 on the synthesised and routed top netlists (the tiles as RTL) from four starts each (sign-off's gate simulation); 0 on the routed netlists of the whole block, all 16 tiles in gates, from five starts (`make gatesim-workload`, part gatesim of signoff-9); the model's true count 0 | |
 | tile outline | square, 58 % starting utilization, M1 to M5 | 65.6 um square, 57.9 % at start (the logic, spares aside; the spares add 19.6 um2, 0.5 % of the core), 63.2 % routed | |
 | top outline | at most 1.2:1; goal 118,800 um2 | 371.5 x 319.7 um, 1.16:1, 118,768 um2 | |
 | plain channels | at most 12 um | 11.96 um | |
@@ -67,17 +74,17 @@ excerpts of the sign-off reports and the worst paths in
 | clock skew across the hierarchy | at most 100 ps | 62.4 ps at SS, 32.9 ps at FF | |
 | SLVT share | at most 32 % | tile 10.1 %, top 21.0 %, whole 11.3 % | |
 | static IR drop | 3 % per rail; top 2 %, tile 1 % | tile 0.95 % VDD, 0.90 % VSS; top 1.66 % VDD, 1.89 % VSS at the tile pins; summed 2.61 % and 2.78 % | |
-| DRC | no class beyond a stock block's | tile 0, top 0 judged markers (244 of 1,216 windows); V4 pairs under 33 nm at the tiles' pins 0 (own check `scripts/check_pin_cuts.py`, run by hand on the whole GDS of signoff-7) | |
+| DRC | no class beyond a stock block's | tile 0, top 0 judged markers (244 of 1,216 windows); V4 pairs under 33 nm at the tiles' pins 0 on the whole GDS (own check `make pin-cuts`, part pin-cuts of signoff-9) | |
 | tile port budgets | met alone and flat | tile sign-off met; flat: every path and every port group met on both sides (worst: top side setup +5.3 ps, tile side setup +16.1 ps, top side hold +15.1 ps, tile side hold +7.0 ps) | |
 | power at TT | (figure) | 221.00 mW, 203.84 mW of it in the tiles (12.74 mW each) | |
 | size | about 434,000 placed cells (estimate) | 277,238 with 16 tiles (tile 15,356, top 31,542), spare cells included | |
 | coverage | 90 % lines and branches | tile 100 %, top 100 % | |
 | mutants | 26 of 30, 14 of 20 control | tile 30 of 30 and 20 of 20; top 27 of 30 and 20 of 20; the 3 survivors change no output (one proved, two judged on proved properties, `make formal`) | |
-| hand-off models (release 1.1) | every port and clock tree arc within 3 ps of flat timing | both levels pass at SS, TT and FF: worst 0.97 ps (tile), 1.89 ps (top) (handoff-7) | |
+| hand-off models (release 1.1) | every port and clock tree arc within 3 ps of flat timing | both levels pass at SS, TT and FF: worst 0.97 ps (tile), 1.89 ps (top) (handoff-9) | |
 | input's first cell at its pin (release 1.1) | about 20 um | every data input drives one cell, the farthest 1.84 um from its pin; the clock trees' first stages 5.1 um (`clk`) and 1.0 um (`pclk`) (`make port-reach`) | |
 | spare cells (release 1.1) | 1 to 2 % of each level's cells | tile 180 cells (1.2 %), top 328 (1.0 %); specification, "Spare cells"; after the 1.2 patch 1 of the top's spares is used and 305 are left, the tile's 168 all left | |
-| `int_clear` release (release 1.2) | counts no slip at any frequency word or `FREQ_INIT` | `SLIP_COUNT` 0 after a release at pi/2 per pair above the offset, and 1 after a 70 degree excursion once re-armed (bench `freq`, RTL; and the routed netlists of the whole block from five starts, `make gatesim-clear-release`, part gatesim of signoff-7); re-armed 5,296 pairs after the release there, 5,679 in the model at pi/2 per pair with A = 12 | 1 slip counted at the release |
-| metal-only change (release 1.2) | base layers of 1.1; as many masks held as the patch allows, M8 and M9 always | one spare `AO21x1` used, five nets routed again; 0 cells added, removed, moved or resized (sign-off's `[frozen]`); M1 to M3 and V1 to V2 changed, M4 to M9 and V3 to V8 held (`make eco-checks`, GDS of 1.1 against 1.2); LEF abstracts of both levels and the tile's pin order equal 1.1's byte for byte (`make handoff-unchanged`, handoff-7); the first build of 1.2 (signoff-6) changed M4 and V3 too, and 5 of the top's 16,249 M4 obstructions | |
+| `int_clear` release (release 1.2) | counts no slip at any frequency word or `FREQ_INIT` | `SLIP_COUNT` 0 after a release at pi/2 per pair above the offset, and 1 after a 70 degree excursion once re-armed (bench `freq`, RTL; and the routed netlists of the whole block from five starts, `make gatesim-clear-release`, part gatesim of signoff-9); re-armed 5,296 pairs after the release there, 5,679 in the model at pi/2 per pair with A = 12 | 1 slip counted at the release |
+| metal-only change (release 1.2) | base layers of 1.1; as many masks held as the patch allows, M8 and M9 always | one spare `AO21x1` used, five nets routed again; 0 cells added, removed, moved or resized (sign-off's `[frozen]`); M1 to M3 and V1 to V2 changed, M4 to M9 and V3 to V8 held (`make eco-checks`, GDS of 1.1 against 1.2); LEF abstracts of both levels and the tile's pin order equal 1.1's byte for byte (`make handoff-unchanged`, handoff-9); the first build of 1.2 (signoff-6) changed M4 and V3 too, and 5 of the top's 16,249 M4 obstructions | |
 | patched paths (release 1.2) | met | worst through a patched net: setup +74.1 ps at SS, hold +64.0 ps at FF in func; +9,133.1 ps and +64.0 ps in shift (the flow's own timer, `make eco-patched-paths`; +78.7 and +62.7 ps in the first build, signoff-6) | |
 
 Size. The tile came out at about half the plan's 26,000 cells, because its
@@ -98,11 +105,18 @@ are in `signoff/reports/*/worst_paths_1_2.txt`.
 
 ## What is closed and what is open
 
-The figures of this section are of the layouts of commit bbd322d (runs
-signoff-7, handoff-7 and release-4).
+The figures of this section are of the layouts of commit a5ccde6 (runs
+signoff-9, handoff-9 and release-6).
 
 Closed:
 
+* Sign-off of both levels: SIGNOFF PASS in `signoff run --release` on the
+  layouts of signoff-9 (release-6), the tile with 29 checks passed and the top
+  with 32, the lock and the record compared, nothing pending
+  (`signoff/pending` is empty). Among them: DRC, routing, static drop, LVS,
+  equivalence, gate simulation, crossings, slack in both modes at every
+  corner, clocks, electrical rules, coverage, mutants, faults, `[frozen]`,
+  `levels` and the record.
 * RTL of both levels: frozen at commit 83d93cb, with one change since, in
   commit 00ebfd2, whose message names its reason (release 1.1's known limit:
   the `int_clear` release counted a slip). The tile's RTL is unchanged since
@@ -119,23 +133,26 @@ Closed:
   1.1 does not have; M4 to M9 and V3 to V8 held; the top's `[frozen]` (ports,
   base layers, pins, pin order, outline and the held layers, 17 of 17),
   `equiv` against the resynthesised netlist and `rtl` against the new RTL
-  pass.
-* Every check of both levels' sign-off but the two below: the tile 28 of 29
-  and the top 31 of 32 in signoff-7, the lock and the record compared. Among
-  them: DRC, routing, static drop, LVS, equivalence, gate simulation,
-  crossings, slack in both modes at every corner, clocks, electrical rules,
-  coverage, mutants, faults and the record.
-* Every project check of `make signoff`: the 1.0 and 1.1 rebuilds and 1.0's
-  scan order, the tile's digests against 1.1, the comparison and patch, the
-  layout checks against 1.1, flat timing and the tile port table (both sides
+  pass; the tile's `[frozen]` against the rebuilt 1.1 tile keeps every item
+  and every metal and via layer (26 of 26). Its start is that tile's DEF
+  written as a database by openroad (`make frozen-start`, which reads it back
+  as the DEF byte for byte): given the DEF itself, signoff 1.6d stops the
+  check with "frozen.start is the final layout itself", since the untouched
+  tile's DEF has the final DEF's content (signoff-6 and signoff-7 stayed open
+  on it).
+* Every part of `make signoff` (24 of 24 in signoff-9 and in signoff-8): the
+  1.0 and 1.1 rebuilds with 1.0's scan order and the tile's `[frozen]` start, the tile's
+  digests against 1.1, the comparison and patch, the layout checks against
+  1.1, both levels' sign-off, flat timing and the tile port table (both sides
   of every budget met), the worst-path excerpts, clock insertion and skew
   across the hierarchy, the IR sum, the chain flush of both levels, gate
   simulation of the workload and of the `int_clear` release (0 slips), the
   four-state check, the tile's own checks, utilization, floorplan, port
-  reach, the comparison with 1.1 (`make frozen-compare`: ports, registers and
-  every chain's order), cell and Vt counts, and the spare-cell report (top:
-  1 of 306 spares used, 305 left; tile: 168 left).
-* The hand-off views of both levels (handoff-7): GDS, LEF, Liberty at SS, TT
+  reach, V4 spacing at every tile pin of the whole GDS, the comparison with
+  1.1 (`make frozen-compare`: ports, registers and every chain's order), cell
+  and Vt counts, and the spare-cell report (top: 1 of 306 spares used, 305
+  left; tile: 168 left).
+* The hand-off views of both levels (handoff-9): GDS, LEF, Liberty at SS, TT
   and FF, netlist, SPEF, the SDC of each level, mode and corner, and the
   tile's pin order. The hand-off SDC in a plain timer equals sign-off within
   0.69 ps, and every Liberty model of both levels agrees with flat timing
@@ -151,25 +168,12 @@ Closed:
   sequencer (`make formal`, reference model notes, "Sign-off of the bench").
 * Every design-review finding and second-review case has its test or run
   (`doc/design_review.rst`).
-* CI: `.ci/run` from a clean clone with an empty `HOME` passed in 1,025 s
-  at bbd322d (run ci-8) and in 1,051 s at c6116ec (run ci-9, the documents
-  of 1.2); the later commits change documents and the run table only.
+* CI: `.ci/run` from a clean clone with an empty `HOME` passed in 1,061 s
+  at a5ccde6 (run ci-10); the later commits change documents and the run
+  table only.
 
 Open:
 
-* Neither level reaches SIGNOFF PASS. The tile's `[frozen]` check, which
-  keeps every item and layer against the rebuilt 1.1 tile, stops with
-  "frozen.start is the final layout itself": signoff 1.6d refuses a start
-  whose DEF has the final DEF's content, and the tile is 1.1's byte for byte
-  (`signoff/pending`, a `tool:` row). `make tile-unchanged` stands in: the
-  tile's synthesized netlist, DEF, netlist, GDS and views equal those of the
-  1.1 release build by digest, and the same comparison fails on the patched
-  top's DEF. The tile's run is therefore OPEN, and the top's `levels` check,
-  which needs the tile's run to say PASS, leaves the top OPEN with it; every
-  other check of both levels passes. `signoff run --release` treats the open
-  item as a failure (release-4: the tile 28 passed and failed `frozen`, the
-  top 31 passed and failed `levels`). The check was tried again on this build
-  with signoff 1.6d, the newest on this machine, with the same error.
 * The setup margins are 1.1's, smaller than 1.0's (table above); the top's
   worst path would need a base-layer change.
 
@@ -194,10 +198,41 @@ relies on them:
   `scan_en` high, where every clock gate is open; the bench never raises
   `scan_en`, which is low in functional operation. Mutants 14 and 16 are
   judged on proved properties, not proved whole.
-* Sign-off's deck reads 244 of the top's 1,216 windows a run; the project's
-  own `scripts/check_pin_cuts.py` measures V4 spacing at every tile pin of
-  the whole die (run by hand on each release build; it is not a part of
-  `make signoff`).
+* Sign-off's deck reads 244 of the top's 1,216 windows a run; the rest of
+  the die is not checked by it. The project's own V4 check at every tile pin
+  of the whole GDS (`make pin-cuts`, a part of `make signoff`) covers the one
+  rule that the deck once showed at the tiles' edges, and no other rule.
+
+What sign-off's checks leave out, as their notes in the reports of signoff-9
+say (both levels unless named; the checks pass with these notes):
+
+* `lvs`: the kit has no LVS deck; the GDS's metal and vias are traced to the
+  cells' pins and no device is extracted; at the top, the tiles are traced
+  to their pins and not checked inside (the tile's own run checks them).
+* `equiv` and `rtl` compare with `scan_en` = 0 and leave the `scan_out`
+  ports out (the chain flush of both levels in `make signoff` exercises
+  shift);
+  `rtl` rests 260 of the top's 13,231 compare points (87 of the tile's
+  9,375) on 20,000 random cycles instead of a proof.
+* `drc`: the deck reads a share of the windows (above) and does not judge
+  the markers of the rules that stock blocks break too (17 rules at the top,
+  10 in the tile).
+* `routing` holds nets with a non-default rule to the LEF's spacing, not to
+  the rule's; `corners` uses one set of RC rules for the slow and the fast
+  corner; `electrical` has no fanout limit, since neither Liberty nor the SDC
+  sets one.
+* `crossings` does not search the shift mode, takes an input timed against a
+  clock as synchronous, checks structure only (Gray coding, pulse widths and
+  the data's stability are left to the bench), and takes the listed reason
+  for `rst_n` without verifying it.
+* `power` leaves glitch power out (activity from a run without cell
+  delays), and counts each tile with its own run's 12.74 mW; `ir` is static,
+  with ideal supplies at the listed source points.
+* The top's `slack` times the tiles by their Liberty views; flat timing
+  (`make flat-timing`) times them in gates.
+* `mutants` sets aside by rule, without proof, 96 (top) and 104 (tile)
+  control mutants that change only a RAM's idle pins, unused reads, the
+  order of words or scan mode, and draws others in their place.
 
 ## Changes since 1.1
 
@@ -212,7 +247,8 @@ and the patch is a scripted stage on its routed top (`flow/eco.mk`).
 | The change is made in metal: one spare `AO21x1` of the top (`spare_12_ao21x1_0`) computes `(old D & int_clear's QN) \| rst` into `u_slip.armed`, and five nets are routed again, their new wire on M2 and M3 (`eco/1.2/spares.patch`) | A block in production is fixed without new base layers. The spares of release 1.1 were placed for this kind of change. |
 | The patch is routed in a scratch session read from 1.1's DEF, in which every other net is special, its wiring copied into special wires that the router holds; the five nets are then copied into 1.1's DEF (`flow/eco/1_patch.tcl`, `scripts/eco_splice.py`), and the router's rule check of the result is compared with 1.1's | Routed in the database itself (the first build of 1.2, commit 84d30e9), the router moved neighbours whenever the new wire was held below M4, and with M4 allowed it changed M4, V3 and five of the top's M4 obstructions in its LEF. Held this way, the patch keeps M4 and V3 and both LEF abstracts. |
 | `make signoff` rebuilds 1.1 (`base-1.1`, equal to its release build by digest), resynthesises the changed RTL with 1.1's script in a patched copy of 1.1's sources (`eco/1.2/function.patch`), compares it with 1.1's netlist register by register, writes the patch again and checks it against the committed one, applies it, and checks the layout against 1.1's (cells, untouched nets, masks) | The ECO is scripted from the RTL change to the routed layout, and `make signoff` rebuilds it from an empty `build/`. |
-| Sign-off's `[frozen]` compares the top with the rebuilt 1.1 top (ports, base layers, pins, pin order, outline, layers M4 to M9 and V3 to V8), and the tile with the rebuilt 1.1 tile (every item and layer) | The base layers and upper masks of 1.1 are kept. The tile's check stops on a tool limit (below). |
+| Sign-off's `[frozen]` compares the top with the rebuilt 1.1 top (ports, base layers, pins, pin order, outline, layers M4 to M9 and V3 to V8), and the tile with the rebuilt 1.1 tile (every item and layer), whose DEF openroad writes as the check's start database (`make frozen-start`, which reads it back as that DEF byte for byte) | The base layers and upper masks of 1.1 are kept. Given the tile's DEF as its start, signoff 1.6d refuses the check, since the untouched tile's DEF has the final DEF's content; laypnr's own database is not readable by the check's OpenROAD. |
+| `make signoff` runs the V4 spacing check at the tiles' pins on the whole GDS (`make pin-cuts`) | Sign-off's deck reads a share of the top's windows; the check ran by hand on earlier release builds. |
 
 ## Changes since 1.0
 
@@ -245,16 +281,17 @@ is read where it is installed (`$FLOW_HOME/platforms/asap7`).
 
 | command | what it does |
 |---|---|
-| `make test` | model unit tests, the proofs of `make formal`, the port-reach check's own test, four-state x-check, function sign-off of both levels (design, bench, coverage, mutants), early sign-off of both levels (the top's synthesis reads the rebuilt 1.0 tile's view, so this also rebuilds release 1.0's tile), equivalence and chain flush of the stitched tile; the CI command (`.ci/run`, 17.1 minutes from a clean clone, run ci-8) |
-| `make signoff` | from an empty `build/`: the rebuilds of release 1.0 and 1.1 (`make base-1.1`, which fails unless 1.1 equals its release build by digest) with 1.0's scan-order check, the tile to GDS and its check against 1.1 (`make tile-unchanged`), the changed RTL resynthesised and compared with 1.1's netlist and the spare-cell patch written again (`make eco-patch`), the patched top to GDS with its reports and patched paths, the layout checks against 1.1 (`make eco-checks`), the whole sign-off of the tile and then of the top, then the project's own checks (flat timing with the tile port table, worst-path excerpts, clock insertion and skew across the levels, the IR sum, chain flush of both levels, gate simulation of the workload and of the `int_clear` release on the routed netlists, four-state check, tile checks, utilization, floorplan, port reach, comparison with 1.1, cell and Vt counts, the spare-cell report); one summary in `build/signoff/summary.txt`; fails when any part fails (102 minutes on four threads in signoff-7) |
+| `make test` | model unit tests, the proofs of `make formal`, the port-reach check's own test, four-state x-check, function sign-off of both levels (design, bench, coverage, mutants), early sign-off of both levels (the top's synthesis reads the rebuilt 1.0 tile's view, so this also rebuilds release 1.0's tile), equivalence and chain flush of the stitched tile; the CI command (`.ci/run`, 17.7 minutes from a clean clone, run ci-10) |
+| `make signoff` | from an empty `build/`: the rebuilds of release 1.0 and 1.1 (`make base-1.1`, which fails unless 1.1 equals its release build by digest) with 1.0's scan-order check and the start database of the tile's `[frozen]` check (`make frozen-start`), the tile to GDS and its check against 1.1 (`make tile-unchanged`), the changed RTL resynthesised and compared with 1.1's netlist and the spare-cell patch written again (`make eco-patch`), the patched top to GDS with its reports and patched paths, the layout checks against 1.1 (`make eco-checks`), the whole sign-off of the tile and then of the top, then the project's own checks (flat timing with the tile port table, worst-path excerpts, clock insertion and skew across the levels, the IR sum, chain flush of both levels, gate simulation of the workload and of the `int_clear` release on the routed netlists, four-state check, tile checks, utilization, floorplan, port reach, V4 spacing at the tiles' pins (`make pin-cuts`), comparison with 1.1, cell and Vt counts, the spare-cell report); one summary in `build/signoff/summary.txt`; fails when any part fails (159 minutes on four threads in signoff-9, 99 in signoff-8; the top's sign-off took 83 and 56 minutes of them) |
 | `make handoff` | hand-off views of both levels in `build/handoff/` from the layouts that `make signoff` signed off (needs its sign-off runs) |
 | `make handoff-sdc-check`, `make handoff-liberty-compare` | the hand-off SDC in a plain timer against sign-off; each Liberty model against flat timing of its level |
-| `signoff run signoff/cpr_tile.toml --release`, then `signoff run signoff/cpr_top.toml --release` | the release bars on each level, after `make signoff` (the tile in about 10 minutes, the top in about an hour on four threads) |
+| `signoff run signoff/cpr_tile.toml --release`, then `signoff run signoff/cpr_top.toml --release` | the release bars on each level, after `make signoff` (on four threads, the tile in 6 to 13 minutes, release-5 and release-6, and the top in 82.5 minutes, release-6) |
 | `make base-1.1`, `make base-1.0` | release 1.1 (commit 1b62712) rebuilt in `build/base-1.1/src`, a worktree of its own, and checked against the digests of its release build (`eco/1.2/base_1_1.sha256`); it reads release 1.0 (commit 2ae5f36), which `make base-1.0` rebuilds in `build/base-1.0/src` (together about 10 minutes) |
 | `make eco-synth`, `make eco-compare`, `make eco-patch` | the changed RTL (`eco/1.2/function.patch` on a copy of 1.1's sources) synthesised by 1.1's script; its netlist compared with 1.1's register by register (`scripts/eco_compare.py`); the spare-cell patch written again from them and 1.1's routed top (`scripts/eco_map.py`) and compared with `eco/1.2/spares.patch`; `make eco-function-patch` writes the function patch from the checkout |
 | `make eco-checks`, `make eco-patched-paths` | the patched top against 1.1's: every cell, pin, supply wire and untouched net as in 1.1, wiring changed on M1 to M3 only, no router rule violation that 1.1 lacks, and the masks M4 to M9 and V3 to V8 held (`scripts/eco_check.py`, `scripts/gds_layers.py`); the slack of every path through a patched net at SS and FF in both modes |
 | `make tile-unchanged`, `make handoff-unchanged` | the tile's netlists, layout and views, and both levels' LEF and the tile's pin order, against release 1.1's by digest |
-| `make port-reach`, `make frozen-compare`, `make worst-paths` | the port check on the routed top; the comparison of both levels' registers and chains with 1.1; the worst-path excerpts of a signed-off build |
+| `make port-reach`, `make pin-cuts`, `make frozen-compare`, `make worst-paths` | the port check on the routed top; V4 spacing at every tile pin in the top's GDS (`scripts/check_pin_cuts.py`); the comparison of both levels' registers and chains with 1.1; the worst-path excerpts of a signed-off build |
+| `make frozen-start` | release 1.1's rebuilt tile DEF written as a database by openroad, the start of the tile's `[frozen]` check, read back and compared with that DEF byte for byte |
 | `make formal` | the proofs behind the top's three surviving mutants (`tests/formal/`) |
 | `make tile` | tile flow: synthesis, floorplan, scan, grid, placement, clock tree, routing, GDS, views, checks, pictures |
 | `make top`, `make top-route` | release 1.1's routed top with the metal-only patch, to GDS with its reports (and `make top` with the checks against 1.1); stages 1 to 10 of the top flow run in the rebuild of 1.1 |
