@@ -615,6 +615,9 @@ Other runs
   bbd322d) with an empty ``HOME``: pass in 1,051 s (17.5 minutes).
 * ci-10: ``.ci/run`` from a clean clone of a5ccde6 with an empty ``HOME``:
   pass in 1,061 s (17.7 minutes), beside the first hour of signoff-8.
+* ci-11: ``.ci/run`` from a clean clone of 625c392 (the documents of 1.2 on
+  a5ccde6) with an empty ``HOME``: pass in 1,370 s (22.8 minutes), alone, on
+  the machine of signoff-9.
 
 What failed or was not run
 --------------------------

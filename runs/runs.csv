@@ -82,3 +82,4 @@ release-5,both,2026-12-21,"signoff run --release on each level of signoff-8 in t
 signoff-9,both,2026-12-21,"make signoff from a new clean clone of a5ccde6 with an empty build (the build of signoff-8 was lost): all 24 parts pass; tile SIGNOFF PASS (29 passed; frozen 26 of 26) and top SIGNOFF PASS (32 passed; frozen 17 of 17, levels pass); every verdict, figure and project report as signoff-8's; netlists and the flow's extraction equal signoff-8's by digest; 159 minutes",14.9 (top sign-off),0.0,9.9 (top FF sign-off),0,0 judged (deck; 244 windows),4279.3,release_1_2.rst
 handoff-9,both,2026-12-21,"make handoff and both hand-off checks on signoff-9 in the new clean clone: SDC check PASS within 0.69 ps; Liberty compare PASS on both levels at SS TT and FF (worst 0.97 ps tile and 1.89 ps top); LEF of both levels and the tile's pin order equal 1.1's byte for byte",,,,,,,release_1_2.rst
 release-6,both,2026-12-21,"signoff run --release on each level of signoff-9 in the new clean clone of a5ccde6: tile SIGNOFF PASS (29 passed; frozen 26 of 26) in 790 s and top SIGNOFF PASS (32 passed; levels pass on the tile's release run; frozen 17 of 17; record 18 of 18) in 4947 s, the lock compared; every figure equal to signoff-9's",14.9 (top sign-off),0.0,9.9 (top FF sign-off),0,0 judged (deck; 244 windows),4279.3,release_1_2.rst
+ci-11,both,2026-12-21,.ci/run from a clean clone of 625c392 with an empty HOME: pass in 1370 s,,,,,,,release_1_2.rst
