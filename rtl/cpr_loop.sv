@@ -15,6 +15,8 @@ module cpr_loop (
   // PAIR ERROR
   input  logic        err_valid,
   input  logic [11:0] err,
+  // LOCK DETECTOR
+  input  logic        lock,
   // FREQUENCY WORD
   output logic        freq_valid,
   output logic [23:0] freq_word
@@ -126,8 +128,11 @@ module cpr_loop (
 
   assign integrator_sum = {integrator[31], integrator} + {{5{integral[27]}}, integral};
 
+  // While the loop is out of lock the integrator is held at FREQ_INIT, as
+  // with int_clear. Integrating the clipped error of a pull-in from beyond
+  // the test-phase window can run the loop away to a false frequency.
   always_comb begin
-    if (int_clear)
+    if (int_clear || !lock)
       integrator_next = {freq_init, 8'd0};
     else if (integrator_sum > 33'sh0_7FFF_FFFF)
       integrator_next = 32'sh7FFF_FFFF;

@@ -13,6 +13,7 @@ module cpr_reduce #(
   /* verilator lint_on UNUSEDSIGNAL */
   // TILE RESULTS
   input  logic                     res_valid,
+  input  logic                     tile_rst_n,
   input  logic [64*N_TILES-1:0]    res_wsum,
   input  logic [112*N_TILES-1:0]   res_sym,
   // WINNERS
@@ -70,17 +71,26 @@ module cpr_reduce #(
   end
 
   // VALID BITS
+  // The tiles clear their outputs two edges after the centre, and a core reset
+  // can last only two cycles. The first level therefore also stays in reset
+  // while the tiles' reset is asserted, so that it never takes a result that
+  // was in flight in the tiles before the reset.
   logic valid_level2;
   logic valid_level4;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || !tile_rst_n)
       valid_level2 <= 1'b0;
+    else
+      valid_level2 <= res_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       valid_level4 <= 1'b0;
       winner_valid <= 1'b0;
     end
     else begin
-      valid_level2 <= res_valid;
       valid_level4 <= valid_level2;
       winner_valid <= valid_level4;
     end

@@ -354,6 +354,7 @@ module cpr_top #(
     .set_load      (switch_delay[10]),
     .set_offset    (set_offset),
     .res_valid     (res_valid[0]),
+    .tile_rst_n    (tile_rst_n),
     .res_wsum      (res_wsum),
     .res_sym       (res_sym),
     .winner_valid  (winner_valid),
@@ -404,6 +405,7 @@ module cpr_top #(
     .set_freq_init       (set_freq_init),
     .err_valid           (err_valid),
     .err                 (err),
+    .lock                (st_lock),
     .freq_valid          (freq_valid),
     .freq_word           (freq_word)
   );
