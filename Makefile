@@ -25,7 +25,7 @@ help:
 	@echo "make test           model tests, x-check, function and early checks of both levels (CI)"
 	@echo "make cases          regenerate the bench vectors"
 	@echo "make tile           tile flow: synthesis to GDS, reports, views, checks and pictures"
-	@echo "make top            release 1.1's routed top with the metal-only patch of 1.2, its reports and checks"
+	@echo "make top            release 1.1's routed top with the metal-only patch of 1.2 and 1.3, its reports and checks"
 	@echo "make top-route      the patched top to GDS, with its reports"
 	@echo "make base-1.1       release 1.1 rebuilt from its commit (base-1.0 likewise for 1.0)"
 	@echo "make eco-patch      the changed RTL resynthesised, compared and mapped onto spare cells"

@@ -1,16 +1,19 @@
-# RELEASE 1.2: A METAL-ONLY FUNCTIONAL CHANGE OF THE TOP
-# Release 1.2 changes the slip detector's int_clear step (specification, "Slip detector")
-# and nothing else. The top is not laid out again: release 1.1's routed top is rebuilt from
-# its commit (make base-1.1), and a scripted stage reconnects its spare cells and routes
-# the nets whose pins changed, on M1 to M3 only. The tile is not touched; its flow in this
-# checkout is 1.1's and gives 1.1's tile byte for byte, which sign-off's [frozen] check
-# compares.
+# RELEASE 1.3: A METAL-ONLY FUNCTIONAL CHANGE OF THE TOP
+# Release 1.2 changed the slip detector's int_clear step (specification, "Slip detector").
+# Release 1.3 keeps the first level of the reduction in reset while the tiles' reset is
+# asserted (specification, "Resets") and holds the integrator at FREQ_INIT while the lock
+# flag is clear (specification, "Phase error and loop filter"). Neither release lays the top
+# out again: release 1.1's routed top is rebuilt from its commit (make base-1.1), and a
+# scripted stage reconnects its spare cells for both changes and routes the nets whose pins
+# changed, on M1 to M3 only. Every layer that 1.2 kept from 1.1 is kept again. The tile is
+# not touched; its flow in this checkout is 1.1's and gives 1.1's tile byte for byte, which
+# sign-off's [frozen] check compares.
 #
 #   make base-1.1      release 1.1 rebuilt from its commit; fails unless equal to its release build
 #   make eco-synth     the changed RTL synthesised by 1.1's own script, in a copy of 1.1's
-#                      sources with eco/1.2/function.patch applied
+#                      sources with eco/1.3/function.patch applied
 #   make eco-compare   1.1's and the changed RTL's netlists compared register by register
-#   make eco-patch     the spare-cell patch written again; fails if eco/1.2/spares.patch differs
+#   make eco-patch     the spare-cell patch written again; fails if eco/1.3/spares.patch differs
 #   make top-final     the patched routed top (build/top/final.*), then its GDS
 #   make eco-checks    the patched layout against 1.1's: cells, untouched nets and masks
 
@@ -48,16 +51,18 @@ $(BASE11_OUT)/done.txt: $(BASE_OUT)/done.txt $(BASE11_DIGESTS) scripts/release_d
 	cp $(BASE11_OUT)/digests.txt $@
 
 # THE CHANGED RTL, SYNTHESISED AS 1.1 WAS
-# The RTL and test change of release 1.2 stands as a patch (eco/1.2/function.patch, the
-# difference from 1.1 in rtl/, model/, tb/ and tests/, written by make eco-function-patch).
+# The RTL and test changes of releases 1.2 and 1.3 stand as a patch (eco/1.3/function.patch,
+# the difference from 1.1 in rtl/, model/, tb/ and tests/, written by make
+# eco-function-patch). The bench vectors in tests/cases are left out: make cases writes them
+# from the model, and synthesis reads none of them.
 # It is applied to a copy of 1.1's sources, whose own synthesis script and tile view then
 # give the netlist that sign-off's equiv check holds the patched layout to. The patch must
 # be this checkout's difference from 1.1 in those folders, so the copy's RTL is this one's.
 ECO_OUT ?= build/eco
 ECO_SRC := $(ECO_OUT)/src
 ECO_SYNTH := $(ECO_SRC)/build/top/synth.v
-ECO_FUNCTION_PATCH := eco/1.2/function.patch
-ECO_FUNCTION_DIRS := rtl model tb tests
+ECO_FUNCTION_PATCH := eco/1.3/function.patch
+ECO_FUNCTION_DIRS := rtl model tb tests ':!tests/cases'
 
 eco-synth: $(ECO_SYNTH)
 
@@ -99,16 +104,16 @@ $(ECO_OUT)/compare.json: $(ECO_SYNTH) $(BASE11_OUT)/done.txt scripts/eco_compare
 
 # THE SPARE-CELL PATCH
 # Generated from the comparison and 1.1's routed top (scripts/eco_map.py) and committed as
-# eco/1.2/spares.patch, which the layout stage reads. The target writes it again and fails
+# eco/1.3/spares.patch, which the layout stage reads. The target writes it again and fails
 # if the committed copy differs.
-ECO_PATCH := eco/1.2/spares.patch
+ECO_PATCH := eco/1.3/spares.patch
 ECO_TOP_LAYER := 3
 
 eco-patch: $(ECO_OUT)/compare.json
 	python3 scripts/eco_map.py --compare $(ECO_OUT)/compare.json --start-synth $(BASE11_TOP)/synth.v \
 	    --changed-synth $(ECO_SYNTH) --routed-netlist $(BASE11_TOP)/final.v --routed-def $(BASE11_TOP)/final.def \
-	    --name eco_1_2 --top-layer $(ECO_TOP_LAYER) --out $(ECO_OUT)/spares.patch > $(ECO_OUT)/map.log
-	diff $(ECO_OUT)/spares.patch $(ECO_PATCH) && echo "eco-patch: eco/1.2/spares.patch is what the generator writes"
+	    --name eco_1_3 --top-layer $(ECO_TOP_LAYER) --out $(ECO_OUT)/spares.patch > $(ECO_OUT)/map.log
+	diff $(ECO_OUT)/spares.patch $(ECO_PATCH) && echo "eco-patch: eco/1.3/spares.patch is what the generator writes"
 
 # THE PATCHED ROUTED TOP
 # flow/eco/1_patch.tcl reads 1.1's routed top as DEF in a scratch session, applies the
@@ -210,7 +215,7 @@ eco-patched-paths: $(TOP_OUT)/12_func_summary.txt $(TOP_OUT)/12_shift_summary.tx
 	cat $(TOP_OUT)/eco_patched_paths.txt
 
 # THE TILE, UNCHANGED
-# Release 1.2 does not touch the tile. Sign-off's [frozen] check compares it, every item and
+# Releases 1.2 and 1.3 do not touch the tile. Sign-off's [frozen] check compares it, every item and
 # layer, with 1.1's rebuilt tile; given that start as DEF, signoff 1.6d stops the check with
 # "frozen.start is the final layout itself", because the untouched tile's DEF has the same
 # content. The start is therefore given as a database (make frozen-start, below). This
@@ -271,7 +276,7 @@ doc/img/cpr_top_eco_closeup.png: $(TOP_OUT)/final.def $(ECO_PATCH) scripts/eco_p
 	    --lef $(ECO_PICTURE_LEFS) --patch $(ECO_PATCH) --out $(TOP_OUT)/eco_closeup.svg
 	convert $(TOP_OUT)/eco_closeup.svg -resize 800x -colors 64 $@
 
-# HAND-OFF VIEWS THAT RELEASE 1.2 IS TO KEEP
+# HAND-OFF VIEWS THAT RELEASES 1.2 AND 1.3 ARE TO KEEP
 # The LEF abstracts of both levels and the tile's pin order, against release 1.1's hand-off
 # (handoff-5) by digest (eco/1.2/handoff_1_1.sha256); fails if any differs. Run after make
 # handoff. scripts/lef_compare.py tells where two abstracts differ, layer by layer.

@@ -46,7 +46,7 @@ endef
 	top-report top-image top-early top-ci top-summary top-clock top-route top-final \
 	top-route-report top-clock-report top-signoff top-ir-sum FORCE
 
-# Release 1.2: the top is release 1.1's routed top with the metal-only patch (flow/eco.mk).
+# Release 1.3: the top is release 1.1's routed top with the metal-only patch of 1.2 and 1.3 (flow/eco.mk).
 top: top-route eco-checks
 
 top-synth: $(TOP_OUT)/synth.v
@@ -142,8 +142,8 @@ endef
 $(eval $(call top_routed_stage,8_clock,8_clock.odb,$(TOP_OUT)/6_place.odb,$(TILE_CLOCK_REPORT) $(TOP_BUDGETS)))
 $(eval $(call top_routed_stage,9_global_route,9_global_route.odb,$(TOP_OUT)/8_clock.odb,$(TOP_BUDGETS) flow/top/hold_margins.tcl))
 $(eval $(call top_routed_stage,10_detail_route,10_detail_route.odb,$(TOP_OUT)/9_global_route.odb))
-# Release 1.2: the final database is release 1.1's routed top with the metal-only patch
-# (flow/eco.mk); stages 1 to 10 and 1.1's final stage run in the rebuild of 1.1.
+# Release 1.3: the final database is release 1.1's routed top with the metal-only patch of
+# 1.2 and 1.3 (flow/eco.mk); stages 1 to 10 and 1.1's final stage run in the rebuild of 1.1.
 
 $(TOP_OUT)/final.def $(TOP_OUT)/final.v: $(TOP_OUT)/final.odb
 

@@ -10,8 +10,8 @@ synth = "build/tile/synth.v"
 def = "build/tile/final.def"
 gds = "build/tile/final.gds"
 
-# RELEASE 1.2 AGAINST RELEASE 1.1
-# Release 1.2 is a metal-only change of the top; the tile is not touched. Its flow in this
+# RELEASES 1.2 AND 1.3 AGAINST RELEASE 1.1
+# Releases 1.2 and 1.3 are metal-only changes of the top; the tile is not touched. Its flow in this
 # checkout is 1.1's and rebuilds 1.1's tile, which every item of the check compares with
 # the tile of 1.1's rebuilt release build: every cell, connection, place and wire, the
 # clock tree, the pins and the outline, and every metal and via layer. The start is that

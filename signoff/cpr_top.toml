@@ -4,7 +4,7 @@ design = "design.json"
 # tile's: every tool's time-out is tripled.
 patience = 3
 
-# The routed top: release 1.1's routed top with the metal-only patch of release 1.2
+# The routed top: release 1.1's routed top with the metal-only patch of releases 1.2 and 1.3
 # (flow/eco.mk), its GDS with the cells' and the tile's layouts merged in. A run may take a frozen copy of the three files elsewhere, with
 # -D top_build=FOLDER, so that a rebuild during the hour of the run does not mix layouts.
 [vars]
@@ -23,14 +23,17 @@ synth = "$eco_synth"
 def = "$top_build/final.def"
 gds = "$top_build/final.gds"
 
-# RELEASE 1.2 AGAINST RELEASE 1.1: A METAL-ONLY FUNCTIONAL CHANGE
-# The slip detector's int_clear step changed (specification, "Slip detector"). The layout
-# is 1.1's routed top, rebuilt from its commit, with one spare AO21 of cluster 12
-# reconnected and the touched nets routed on M1 to M3 (eco/1.2/spares.patch): ports, every
-# base layer (the same cells in the same places, fill too), pins, their order and the
-# outline stay as in 1.1, and so do M4 to M9 and the vias V3 to V8. The logic item cannot
-# hold, since the function changed: equiv holds the patched netlist to the changed RTL's
-# netlist (files.synth) and rtl to the changed RTL.
+# RELEASE 1.3 AGAINST RELEASE 1.1: A METAL-ONLY FUNCTIONAL CHANGE
+# Release 1.2 changed the slip detector's int_clear step (specification, "Slip detector").
+# Release 1.3 keeps the reduction's first valid bit in reset while the tiles' reset is
+# asserted (specification, "Resets") and holds the integrator at FREQ_INIT while the lock
+# flag is clear (specification, "Phase error and loop filter"). The layout is 1.1's routed
+# top, rebuilt from its commit, with spare cells reconnected for both releases and the
+# touched nets routed on M1 to M3 (eco/1.3/spares.patch): ports, every base layer (the
+# same cells in the same places, fill too), pins, their order and the outline stay as in
+# 1.1, and so do M4 to M9 and the vias V3 to V8. Release 1.2 kept the same items, so they
+# are 1.2's as well. The logic item cannot hold, since the function changed: equiv holds
+# the patched netlist to the changed RTL's netlist (files.synth) and rtl to the changed RTL.
 [frozen]
 start = "$base_build/top/final.def"
 keep = ["ports", "base_layers", "pins", "pin_order", "outline"]

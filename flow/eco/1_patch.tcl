@@ -142,7 +142,11 @@ set eco_layers $::env(ECO_LAYERS)
 global_route -start_incremental
 set_net_routing -layers $eco_layers [get_nets $touched_nets]
 global_route -end_incremental
-detailed_route -output_drc $::env(ECO_SCRATCH_DRC) -verbose 1
+# The detailed router leaves the global route's layers where a via stack over a blockage
+# is shorter (a patch once took a touched net up to the Pad layer), so its own top layer
+# is set as well. It routes only the touched nets, all others being held.
+set eco_top_layer [lindex [split $eco_layers -] end]
+detailed_route -output_drc $::env(ECO_SCRATCH_DRC) -top_routing_layer $eco_top_layer -verbose 1
 set wiring_faults [check_wiring]
 puts "eco: $wiring_faults wiring faults"
 if {$wiring_faults > 0} {
