@@ -142,10 +142,6 @@ given, and the bench vectors depend on the readings marked (V).
 #. Tile apply in bench words: an apply in word ``a`` takes effect for the
    pair in word ``a+1`` and later. This is the specification's X and X + 1
    with X = ``a - 1``. (V)
-#. Settings follow the pair in the top. A result whose newest pair was
-   captured at cycle ``c`` is reduced with the offset table, gains, modes and
-   detector settings in force at ``c``. Its delayed symbols keep the rotation
-   of their own capture cycle. (V: ``apply``.)
 #. An APPLY seen while the sequencer is busy (after a core reset, the default
    load runs first) starts when the sequencer is idle. The sequencer is busy
    from R to C + 1, so a request pending over a core reset has

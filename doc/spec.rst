@@ -296,12 +296,15 @@ that set it). Every setting switches for pairs captured at cycle
 ``C = R + N_PH + 8`` and later, whether or not a pair is valid in that cycle.
 Earlier pairs finish under the old setting through the whole pipeline: the
 tiles' offsets and QAM mode, the centre's offset table, the loop gains and
-modes, and the detector settings follow the pair. ``cpr_cfg`` reaches this by
-loading the tiles' shadow copies over ``cfg_*`` (one test phase per cycle)
-and then raising ``cfg_apply`` at the tile pins in cycle ``C + 1``. A tile
-rotates the pair at its ``sym_in_*`` pins in cycle ``X + 1`` and later with
-the setting applied at its pins in cycle ``X``. The acknowledge is set at the
-rising edge that starts cycle ``C + 2``.
+modes, and the detector settings follow the pair. A result follows its newest
+pair: the windows that end with the pair captured at cycle ``c`` are reduced,
+and feed the loop and the detectors, with the settings in force at ``c``. The
+delayed symbols keep the rotation of their own capture cycle. ``cpr_cfg``
+reaches this by loading the tiles' shadow copies over ``cfg_*`` (one test
+phase per cycle) and then raising ``cfg_apply`` at the tile pins in cycle
+``C + 1``. A tile rotates the pair at its ``sym_in_*`` pins in cycle ``X + 1``
+and later with the setting applied at its pins in cycle ``X``. The
+acknowledge is set at the rising edge that starts cycle ``C + 2``.
 
 Resets
 ~~~~~~
