@@ -272,7 +272,8 @@ low until the cause clears:
   through its synchroniser, or an apply still busy, see "APB reset alone"),
 * a write to APPLY or to a shadow register while an apply is in flight
   (``APPLY`` busy), so the shadows never change while the core copies them,
-* a write to SLIP_COUNT while the previous clear is in flight.
+* a write to SLIP_COUNT while the previous clear is in flight (its request or
+  the synchronised acknowledge is set, as for APPLY busy).
 
 Reads never wait, apart from the first case. An access that errors never
 waits. While ``PREADY`` is low, ``PRDATA`` and ``PSLVERR`` are registered again
