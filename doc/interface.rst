@@ -60,6 +60,9 @@ APPLY with no input pairs arriving                     completes: the switch is 
 two APPLYs with no input                               both complete; the second waits for the first
 SLIP_COUNT written while a clear is in flight          PREADY low until the first clear has completed
 slip counted in the cycle the clear arrives            the clear wins: the count reads 0
+SLIP_COUNT read after its clearing write               the count from before the clear until a snapshot
+                                                       taken after the clear has loaded, at most 9
+                                                       ``pclk`` cycles after the write completes
 STATUS or SLIP_COUNT read while a snapshot changes     the snapshot held at the setup edge: the old or
                                                        the new one, each consistent in itself
 ``rst_n`` asserted during an apply in flight           an apply the core had not finished is served

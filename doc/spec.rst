@@ -369,7 +369,17 @@ snapshot with a four-phase handshake. A write to SLIP_COUNT sends a clear
 request to the core with a four-phase handshake; the count clears when the
 core sees it. A clear in the same cycle as a counted slip wins: the count
 reads 0 and that slip is not counted. Snapshots and clears are independent; a STATUS or SLIP_COUNT read
-returns the snapshot held at the edge that ends its setup phase.
+returns the snapshot held at the edge that ends its setup phase. That snapshot
+is the core's state of at most 9 ``pclk`` cycles earlier, so a SLIP_COUNT read
+right after a clearing write can still return the count from before the
+clear. The copy is refreshed every 6 ``pclk`` cycles and loads 2 to 3
+``pclk`` cycles after the core takes the snapshot. In an idle run of release
+1.2's model (120,000 ``clk`` cycles with 660 SLIP_COUNT writes, read from the
+model's records of snapshot sends, loads and clears; the run is not kept in
+the repository) the oldest answer was 8.81 ``pclk`` cycles old, and the first
+snapshot with the cleared count loaded 4 to 9 ``pclk`` edges after the edge
+that completed the write. A read whose setup phase ends at that load or
+before returns the old count.
 
 Lock detector
 ~~~~~~~~~~~~~
