@@ -181,9 +181,6 @@ given, and the bench vectors depend on the readings marked (V).
    cycle after the flag clears is accepted and, arriving during the post-reset
    load, is served at Q + N_PH + 10. (V: ``reset_apb``, ``reset_core``,
    ``apb``.)
-#. A core reset clears every core register, SLIP_COUNT, the lock run, the
-   NCO, the integrator and the tracker (``th`` 0, ``fa`` 0, armed) included.
-   (V)
 #. The lock flag and the slip count hold a loop update in the same cycle as
    the NCO, ``c + loop_latency``. The clear of SLIP_COUNT takes effect at the
    edge after the core sees the request, and where a counted slip lands at

@@ -420,6 +420,9 @@ with ``A = SLIP_CFG[4:0]`` and ``B = SLIP_CFG[12:8]``:
 4. ``th = (th + rnd(fa, 8) + rnd(d, A)) mod 2**24``.
 5. ``fa = sat_32(fa + rnd(signed_24(fw) * 256 - fa, B))``.
 
+A core reset clears the NCO, the integrator, the lock counters and flag, the
+slip count, ``th`` and ``fa``, and arms the detector.
+
 Time constants. The phase correction has a time constant of ``2**A`` pairs and
 the frequency average ``2**B`` pairs. A slip that moves the recovered phase by
 pi/2 over ``T`` pairs reaches a tracker lag of pi/4 when
