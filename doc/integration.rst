@@ -174,6 +174,10 @@ that flop, so both clocks must run while their reset is asserted.
   ``Q`` with 16 tiles, where ``Q`` is the third rising edge of ``clk`` after
   ``rst_n`` rises. STATUS.ready says when.
 
+Software that drives ``rst_n`` over this bus writes no shadow register while
+it holds the core in reset with an APPLY pending, since that write waits for
+the release.
+
 In functional mode the constraints bound both reset inputs to one ``clk``
 period from the pin to their synchronisers, with the clock latency ignored
 and no hold check. Inside the block, with the project's driving cell, the

@@ -67,6 +67,9 @@ STATUS or SLIP_COUNT read while a snapshot changes     the snapshot held at the 
                                                        the new one, each consistent in itself
 ``rst_n`` asserted during an apply in flight           an apply the core had not finished is served
                                                        again after the post-reset load; busy clears
+shadow register written while ``rst_n`` holds an      PREADY low until the core reset has ended and the
+apply pending                                          apply has been served after the post-reset load,
+                                                       however long ``rst_n`` is held
 ``presetn`` asserted during an apply in flight         the apply completes with the shadows it was
                                                        issued with; the shadows then reset; PREADY
                                                        stays low until then
