@@ -105,7 +105,8 @@ event                                      outcome at SLIP_COUNT
 =========================================  =============================================
 updates while ``int_clear`` is applied     no count
 release of ``int_clear``, at any           no count; the slip detector stays disarmed
-frequency word and any ``FREQ_INIT``       until its difference is back within pi/8
+frequency word away from pi per pair       until its difference is back within pi/8
+and any ``FREQ_INIT``
 slip before the detector has re-armed      not counted
 slip after the detector has re-armed       counted once
 =========================================  =============================================

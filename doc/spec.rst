@@ -500,6 +500,24 @@ slips that did not happen. Model figures
 
 ``FREQ_INIT`` must therefore lie within ``1/(16 * 2**A)`` cycles per pair of the
 offset that the loop will follow, the same bound as for a frequency step.
+The loop's word must also stay more than the largest proportional term from
+pi per pair (0x800000). That term is ``KP`` times the largest ``|e|``, which
+is twice the largest ``|unwrap(OFFSET[p])|``: ``4 * N_TILES * KP`` NCO units
+with the default offsets (2,560 with 16 tiles and ``KP`` 40), and at most
+``1024 * KP`` with any offset table. Nearer, ``fw`` can change sign in step 5
+from update to update, ``fa`` then averages toward zero, and the detector
+counts slips that did not happen.
+
+A closed-loop run of release 1.2's model shows the case (4096-QAM reference
+stimulus of seed 1 with a carrier offset of 4e-5 cycles per pair, 30,000
+pairs, ``A = 10``, ``int_clear`` with ``FREQ_INIT`` 0x80029F for the first
+2,000 pairs; the run is not kept in the repository). The loop's word stands
+pi per pair above the offset, which the constellation does not see, and so
+671 units above pi per pair. The loop stays locked with no true slip, but
+``signed_24(fw)`` is positive in 1,537 of the 27,920 updates after the
+release, and the detector counts 1,024 slips (1,011 with seed 2). With a
+carrier offset of 1.55e-4 cycles per pair and ``FREQ_INIT`` 0x800A29, 2,601
+units above pi per pair, ``fw`` keeps its sign and nothing is counted.
 
 Interfaces
 ----------

@@ -187,7 +187,11 @@ relies on them:
   --lead 1000 --noisy 7000 --tail 3800` seeds 3 and 14 (`model/loopcheck.py
   stress`). The stress run's seed was picked from that table (`doc/model.rst`,
   "Slips").
-* A frequency word near pi per pair averages toward zero in the tracker.
+* A loop word nearer to pi per pair than the largest proportional term
+  (`4 * N_TILES * KP` NCO units with the default offsets, 2,560 with 16 tiles)
+  makes the slip detector count slips that did not happen, because `fw`
+  changes sign from update to update and averages toward zero in the tracker
+  (specification, "Slip detector").
 * After a release of `CTRL.int_clear` the slip detector is blind until it
   re-arms, about `2**A * ln(|fw| / (pi/8))` pairs (5,679 at pi/2 per pair
   with A = 12), and longer when `FREQ_INIT` stands away from the loop's word;
