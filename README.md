@@ -197,8 +197,10 @@ relies on them:
   with A = 12), and longer when `FREQ_INIT` stands away from the loop's word;
   a `FREQ_INIT` more than `1/(16 * 2**A)` cycles per pair off can count a
   slip that did not happen (specification, "Slip detector").
-* The top's `scan_in` ports feed the tiles with no register, which is why the
-  tile keeps 75 % of the period for them.
+* The top's `scan_in` ports feed the tiles with no register. The tile's
+  budget gives 75 % of the period (706 ps) to the top's chain end as the
+  tile's input delay, so the tile keeps 25 % (235 ps) for its own path
+  (specification, "Tile port budgets").
 * Mutant 16 (one tile's shadow clock gate on the inverted clock) shows with
   `scan_en` high, where every clock gate is open; the bench never raises
   `scan_en`, which is low in functional operation. Mutants 14 and 16 are
