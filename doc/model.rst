@@ -127,10 +127,6 @@ Readings of open points
 The specification leaves the points below open. The model takes the reading
 given, and the bench vectors depend on the readings marked (V).
 
-#. ``CTRL.enable`` has no stated function. With enable 0, input pairs captured
-   at C and later are discarded at ``cpr_in``, as before STATUS.ready. The
-   stream and the loop stand still, and the outputs are zero. (V: none of the
-   runs clears enable.)
 #. Tile, ``cfg_wr`` and ``cfg_apply`` in the same cycle: the apply copies the
    shadow as it was before that write, and the write lands in the shadow
    only. (V: tile ``config``.)
