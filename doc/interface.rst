@@ -60,10 +60,16 @@ APPLY with no input pairs arriving                     completes: the switch is 
 two APPLYs with no input                               both complete; the second waits for the first
 SLIP_COUNT written while a clear is in flight          PREADY low until the first clear has completed
 slip counted in the cycle the clear arrives            the clear wins: the count reads 0
+SLIP_COUNT read after its clearing write               the count from before the clear until a snapshot
+                                                       taken after the clear has loaded, at most 9
+                                                       ``pclk`` cycles after the write completes
 STATUS or SLIP_COUNT read while a snapshot changes     the snapshot held at the setup edge: the old or
                                                        the new one, each consistent in itself
 ``rst_n`` asserted during an apply in flight           an apply the core had not finished is served
                                                        again after the post-reset load; busy clears
+shadow register written while ``rst_n`` holds an      PREADY low until the core reset has ended and the
+apply pending                                          apply has been served after the post-reset load,
+                                                       however long ``rst_n`` is held
 ``presetn`` asserted during an apply in flight         the apply completes with the shadows it was
                                                        issued with; the shadows then reset; PREADY
                                                        stays low until then
@@ -99,7 +105,8 @@ event                                      outcome at SLIP_COUNT
 =========================================  =============================================
 updates while ``int_clear`` is applied     no count
 release of ``int_clear``, at any           no count; the slip detector stays disarmed
-frequency word and any ``FREQ_INIT``       until its difference is back within pi/8
+frequency word away from pi per pair       until its difference is back within pi/8
+and any ``FREQ_INIT``
 slip before the detector has re-armed      not counted
 slip after the detector has re-armed       counted once
 =========================================  =============================================

@@ -127,10 +127,6 @@ Readings of open points
 The specification leaves the points below open. The model takes the reading
 given, and the bench vectors depend on the readings marked (V).
 
-#. ``CTRL.enable`` has no stated function. With enable 0, input pairs captured
-   at C and later are discarded at ``cpr_in``, as before STATUS.ready. The
-   stream and the loop stand still, and the outputs are zero. (V: none of the
-   runs clears enable.)
 #. Tile, ``cfg_wr`` and ``cfg_apply`` in the same cycle: the apply copies the
    shadow as it was before that write, and the write lands in the shadow
    only. (V: tile ``config``.)
@@ -142,10 +138,6 @@ given, and the bench vectors depend on the readings marked (V).
 #. Tile apply in bench words: an apply in word ``a`` takes effect for the
    pair in word ``a+1`` and later. This is the specification's X and X + 1
    with X = ``a - 1``. (V)
-#. Settings follow the pair in the top. A result whose newest pair was
-   captured at cycle ``c`` is reduced with the offset table, gains, modes and
-   detector settings in force at ``c``. Its delayed symbols keep the rotation
-   of their own capture cycle. (V: ``apply``.)
 #. An APPLY seen while the sequencer is busy (after a core reset, the default
    load runs first) starts when the sequencer is idle. The sequencer is busy
    from R to C + 1, so a request pending over a core reset has
@@ -185,9 +177,6 @@ given, and the bench vectors depend on the readings marked (V).
    cycle after the flag clears is accepted and, arriving during the post-reset
    load, is served at Q + N_PH + 10. (V: ``reset_apb``, ``reset_core``,
    ``apb``.)
-#. A core reset clears every core register, SLIP_COUNT, the lock run, the
-   NCO, the integrator and the tracker (``th`` 0, ``fa`` 0, armed) included.
-   (V)
 #. The lock flag and the slip count hold a loop update in the same cycle as
    the NCO, ``c + loop_latency``. The clear of SLIP_COUNT takes effect at the
    edge after the core sees the request, and where a counted slip lands at

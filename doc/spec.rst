@@ -272,7 +272,8 @@ low until the cause clears:
   through its synchroniser, or an apply still busy, see "APB reset alone"),
 * a write to APPLY or to a shadow register while an apply is in flight
   (``APPLY`` busy), so the shadows never change while the core copies them,
-* a write to SLIP_COUNT while the previous clear is in flight.
+* a write to SLIP_COUNT while the previous clear is in flight (its request or
+  the synchronised acknowledge is set, as for APPLY busy).
 
 Reads never wait, apart from the first case. An access that errors never
 waits. While ``PREADY`` is low, ``PRDATA`` and ``PSLVERR`` are registered again
@@ -296,12 +297,15 @@ that set it). Every setting switches for pairs captured at cycle
 ``C = R + N_PH + 8`` and later, whether or not a pair is valid in that cycle.
 Earlier pairs finish under the old setting through the whole pipeline: the
 tiles' offsets and QAM mode, the centre's offset table, the loop gains and
-modes, and the detector settings follow the pair. ``cpr_cfg`` reaches this by
-loading the tiles' shadow copies over ``cfg_*`` (one test phase per cycle)
-and then raising ``cfg_apply`` at the tile pins in cycle ``C + 1``. A tile
-rotates the pair at its ``sym_in_*`` pins in cycle ``X + 1`` and later with
-the setting applied at its pins in cycle ``X``. The acknowledge is set at the
-rising edge that starts cycle ``C + 2``.
+modes, and the detector settings follow the pair. A result follows its newest
+pair: the windows that end with the pair captured at cycle ``c`` are reduced,
+and feed the loop and the detectors, with the settings in force at ``c``. The
+delayed symbols keep the rotation of their own capture cycle. ``cpr_cfg``
+reaches this by loading the tiles' shadow copies over ``cfg_*`` (one test
+phase per cycle) and then raising ``cfg_apply`` at the tile pins in cycle
+``C + 1``. A tile rotates the pair at its ``sym_in_*`` pins in cycle ``X + 1``
+and later with the setting applied at its pins in cycle ``X``. The
+acknowledge is set at the rising edge that starts cycle ``C + 2``.
 
 Resets
 ~~~~~~
@@ -365,7 +369,17 @@ snapshot with a four-phase handshake. A write to SLIP_COUNT sends a clear
 request to the core with a four-phase handshake; the count clears when the
 core sees it. A clear in the same cycle as a counted slip wins: the count
 reads 0 and that slip is not counted. Snapshots and clears are independent; a STATUS or SLIP_COUNT read
-returns the snapshot held at the edge that ends its setup phase.
+returns the snapshot held at the edge that ends its setup phase. That snapshot
+is the core's state of at most 9 ``pclk`` cycles earlier, so a SLIP_COUNT read
+right after a clearing write can still return the count from before the
+clear. The copy is refreshed every 6 ``pclk`` cycles and loads 2 to 3
+``pclk`` cycles after the core takes the snapshot. In an idle run of release
+1.2's model (120,000 ``clk`` cycles with 660 SLIP_COUNT writes, read from the
+model's records of snapshot sends, loads and clears; the run is not kept in
+the repository) the oldest answer was 8.81 ``pclk`` cycles old, and the first
+snapshot with the cleared count loaded 4 to 9 ``pclk`` edges after the edge
+that completed the write. A read whose setup phase ends at that load or
+before returns the old count.
 
 Lock detector
 ~~~~~~~~~~~~~
@@ -405,6 +419,9 @@ with ``A = SLIP_CFG[4:0]`` and ``B = SLIP_CFG[12:8]``:
    disarmed and ``|d| < 2**20`` (pi/8), the detector re-arms.
 4. ``th = (th + rnd(fa, 8) + rnd(d, A)) mod 2**24``.
 5. ``fa = sat_32(fa + rnd(signed_24(fw) * 256 - fa, B))``.
+
+A core reset clears the NCO, the integrator, the lock counters and flag, the
+slip count, ``th`` and ``fa``, and arms the detector.
 
 Time constants. The phase correction has a time constant of ``2**A`` pairs and
 the frequency average ``2**B`` pairs. A slip that moves the recovered phase by
@@ -483,6 +500,24 @@ slips that did not happen. Model figures
 
 ``FREQ_INIT`` must therefore lie within ``1/(16 * 2**A)`` cycles per pair of the
 offset that the loop will follow, the same bound as for a frequency step.
+The loop's word must also stay more than the largest proportional term from
+pi per pair (0x800000). That term is ``KP`` times the largest ``|e|``, which
+is twice the largest ``|unwrap(OFFSET[p])|``: ``4 * N_TILES * KP`` NCO units
+with the default offsets (2,560 with 16 tiles and ``KP`` 40), and at most
+``1024 * KP`` with any offset table. Nearer, ``fw`` can change sign in step 5
+from update to update, ``fa`` then averages toward zero, and the detector
+counts slips that did not happen.
+
+A closed-loop run of release 1.2's model shows the case (4096-QAM reference
+stimulus of seed 1 with a carrier offset of 4e-5 cycles per pair, 30,000
+pairs, ``A = 10``, ``int_clear`` with ``FREQ_INIT`` 0x80029F for the first
+2,000 pairs; the run is not kept in the repository). The loop's word stands
+pi per pair above the offset, which the constellation does not see, and so
+671 units above pi per pair. The loop stays locked with no true slip, but
+``signed_24(fw)`` is positive in 1,537 of the 27,920 updates after the
+release, and the detector counts 1,024 slips (1,011 with seed 2). With a
+carrier offset of 1.55e-4 cycles per pair and ``FREQ_INIT`` 0x800A29, 2,601
+units above pi per pair, ``fw`` keeps its sign and nothing is counted.
 
 Interfaces
 ----------

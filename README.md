@@ -187,14 +187,20 @@ relies on them:
   --lead 1000 --noisy 7000 --tail 3800` seeds 3 and 14 (`model/loopcheck.py
   stress`). The stress run's seed was picked from that table (`doc/model.rst`,
   "Slips").
-* A frequency word near pi per pair averages toward zero in the tracker.
+* A loop word nearer to pi per pair than the largest proportional term
+  (`4 * N_TILES * KP` NCO units with the default offsets, 2,560 with 16 tiles)
+  makes the slip detector count slips that did not happen, because `fw`
+  changes sign from update to update and averages toward zero in the tracker
+  (specification, "Slip detector").
 * After a release of `CTRL.int_clear` the slip detector is blind until it
   re-arms, about `2**A * ln(|fw| / (pi/8))` pairs (5,679 at pi/2 per pair
   with A = 12), and longer when `FREQ_INIT` stands away from the loop's word;
   a `FREQ_INIT` more than `1/(16 * 2**A)` cycles per pair off can count a
   slip that did not happen (specification, "Slip detector").
-* The top's `scan_in` ports feed the tiles with no register, which is why the
-  tile keeps 75 % of the period for them.
+* The top's `scan_in` ports feed the tiles with no register. The tile's
+  budget gives 75 % of the period (706 ps) to the top's chain end as the
+  tile's input delay, so the tile keeps 25 % (235 ps) for its own path
+  (specification, "Tile port budgets").
 * Mutant 16 (one tile's shadow clock gate on the inverted clock) shows with
   `scan_en` high, where every clock gate is open; the bench never raises
   `scan_en`, which is low in functional operation. Mutants 14 and 16 are
