@@ -45,8 +45,10 @@ Top model
 
 The two clocks run from one time base in units of 0.1 ps. ``clk`` rises at
 470 + 941k ps, ``pclk`` at 5000.5 + 10000m ps, and the resets change at
-10000.5 + 10000m ps, the ``pclk`` falling edge inside cycle ``m``. Edges are
-processed in time order. Each edge computes its flops from the values held
+10000.5 + 10000m ps, the ``pclk`` falling edge inside cycle ``m``. An
+``rst_n`` pulse (script operation 0x14) instead falls a whole number of ps
+after the ``clk`` falling edge of a given cycle, so it can lie between two
+rising edges of ``clk``. Edges are processed in time order. Each edge computes its flops from the values held
 before it. A ``clk`` flop that samples a ``pclk`` flop sees that flop's value
 at the time of the ``clk`` edge, and the other way round.
 

@@ -89,6 +89,11 @@ class Script:
     def rst_n(self, cycle, level, at_completion=False):
         return self.add(Line("rst_n", cycle=cycle, level=level, at_completion=at_completion))
 
+    def rst_n_pulse(self, clk_cycle, offset_ps, width_ps, cycle=0):
+        """rst_n low offset_ps after the clk falling edge inside clk_cycle, for width_ps."""
+        assert 0 <= offset_ps <= 0xFFFF and 1 <= width_ps <= 0xFFFF
+        return self.add(Line("rst_n_pulse", cycle=cycle, pulse=(clk_cycle, offset_ps, width_ps)))
+
     def presetn(self, cycle, level, at_completion=False):
         return self.add(Line("presetn", cycle=cycle, level=level, at_completion=at_completion))
 

@@ -6,7 +6,8 @@ and an APB script; run() returns the per-cycle m_axis outputs, every APB
 result and the detector figures. Both clock domains are modelled at the
 flop level from the edges of the bench: clk rises at 470 + 941*k ps, pclk
 at 5000.5 + 10000*m ps, and the resets change at the pclk falling edge at
-10000.5 + 10000*m ps. Times are kept in units of 0.1 ps.
+10000.5 + 10000*m ps, or for an rst_n pulse at a stated time after a clk
+falling edge. Times are kept in units of 0.1 ps.
 """
 
 from dataclasses import dataclass, field
@@ -22,6 +23,7 @@ from model.window import WindowBank
 
 CLK_FIRST = 4700
 CLK_PERIOD = 9410
+CLK_HALF = 4705
 PCLK_FIRST = 50005
 PCLK_PERIOD = 100000
 RESET_FIRST = 100005
@@ -56,6 +58,18 @@ def reset_time(m):
     return RESET_FIRST + PCLK_PERIOD * m
 
 
+def clk_fall_time(k):
+    """The clk falling edge inside cycle k."""
+    return clk_time(k) + CLK_HALF
+
+
+def pulse_times(clk_cycle, offset_ps, width_ps):
+    """Times at which an rst_n pulse falls and rises: offset_ps after the clk falling edge inside
+    clk_cycle, for width_ps."""
+    fall = clk_fall_time(clk_cycle) + 10 * offset_ps
+    return fall, fall + 10 * width_ps
+
+
 def pclk_cycle_after(time):
     """First pclk edge index whose time is after the given time."""
     return max(0, -(-(time - PCLK_FIRST) // PCLK_PERIOD))
@@ -65,7 +79,7 @@ def pclk_cycle_after(time):
 class Line:
     """One APB script line: a transaction, a reset change, a figure or the end."""
 
-    kind: str  # write, read, rst_n, presetn, figure, end
+    kind: str  # write, read, rst_n, presetn, rst_n_pulse, figure, end
     cycle: int = 0  # earliest pclk cycle
     address: int = 0
     data: int = 0  # write data, or the reset level
@@ -81,6 +95,7 @@ class Line:
     pslverr: int = None
     waited: int = None
     extra: dict = field(default_factory=dict)
+    pulse: tuple = None  # rst_n_pulse: (clk cycle, offset in ps after its falling edge, width in ps)
 
 
 class TopModel:
@@ -528,8 +543,22 @@ class TopModel:
             if line.kind in ("write", "read"):
                 return
             if line.kind in ("rst_n", "presetn"):
+                if line.kind == "rst_n":
+                    assert reset_time(line.start) > self.pulse_end, "rst_n line inside an rst_n pulse"
                 self.events.append((reset_time(line.start), line.kind, line.level))
                 self.events.sort()
+                self.earliest = line.start + 1
+            elif line.kind == "rst_n_pulse":
+                # The line starts at the last pclk falling edge at or before the fall, so the
+                # bench's script reaches it in order; the pulse itself is timed from clk.
+                fall, rise = pulse_times(*line.pulse)
+                line.start = (fall - RESET_FIRST) // PCLK_PERIOD
+                assert line.start >= max(line.cycle, self.earliest), "rst_n pulse before the line before it"
+                assert fall > self.pulse_end and rise > fall
+                self.events.append((fall, "rst_n", 0))
+                self.events.append((rise, "rst_n", 1))
+                self.events.sort()
+                self.pulse_end = rise
                 self.earliest = line.start + 1
             else:
                 self.earliest = line.start + 1
@@ -560,6 +589,7 @@ class TopModel:
         self.line_index = 0
         self.earliest = 0
         self.events = []
+        self.pulse_end = 0
         self.place_lines()
         k = 0
         m = 0

@@ -55,6 +55,8 @@ def line_operation(line):
         return 0x11 if line.level else 0x10
     if line.kind == "presetn":
         return 0x13 if line.level else 0x12
+    if line.kind == "rst_n_pulse":
+        return 0x14
     if line.kind == "figure":
         return 0x20
     return 0xFF
@@ -70,6 +72,9 @@ def apb_words(lines):
                                   line.prdata if line.kind == "read" else 0))
         elif line.kind == "figure":
             words.append(apb_word(line.start, operation, 0, line.data, line.level))
+        elif line.kind == "rst_n_pulse":
+            clk_cycle, offset_ps, width_ps = line.pulse
+            words.append(apb_word(line.start, operation, 0, clk_cycle, (offset_ps << 16) | width_ps))
         else:
             words.append(apb_word(line.start, operation))
     return words

@@ -326,6 +326,27 @@ module cpr_top_tb;
     apb_busy = 1'b0;
   endtask
 
+  // rst_n low offset_ps after the clk falling edge inside clk cycle k, for width_ps; the script
+  // goes on meanwhile.
+  task automatic pulse_rst_n(int k, int offset_ps, int width_ps);
+    real fall_ns;
+
+    fall_ns = real'(k + 1) * period_ns - CLK_EDGE_SHIFT_NS + real'(offset_ps) / 1000.0;
+    if (fall_ns < $realtime)
+      report_failure($sformatf("apb.hex line %0d: rst_n pulse at %0.4f ns, already passed (%0.4f ns)",
+                               apb_line + 1, fall_ns, $realtime), 1'b1);
+    fork
+      begin
+        automatic real delay_ns = fall_ns - $realtime;
+        automatic real width_ns = real'(width_ps) / 1000.0;
+        #(delay_ns);
+        rst_n = 1'b0;
+        #(width_ns);
+        rst_n = 1'b1;
+      end
+    join_none
+  endtask
+
   task automatic run_apb_script();
     logic [127:0] word;
     int start;
@@ -354,6 +375,10 @@ module cpr_top_tb;
         8'h13: begin
           wait_fall(start);
           presetn = 1'b1;
+        end
+        8'h14: begin
+          wait_fall(start);
+          pulse_rst_n(int'(word[63:32]), int'(word[31:16]), int'(word[15:0]));
         end
         8'h20: begin
           if (window_count == MAX_WINDOWS)
