@@ -15,7 +15,9 @@ from model.settings import (APPLY, CTRL, FREQ_INIT, KI, KP, LOCK_CFG, SHADOW_RES
                             STATUS, offset_address, reset_shadows, settings_from_shadows)
 from model.stimulus import Stimulus, qam_levels
 from model.streams import Script, Stream, continuous
-from model.top import TopModel, clk_time, pclk_time, reset_time, select_winners
+from model.top import (CLK_PERIOD, PCLK_PERIOD, TopModel, clk_time, pclk_cycle_after, pclk_time,
+                       pulse_times, reset_time, select_winners)
+from model.top_runs import flag_sees, pulse_edges
 from model.window import WindowBank
 
 
@@ -759,6 +761,56 @@ class StatusOverCoreReset(unittest.TestCase):
         model, answer = self.reset_then_read(load - 1, None, load + 1)
         self.assertIn((load, (0, 0, 1)), model.snapshot_loads)
         self.assertEqual(answer, (0x1, 0))
+
+
+class CoreResetPulse(unittest.TestCase):
+    """rst_n pulses timed from clk (script operation 0x14), with or without a rising edge in them."""
+
+    def pulse(self, clk_cycle, offset_ps, width_ps, reads=()):
+        q0, held = pulse_edges(clk_cycle, offset_ps, width_ps)
+
+        def build(script):
+            script.rst_n_pulse(clk_cycle, offset_ps, width_ps)
+            # from the edge where a flag that saw the reset would refuse the access
+            first = pclk_cycle_after(clk_time(q0)) + 2
+            return [script.read(first if i == 0 else 0, STATUS) for i in reads]
+
+        model, lines, _ = run_script(clk_cycle + 600, build)
+        q = next(k for k in model.core_releases if k > q0)
+        return model, q0, held, q, lines
+
+    def test_rst_lasts_two_cycles_and_one_per_edge_held(self):
+        for offset_ps, width_ps, held in ((100, 300, 0), (250, 1, 0), (480, 880, 0), (200, 500, 1),
+                                          (200, 2000, 2)):
+            _, q0, n, q, _ = self.pulse(400, offset_ps, width_ps)
+            self.assertEqual((n, q - q0), (held, held + 2), (offset_ps, width_ps))
+
+    def test_flag_bound(self):
+        # rst lasts n + 2 cycles for n rising edges held; from nine edges on (a pulse of
+        # 8,469 ps or more) that is longer than a pclk cycle, so the flag sets
+        self.assertGreater(11 * CLK_PERIOD, PCLK_PERIOD)
+        self.assertLess(10 * CLK_PERIOD, PCLK_PERIOD)
+        for width_ps, seen in ((8000, False), (8468, False), (8469, True)):
+            clk_cycle = next(k for k in range(300, 10300)
+                             if not flag_sees(pulse_edges(k, 471, 8468)[0], pulse_edges(k, 471, 8468)[1] + 2))
+            model, _, held, _, _ = self.pulse(clk_cycle, 471, width_ps)
+            self.assertEqual(len(model.flag_clears) > 1, seen, width_ps)
+            self.assertEqual(held, 8 if width_ps < 8469 else 9)
+
+    def test_missed_reset_keeps_the_status_copy(self):
+        # a pulse that no pclk edge sees: STATUS is not refused and shows ready from before the
+        # reset until a snapshot taken after it has loaded
+        clk_cycle = next(k for k in range(400, 420) if not flag_sees(pulse_edges(k, 100, 300)[0], 2))
+        model, q0, _, q, lines = self.pulse(clk_cycle, 100, 300, reads=range(12))
+        self.assertEqual(len(model.flag_clears), 1)
+        answers = [line.prdata for line in lines]
+        self.assertEqual({line.pslverr for line in lines}, {0})
+        self.assertEqual(answers[0], 0x1)
+        # the first snapshot taken after the reset shows the post-reset load (ready low), at
+        # most 89 ns after rst_n falls
+        cleared = lines[answers.index(0x0)].start
+        self.assertEqual(set(answers[:answers.index(0x0)]), {0x1})
+        self.assertLessEqual(pclk_time(cleared - 1) - pulse_times(clk_cycle, 100, 300)[0], 890000)
 
 
 class LatencyCandidates(unittest.TestCase):

@@ -16,7 +16,8 @@ from model.settings import (APPLY, CTRL, FREQ_INIT, ID, KI, KP, LOCK_CFG, SHADOW
 from model.stimulus import Stimulus
 from model.streams import (Script, Stream, clk_of_pclk, continuous, freq_init_for, gapped,
                            pclk_of_clk)
-from model.top import CLK_PERIOD, DEFAULT_LATENCY, TopModel, clk_time, pclk_time, reset_time
+from model.top import (CLK_PERIOD, DEFAULT_LATENCY, OUTPUT_CYCLE, TopModel, clk_time, pclk_cycle_after,
+                       pclk_time, pulse_times, reset_time)
 from model.vectors import apb_word, top_in_word, top_out_word, write_words
 
 N_TILES = 16
@@ -348,9 +349,158 @@ def idle_snapshot_sends(cycles):
     return [k for k, _ in model.snapshot_sends]
 
 
-def run_reset_core(cycles=12000):
+# The second part of reset_core: rst_n pulses in mid-traffic, each but the last with no rising
+# edge of clk in it. Each entry: name, nominal clk cycle, offset after that cycle's falling edge
+# (ps), width (ps), rising edges held, and whether the core-in-reset flag must see the pulse
+# (None: either). The pulse "load" falls 20 cycles after Q of the one before it, during its
+# post-reset load.
+SHORT_START = 12000
+SHORT_SPACING = 1600
+SHORT_PULSES = (
+    ("300ps", 12400, 100, 300, 0, False),
+    ("1ps", 12400 + SHORT_SPACING, 250, 1, 0, True),
+    ("880ps", 12400 + 2 * SHORT_SPACING, 480, 880, 0, False),
+    ("600ps", 12400 + 3 * SHORT_SPACING, 700, 600, 0, None),
+    ("load", None, 300, 100, 0, None),
+    ("edge", 12400 + 4 * SHORT_SPACING, 200, 500, 1, None),
+)
+SHORT_CYCLES = 12400 + 4 * SHORT_SPACING + 2300
+
+
+def pulse_edges(clk_cycle, offset_ps, width_ps):
+    """Q0, the first rising edge of clk after the pulse falls, and the rising edges it holds."""
+    fall, rise = pulse_times(clk_cycle, offset_ps, width_ps)
+    q0 = clk_cycle
+    while clk_time(q0) < fall:
+        q0 += 1
+    held = 0
+    while clk_time(q0 + held) < rise:
+        held += 1
+    return q0, held
+
+
+def flag_sees(q0, rst_cycles):
+    """Whether a pclk edge falls while rst is set (cycles q0 to q0 + rst_cycles - 1)."""
+    return pclk_time(pclk_cycle_after(clk_time(q0))) < clk_time(q0 + rst_cycles)
+
+
+def place_short_pulse(clk_cycle, offset_ps, width_ps, held, flag):
+    """The first clk cycle from clk_cycle on where the pulse holds its edges and meets the flag."""
+    for k in range(clk_cycle, clk_cycle + 20):
+        q0, n = pulse_edges(k, offset_ps, width_ps)
+        if n == held and (flag is None or flag_sees(q0, n + 2) == flag):
+            return k
+    raise RunCheckFailed(f"reset_core: no place for a {width_ps} ps pulse near clk {clk_cycle}")
+
+
+def fresh_outputs(run, first, last):
+    """Outputs of a block started from reset that takes the pairs of cycles first to last
+    (captured from its own first accepted cycle on), indexed like the run's."""
+    probe = TopModel(N_TILES)
+    script = Script()
+    script.release_resets()
+    script.end()
+    idle = Stream(200)
+    probe.run(200, idle.valid, idle.data, script.lines, idle.carrier)
+    c0 = probe.core_releases[0] + N_PH + 8
+    length = last - first + 1
+    stream = Stream(c0 + length)
+    for i in range(length):
+        stream.valid[c0 + i] = run.stream.valid[first + i]
+        stream.data[c0 + i] = run.stream.data[first + i]
+        stream.carrier[c0 + i] = run.stream.carrier[first + i]
+    for line in script.lines:
+        line.start = line.completed = line.prdata = line.pslverr = line.waited = None
+    model = TopModel(N_TILES)
+    result = model.run(c0 + length, stream.valid, stream.data, script.lines, stream.carrier)
+    return ([int(v) for v in result["out_valid"][c0:]], [int(d) for d in result["out_data"][c0:]])
+
+
+def short_pulses_script(run, carrier_stimulus):
+    """Second part of reset_core: the stream goes on with the same carrier, and the shadows
+    return to their reset values, so that an APPLY changes no setting."""
+    s = run.script
+    pairs = SHORT_CYCLES - SHORT_START
+    last_phase = carrier_stimulus.phase[-1]
+    stimulus = Stimulus(2 * pairs, seed=117, phase0=last_phase + 2 * math.pi * 1e-6)
+    run.stream.place(stimulus, continuous(SHORT_START, SHORT_CYCLES))
+    s.write(pclk_of_clk(SHORT_START), KP, SHADOW_RESET[KP])
+    s.write(0, KI, SHADOW_RESET[KI])
+    marks = {}
+    previous_q = None
+    for name, nominal, offset_ps, width_ps, held, flag in SHORT_PULSES:
+        if nominal is None:
+            k = previous_q + 20 - 1
+            check(pulse_edges(k, offset_ps, width_ps) == (previous_q + 20, held),
+                  "reset_core: the pulse in the load is misplaced")
+        else:
+            k = place_short_pulse(nominal, offset_ps, width_ps, held, flag)
+            marks[name + "_status"] = expect(s.read(pclk_of_clk(k) - 12, STATUS), prdata=0x3, pslverr=0)
+        line = s.rst_n_pulse(k, offset_ps, width_ps)
+        q0, n = pulse_edges(k, offset_ps, width_ps)
+        previous_q = q0 + n + 2
+        marks[name] = (line, q0, n, flag)
+        # The flag is set at the second pclk edge after rst rises, when the first one sees it;
+        # an access whose setup phase ends at that edge is refused then.
+        refused_edge = pclk_cycle_after(clk_time(q0)) + 2
+        if name == "300ps":
+            # missed by the flag: an APPLY there is not refused and waits over the post-reset load
+            marks["apply"] = expect(s.apply(refused_edge), pslverr=0, waited=0)
+            expect(s.read(0, APPLY), prdata=0, pslverr=0).after = 40
+        elif name == "1ps":
+            # seen by the flag: a STATUS read at that edge is refused
+            marks["refused"] = expect(s.read(refused_edge, STATUS), prdata=0x4, pslverr=1)
+        elif name == "880ps":
+            # missed by the flag: neither STATUS nor a SLIP_COUNT clear is refused
+            marks["stale"] = expect(s.read(refused_edge, STATUS, compare=False), pslverr=0)
+            marks["clear"] = expect(s.write(0, SLIP_COUNT, 0), pslverr=0)
+        if name in ("300ps", "1ps", "880ps"):
+            marks[name + "_edge"] = refused_edge
+    return marks
+
+
+def short_pulses_checks(run, model, result, marks):
+    """Each pulse gives two cycles of rst (three for the one that holds an edge), nothing valid
+    from Q0 + 1 until the eighth pair accepted from C on has passed, and then the outputs of a
+    block started from reset."""
+    out_valid = result["out_valid"]
+    pulses = [marks[name] for name, *_ in SHORT_PULSES]
+    for index, (name, *_rest) in enumerate(SHORT_PULSES):
+        line, q0, held, flag = marks[name]
+        q = first_after(model.core_releases, q0)
+        check(q == q0 + held + 2, f"reset_core: pulse {name} gave {q - q0} cycles of rst")
+        c = q + N_PH + 8
+        end = pulses[index + 1][1] if index + 1 < len(pulses) else run.cycles - 1
+        quiet_end = min(c + 8 + OUTPUT_CYCLE, end + 1)
+        check(not out_valid[q0 + 1:quiet_end].any(), f"reset_core: output valid after pulse {name}")
+        if c + 8 + OUTPUT_CYCLE <= end:
+            check(out_valid[c + 8 + OUTPUT_CYCLE] == 1, f"reset_core: no output after pulse {name}")
+            fresh_valid, fresh_data = fresh_outputs(run, c, end)
+            check(fresh_valid == [int(v) for v in out_valid[c:end + 1]]
+                  and fresh_data == [int(d) for d in result["out_data"][c:end + 1]],
+                  f"reset_core: the outputs after pulse {name} differ from a block started from reset")
+        seen = any(line.start < m <= line.start + 6 for m in model.flag_clears)
+        check(flag is None or seen == flag, f"reset_core: the flag {'missed' if flag else 'saw'} pulse {name}")
+        run.figures.setdefault("short_pulses", []).append((name, q0, held + 2, "seen" if seen else "missed"))
+    for name, line in (("300ps", marks["apply"]), ("1ps", marks["refused"]), ("880ps", marks["stale"])):
+        check(line.start == marks[name + "_edge"], f"reset_core: the access after pulse {name} moved")
+    check(marks["refused"].start in model.flag_clears, "reset_core: the refused read is not where the flag is set")
+    # an APPLY during the missed reset waits over the post-reset load
+    q = first_after(model.core_releases, marks["300ps"][1])
+    served = [a for a in model.applies if a["R"] >= q]
+    check(served and served[0]["R"] == q + N_PH + 10,
+          "reset_core: the APPLY after the 300 ps pulse was not served at Q + N_PH + 10")
+    clears = [k for k in model.clear_events if k > clk_of_pclk(marks["clear"].completed) - 1]
+    check(len(clears) == 1, f"reset_core: {len(clears)} clears after the 880 ps pulse")
+    # the copy of the status is not cleared: ready and lock from before the reset (the spec
+    # leaves the snapshot's timing open, so the bench does not compare it)
+    check(marks["stale"].prdata == 0x3, f"reset_core: STATUS {marks['stale'].prdata:#x} after the 880 ps pulse")
+    run.figures["stale_status"] = marks["stale"].prdata
+
+
+def run_reset_core(cycles=SHORT_CYCLES):
     run = TopRun("reset_core", cycles)
-    reference_pairs(run, STREAM_START, cycles, seed=106)
+    carrier = reference_pairs(run, STREAM_START, SHORT_START, seed=106)
     s = run.script
     s.write(10, KP, 44)
     s.apply(0)
@@ -418,7 +568,8 @@ def run_reset_core(cycles=12000):
     s.rst_n(1001, 1)
     s.rst_n(1004, 0)
     s.rst_n(1005, 1)
-    final_reads(run, status=None)
+    marks = short_pulses_script(run, carrier)
+    final_reads(run)
     s.end()
 
     # place the lines that depend on the crossings from a first pass
@@ -454,9 +605,11 @@ def run_reset_core(cycles=12000):
     # the snapshot handshake keeps its period through every pulse
     check([k for k, _ in model.snapshot_sends] == idle_snapshot_sends(cycles),
           "reset_core: a core reset moved the snapshot handshake")
-    clears = [k for k in model.clear_events if k > clk_of_pclk(clear.completed) - 1]
+    clears = [k for k in model.clear_events if clk_of_pclk(clear.completed) - 1 < k < SHORT_START]
     check(len(clears) == 2, f"reset_core: {len(clears)} clears for two SLIP_COUNT writes")
-    check(len(model.applies) == 6, f"reset_core: {len(model.applies)} applies started, expected 6")
+    first_part = [a for a in model.applies if a["R"] < SHORT_START]
+    check(len(first_part) == 6, f"reset_core: {len(first_part)} applies started, expected 6")
+    short_pulses_checks(run, model, result, marks)
     run.figures["applies"] = len(model.applies)
     return run, result, None
 
