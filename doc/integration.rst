@@ -173,6 +173,16 @@ that flop, so both clocks must run while their reset is asserted.
   tile. Input pairs are taken from cycle ``Q + N_PH + 8`` on, 40 cycles after
   ``Q`` with 16 tiles, where ``Q`` is the third rising edge of ``clk`` after
   ``rst_n`` rises. STATUS.ready says when.
+* A core reset alone may have any width, down to a pulse between two rising
+  edges of ``clk``: the synchronised reset then lasts two cycles (``n + 2``
+  for a pulse that holds ``n`` edges) and clears the core cleanly.
+* STATUS bit 2 and the PSLVERR of APPLY, STATUS and SLIP_COUNT come from the
+  core reset sampled by two ``pclk`` flops, which can miss a core reset with
+  ``rst_n`` low for less than nine ``clk`` periods (8,469 ps). Such a reset is
+  not refused, and STATUS and SLIP_COUNT can show ready, lock and the count
+  from before it for up to 89 ns (nine ``pclk`` cycles) after ``rst_n``
+  falls (specification, "Resets"). Software cannot rely on STATUS to see
+  every core reset.
 
 Software that drives ``rst_n`` over this bus writes no shadow register while
 it holds the core in reset with an APPLY pending, since that write waits for

@@ -76,7 +76,9 @@ apply pending                                          apply has been served aft
 ``presetn`` during a slip-count clear in flight        the clear completes
 access while ``pclk`` logic is still in reset          PREADY low until the reset synchroniser releases
                                                        and no apply is busy
-APPLY, STATUS or SLIP_COUNT in core reset             PSLVERR (STATUS returns 0x4); nothing changes
+APPLY, STATUS or SLIP_COUNT in core reset             PSLVERR (STATUS returns 0x4); nothing changes;
+                                                       a core reset that STATUS bit 2 misses
+                                                       (specification, "Resets") is not refused
 APPLY just before the core-in-reset flag rises        the request stands and is served after the reset
 ====================================================  ====================================================
 

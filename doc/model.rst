@@ -169,8 +169,12 @@ given, and the bench vectors depend on the readings marked (V).
    core-in-reset flag is set, as the APB reset clears it. The first
    STATUS or SLIP_COUNT read after the flag clears therefore returns 0 until
    a snapshot from after the reset has loaded, and never status from before
-   the reset. (V: none. The reads after a core reset come at least 250
-   ``clk`` cycles after the status last changed.)
+   the reset. A core reset that no ``pclk`` edge sees does not set the flag,
+   and the copy then keeps the status from before it until a snapshot taken
+   since it began has loaded (specification, "Resets"). (V: ``reset_core``,
+   whose read after its 880 ps pulse compares PSLVERR only. The other reads
+   after a core reset come at least 250 ``clk`` cycles after the status last
+   changed.)
 #. The core-in-reset flag lags by two ``pclk`` edges. An access in the first
    ``pclk`` cycle after ``rst_n`` falls is not yet refused, and an APPLY
    written then is served after the core reset. It is dropped only when
@@ -432,7 +436,7 @@ latency       4,000  1.5° phase step at pair 2,000; ``lat_10`` to ``lat_24`` al
 apply        12,000  gains, offset table and QAM mode changed mid-stream; APPLY while
                      busy (0x07); shadow write while busy (0x07); APPLYs and writes
                      with no valid input complete; hold on and off
-reset_core   12,000  ``rst_n`` after one and after two APPLYs; in the cycle after an
+reset_core   21,100  ``rst_n`` after one and after two APPLYs; in the cycle after an
                      APPLY completes (served again at Q + N_PH + 10); an APPLY in the
                      first cycle after the core-in-reset flag clears (served at
                      Q + N_PH + 10); one-cycle pulses just after an acknowledge is
@@ -440,7 +444,19 @@ reset_core   12,000  ``rst_n`` after one and after two APPLYs; in the cycle afte
                      a SLIP_COUNT clear in flight (one clear); pulses during the
                      post-reset load; accesses in reset and in the first cycle
                      after; the snapshot requests rise on the same ``clk`` edges as
-                     in a run with no reset
+                     in a run with no reset. From cycle 12,000, a pair in every
+                     cycle and ``rst_n`` pulses of 300, 1, 880 and 600 ps between two
+                     rising edges of ``clk`` (operation 0x14), one of 100 ps 20 cycles
+                     into the last one's post-reset load and one of 500 ps that holds
+                     an edge: two cycles of reset (three for the last), no output
+                     from Q0 + 1 until the eighth pair accepted from C on has passed,
+                     then the outputs of a block started from reset (a second model
+                     run), STATUS 0x3 before each pulse; where the core-in-reset flag
+                     misses a pulse, an APPLY at the edge where a seen reset would
+                     refuse it is taken and served at Q + N_PH + 10, STATUS answers
+                     without error (0x3 from before the reset in the model, not
+                     compared) and a SLIP_COUNT clear is taken; where it sees the
+                     1 ps pulse, STATUS at that edge answers PSLVERR and 0x4
 reset_apb    10,000  ``presetn`` after one, two and four APPLYs; in the cycle after an
                      APPLY completes, with the core copying before the reset; during
                      the post-reset load of a core reset, with the APPLY copied after
@@ -479,7 +495,7 @@ detect       16,700  railed pairs under a LOCK_CFG threshold of 0x7C00, 8 below 
                      70° excursion over 2,000 pairs that counts once
 ===========  ======  ================================================================
 
-The top runs add up to 214,300 ``clk`` cycles. ``qam1024``, ``gaps`` and
+The top runs add up to 223,400 ``clk`` cycles. ``qam1024``, ``gaps`` and
 the first part of ``flat`` were shortened from 10,000, 9,000 and 8,000
 cycles. Each still ends locked, ``flat`` (the closest) 470 cycles before its
 STATUS read near cycle 6,580. The tile runs are ``config``, ``ties``,

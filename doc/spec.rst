@@ -329,6 +329,14 @@ A request that is pending across a core reset is served after the post-reset
 load, with ``R = Q + N_PH + 10`` (the first idle cycle). STATUS.ready reads 1
 from cycle ``C`` of the post-reset load.
 
+A core reset alone may have any width. A pulse on ``rst_n`` that holds ``n``
+rising edges of ``clk`` (``n = 0`` for one between two edges) sets the plain
+flop for ``n + 2`` cycles, so ``Q = Q0 + n + 2``, and clears the core as
+above. The tiles take the reset one register after the plain flop and clear
+two edges after the centre; the reduction's first valid bit also stays in
+reset while that register is set, so no result from before the reset
+reaches the output or the loop.
+
 Handshake flops. Each four-phase handshake has one sending flop on each side:
 the apply request and the slip-count clear request on ``pclk``, their
 acknowledges on ``clk``; the snapshot request on ``clk`` and its acknowledge
@@ -360,6 +368,17 @@ stream.
 Neither reset alone therefore makes or loses an event, and busy always
 clears. A core-in-reset flag, the core's reset synchronised into ``pclk``,
 drives STATUS bit 2 and the errors above.
+
+The flag samples the plain flop with two ``pclk`` flops, so it sees a core
+reset only if a rising edge of ``pclk`` falls in its ``n + 2`` cycles. It
+always does when ``rst_n`` is low for nine ``clk`` periods (8,469 ps) or
+more, which holds nine edges and gives eleven cycles, longer than a ``pclk``
+cycle; a shorter core reset can pass unseen. STATUS bit 2 then never reads
+1, APPLY, STATUS and SLIP_COUNT are not refused, and the ``pclk`` copy of the
+status is not cleared: STATUS and SLIP_COUNT show ready, lock and the count
+from before the reset until a snapshot taken since it began has loaded, at
+most 89 ns (nine ``pclk`` cycles) after ``rst_n`` falls. An APPLY written then is
+served as any request that meets a core reset.
 
 Status and slip-count clear
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
