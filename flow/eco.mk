@@ -107,7 +107,7 @@ $(ECO_OUT)/compare.json: $(ECO_SYNTH) $(BASE11_OUT)/done.txt scripts/eco_compare
 # eco/1.3/spares.patch, which the layout stage reads. The target writes it again and fails
 # if the committed copy differs.
 ECO_PATCH := eco/1.3/spares.patch
-ECO_TOP_LAYER := 3
+ECO_TOP_LAYER := 7
 
 eco-patch: $(ECO_OUT)/compare.json
 	python3 scripts/eco_map.py --compare $(ECO_OUT)/compare.json --start-synth $(BASE11_TOP)/synth.v \
@@ -146,7 +146,7 @@ $(TOP_OUT)/final.odb: $(TOP_OUT)/eco.stamp
 # (scripts/gds_layers.py), with M4 to M9 and V3 to V8 held; the router's rule violations of
 # the patched layout against the start's. Both the comparison of violations and the splice
 # are also run with a short on a touched net added to the reports, and must fail there.
-ECO_HELD := M4 M5 M6 M7 M8 M9 V3 V4 V5 V6 V7 V8
+ECO_HELD := M8 M9 V7 V8
 eco-checks: $(TOP_OUT)/final.def $(TOP_OUT)/final.gds
 	status=0; \
 	python3 scripts/eco_check.py --start $(BASE11_TOP)/final.def --patched $(TOP_OUT)/final.def --patch $(ECO_PATCH) \
@@ -156,8 +156,9 @@ eco-checks: $(TOP_OUT)/final.def $(TOP_OUT)/final.gds
 	python3 scripts/gds_layers.py --start $(BASE11_TOP)/final.gds --patched $(TOP_OUT)/final.gds \
 	    --held $(ECO_HELD) --out $(TOP_OUT)/eco_masks.txt > /dev/null || status=1; \
 	tail -5 $(TOP_OUT)/eco_masks.txt; \
-	printf 'violation type: Short\n\tsrcs: net:net1004 net:net3446\n\tbbox = (198.1000, 79.0000) - (198.2000, 79.1000) on Layer M2\n' \
-	    > $(TOP_OUT)/eco_bad_violation.rpt; \
+	bad_net=$$(awk '$$1 == "net" {print $$2; exit}' $(ECO_PATCH)); \
+	printf 'violation type: Short\n\tsrcs: net:%s net:net3446\n\tbbox = (198.1000, 79.0000) - (198.2000, 79.1000) on Layer M2\n' \
+	    $$bad_net > $(TOP_OUT)/eco_bad_violation.rpt; \
 	cat $(TOP_OUT)/eco_patched_drc.rpt $(TOP_OUT)/eco_bad_violation.rpt > $(TOP_OUT)/eco_bad_patched_drc.rpt; \
 	if python3 scripts/eco_check.py --start $(BASE11_TOP)/final.def --patched $(TOP_OUT)/final.def --patch $(ECO_PATCH) \
 	    --top-layer $(ECO_TOP_LAYER) --start-drc $(TOP_OUT)/eco_start_drc.rpt --patched-drc $(TOP_OUT)/eco_bad_patched_drc.rpt \

@@ -563,13 +563,13 @@ def main():
             near_taps = place_gate(kind, (gx, gy), [sub_literals[literal]], [s_spare_pin])
             taps = near_taps[3] if near_taps is not None and near_taps[1] == cluster else None
             if taps is None or taps[0][3] > REPEAT_UM:
-                # A buffer from a net that carries the literal drives the wire, or else an
-                # inverter from its complement; either stands beside its source, not the spare
+                # The register's own output drives the repeater, an inverter where the literal
+                # is its complement and a buffer otherwise, which stands beside the register and
+                # takes the wire (a buffer after the register's own inverter was 53 ps slower)
                 source_inst, source_pin = literal.lstrip("!").split(":")[1:]
                 sx, sy, _ = places[source_inst]
-                value = sub_literals[literal]
-                sources = [("BUF", net) for net in by_signature.get(value.tobytes(), [])]
-                sources += [("INV", net) for net in by_signature.get((~value).tobytes(), [])]
+                source_net = instance_pins[source_inst][1][source_pin][0]
+                sources = [("INV" if literal.startswith("!") else "BUF", source_net)]
                 choice = None
                 for kind_needed, net in sources:
                     for each, members in sorted(spare_cells.items()):

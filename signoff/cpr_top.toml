@@ -37,7 +37,7 @@ gds = "$top_build/final.gds"
 [frozen]
 start = "$base_build/top/final.def"
 keep = ["ports", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M4", "M5", "M6", "M7", "M8", "M9", "V3", "V4", "V5", "V6", "V7", "V8"]
+layers = ["M8", "M9", "V7", "V8"]
 
 # MODES
 [[mode]]

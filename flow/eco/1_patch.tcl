@@ -142,9 +142,8 @@ set eco_layers $::env(ECO_LAYERS)
 global_route -start_incremental
 set_net_routing -layers $eco_layers [get_nets $touched_nets]
 global_route -end_incremental
-# The detailed router leaves the global route's layers where a via stack over a blockage
-# is shorter (a patch once took a touched net up to the Pad layer), so its own top layer
-# is set as well. It routes only the touched nets, all others being held.
+# The detailed router keeps to the same layers: without a top layer of its own it once took
+# a touched net over a blockage up to the Pad layer.
 set eco_top_layer [lindex [split $eco_layers -] end]
 detailed_route -output_drc $::env(ECO_SCRATCH_DRC) -top_routing_layer $eco_top_layer -verbose 1
 set wiring_faults [check_wiring]
