@@ -925,22 +925,31 @@ level there, and every register of the tile then saw its clock 15 ps later
 (a trial build of 1.1). Where the cells stand is listed in "Hand-off views",
 section "Spare cells".
 
-Release 1.2 uses one spare. Its change (section "Slip detector", step 2)
-alters the data function of one register, ``u_slip.armed``: the clear's branch
-gives 0 where 1.1 gave 1. With ``old D`` the function of that register's data
-input in 1.1, the new one is ``(old D & int_clear's QN) | rst``, where ``rst``
-is the core's synchronised reset and ``int_clear`` the detector setting
-register. It takes one ``AO21x1`` (``spare_12_ao21x1_0``, cluster 12, 19 um
-from the register by Manhattan distance), no inverter and no flop: ``A1``
-takes the old data function (the old cone's last gate, moved to a new net),
-``A2`` a buffered copy of ``int_clear``'s QN, and ``B`` a leaf of the reset
-tree, each chosen where its wiring lies on M1 to M3; the spare's output drives
-the register's data net (``eco/1.2/spares.patch``, written by
-``scripts/eco_map.py``). The new wire of the five nets lies on M2 and M3, with
-vias V1 and V2; M4 to M9 and V3 to V8 are 1.1's. No clock net is touched, so no spare flop needs the
-clock. After the patch the top has 305 spares left (21 ``AO21x1``), the tile
-all 168; ``scripts/spare_report.py`` lists them per level. The patch leaves no
-gate without a load: the old cone's last gate now drives the spare.
+Releases 1.2 and 1.3 use four spares of the top, by one patch of 1.1's
+routed top (``eco/1.3/spares.patch``, written by ``scripts/eco_map.py``):
+
+* Release 1.2 (section "Slip detector", step 2) alters the data function of
+  ``u_slip.armed``. With ``old D`` that register's data function in 1.1, the
+  new one is ``(old D & int_clear's QN) | rst``: one ``AO21x1`` of cluster 12.
+* Release 1.3 (section "Resets") gives ``u_reduce.valid_level2`` the data
+  function ``old D & tile_rst_n``: one ``AND2x2`` of cluster 2, beside the
+  register.
+* Release 1.3 (section "Phase error and loop filter") changes the data
+  functions of the 56 registers of the integrator and the frequency word in
+  one way: each is its old function with the loop's ``int_clear`` replaced by
+  ``int_clear | !lock``. One ``AND2x2`` of cluster 15 computes
+  ``int_clear's QN & lock`` and takes over the only functional load of that
+  QN (the buffer at the root of its tree), and one ``INVx2`` of cluster 17,
+  16 um from the lock register, drives ``lock`` from that register's QN over
+  the 88 um to it. The scan input that the tree fed now takes the QN itself,
+  so the chain still shifts the register.
+
+No spare flop is used, so no clock net changes. The patch routes the touched
+nets on M2 to M7: moving a load off a net takes out that net's old branch to
+it, which ran on M4. M8, M9, V7 and V8 (the supply grid) and every base layer
+are 1.1's. After the patch the top has 302 spares left, the tile all 168;
+``scripts/spare_report.py`` lists them per level. The patch leaves no gate
+without a load.
 
 Size
 ----
