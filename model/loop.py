@@ -120,19 +120,26 @@ class Loop:
         self.run = 0
         self.miss = 0
         self.lock = 0
+        self.lock_before = 0  # lock after the update before the last
         self.slip.reset()
         self.true_slips.last_difference = None
         self.true_slips.reference = None
         self.true_slips.candidate = None
         self.true_slips.candidate_length = 0
 
-    def update(self, settings, offset_0, offset_1, sum_0, sum_1):
-        """One loop update. Returns (new NCO phase, slip counted, lock, e)."""
+    def update(self, settings, offset_0, offset_1, sum_0, sum_1, back_to_back=False):
+        """One loop update. Returns (new NCO phase, slip counted, lock, e).
+
+        back_to_back: the pair of the last update was captured in the cycle
+        just before this one's, so its lock is not yet in the register that
+        the integrator reads, which still holds the lock of the update before.
+        """
         e = unwrap(offset_0) + unwrap(offset_1)
         e_loop = 0 if settings.hold else e
         prop = e_loop * settings.kp
         iprod = e_loop * settings.ki
-        if settings.int_clear:
+        lock_seen = self.lock_before if back_to_back else self.lock
+        if settings.int_clear or not lock_seen:
             self.integ = settings.freq_init * 256
         else:
             total = self.integ + iprod
@@ -155,6 +162,7 @@ class Loop:
         self.run = min(self.run + 1, RUN_MAX) if good else 0
         self.miss = 0 if good else min(self.miss + 1, MISS_MAX)
         # a set and a clear in one update (only with LOCK_CFG pairs 0): the set wins
+        self.lock_before = self.lock
         self.lock = int(self.run >= settings.lock_pairs or (self.lock and self.miss < LOCK_LOSS_PAIRS))
         return self.nco, counted, self.lock, e
 

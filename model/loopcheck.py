@@ -45,8 +45,8 @@ class Watch:
         slip_update = loop.slip.update
         true_update = loop.true_slips.update
 
-        def watched_loop_update(settings, offset_0, offset_1, sum_0, sum_1):
-            outcome = loop_update(settings, offset_0, offset_1, sum_0, sum_1)
+        def watched_loop_update(settings, offset_0, offset_1, *rest):
+            outcome = loop_update(settings, offset_0, offset_1, *rest)
             self.misses.append(loop.miss)
             self.locks.append(loop.lock)
             self.offsets.append((offset_0, offset_1))

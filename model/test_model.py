@@ -213,6 +213,98 @@ class LockDetector(unittest.TestCase):
         self.assertEqual(locks, [1] * len(locks))
 
 
+class IntegratorHold(unittest.TestCase):
+    """The integrator is held at FREQ_INIT * 256 while the lock flag that it reads is clear.
+
+    The integrator of a pair reads the lock flag after the previous update, or
+    after the one before that when the two pairs were captured in consecutive
+    cycles.
+    """
+
+    FREQ_INIT_UNITS = 1000
+    ERROR = (4, 4, 2500, 2600)  # a good pair with e = 8
+    OUTLIER = (-18, -20, 3000, 3100)  # a bad pair with e = -38
+
+    def setUp(self):
+        shadows = reset_shadows(16)
+        shadows[FREQ_INIT] = self.FREQ_INIT_UNITS
+        self.settings = settings_from_shadows(shadows, 16)
+        self.held = self.FREQ_INIT_UNITS * 256
+        self.loop = Loop(16)
+
+    def drive(self, pair, count, back_to_back=False):
+        integrators = []
+        for _ in range(count):
+            self.loop.update(self.settings, *pair, back_to_back)
+            integrators.append(self.loop.integ)
+        return integrators
+
+    def test_held_until_lock(self):
+        pairs = self.settings.lock_pairs
+        integrators = self.drive(self.ERROR, pairs)
+        self.assertEqual((integrators, self.loop.lock), ([self.held] * pairs, 1))
+        nco = self.loop.nco
+        fw = (self.loop.update(self.settings, *self.ERROR)[0] - nco) % (1 << 24)
+        # rnd(256,384, 8) is 1,002 (1,001.5 rounded half up), and prop is 8 * KP
+        self.assertEqual((self.loop.integ, fw), (self.held + 8 * 48, 1002 + 8 * 40))
+
+    def test_back_to_back_reads_the_update_before(self):
+        pairs = self.settings.lock_pairs
+        self.drive(self.ERROR, pairs, back_to_back=True)
+        integrators = self.drive(self.ERROR, 3, back_to_back=True)
+        self.assertEqual(integrators, [self.held, self.held + 8 * 48, self.held + 2 * 8 * 48])
+
+    def test_held_again_after_loss_of_lock(self):
+        self.drive(self.ERROR, self.settings.lock_pairs + 10)
+        integrators = self.drive(self.OUTLIER, 130)
+        start = self.held + 10 * 8 * 48
+        self.assertEqual(integrators[:128], [start - 38 * 48 * (n + 1) for n in range(128)])
+        self.assertEqual(integrators[128:], [self.held] * 2)
+        self.assertEqual(self.loop.lock, 0)
+
+    def test_reset_clears_both_flags(self):
+        self.drive(self.ERROR, self.settings.lock_pairs + 2)
+        self.loop.reset()
+        self.assertEqual(self.drive(self.ERROR, 1, back_to_back=True), [self.held])
+
+    def lock_and_first_integration(self, step):
+        """Updates of a top run whose pairs come every step cycles: (update that sets lock, first update
+        whose integrator moves, integrators up to it)."""
+        pairs = 1400
+        cycles = 150 + step * pairs
+        stream = Stream(cycles)
+        # 2e-5 cycles per symbol holds e near 17 with the integrator held, inside the inner half
+        stimulus = Stimulus(2 * pairs, seed=11, snr_db=60.0, linewidth_t=0.0, frequency=2e-5)
+        stream.place(stimulus, list(range(150, cycles, step)))
+        script = Script()
+        script.release_resets()
+        script.end()
+        model = TopModel(16)
+        locks = []
+        integrators = []
+        update = model.loop.update
+
+        def watched(*args):
+            outcome = update(*args)
+            locks.append(model.loop.lock)
+            integrators.append(model.loop.integ)
+            return outcome
+
+        model.loop.update = watched
+        model.run(cycles, stream.valid, stream.data, script.lines, stream.carrier)
+        lock_update = locks.index(1)
+        moved = next(n for n, value in enumerate(integrators) if value != 0)
+        return lock_update, moved, integrators[:moved]
+
+    def test_lock_visibility_in_the_top(self):
+        lock_update, moved, before = self.lock_and_first_integration(1)
+        self.assertEqual(moved, lock_update + 2)
+        self.assertEqual(before, [0] * moved)
+        lock_update, moved, before = self.lock_and_first_integration(2)
+        self.assertEqual(moved, lock_update + 1)
+        self.assertEqual(before, [0] * moved)
+
+
 class SlipDetectorTest(unittest.TestCase):
     def drive(self, slip_pairs, total=20000):
         settings = settings_from_shadows(reset_shadows(16), 16)
@@ -256,12 +348,14 @@ class DetectorLimits(unittest.TestCase):
         return settings_from_shadows(shadows, 16)
 
     def test_integrator_rails(self):
+        # LOCK_CFG pairs 0 sets lock at every update, so the integrator runs from the second
+        locked = {LOCK_CFG: 0x18000000}
         loop = Loop(16)
-        loop.update(self.settings({CTRL: 0xB, FREQ_INIT: 0x7FFFFF}), 0, 0, 0, 0)
-        loop.update(self.settings(), 4, 4, 0, 0)
+        loop.update(self.settings({CTRL: 0xB, FREQ_INIT: 0x7FFFFF, **locked}), 0, 0, 0, 0)
+        loop.update(self.settings(locked), 4, 4, 0, 0)
         self.assertEqual(loop.integ, (1 << 31) - 1)
-        loop.update(self.settings({CTRL: 0xB, FREQ_INIT: 0x800000}), 0, 0, 0, 0)
-        loop.update(self.settings(), -4, -4, 0, 0)
+        loop.update(self.settings({CTRL: 0xB, FREQ_INIT: 0x800000, **locked}), 0, 0, 0, 0)
+        loop.update(self.settings(locked), -4, -4, 0, 0)
         self.assertEqual(loop.integ, -(1 << 31))
         self.assertEqual(loop.integrator_rails, {"upper": 1, "lower": 1})
 

@@ -171,6 +171,7 @@ class TopModel:
         self.loop.reset()
         self.bank.reset()
         self.history = []  # (carrier, nco used) of the last pairs
+        self.last_update = None  # capture cycle of the last loop update
 
     def clear_apb(self):
         """pclk registers at reset; the senders and the shadows are not among them."""
@@ -329,7 +330,10 @@ class TopModel:
         self.schedule(k + OUTPUT_CYCLE, "out", pack_pair(out_pair))
         offsets = [settings.offsets[p] for p in winners]
         sums = [int(rounded[winners[j], j]) for j in range(2)]
-        nco_new, counted, lock, e = self.loop.update(settings, offsets[0], offsets[1], sums[0], sums[1])
+        back_to_back = self.last_update == k - 1
+        self.last_update = k
+        nco_new, counted, lock, e = self.loop.update(settings, offsets[0], offsets[1], sums[0], sums[1],
+                                                     back_to_back)
         delayed_carrier, delayed_nco = self.history[0]
         realign = bool(settings.int_clear)
         self.loop.track_true_slips(delayed_carrier, delayed_nco, offsets[0], offsets[1], realign)
