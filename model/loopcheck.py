@@ -5,11 +5,16 @@ longest stretch of bad pairs after the first lock, detector and true slip
 counts, phase error RMS) to standard output, and for a stress run the cycle
 and direction of every slip on each count. Runs the top model with the
 reference stimulus and with the other scenarios named below.
-Usage: python3 model/loopcheck.py [ref4096 ref1024 freq pullin stress] [--pairs N] [--seeds a,b]
+The restart runs give a core reset in mid-traffic, after which the reference
+stimulus restarts at a fixed carrier phase, and print the pairs to lock and
+the slips counted before it and in the pairs after it.
+Usage: python3 model/loopcheck.py [ref4096 ref1024 freq pullin stress restart] [--pairs N] [--seeds a,b]
        [--snr DB --lead PAIRS --noisy PAIRS --tail PAIRS --trace UPDATES]  (stress only)
+       [--phases DEG,... --tiles N,... --after-lock PAIRS --jobs N]  (restart only)
 """
 
 import argparse
+import multiprocessing
 import os
 import sys
 import time
@@ -21,9 +26,9 @@ sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 from model.fixed import signed  # noqa: E402
 from model.loop import MISS_MAX, PHASE_BITS  # noqa: E402
 from model.settings import CTRL  # noqa: E402
-from model.stimulus import Stimulus  # noqa: E402
-from model.streams import Script, Stream, continuous, freq_init_for, pclk_of_clk  # noqa: E402
-from model.top import TopModel  # noqa: E402
+from model.stimulus import REFERENCE_FREQUENCY, Stimulus  # noqa: E402
+from model.streams import Script, Stream, clk_of_pclk, continuous, freq_init_for, pclk_of_clk  # noqa: E402
+from model.top import DEFAULT_LATENCY, TopModel  # noqa: E402
 from model.top_runs import stress_stream  # noqa: E402
 
 START = 300
@@ -40,6 +45,7 @@ class Watch:
         self.directions = []
         self.trace = []  # per update: tracker lag (deg), armed, integrator (millidegrees per pair)
         self.carrier_errors = []  # per update: carrier minus recovered phase, unwrapped (deg)
+        self.integrators = []  # per update: integrator after the update
         loop = model.loop
         loop_update = loop.update
         slip_update = loop.slip.update
@@ -50,6 +56,7 @@ class Watch:
             self.misses.append(loop.miss)
             self.locks.append(loop.lock)
             self.offsets.append((offset_0, offset_1))
+            self.integrators.append(loop.integ)
             return outcome
 
         def watched_slip_update(phr, fw, settings):
@@ -97,7 +104,7 @@ def figures(name, model, result, started, watch):
     return result
 
 
-def reference(pairs, seed, qam4096=True, snr_db=None, linewidth_t=1e-7, frequency=1e-6):
+def reference(pairs, seed, qam4096=True, snr_db=None, linewidth_t=1e-7, frequency=REFERENCE_FREQUENCY, n_tiles=16):
     started = time.time()
     cycles = START + pairs
     stream = Stream(cycles)
@@ -110,10 +117,11 @@ def reference(pairs, seed, qam4096=True, snr_db=None, linewidth_t=1e-7, frequenc
         script.write(3, CTRL, 0x1)
         script.apply(3)
     script.end()
-    model = TopModel()
+    model = TopModel(n_tiles)
     watch = Watch(model)
     result = model.run(cycles, stream.valid, stream.data, script.lines, stream.carrier)
-    name = f"ref{'4096' if qam4096 else '1024'} seed {seed} snr {stimulus.snr_db} lw {linewidth_t} f {frequency}"
+    name = (f"ref{'4096' if qam4096 else '1024'} seed {seed} snr {stimulus.snr_db} lw {linewidth_t} f {frequency}"
+            f" tiles {n_tiles}")
     return figures(name, model, result, started, watch)
 
 
@@ -131,6 +139,68 @@ def pull_in(pairs, seed, degrees):
     watch = Watch(model)
     result = model.run(cycles, stream.valid, stream.data, script.lines, stream.carrier)
     return figures(f"pullin {degrees} deg seed {seed}", model, result, started, watch)
+
+
+RESTART_LEAD = 2000  # reference pairs before the core reset
+
+
+def restart_script(reset_pclk):
+    script = Script()
+    script.release_resets()
+    script.rst_n(reset_pclk, 0)
+    script.rst_n(0, 1)
+    script.end()
+    return script
+
+
+def restart_load(n_tiles, reset_pclk):
+    """First clk cycle of STATUS.ready after the core reset, from a run of the script alone."""
+    cycles = clk_of_pclk(reset_pclk) + 400
+    stream = Stream(cycles)
+    model = TopModel(n_tiles)
+    model.run(cycles, stream.valid, stream.data, restart_script(reset_pclk).lines, stream.carrier)
+    return model.core_releases[-1] + 2 * n_tiles + 8
+
+
+def restart(pairs, seed, degrees, n_tiles=16, after_lock=30000):
+    """Core reset in mid-traffic; the reference stimulus restarts at a carrier phase once STATUS.ready is set."""
+    started = time.time()
+    reset_pclk = pclk_of_clk(START + RESTART_LEAD)
+    load = restart_load(n_tiles, reset_pclk)
+    cycles = load + pairs
+    stream = Stream(cycles)
+    stream.place(Stimulus(2 * (load - START), seed=seed + 1000), continuous(START, load))
+    stream.place(Stimulus(2 * pairs, seed=seed, phase0=np.deg2rad(degrees)), continuous(load, cycles))
+    model = TopModel(n_tiles)
+    watch = Watch(model)
+    result = model.run(cycles, stream.valid, stream.data, restart_script(reset_pclk).lines, stream.carrier)
+    assert model.core_releases[-1] + 2 * n_tiles + 8 == load
+
+    first = next(n for n, (k, _) in enumerate(model.update_log) if k >= load)
+    lock_update = next((n for n in range(first, len(watch.locks)) if watch.locks[n]), None)
+    units = 1.0 / 256.0  # integrator in NCO units per pair
+    name = f"restart {degrees:+.1f} deg seed {seed} tiles {n_tiles}"
+    end_integrator = watch.integrators[-1] * units
+    if lock_update is None:
+        slips = sum(1 for k in model.slip_events if k >= load)
+        print(f"{name}: no lock in {pairs} pairs, detector {slips}, integrator at the end {end_integrator:.0f} "
+              f"units per pair, final_lock {result['lock']} time_s {time.time() - started:.0f}", flush=True)
+        return None
+    capture = model.update_log[lock_update][0]
+    lock_clk = capture + DEFAULT_LATENCY
+    window_end = min(lock_clk + after_lock, cycles)
+    pull_in = sum(1 for k in model.slip_events if load <= k <= lock_clk)
+    after = sum(1 for k in model.slip_events if lock_clk < k <= window_end)
+    unlocks = sum(1 for k, value in model.lock_events if value == 0 and k > lock_clk)
+    true_after = sum(abs(change) for n, change in model.loop.true_slips.events if n > lock_update)
+    print(f"{name}: lock_pairs {capture - load + 1} pullin_slips {pull_in} after_lock_slips {after} "
+          f"(over {window_end - lock_clk} pairs) unlocks {unlocks} true_after {true_after} "
+          f"time_s {time.time() - started:.0f}", flush=True)
+    return capture - load + 1
+
+
+def restart_case(case):
+    return restart(*case)
 
 
 def frequency_run(pairs, seed, frequency, acquire_pairs=2000):
@@ -153,17 +223,17 @@ def frequency_run(pairs, seed, frequency, acquire_pairs=2000):
     return figures(f"freq {frequency} seed {seed}", model, result, started, watch)
 
 
-def stress(seed, snr_db, lead, noisy, tail, trace_step=0):
+def stress(seed, snr_db, lead, noisy, tail, trace_step=0, frequency=REFERENCE_FREQUENCY):
     """The stress bench run's stimulus: a stretch at low SNR on the reference carrier."""
     started = time.time()
-    stream, cycles = stress_stream(seed, snr_db, lead, noisy, tail)
+    stream, cycles = stress_stream(seed, snr_db, lead, noisy, tail, frequency)
     script = Script()
     script.release_resets()
     script.end()
     model = TopModel()
     watch = Watch(model)
     result = model.run(cycles, stream.valid, stream.data, script.lines, stream.carrier)
-    name = f"stress seed {seed} snr {snr_db} lead {lead} noisy {noisy} tail {tail}"
+    name = f"stress seed {seed} snr {snr_db} lead {lead} noisy {noisy} tail {tail} f {frequency}"
     figures(name, model, result, started, watch)
     detector = [f"{k}{'+' if d > 0 else '-'}" for k, d in zip(model.slip_events, watch.directions)]
     true = [f"{model.update_log[n][0]}{'+' if change > 0 else '-'}{abs(change)}"
@@ -187,11 +257,23 @@ def main():
     parser.add_argument("--noisy", type=int, default=7000)
     parser.add_argument("--tail", type=int, default=3800)
     parser.add_argument("--trace", type=int, default=0, help="stress: print the phases every N updates")
+    parser.add_argument("--phases", default="-45,-40,-35,-30,-25,-20,-15,15,20,25,30,35,40,45")
+    parser.add_argument("--tiles", default="16")
+    parser.add_argument("--after-lock", type=int, default=30000)
+    parser.add_argument("--frequency", type=float, default=REFERENCE_FREQUENCY,
+                        help="ref4096 and stress: carrier offset, cycles per symbol")
+    parser.add_argument("--jobs", type=int, default=1, help="restart: processes, at most 4")
     args = parser.parse_args()
     seeds = [int(s) for s in args.seeds.split(",")]
+    args.tiles_one = int(args.tiles.split(",")[0])
+    if "restart" in args.scenarios:
+        cases = [(args.pairs, seed, float(degrees), int(tiles), args.after_lock)
+                 for tiles in args.tiles.split(",") for seed in seeds for degrees in args.phases.split(",")]
+        with multiprocessing.Pool(max(1, min(args.jobs, 4))) as pool:
+            list(pool.imap(restart_case, cases))
     for seed in seeds:
         if "ref4096" in args.scenarios:
-            reference(args.pairs, seed)
+            reference(args.pairs, seed, frequency=args.frequency, n_tiles=args.tiles_one)
         if "ref1024" in args.scenarios:
             reference(args.pairs, seed, qam4096=False)
         if "pullin" in args.scenarios:
@@ -201,7 +283,7 @@ def main():
             for frequency in (3e-5, 6e-5, 1e-4):
                 frequency_run(args.pairs, seed, frequency)
         if "stress" in args.scenarios:
-            stress(seed, args.snr, args.lead, args.noisy, args.tail, args.trace)
+            stress(seed, args.snr, args.lead, args.noisy, args.tail, args.trace, args.frequency)
 
 
 if __name__ == "__main__":

@@ -13,7 +13,7 @@ import numpy as np
 from model.fixed import default_offset
 from model.settings import (APPLY, CTRL, FREQ_INIT, ID, KI, KP, LOCK_CFG, SHADOW_RESET, SLIP_CFG,
                             SLIP_COUNT, STATUS, offset_address)
-from model.stimulus import Stimulus
+from model.stimulus import REFERENCE_FREQUENCY, Stimulus
 from model.streams import (Script, Stream, clk_of_pclk, continuous, freq_init_for, gapped,
                            pclk_of_clk)
 from model.top import CLK_PERIOD, DEFAULT_LATENCY, TopModel, clk_time, pclk_time, reset_time
@@ -941,11 +941,11 @@ def run_detect():
 STRESS_START = 200
 
 
-def stress_stream(seed, snr_db, lead, noisy, tail):
+def stress_stream(seed, snr_db, lead, noisy, tail, frequency=REFERENCE_FREQUENCY):
     """Reference 4096-QAM stream with noisy pairs at snr_db after lead pairs, then tail pairs."""
     cycles = STRESS_START + lead + noisy + tail
     stream = Stream(cycles)
-    stimulus = Stimulus(2 * (cycles - STRESS_START), seed=seed)
+    stimulus = Stimulus(2 * (cycles - STRESS_START), seed=seed, frequency=frequency)
     stimulus.set_snr(2 * lead, 2 * (lead + noisy), snr_db)
     stream.place(stimulus, continuous(STRESS_START, cycles))
     return stream, cycles
