@@ -4,11 +4,12 @@ Reads nothing; prints one line of figures per run (lock time, lock drops,
 longest stretch of bad pairs after the first lock, detector and true slip
 counts, phase error RMS) to standard output, and for a stress run the cycle
 and direction of every slip on each count. Runs the top model with the
-reference stimulus and with the other scenarios named below.
+reference stimulus and with the other scenarios named below. The excursions
+runs are the stress bench run's stimulus.
 The restart runs give a core reset in mid-traffic, after which the reference
 stimulus restarts at a fixed carrier phase, and print the pairs to lock and
 the slips counted before it and in the pairs after it.
-Usage: python3 model/loopcheck.py [ref4096 ref1024 freq pullin stress restart] [--pairs N] [--seeds a,b]
+Usage: python3 model/loopcheck.py [ref4096 ref1024 freq stress excursions restart] [--pairs N] [--seeds a,b]
        [--snr DB --lead PAIRS --noisy PAIRS --tail PAIRS --trace UPDATES]  (stress only)
        [--phases DEG,... --tiles N,... --after-lock PAIRS --jobs N]  (restart only)
 """
@@ -29,7 +30,7 @@ from model.settings import CTRL  # noqa: E402
 from model.stimulus import REFERENCE_FREQUENCY, Stimulus  # noqa: E402
 from model.streams import Script, Stream, clk_of_pclk, continuous, freq_init_for, pclk_of_clk  # noqa: E402
 from model.top import DEFAULT_LATENCY, TopModel  # noqa: E402
-from model.top_runs import stress_stream  # noqa: E402
+from model.top_runs import excursion_stream, stress_stream  # noqa: E402
 
 START = 300
 
@@ -125,20 +126,19 @@ def reference(pairs, seed, qam4096=True, snr_db=None, linewidth_t=1e-7, frequenc
     return figures(name, model, result, started, watch)
 
 
-def pull_in(pairs, seed, degrees):
-    """Acquisition from an initial carrier phase."""
+def excursions(seed):
+    """The stress bench run's stimulus: carrier excursions at the reference level."""
     started = time.time()
-    cycles = START + pairs
-    stream = Stream(cycles)
-    stimulus = Stimulus(2 * pairs, seed=seed, phase0=np.deg2rad(degrees))
-    stream.place(stimulus, continuous(START, cycles))
+    stream, cycles, _ = excursion_stream(seed)
     script = Script()
     script.release_resets()
     script.end()
     model = TopModel()
     watch = Watch(model)
     result = model.run(cycles, stream.valid, stream.data, script.lines, stream.carrier)
-    return figures(f"pullin {degrees} deg seed {seed}", model, result, started, watch)
+    figures(f"excursions seed {seed}", model, result, started, watch)
+    print(f"  detector counts at clk {' '.join(str(k) for k in model.slip_events) or '-'}", flush=True)
+    return result
 
 
 RESTART_LEAD = 2000  # reference pairs before the core reset
@@ -276,12 +276,11 @@ def main():
             reference(args.pairs, seed, frequency=args.frequency, n_tiles=args.tiles_one)
         if "ref1024" in args.scenarios:
             reference(args.pairs, seed, qam4096=False)
-        if "pullin" in args.scenarios:
-            for degrees in (2.0, 5.0, 10.0, 20.0):
-                pull_in(args.pairs, seed, degrees)
         if "freq" in args.scenarios:
             for frequency in (3e-5, 6e-5, 1e-4):
                 frequency_run(args.pairs, seed, frequency)
+        if "excursions" in args.scenarios:
+            excursions(seed)
         if "stress" in args.scenarios:
             stress(seed, args.snr, args.lead, args.noisy, args.tail, args.trace, args.frequency)
 

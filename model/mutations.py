@@ -160,7 +160,7 @@ MUTATIONS = [
     ("loop.py", "if settings.int_clear or not lock_seen:", "if settings.int_clear:",
      ["IntegratorHold.test_held_until_lock", "IntegratorHold.test_back_to_back_reads_the_update_before",
       "IntegratorHold.test_held_again_after_loss_of_lock", "IntegratorHold.test_reset_clears_both_flags",
-      "IntegratorHold.test_lock_visibility_in_the_top"]),
+      "IntegratorHold.test_lock_visibility_in_the_top", "gen:reset_core:expected 0x3"]),
     ("loop.py", "lock_seen = self.lock_before if back_to_back else self.lock", "lock_seen = self.lock",
      ["IntegratorHold.test_back_to_back_reads_the_update_before", "IntegratorHold.test_lock_visibility_in_the_top"]),
     ("loop.py", "lock_seen = self.lock_before if back_to_back else self.lock", "lock_seen = self.lock_before",

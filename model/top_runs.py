@@ -343,9 +343,84 @@ def idle_snapshot_sends(cycles):
     return [k for k, _ in model.snapshot_sends]
 
 
-def run_reset_core(cycles=12000):
+# PULL-IN AFTER A CORE RESET
+# Each start is (seed, carrier phase in degrees, clk cycles from its reset to the next). The
+# restarted reference is drawn as loopcheck.py restart --pairs 100000 draws it, so the model's
+# restart figures of the same seed and phase hold here.
+PULLIN_FIRST = 11700
+PULLIN_DRAWN = 100000
+PULLIN_STARTS = ((1, -44.0, 13400), (3, 45.0, 12800))
+PULLIN_TRACK = 3000  # pairs at least from the SLIP_COUNT clear to its read
+PULLIN_LATE = 330  # clk cycles from the lock to the STATUS read
+
+
+def pullin_part(run):
+    """Core resets in mid-traffic, each followed by the reference restarted at a carrier phase.
+
+    Returns the marks of each start; place_pullin() places the streams once the resets' timing
+    is known.
+    """
+    s = run.script
+    marks = []
+    start = PULLIN_FIRST
+    for seed, degrees, length in PULLIN_STARTS:
+        reset_line = s.rst_n(pclk_of_clk(start), 0)
+        s.rst_n(0, 1)
+        end = start + length
+        status = expect(s.read(pclk_of_clk(end) - 200, STATUS), prdata=0x3, pslverr=0)
+        clear = expect(s.write(0, SLIP_COUNT, 0), pslverr=0)
+        count = expect(s.read(pclk_of_clk(end) - 30, SLIP_COUNT), prdata=0, pslverr=0)
+        marks.append({"seed": seed, "degrees": degrees, "reset": reset_line, "status": status, "clear": clear,
+                      "count": count, "end": end})
+        start = end
+    return marks
+
+
+def place_pullin(run, marks, lead):
+    """The restarted streams, each from the first cycle of STATUS.ready after its reset.
+
+    lead is the stimulus before the first reset. Each stream runs on through the next
+    reset, whose post-reset load discards its pairs.
+    """
+    model = idle_run(run)
+    stimulus, first = lead, STREAM_START
+    for mark in marks:
+        q = first_after(model.core_releases, clk_of_pclk(mark["reset"].start))
+        mark["load"] = q + N_PH + 8
+        run.stream.place(stimulus, continuous(first, mark["load"]))
+        stimulus = Stimulus(2 * PULLIN_DRAWN, seed=mark["seed"], phase0=math.radians(mark["degrees"]))
+        first = mark["load"]
+    run.stream.place(stimulus, continuous(first, run.cycles))
+
+
+def check_pullin(run, model, marks):
+    """Each restart locks, STATUS reads 0x3, and SLIP_COUNT cleared after the lock reads 0."""
+    figures = []
+    for mark in marks:
+        name = f"reset_core: the pull-in from {mark['degrees']:+.1f} deg (seed {mark['seed']})"
+        locks = [k for k, value in model.lock_events if value == 1 and mark["load"] < k < mark["end"]]
+        check(locks, f"{name} did not lock")
+        lock = locks[0]
+        drops = [k for k, value in model.lock_events if value == 0 and lock < k < mark["end"]]
+        check(not drops, f"{name} lost lock at clk {drops}")
+        check(clk_time(lock) < pclk_time(mark["status"].start) and mark["status"].prdata == 0x3,
+              f"{name}: STATUS read {mark['status'].prdata:#x} at pclk {mark['status'].start}")
+        cleared = first_after(model.clear_events, clk_of_pclk(mark["clear"].start))
+        check(cleared > lock, f"{name}: SLIP_COUNT cleared before the lock")
+        read = clk_of_pclk(mark["count"].start)
+        check(read - cleared >= PULLIN_TRACK, f"{name}: SLIP_COUNT read {read - cleared} pairs after its clear")
+        after = [k for k in model.slip_events if cleared <= k < read]
+        check(not after and mark["count"].prdata == 0, f"{name}: slips counted after the lock at clk {after}")
+        capture = lock - DEFAULT_LATENCY
+        during = [k for k in model.slip_events if mark["load"] <= k <= lock]
+        figures.append((mark["degrees"], mark["seed"], capture - mark["load"] + 1, len(during), read - cleared))
+    return figures
+
+
+def run_reset_core():
+    cycles = PULLIN_FIRST + sum(length for _, _, length in PULLIN_STARTS) + 600
     run = TopRun("reset_core", cycles)
-    reference_pairs(run, STREAM_START, cycles, seed=106)
+    lead = Stimulus(2 * (12000 - STREAM_START), seed=106)
     s = run.script
     s.write(10, KP, 44)
     s.apply(0)
@@ -413,13 +488,19 @@ def run_reset_core(cycles=12000):
     s.rst_n(1001, 1)
     s.rst_n(1004, 0)
     s.rst_n(1005, 1)
+    pullin = pullin_part(run)
     final_reads(run, status=None)
     s.end()
+    place_pullin(run, pullin, lead)
 
     # place the lines that depend on the crossings from a first pass
     model, _ = run.simulate()
     first_access.cycle = first_after(model.flag_clears, early_reset.start) + 1
     model, _ = run.simulate()
+    for mark in pullin:
+        lock = next((k for k, value in model.lock_events if value == 1 and mark["load"] < k < mark["end"]), None)
+        if lock is not None:
+            mark["status"].cycle = pclk_of_clk(lock + PULLIN_LATE)
     acknowledge = first_after(model.acknowledges, clk_of_pclk(acknowledged.completed))
     after_acknowledge.cycle = next(m for m in range(acknowledged.completed, acknowledged.completed + 20)
                                    if reset_time(m) > clk_time(acknowledge))
@@ -449,10 +530,11 @@ def run_reset_core(cycles=12000):
     # the snapshot handshake keeps its period through every pulse
     check([k for k, _ in model.snapshot_sends] == idle_snapshot_sends(cycles),
           "reset_core: a core reset moved the snapshot handshake")
-    clears = [k for k in model.clear_events if k > clk_of_pclk(clear.completed) - 1]
+    clears = [k for k in model.clear_events if clk_of_pclk(clear.completed) - 1 < k < PULLIN_FIRST]
     check(len(clears) == 2, f"reset_core: {len(clears)} clears for two SLIP_COUNT writes")
     check(len(model.applies) == 6, f"reset_core: {len(model.applies)} applies started, expected 6")
     run.figures["applies"] = len(model.applies)
+    run.figures["pullin"] = check_pullin(run, model, pullin)
     return run, result, None
 
 
@@ -951,14 +1033,39 @@ def stress_stream(seed, snr_db, lead, noisy, tail, frequency=REFERENCE_FREQUENCY
     return stream, cycles
 
 
-def run_stress(seed=6, snr_db=29.0, lead=1000, noisy=7000, tail=3800):
-    """Slips provoked by a stretch of low SNR on a smooth carrier, then the reference SNR.
+STRESS_LEAD = 1500  # pairs before the first excursion: the loop has locked
+STRESS_EXCURSIONS = (80.0, -80.0, 80.0)  # degrees of carrier phase, each over STRESS_RAMP pairs
+STRESS_RAMP = 3200
+STRESS_SPACING = 5000  # pairs from one excursion's start to the next: the detector has re-armed
+STRESS_TAIL = 1000
 
-    The seed was chosen from the seed table of "Reference model" (section Slips)
-    because its detector and true counts agree. They do not agree for every seed,
-    so only the detector count is checked.
+
+def excursion_stream(seed, excursions=STRESS_EXCURSIONS):
+    """Reference 4096-QAM stream whose carrier makes linear excursions after STRESS_LEAD pairs.
+
+    Returns the stream, its cycles and the first cycle of each excursion.
     """
-    stream, cycles = stress_stream(seed, snr_db, lead, noisy, tail)
+    cycles = STRESS_START + STRESS_LEAD + STRESS_SPACING * len(excursions) + STRESS_TAIL
+    stream = Stream(cycles)
+    stimulus = Stimulus(2 * (cycles - STRESS_START), seed=seed)
+    starts = []
+    for n, degrees in enumerate(excursions):
+        pair = STRESS_LEAD + n * STRESS_SPACING
+        stimulus.add_phase(2 * pair, np.linspace(0.0, math.radians(degrees), 2 * STRESS_RAMP))
+        starts.append(STRESS_START + pair)
+    stream.place(stimulus, continuous(STRESS_START, cycles))
+    return stream, cycles, starts
+
+
+def run_stress(seed=6):
+    """Slips provoked by carrier excursions at the reference level, each counted once.
+
+    A stretch of low SNR, which provoked the slips of release 1.2, no longer does:
+    the integrator is held while the loop is out of lock (reference model notes,
+    section Slips). Each excursion of 80 degrees over 3,200 pairs moves the recovered
+    phase, which the loop follows, past pi/4 of the detector's tracker.
+    """
+    stream, cycles, starts = excursion_stream(seed)
     run = TopRun("stress", cycles)
     run.stream = stream
     s = run.script
@@ -971,11 +1078,16 @@ def run_stress(seed=6, snr_db=29.0, lead=1000, noisy=7000, tail=3800):
     model, result = run.simulate()
     standard_checks(run, model, result)
     detector = final.prdata
-    run.figures.update(slip_count_read=detector, detector_counted=len(model.slip_events), snr_db=snr_db,
-                       seed=seed)
+    run.figures.update(slip_count_read=detector, detector_counted=len(model.slip_events), seed=seed,
+                       slip_clk=list(model.slip_events))
     check(detector > 0, "stress: no slip provoked")
     check(len(model.slip_events) == detector,
           f"stress: SLIP_COUNT {detector} but the detector counted {len(model.slip_events)}")
+    ends = starts[1:] + [cycles]
+    counted = [len([k for k in model.slip_events if first <= k < last]) for first, last in zip(starts, ends)]
+    check(counted == [1] * len(starts), f"stress: the excursions counted {counted} slips")
+    drops = [k for k, value in model.lock_events if value == 0]
+    check(not drops, f"stress: lock lost at clk {drops}")
     return run, result, None
 
 
