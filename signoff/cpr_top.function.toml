@@ -16,3 +16,10 @@ reason = "the frequency average starts inside -2**31 to 2**31 - 256 (0 at reset,
 [[fault]]
 patch = "tests/faults/old_arming.patch"
 fails = "bench"
+
+# The integrator of release 1.2, which runs while the loop is out of lock: every run's loop
+# updates before its first lock differ from the model's, and the reset_core run's restarts after
+# a core reset can run away.
+[[fault]]
+patch = "tests/faults/integrator_unheld.patch"
+fails = "bench"
