@@ -257,7 +257,7 @@ def main():
     parser.add_argument("--noisy", type=int, default=7000)
     parser.add_argument("--tail", type=int, default=3800)
     parser.add_argument("--trace", type=int, default=0, help="stress: print the phases every N updates")
-    parser.add_argument("--phases", default="-45,-40,-35,-30,-25,-20,-15,15,20,25,30,35,40,45")
+    parser.add_argument("--phases", default="-45,-44,-40,-35,-30,-25,-20,-15,-10,-5,5,10,15,20,25,30,35,40,44,45")
     parser.add_argument("--tiles", default="16")
     parser.add_argument("--after-lock", type=int, default=30000)
     parser.add_argument("--frequency", type=float, default=REFERENCE_FREQUENCY,
