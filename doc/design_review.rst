@@ -28,9 +28,9 @@ Findings of the first review
      - Tracker with a slow frequency average and a phase time constant bounded
        both ways (specification, slip detector). The model counts true slips
        against its known carrier.
-     - top bench ``stress`` (SLIP_COUNT equals the detector count, which
-       equals the true count) and ``workload`` (both zero); model tests.
-     - passing (stress: SLIP_COUNT 5, detector 5, true 5); limit listed in the README
+     - top bench ``stress`` (SLIP_COUNT equals the detector count, one count
+       for each carrier excursion) and ``workload`` (both zero); model tests.
+     - passing (stress: SLIP_COUNT 3, detector 3, true 0); limit listed in the README
    * - R2
      - A port phase step inside the window moves the argmin a pair late by a
        seed-dependent amount, so a step cannot time the loop latency.
@@ -148,7 +148,7 @@ Cases of the second review
      - high
      - The tracker is advanced by a frequency average with a time constant of
        65,536 pairs, much slower than any slip; the stress run fails unless
-       the detector counts the true slips.
+       the detector counts each excursion that the loop follows.
      - top bench ``stress``; model tests of slips over 500 and 2,000 pairs.
      - passing
    * - S3

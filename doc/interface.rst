@@ -92,7 +92,14 @@ Frequency acquisition
 While ``CTRL.int_clear`` is applied, every loop update loads the integrator
 with ``FREQ_INIT * 256`` and sets the slip detector's tracker to the recovered
 phase. An APPLY with the bit clear releases it (specification, "Slip
-detector").
+detector"). The integrator is also held at ``FREQ_INIT * 256`` while
+STATUS.lock is clear, with or without ``int_clear`` (specification, "Phase error and
+loop filter"). After a core reset or a loss of lock the loop therefore pulls
+in the phase alone and takes up the frequency offset once STATUS.lock is set.
+From ``FREQ_INIT`` 0 it reaches offsets of about 2.5e-5 cycles per symbol with
+16 tiles and 1.5e-5 with 12. A larger offset needs ``FREQ_INIT`` near it for
+as long as the loop runs, since every loss of lock returns the integrator to
+``FREQ_INIT``.
 
 =========================================  =============================================
 event                                      outcome at SLIP_COUNT
@@ -102,6 +109,8 @@ release of ``int_clear``, at any           no count; the slip detector stays dis
 frequency word and any ``FREQ_INIT``       until its difference is back within pi/8
 slip before the detector has re-armed      not counted
 slip after the detector has re-armed       counted once
+pull-in after a core reset or a loss of    may count; software clears SLIP_COUNT once
+lock, until STATUS.lock is set             STATUS.lock is set
 =========================================  =============================================
 
 With ``FREQ_INIT`` equal to the loop's frequency word ``w``, the detector

@@ -236,6 +236,10 @@ given, and the bench vectors depend on the readings marked (V).
    is set before the first clearing edge of a core reset is acknowledged,
    even in reset, and is not served again. An apply stopped earlier is served
    again after the post-reset load. (V: ``reset_core``.)
+#. The latency run's candidate models (loop latency 10 to 24) keep the lock
+   that the integrator reads as the RTL has it at 15: the lock after the
+   previous update, or after the one before it when the previous pair was
+   captured in the cycle just before. (V: ``latency``.)
 #. Power-on. Both resets are low from time 0. ``rst_n`` rises at the falling
    edge inside ``pclk`` cycle 3 (40 ns, four ``pclk`` cycles) and ``presetn``
    one cycle later. (V: every top run.)
@@ -267,28 +271,79 @@ Loop checks
 
 Each figure below comes from ``python3 model/loopcheck.py`` with the
 scenario and seeds named. The reference runs use the default of 100,000
-pairs, the ``freq`` runs ``--pairs 30000`` and the ``pullin`` runs ``--pairs
-15000``. The lock cycle is measured from a stream that starts at ``clk``
-cycle 300. RMS and peak are the carrier-minus-recovered error after the first
-2,000 updates. A bad pair is one that the lock detector does not count as
-good, and the last column gives the longest run of consecutive bad pairs
-after the first lock.
+pairs and the ``freq`` runs ``--pairs 30000``. The lock cycle is measured
+from a stream that starts at ``clk`` cycle 300. RMS and peak are the
+carrier-minus-recovered error after the first 2,000 updates. A bad pair is
+one that the lock detector does not count as good, and the last column gives
+the longest run of consecutive bad pairs after the first lock.
 
 ======================================  =======  ======  ==========  ============  =============  ==========  ==============
 run (``loopcheck.py``)                  pairs    slips   true slips  lock at       RMS            lock drops  longest bad
 ======================================  =======  ======  ==========  ============  =============  ==========  ==============
-``ref4096 --seeds 1,2,3``               100,000  0       0           1,346         0.112-0.113°   0, 0, 0     47, 21, 9
+``ref4096 --seeds 1,2,3``               100,000  0       0           1,346         0.112-0.113°   0, 0, 0     47, 21, 15
 ``ref1024 --seeds 1,2,3``               100,000  0       0           1,346         0.149-0.150°   0, 0, 0     54, 17, 19
 ``freq --seeds 1`` (3e-5, 6e-5, 1e-4)   30,000   0       0           1,446-1,492   0.111-0.112°   0, 0, 0     7, 2, 3
 ``freq --seeds 2`` (3e-5, 6e-5, 1e-4)   30,000   0       0           1,446-1,484   0.113°         0, 0, 0     21, 10, 18
-``pullin --seeds 1`` (2, 5, 10, 20°)    15,000   0       0           1,394-4,100   see below      0 each      11, 10, 8, 8
 ======================================  =======  ======  ==========  ============  =============  ==========  ==============
 
 The slip columns give the detector count and then the true-slip count. The
-peak error is at most 0.54° at 4096-QAM and 0.73° at 1024-QAM. From 2° to 10°
-of initial phase the RMS is 0.112° to 0.113°. From 20° it is 2.7°, because
-the slower pull-in falls inside the measured span. The default gains (KP 40,
-KI 48), LOCK_CFG (0x18000400) and SLIP_CFG (0x0000100C) are unchanged.
+peak error is at most 0.54° at 4096-QAM and 0.73° at 1024-QAM. The default
+gains (KP 40, KI 48), LOCK_CFG (0x18000400) and SLIP_CFG (0x0000100C) are
+unchanged.
+
+Pull-in after a core reset. ``loopcheck.py restart --pairs 100000 --seeds
+1,2,3,4 --tiles 16,12 --jobs 4`` (12 minutes) gives the reference stimulus
+for 2,000 pairs, a core reset, and then the reference restarted at a fixed
+carrier phase from the first cycle of STATUS.ready, with the reset settings.
+The phases are 5, 10, 15, 20, 25, 30, 35, 40, 44 and 45 degrees from the
+NCO's 0, either sign: 80 starts for each tile count. Pairs to lock count
+from the first pair accepted after the reset to the pair whose update sets
+lock.
+
+==============  ======  =========  =============  ==============  ================
+starting phase  tiles   locked     pairs to lock  slips in the    slips in 30,000
+                                                  pull-in         pairs after lock
+==============  ======  =========  =============  ==============  ================
+5 to 10°        16      16 of 16   1,143-3,705    0               0
+15 to 25°       16      24 of 24   1,772-24,983   0               0
+30 to 40°       16      24 of 24   4,572-22,736   0               0
+44 and 45°      16      16 of 16   7,609-13,329   0               0
+5 to 10°        12      16 of 16   1,202-13,354   0               0
+15 to 25°       12      24 of 24   2,170-54,381   0               0
+30 to 40°       12      24 of 24   5,104-23,139   0               0
+44 and 45°      12      16 of 16   7,963-16,924   0               0
+==============  ======  =========  =============  ==============  ================
+
+No start lost lock or counted a true slip after it locked. The median is 8,406
+pairs with 16 tiles and 9,939 with 12. The pull-in is slow and uneven
+because the phase error is clipped at the window's edge while the carrier
+lies beyond it, and the integrator is held until lock.
+
+The same starts on the model of release 1.2, whose integrator ran from the
+first update (this ``loopcheck.py`` on a checkout of that model), did not lock
+in 100,000 pairs from 5 of the 80 starts with 16 tiles (-44° on seed 1, +35°
+on seed 1, +20° on seed 2, +45° on seed 3, +30° on seed 4) and 15 with 12
+tiles. In each, the detector counted 196 to 366 slips and the integrator
+ended at -23,995 to -47,975 NCO units per pair, with the carrier's offset at
++34. Of the starts that locked there, 10 with 16 tiles and 11 with 12 counted
+1 to 4 slips during the pull-in.
+
+Reach from FREQ_INIT 0. ``loopcheck.py ref4096 --pairs 20000 --seeds 1,2
+--frequency F --tiles N`` with no ``int_clear``:
+
+===============================  ==================  ==================
+offset (cycles per symbol)       16 tiles            12 tiles
+===============================  ==================  ==================
+1e-5, 1.5e-5                     locked              locked
+2e-5                             locked              not locked
+2.5e-5                           locked              not locked
+3e-5                             not locked          not locked
+===============================  ==================  ==================
+
+The detector counted 1 to 4 slips in every run from 2e-5 up, locked or not,
+because the tracker is not aligned without ``int_clear`` (specification,
+"Slip detector", time constants). The model of release 1.2 locked at 3e-5
+with either tile count and at 1e-4 with 16 tiles.
 
 The frequency runs apply FREQ_INIT at 1.02 times the offset with
 ``int_clear``. They gave the same figures again with the detector that the
@@ -303,7 +358,7 @@ earlier rule, lock set only while the run of good pairs was at least 1,024,
 dropped it 5, 4 and 3 times at 4096-QAM and 8, 7 and 7 times at 1024-QAM,
 for 1,024 pairs each time. Seeds 4 to 8 of both reference runs give no drop
 either, with longest bad stretches of 32, 16, 27, 25 and 18 pairs at
-4096-QAM and 35, 18, 27, 27 and 16 pairs at 1024-QAM.
+4096-QAM and 35, 17, 27, 27 and 16 pairs at 1024-QAM.
 
 The long stretches are not single outlier symbols, and most are longer than
 the 16 pairs that one outlier can hold. With six of the eight seeds (1, 2,
@@ -362,68 +417,55 @@ pi/8 at ``clk`` 24,737 (it stays between -44.9° and -10.3° to the end), so
 the excursion counts once. SLIP_COUNT reads 0 after the release and 1 at the end, equal to the
 detector's count.
 
-Slips were provoked with a stretch of low SNR on the reference 4096-QAM
-carrier, followed by the reference SNR (42 dB) to the end of the run. Each
-row is one ``python3 model/loopcheck.py stress`` command with the options
-shown: ``--lead`` pairs before the stretch, ``--noisy`` pairs in it and
-``--tail`` pairs after it. The table gives every seed tried, 32 in all, with
-the seed of each run that slipped in parentheses.
+A stretch of low SNR on the reference 4096-QAM carrier, followed by the
+reference SNR (42 dB) to the end of the run, provokes no slip. Each row is
+one ``python3 model/loopcheck.py stress`` command with the options shown:
+``--lead`` pairs before the stretch, ``--noisy`` pairs in it and ``--tail``
+pairs after it. The table gives every seed tried, 104 runs in all.
 
-=================================================  ================  ====================================
+=================================================  ================  ================
 ``stress`` options                                 seeds             detector / true
-=================================================  ================  ====================================
-``--snr 29 --lead 1500 --noisy 6000 --tail 4000``  1 to 8            0/0 x5, 2/2 (3), 1/1 (6), 1/1 (8)
-``--snr 28 --lead 1500 --noisy 6000 --tail 4000``  1 to 4            0/0 x3, 0/1 (4)
-``--snr 29 --lead 1500 --noisy 8000 --tail 3500``  3, 9 to 17        0/0 x7, 6/6 (10), 2/2 (11), 1/1 (14)
-``--snr 29 --lead 1000 --noisy 7000 --tail 3800``  3, 6, 8, 10, 11,  0/0 x6, 6/3 (3), 5/5 (6), 3/2 (14),
-                                                   14, 18 to 21      2/2 (20)
-=================================================  ================  ====================================
+=================================================  ================  ================
+``--snr 29 --lead 1500 --noisy 6000 --tail 4000``  1 to 8            0/0 each
+``--snr 28 --lead 1500 --noisy 6000 --tail 4000``  1 to 4            0/0 each
+``--snr 29 --lead 1500 --noisy 8000 --tail 3500``  3, 9 to 17        0/0 each
+``--snr 29 --lead 1000 --noisy 7000 --tail 3800``  3, 6, 8, 10, 11,  0/0 each
+                                                   14, 18 to 21
+``--snr`` 20, 22, 24, 26, otherwise as row 1       1 to 4            0/0 each
+``--snr`` 30 to 36, otherwise as row 1             1 to 8            0/0 each
+=================================================  ================  ================
 
-Eleven runs slip on one count or both, and in 3 of them the detector count
-differs from the true count. This is a known limit of the detector, and we
-keep its definition as the specification gives it. Each difference below was
-read from the same command with ``--trace 1``, which prints both phases and
-the integrator at every update.
+Where the loop has locked before the stretch, lock falls 128 bad pairs into
+it, in every such run. From then on the
+integrator stays at FREQ_INIT (0), so the NCO moves only by the proportional
+term of an error that is clipped at the window's edge and averages near zero.
+The recovered phase stays near where it was, and over the stretch the
+carrier moves by its own phase noise and offset, a few degrees. The loop
+locks again after the stretch, and every run ends locked. With ``--lead
+1000`` the loop has not locked when the stretch starts, and it locks after it
+(``clk`` 9,242 to 9,379). A burst can therefore no longer drive the
+integrator and run the recovered phase away, and the detector and the true
+count agree (0 and 0) in every run.
 
-================================  ===========  ===============================================================
-run                               det / true   what happens
-================================  ===========  ===============================================================
-``--snr 28 ...``, seed 4          0/1          The loop loses the carrier in the noisy stretch and its
-                                               recovered phase drifts slowly away. From update 7,843 to the
-                                               end, carrier minus recovered stays between -45° and -70°, and
-                                               the true count takes this as one slip. The tracker follows
-                                               the slow drift. Its lag peaks at 38.9° (update 8,223), below
-                                               the 45° at which the detector counts.
-``--snr 29 --lead 1000 ...``,     6/3          The noisy stretch leaves the integrator at -53 to -114
-seed 3                                         millidegrees per pair, and the recovered phase runs away from
-                                               the carrier to the end of the run (607° in all). The detector
-                                               counts each quadrant it passes. From update 8,721 on, each
-                                               new quadrant holds for at most 1,019 pairs at a time,
-                                               so the true count, which needs 1,024, confirms none of the
-                                               last three.
-``--snr 29 --lead 1000 ...``,     3/2          The same runaway, slower (-27 to -86 millidegrees per pair).
-seed 14                                        The third quadrant is entered about 270 updates before the
-                                               run ends, too late for the true count to confirm it.
-================================  ===========  ===============================================================
-
-The ``stress`` bench run is the last row of the seed table with seed 6. We
-chose it from that table after the runs, because it has several slips and
-its two counts agree (5 and 5). It is not a typical seed: 11 of the 32 runs
-slip and 3 of those 11 disagree, so the table is the fairer figure. The
-bench checks that SLIP_COUNT equals the detector count, as the specification
-asks. The generator records the true count beside it and does not check it.
-Once a burst has thrown the integrator off, the loop can keep slipping after
-the SNR recovers, and the run ends unlocked, as this one does.
+The ``stress`` bench run provokes its slips with carrier excursions at the
+reference level instead (``loopcheck.py excursions``): after 1,500 pairs,
+three excursions of +80°, -80° and +80°, each over 3,200 pairs and 5,000
+pairs apart. The loop stays locked and follows each one, so the true count
+stays 0. With A = 12 the tracker lags the recovered phase by about 55° at the
+end of each excursion (specification, "Slip detector", time constants), so the
+detector counts once per excursion and re-arms before the next. Seeds 1 to 8
+each count 3 with no lock drop, and their longest bad stretch during an
+excursion is 32 to 113 pairs. The bench run uses seed 6 (counts at ``clk``
+3,889, 8,816 and 13,837). It checks that SLIP_COUNT (3) equals the detector's
+count, that each excursion counts once and that lock holds, and records the
+true count (0).
 
 Bench vectors
 -------------
 
-``python3 model/gen_cases.py`` writes all runs in 122 to 140 s with the
-machine loaded, and in 61 s (``make cases``) at a load average of about 2.
-Two runs gave the same 84 files byte for byte, and ``detect`` and ``flat``
-written from a clean copy of the package matched them. ``freq`` and
-``detect`` written again after ``make cases`` matched too. It stops with an
-error when a run does not show what it must. The tree is 9.4 MB.
+``python3 model/gen_cases.py`` writes all runs in 67 to 69 s at a load
+average of about 5. Two runs gave the same 84 files byte for byte. It stops
+with an error when a run does not show what it must. The tree is 11 MB.
 The reset runs place a few lines from a first pass of the model (an access
 in the first cycle after a reset, a pulse just after an acknowledge or a
 snapshot request) and then check that the second pass hit that case.
@@ -441,7 +483,7 @@ latency       4,000  1.5° phase step at pair 2,000; ``lat_10`` to ``lat_24`` al
 apply        12,000  gains, offset table and QAM mode changed mid-stream; APPLY while
                      busy (0x07); shadow write while busy (0x07); APPLYs and writes
                      with no valid input complete; hold on and off
-reset_core   12,000  ``rst_n`` after one and after two APPLYs; in the cycle after an
+reset_core   38,500  ``rst_n`` after one and after two APPLYs; in the cycle after an
                      APPLY completes (served again at Q + N_PH + 10); an APPLY in the
                      first cycle after the core-in-reset flag clears (served at
                      Q + N_PH + 10); one-cycle pulses just after an acknowledge is
@@ -449,7 +491,14 @@ reset_core   12,000  ``rst_n`` after one and after two APPLYs; in the cycle afte
                      a SLIP_COUNT clear in flight (one clear); pulses during the
                      post-reset load; accesses in reset and in the first cycle
                      after; the snapshot requests rise on the same ``clk`` edges as
-                     in a run with no reset
+                     in a run with no reset. Then, from ``clk`` 11,700, two core
+                     resets in mid-traffic, each followed by the reference restarted
+                     at a fixed carrier phase from the first cycle of STATUS.ready
+                     (seed 1 at -44°, seed 3 at +45°, as ``loopcheck.py restart``
+                     draws them): each locks (after 9,340 and 8,767 pairs), STATUS
+                     reads 0x3 330 cycles after the lock, and SLIP_COUNT, cleared
+                     then, reads 0 3,287 and 3,266 pairs later, with no slip and no
+                     lock drop
 reset_apb    10,000  ``presetn`` after one, two and four APPLYs; in the cycle after an
                      APPLY completes, with the core copying before the reset; during
                      the post-reset load of a core reset, with the APPLY copied after
@@ -469,9 +518,10 @@ freq         25,600  5e-5 cycles per symbol acquired with ``int_clear`` and FREQ
                      (pi/2 per pair more) released: SLIP_COUNT 0, locked, the detector
                      re-armed at update 5,296; the same excursion after it: SLIP_COUNT
                      1, detector 1 (see Slips)
-stress       12,000  29 dB stretch, seed 6 (see Slips): SLIP_COUNT 5 = detector 5,
-                     checked; true count 5, recorded only; then a clear, which reads
-                     back 0
+stress       17,700  three carrier excursions of 80° over 3,200 pairs, seed 6 (see
+                     Slips): SLIP_COUNT 3 = detector 3, one count per excursion, no
+                     lock drop, checked; true count 0, recorded only; then a clear,
+                     which reads back 0
 apb           6,000  reset values, read-back with unused bits, unmapped, unaligned,
                      out-of-range OFFSET and read-only errors, core registers in core
                      reset, the SLIP_COUNT clear that waits
@@ -485,10 +535,13 @@ detect       16,700  railed pairs under a LOCK_CFG threshold of 0x7C00, 8 below 
                      B 31 hold the tracker for 2,700 pairs with no slip; two ``rst_n``
                      pulses, each with an APPLY that reaches the core during the
                      post-reset load (36 and 37 cycles after Q), each followed by a
-                     70° excursion over 2,000 pairs that counts once
+                     70° excursion over 2,000 pairs that counts once; the excursions
+                     start 400 pairs after the restart, before lock, and the held
+                     loop follows them unlocked to the end (STATUS 0x1 at the last
+                     read)
 ===========  ======  ================================================================
 
-The top runs add up to 214,300 ``clk`` cycles. ``qam1024``, ``gaps`` and
+The top runs add up to 246,500 ``clk`` cycles. ``qam1024``, ``gaps`` and
 the first part of ``flat`` were shortened from 10,000, 9,000 and 8,000
 cycles. Each still ends locked, ``flat`` (the closest) 470 cycles before its
 STATUS read near cycle 6,580. The tile runs are ``config``, ``ties``,
@@ -535,29 +588,40 @@ lies in the same range, by at most the distance.
 Sign-off of the bench
 ---------------------
 
-``signoff run -j 4 signoff/cpr_top.toml --only lock,design,bench,coverage,mutants
---out build/fx/top`` ran the 12 top runs on the RTL in which ``int_clear``
-leaves the detector disarmed, with the vectors of the longer ``freq`` run:
+``signoff run -j 4 signoff/cpr_top.toml --only lock,design,bench --out
+build/so-bench`` and the same with ``--only coverage,mutants,faults --out
+build/so-cov`` ran the 12 top runs on the RTL in which the integrator is held
+while the loop is out of lock:
 
 =====================  ====================================================
 item                   result
 =====================  ====================================================
-bench                  16 of 16 items passed, 15.4 s of simulation
-coverage               100 % of lines (780) and of branches (288), with two
+bench                  16 of 16 items passed, 13.4 s of simulation
+                       (``reset_core`` 2.0 s, ``stress`` 0.9 s)
+coverage               100 % of lines (782) and of branches (290), with two
                        exclusions
 mutants, whole design  27 of 30 caught (bar 26)
 mutants, control       20 of 20 caught (bar 14)
+faults                 2 of 2 caught
 =====================  ====================================================
 
-The survivors are the three below, as with the RTL of release 1.1. The draw
-holds no mutant of the clear's arming, so ``signoff/cpr_top.function.toml``
-plants that fault itself: ``tests/faults/old_arming.patch`` puts the arming of
-release 1.1 back and must fail the bench. ``signoff run -j 4
-signoff/cpr_top.toml --only lock,design,bench,faults --out build/fx/faults``
-passed it: the ``freq`` run failed at its SLIP_COUNT read after the release
-(expected 0, read 1). The same vectors on the RTL of release 1.1 fail
-``freq`` there and ``detect`` at its own read after the release, and pass
-the other ten runs.
+The draw holds no mutant of the clear's arming or of the integrator's hold,
+so ``signoff/cpr_top.function.toml`` plants both faults, and each must fail
+the bench. ``tests/faults/old_arming.patch`` puts back the arming of release
+1.1: the ``freq`` run fails at its SLIP_COUNT read after the release
+(expected 0, read 1). ``tests/faults/integrator_unheld.patch`` puts back the
+integrator of release 1.2, which runs while the loop is out of lock: the
+``workload`` run fails at cycle 238, its first output after the loop updates
+differ. ``--only design,bench,faults --out build/so-faults`` passed both.
+
+The same vectors on the RTL of release 1.2 fail 11 of the 12 runs at their
+first output after the loop updates differ (cycles 221 to 495), and pass
+``freq``, whose loop runs only under ``int_clear`` or in lock. That RTL's
+pull-in runs away as its model does. With the outputs of ``reset_core``
+written by release 1.2's model and its STATUS and SLIP_COUNT reads expected as
+the run requires, the bench on that RTL stops at the STATUS read about 11,200
+pairs after the restart at -44° ("apb.hex line 51 (op 03, paddr 020, pclk
+cycle 2161): PRDATA expected 00000003, got 00000001").
 
 Before the ``detect`` run the same draw gave 25 of 30 and 17 of 20
 (``build/model/so_mut0``). The five mutants that ``detect`` then caught were
@@ -566,10 +630,9 @@ detector that ``int_clear`` does not arm (the RTL of that time armed it), and
 LOCK_CFG pairs and SLIP_CFG B taken at the post-reset load. The integrator's rails and the lock run
 counter's hold were the branches not reached before.
 
-``signoff run signoff/cpr_top.toml --only mutants -j 4`` (run top-mutants-2,
-in a folder of its own) repeated the check on the same RTL and bench in 646 s.
-It gave the same 27 of 30 and 20 of 20, with the same three survivors. No
-stimulus at the ports can catch them while ``scan_en`` is low:
+The mutants check took 568 s. Its three survivors are those of the RTL of
+release 1.1. No stimulus at the ports can catch them while ``scan_en`` is
+low:
 
 ========  ====================================================  ======================
 mutant    change                                                verdict
@@ -697,9 +760,8 @@ comparison can fail.
 Tests
 -----
 
-``python3 -m unittest discover -s model -t .`` runs 45 tests in 6.8 s
-(``make model-test`` at a load average of about 2; 43 tests took 14.1 to
-16.7 s at a load average of 14 to 18). They cover
+``python3 -m unittest discover -s model -t .`` runs 50 tests in 5.9 s
+(``make model-test`` at a load average of about 5). They cover
 the sine and cosine table, the rotation sign, the slicer in both modes with
 saturation, the window against a brute-force sum, ties, the outward offset
 order, zero and railed input, and zero input that never sets lock. They cover
@@ -736,6 +798,33 @@ test                                              case and outcome
 ================================================  =========================================
 
 With the model of release 1.1 (the clear arms the detector) all four fail.
+
+Five tests in ``IntegratorHold`` cover the integrator's hold at
+``FREQ_INIT * 256`` while the lock flag that it reads is clear (FREQ_INIT 1,000
+in the first four):
+
+================================================  =========================================
+test                                              case and outcome
+================================================  =========================================
+``test_held_until_lock``                          1,024 good pairs with e = 8: held at every
+                                                  update, lock set at the last; the next
+                                                  update integrates (FREQ_INIT * 256 + 384)
+                                                  and advances the NCO by 1,002 + 320
+``test_back_to_back_reads_the_update_before``     the same with every pair captured in the
+                                                  cycle after the last: the first update
+                                                  after the lock is still held
+``test_held_again_after_loss_of_lock``            128 bad pairs integrate while lock holds;
+                                                  the updates after the lock falls are held
+``test_reset_clears_both_flags``                  after a reset the first update is held,
+                                                  back to back or not
+``test_lock_visibility_in_the_top``               the top model, on a clean carrier at
+                                                  2e-5 cycles per symbol: with a pair every
+                                                  cycle the integrator first moves two
+                                                  updates after the lock is set, with a
+                                                  pair every other cycle one update after
+================================================  =========================================
+
+With the model of release 1.2 (no hold) all five fail.
 
 Four tests, in the classes ``ReadsAtTheEdge`` and ``StatusOverCoreReset``,
 cover the readings of the APB slave and the status copy:
@@ -829,8 +918,13 @@ FREQ_INIT, a post-reset load that switches to the shadows of a waiting
 APPLY). Others take the stimulus away from the case (FREQ_INIT 0x3FFFFF
 instead of 0x7FFFFF, a zero stretch of 60,000 pairs, an APPLY placed after
 the load, the second excursion of ``freq`` placed before the re-arm or at
-half its size). In all, 61 faults give 79 named failures, and the last run
-caught every one (3 min 16 s).
+half its size). Five more put back the integrator of release 1.2 and break
+the lock that the integrator reads: no hold, the lock after the last update
+always, the lock before it always, no back-to-back case in the top, and a
+reset that keeps the older lock. The first also stops the generator for
+``reset_core`` at the STATUS read after the first restart. In all, 66 faults
+give 91 named failures, and the last run
+caught every one (2 min 27 s).
 
 Not done
 --------
@@ -847,8 +941,24 @@ Not done
   (``reset_apb``). These two failures were not traced further. The other
   nine top runs changed only in their APB scripts, through the later
   power-on release, and pass on both.
-* The release of ``int_clear`` has no bench run of its own. The bench takes
-  at most 12 runs and holds 12, so the case is the second part of ``freq``.
+* The release of ``int_clear`` and the pull-in after a core reset have no
+  bench runs of their own. The bench takes at most 12 runs and holds 12, so
+  they are the second part of ``freq`` and the second part of
+  ``reset_core``.
+* The pull-in figures come from the model, on four seeds and twenty starting
+  phases. The bench checks two starts, with 16 tiles only. The starts that
+  run away on release 1.2's model were found on these seeds and are not a
+  rate.
+* The reach from FREQ_INIT 0 was measured on two seeds of 20,000 pairs, at
+  five offsets. A loss of lock at an offset beyond that reach, with FREQ_INIT
+  away from it, was not run: the loop would not lock again.
+* Carrier excursions faster than those of the ``stress`` run (+90°, -90°
+  and +90° over 2,000, 2,000 and 1,500 pairs) drop lock, and the held loop
+  then falls behind the carrier. A script not kept in the repository ran them
+  on four seeds at 42, 36 and 33 dB: the true count was 1 to 3 in every run
+  (release 1.2's model: 0 to 3), and the detector counted 0 to 2. They lie
+  far beyond the frequency step that the specification allows the detector
+  ("Slip detector", time constants), and were not examined further.
 * The true count cannot follow the second part of ``freq``. The recovered
   phase turns by pi/2 at every pair there, so no quadrant holds for 1,024
   updates, and its count of 0 says nothing. The run checks the detector's
@@ -858,8 +968,6 @@ Not done
   word come from the detector alone, on a loop locked at a constant word.
 * The lock limit was checked on seeds 1 to 8 of both reference runs only.
   The longest bad stretch in them is 54 pairs, against the limit of 128.
-* The causes in the slip section were read from traces of the three seeds
-  whose counts differ. The other 29 stress runs were not traced.
 * ``N_TILES`` other than 16 and ``CTRL.enable`` 0 are modelled but not
   covered by a bench run.
 * Survivors 14 and 16 were judged from the RTL, on two proved properties of

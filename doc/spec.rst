@@ -166,14 +166,36 @@ delayed pair that reaches the loop (a loop update):
 * ``e = unwrap(o_0) + unwrap(o_1)`` (12 bits signed)
 * ``e_loop = 0`` if ``CTRL.hold`` else ``e``
 * ``prop = e_loop * KP`` and ``iprod = e_loop * KI`` (``KP`` and ``KI`` unsigned 16 bits)
-* ``integ = FREQ_INIT * 256`` if ``CTRL.int_clear``, else ``sat_32(integ + iprod)``
-  (``FREQ_INIT`` is 24-bit signed, ``integ`` 32-bit signed with 8 fraction bits)
+* ``integ = FREQ_INIT * 256`` if ``CTRL.int_clear`` is set or the lock flag is
+  clear, else ``sat_32(integ + iprod)`` (``FREQ_INIT`` is 24-bit signed,
+  ``integ`` 32-bit signed with 8 fraction bits)
 * ``fw = (rnd(integ, 8) + prop) mod 2**24``, using the new ``integ``
 * ``nco = (nco + fw) mod 2**24``
+
+The integrator's next value is formed in cycle 13 of its pair, with the lock
+flag (section "Lock detector") as it stands then. The flag takes an update in
+cycle 15, with the NCO, so the integrator sees it after the previous update,
+or after the one before that when the previous pair was captured in the cycle
+just before.
 
 The effective gains are ``KP / 2048`` and ``KI / 2**19`` in NCO phase per unit
 of phase error. The defaults (``KP`` 40, ``KI`` 48) are set from the model's
 closed-loop runs at the reference level.
+
+The hold keeps the loop first order while it is out of lock. During a
+pull-in from beyond the test-phase window the phase error is clipped at the
+window's edge, and an integrator fed with it can run the loop to a false
+frequency, at which the error averages to zero over each quadrant that it
+slips. Held, the integrator takes up a frequency offset only once the loop is
+locked. Until then the proportional path holds the NCO advance ``w`` that the
+offset needs with a pair error ``e = (w - FREQ_INIT) / KP``. Each winning
+offset, about ``e / 2``, must stay within the inner half of the window, so
+``|w - FREQ_INIT|`` must stay well below ``2 * N_TILES * KP`` NCO units per
+pair (1,280, or 3.8e-5 cycles per symbol, with 16 tiles and the default
+``KP``). From ``FREQ_INIT`` 0 the model locked at offsets up to 2.5e-5 cycles
+per symbol with 16 tiles and 1.5e-5 with 12 (reference model notes, "Loop
+checks"). Larger offsets need ``FREQ_INIT`` near the offset for as long as
+the loop runs, because every loss of lock returns the integrator to it.
 
 Pipeline and latency
 --------------------
@@ -386,6 +408,14 @@ low for zero or railed input, where every window sum is the same and large
 (262,144 exact, 32,768 rounded, for zero input) while a locked 4096-QAM window
 at 42 dB is about 23,000 exact.
 
+Pull-in. After a core reset the loop locked from every carrier phase tried.
+The model restarted the reference stimulus at 5 to 45 degrees from the NCO's
+0, either sign, on four seeds. All 80 starts locked, within 1,143 to 24,983
+pairs with 16 tiles and 1,202 to 54,381 pairs with 12, and then tracked
+30,000 pairs with no lock drop and no count (reference model notes, "Loop
+checks"). The pull-in is slow from beyond the window, because the error is
+clipped at the window's edge and the integrator is held.
+
 Slip detector
 ~~~~~~~~~~~~~
 
@@ -419,6 +449,14 @@ the detector neither counts nor stays disarmed): ``df < 1/(16 * 2**A)``, that is
 acquired with ``CTRL.int_clear`` and ``FREQ_INIT`` near the offset, which also
 aligns the tracker. ``B`` (16) keeps ``fa`` much slower than any slip, so a
 slip driven by the integrator is also counted.
+
+Pull-in. The detector also runs while the loop pulls in after a core reset or
+a loss of lock, and a pull-in that moves the recovered phase past pi/4 of the
+tracker is counted. None of the model's 160 restarts after a core reset
+counted, but only the count of a locked loop means a slip, so software clears
+SLIP_COUNT once STATUS.lock is set. Out of lock, the NCO advances by
+``FREQ_INIT`` and the proportional term alone, and the detector, which follows
+the recovered phase, does not see the carrier move away from the loop.
 
 Release of ``CTRL.int_clear``. Step 2 sets ``th`` without the advance by
 ``fa``, so the first update after the release sees about the NCO's whole

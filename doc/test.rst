@@ -255,6 +255,12 @@ Not done
 - The top's tile chains were flushed through the routed tile netlist. The
   top was placed with the views of the tile then current, which may differ
   from that netlist.
+- The bench vectors now follow the RTL in which the integrator is held while
+  the loop is out of lock. The RTL of release 1.2 fails 11 of the 12 runs
+  with them, at the first output after the loop updates differ (``workload``
+  at cycle 238), so the gate results above hold for the vectors of release
+  1.2 only. No netlist with the hold has been built, so neither target has
+  run on it.
 - The workload on the gates is a zero-delay run with no SDF, so it checks
   function alone. It also passed at a period of 1.5 ns, so it gives no
   evidence about speed. Timing is left to sign-off and flat timing. The

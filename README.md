@@ -182,11 +182,15 @@ Known limits, found by the model or the checks and listed so that nobody
 relies on them:
 
 * The slip detector follows the recovered phase, the true count the carrier.
-  In 3 of 32 stress seeds they differ (detector/true): 0/1 at `--snr 28
-  --lead 1500 --noisy 6000 --tail 4000` seed 4, 6/3 and 3/2 at `--snr 29
-  --lead 1000 --noisy 7000 --tail 3800` seeds 3 and 14 (`model/loopcheck.py
-  stress`). The stress run's seed was picked from that table (`doc/model.rst`,
-  "Slips").
+  Out of lock the integrator is held, so a carrier that moves away from a
+  loop that has lost lock shows in the true count and not in the detector.
+  Stretches of low SNR no longer provoke slips (0/0 in 104 runs of
+  `model/loopcheck.py stress`), so the stress run counts carrier excursions
+  that the loop follows (reference model notes, "Slips").
+* Out of lock the loop is first order, so from `FREQ_INIT` 0 it locks only at
+  offsets up to about 2.5e-5 cycles per symbol with 16 tiles (1.5e-5 with
+  12). A larger offset needs `FREQ_INIT` near it while the loop runs
+  (specification, "Phase error and loop filter").
 * A frequency word near pi per pair averages toward zero in the tracker.
 * After a release of `CTRL.int_clear` the slip detector is blind until it
   re-arms, about `2**A * ln(|fw| / (pi/8))` pairs (5,679 at pi/2 per pair
