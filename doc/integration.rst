@@ -7,19 +7,29 @@ what the chip must provide around a copy: supplies, clocks, resets, test
 access, pins and placement. The views themselves are described in "Hand-off
 views", and the ports' behaviour in "Interface".
 
-This page describes release 1.2, a metal-only change of release 1.1: one
-spare cell of the top is taken into use and five nets are routed again, on M1
-to M3, so that releasing ``CTRL.int_clear`` counts no slip. Every cell, place
-and base layer of the top is 1.1's, and so are M4 to M9 and the vias V3 to
-V8; the tile is 1.1's byte for byte; the ports, pins, outline, LEF abstracts
-and the tile's pin order are unchanged. For the chip nothing changes but the
-top's GDS, netlist, SPEF and timing models, and one behaviour that software
-sees: after a release of ``CTRL.int_clear``, ``SLIP_COUNT`` stays 0, and the
-slip detector counts again once it has re-armed, about
+This page describes release 1.3, a metal-only change of release 1.2, which
+was one of release 1.1. The top keeps 1.1's cells in 1.1's places and its
+supply grid (M8, M9, V7, V8); four spare cells are in use and sixteen nets are
+routed again on M1 to M7. The tile is 1.1's byte for byte, and the ports,
+pins, outline and the tile's pin order are unchanged. For the chip, the top's
+GDS, netlist, SPEF and timing models change ("Hand-off views"), and so do
+three behaviours that software sees:
+
+* A core reset may have any width. One shorter than about a ``pclk`` cycle
+  can pass unseen by STATUS bit 2 ("Resets", below).
+* While STATUS.lock is clear the integrator is held at ``FREQ_INIT``. After a
+  core reset or a loss of lock the loop pulls in the phase alone and takes up
+  the frequency offset once locked. From ``FREQ_INIT`` 0 it reaches offsets
+  of about 2.5e-5 cycles per symbol with 16 tiles, so a larger offset needs
+  ``FREQ_INIT`` near it for as long as the loop runs ("Interface", "Frequency
+  acquisition").
+* ``SLIP_COUNT`` can count during a pull-in. Software clears it once
+  STATUS.lock is set.
+
+Release 1.2 made a release of ``CTRL.int_clear`` count no slip: the slip
+detector counts again once it has re-armed, about
 ``2**A * ln(|fw| / (pi/8))`` pairs later (5,679 pairs, 5.3 us, at pi/2 per
-pair with ``A = 12``; "Interface", ``CTRL.int_clear``; specification, "Slip
-detector"). A system that polls ``SLIP_COUNT`` after an acquisition no longer
-reads a slip that did not happen.
+pair with ``A = 12``; specification, "Slip detector").
 
 Release 1.1 was a base-layer revision of release 1.0. The RTL, the ports, the
 pins, the outline and the tile's pin order were those of 1.0. Every input but

@@ -767,8 +767,8 @@ comparison can fail.
 Tests
 -----
 
-``python3 -m unittest discover -s model -t .`` runs 50 tests in 5.9 s
-(``make model-test`` at a load average of about 5). They cover
+``python3 -m unittest discover -s model -t .`` runs 56 tests in 17.3 s
+(at a load average of about 5). They cover
 the sine and cosine table, the rotation sign, the slicer in both modes with
 saturation, the window against a brute-force sum, ties, the outward offset
 order, zero and railed input, and zero input that never sets lock. They cover
@@ -780,6 +780,14 @@ slow drift that must not count), a SLIP_COUNT clear at the edge where a slip
 is counted (the count reads 0) and apart from it, APPLY under ``rst_n`` alone
 and under ``presetn`` alone, and the fact that latencies 10 to 24 all give
 different outputs.
+
+``WordNearPiPerPair`` locks the loop at a word 671 units above pi per pair,
+where the detector counts more than 1,000 slips with no true slip, and 2,601
+units above it, where nothing is counted (specification, "Slip detector").
+``SnapshotAge`` holds the age of a STATUS answer below 9 ``pclk`` cycles and
+the first load of a cleared count to 4 to 9 ``pclk`` edges after the
+clearing write, over 660 writes (specification, "Status and slip-count
+clear"). Each fails on the other's word or with a window of one edge less.
 
 Seven tests in ``DetectorLimits`` cover the limits of the loop and the
 detectors: the integrator on both rails, the lock run counter held at 65,535,

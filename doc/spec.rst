@@ -414,13 +414,11 @@ returns the snapshot held at the edge that ends its setup phase. That snapshot
 is the core's state of at most 9 ``pclk`` cycles earlier, so a SLIP_COUNT read
 right after a clearing write can still return the count from before the
 clear. The copy is refreshed every 6 ``pclk`` cycles and loads 2 to 3
-``pclk`` cycles after the core takes the snapshot. In an idle run of release
-1.2's model (120,000 ``clk`` cycles with 660 SLIP_COUNT writes, read from the
-model's records of snapshot sends, loads and clears; the run is not kept in
-the repository) the oldest answer was 8.81 ``pclk`` cycles old, and the first
-snapshot with the cleared count loaded 4 to 9 ``pclk`` edges after the edge
-that completed the write. A read whose setup phase ends at that load or
-before returns the old count.
+``pclk`` cycles after the core takes the snapshot, and the first snapshot
+with the cleared count loads 4 to 9 ``pclk`` edges after the edge that
+completed the write (model test ``SnapshotAge``: oldest answer 8.81 ``pclk``
+cycles over an idle run of 120,000 ``clk`` cycles with 660 writes). A read
+whose setup phase ends at that load or before returns the old count.
 
 Lock detector
 ~~~~~~~~~~~~~
@@ -565,15 +563,14 @@ with the default offsets (2,560 with 16 tiles and ``KP`` 40), and at most
 from update to update, ``fa`` then averages toward zero, and the detector
 counts slips that did not happen.
 
-A closed-loop run of release 1.2's model shows the case (4096-QAM reference
-stimulus of seed 1 with a carrier offset of 4e-5 cycles per pair, 30,000
-pairs, ``A = 10``, ``int_clear`` with ``FREQ_INIT`` 0x80029F for the first
-2,000 pairs; the run is not kept in the repository). The loop's word stands
-pi per pair above the offset, which the constellation does not see, and so
-671 units above pi per pair. The loop stays locked with no true slip, but
-``signed_24(fw)`` is positive in 1,537 of the 27,920 updates after the
-release, and the detector counts 1,024 slips (1,011 with seed 2). With a
-carrier offset of 1.55e-4 cycles per pair and ``FREQ_INIT`` 0x800A29, 2,601
+Model test ``WordNearPiPerPair`` shows the case: the 4096-QAM reference of
+seed 1 with a carrier offset of 4e-5 cycles per pair, ``A = 10``, and
+``int_clear`` with ``FREQ_INIT`` 0x80029F for the first 2,000 pairs. That
+word stands pi per pair above the offset, which the constellation does not
+see, and so 671 units above pi per pair. Over 30,000 pairs the loop stays
+locked with no true slip, ``signed_24(fw)`` is positive in 1,537 of the
+27,920 updates after the release, and the detector counts 1,024 slips (1,011
+with seed 2). At 1.55e-4 cycles per pair and ``FREQ_INIT`` 0x800A29, 2,601
 units above pi per pair, ``fw`` keeps its sign and nothing is counted.
 
 Interfaces

@@ -461,6 +461,67 @@ class DetectorLimits(unittest.TestCase):
         self.assertEqual((counts.index(1) - 9, sum(counts)), (6058, 1))
 
 
+class WordNearPiPerPair(unittest.TestCase):
+    """The loop locked at a word near pi per pair: fw changes sign in step 5 and the detector
+    counts slips that did not happen (specification, "Slip detector")."""
+
+    def closed_loop(self, word, seed=1, pairs=30000, first=400, acquire=2000):
+        stream = Stream(first + pairs)
+        per_pair = (word & 0x7FFFFF) / float(1 << 24)
+        stream.place(Stimulus(2 * pairs, seed=seed, frequency=per_pair / 2.0), continuous(first, first + pairs))
+        script = Script()
+        script.release_resets()
+        script.write(3, SLIP_CFG, 0x100A)
+        script.acquire(3, word)
+        script.write(pclk_cycle_after(clk_time(first + acquire)), CTRL, 0x3)
+        script.apply(pclk_cycle_after(clk_time(first + acquire)))
+        script.end()
+        model, result = run_top(first + pairs, stream, script)
+        return result["count"], result["true_slips"], result["lock"]
+
+    def test_near_pi_per_pair_counts_false_slips(self):
+        # 0x80029F: pi per pair plus 671 units, within 2,560 (4 * N_TILES * KP) of pi per pair
+        count, true_slips, lock = self.closed_loop(0x80029F)
+        self.assertEqual((true_slips, lock), (0, 1))
+        self.assertGreater(count, 1000)
+
+    def test_beyond_the_proportional_term_counts_nothing(self):
+        # 0x800A29: 2,601 units above pi per pair, so fw keeps its sign
+        self.assertEqual(self.closed_loop(0x800A29), (0, 0, 1))
+
+
+class SnapshotAge(unittest.TestCase):
+    """A STATUS or SLIP_COUNT answer is the core's state of at most 9 pclk cycles earlier, and the
+    first snapshot with a cleared count loads 4 to 9 pclk edges after the clearing write."""
+
+    def test_age_and_clear_window(self):
+        cycles = 120000
+        script = Script()
+        script.release_resets()
+        writes = []
+        m = 60
+        while m * PCLK_PERIOD < (cycles - 300) * CLK_PERIOD:
+            writes.append(script.write(m, SLIP_COUNT, 1))
+            m += 17
+        script.end()
+        model, _ = run_top(cycles, Stream(cycles), script)
+        sends, loads = model.snapshot_sends, model.snapshot_loads
+        pairs, j = [], 0
+        for load, _data in loads:
+            while j + 1 < len(sends) and clk_time(sends[j + 1][0]) < pclk_time(load):
+                j += 1
+            pairs.append((sends[j][0], load))
+        ages = [(pclk_time(pairs[i + 1][1]) - clk_time(pairs[i][0])) / PCLK_PERIOD
+                for i in range(3, len(pairs) - 1)]
+        self.assertLess(max(ages), 9.0)
+        windows = []
+        for write in writes:
+            cleared = next(k for k in model.clear_events if clk_time(k) > pclk_time(write.completed))
+            load = next(load for send, load in pairs if send > cleared)
+            windows.append(load - write.completed)
+        self.assertEqual((len(windows), min(windows), max(windows)), (660, 4, 9))
+
+
 class SlipCountClear(unittest.TestCase):
     def setUp(self):
         cycles = 300
