@@ -9,21 +9,88 @@ with its pin order. The run records stay in ``runs/``, and the integration
 notes (supplies, clocks, resets, test, pins and placement) are a page of their
 own ("Integration notes").
 
-This page describes release 1.2, a metal-only change of release 1.1. One spare
-cell of the top is taken into use and five nets are routed again, their new
-wire on M2 and M3 only, so that releasing ``CTRL.int_clear`` counts no slip
-(specification, "Slip detector"). Every base layer of the top is 1.1's: the
-same cells in the same places, fill included, and so are M4 to M9 and the vias
-V3 to V8. The tile is 1.1's byte for byte. The LEF abstracts of both levels and
-the tile's pin order are 1.1's byte for byte ("Release 1.2: the metal-only
-change", below). Release 1.1 was a base-layer revision of release 1.0 with the
-same RTL, ports, pins, outline and tile pin order, which added the input
-buffers at the top's pins and the spare cells. The sections after the next one
-describe the views as release 1.1 built them, with the figures of its release
-build signoff-5, its views handoff-5 and its release runs release-2, and of
-release 1.0 (signoff-4, handoff-4) beside them where they moved. Release 1.2's
-views (handoff-9, from its release build signoff-9) are built by the same
-targets; what changed in them, and their two checks, are in the next section.
+This page describes release 1.3, a metal-only change of release 1.2, which
+was one of release 1.1. The top is 1.1's routed top with one patch for both
+releases: four spare cells in use and sixteen nets routed again, on M1 to M7
+(specification, "Resets", "Phase error and loop filter" and "Slip
+detector"). Every base layer of the top is 1.1's, the same cells in the same
+places, fill included, and so is its supply grid (M8, M9, V7, V8). The tile
+is 1.1's byte for byte, and so are its LEF abstract and pin order. The top's
+abstract keeps 1.1's size, site and pins, and its obstructions on M3, M4 and
+M6 change over the patch ("Release 1.3: the metal-only change", below).
+Release 1.1 was a base-layer revision of
+release 1.0 with the same RTL, ports, pins, outline and tile pin order, which
+added the input buffers at the top's pins and the spare cells. The sections
+after the next two describe the views as release 1.1 built them, with the
+figures of its release build signoff-5, its views handoff-5 and its release
+runs release-2, and of release 1.0 (signoff-4, handoff-4) beside them where
+they moved. The views of 1.3 (handoff-10, from its release build signoff-10)
+are built by the same targets; what changed in them, and their two checks,
+are in the next section.
+
+Release 1.3: the metal-only change
+----------------------------------
+
+The patch (``eco/1.3/spares.patch``, written by ``scripts/eco_map.py``) takes
+four spares of the top into use:
+
+========================  ==========================================================
+spare                     function
+========================  ==========================================================
+``spare_12_ao21x1_0``     release 1.2: ``u_slip.armed``'s data,
+                          ``(old D & int_clear's QN) | rst``
+``spare_2_and2x2_0``      ``u_reduce.valid_level2``'s data, ``old D & tile_rst_n``
+``spare_15_and2x2_0``     ``u_loop.int_clear``'s QN and the lock flag, into the root
+                          buffer of that QN's tree (the 56 registers of the
+                          integrator and the frequency word read it)
+``spare_17_invx2_0``      the lock flag from ``u_slip.lock``'s QN, 16 um from that
+                          register, over the 88 um to ``spare_15_and2x2_0``
+========================  ==========================================================
+
+The scan input that the ``int_clear`` tree fed (``u_loop.integrator[8]``) now
+takes ``u_loop.int_clear``'s QN itself, so every chain keeps its order. No
+cell is added, removed, moved or resized, no spare flop is used, and no gate
+is left without a load. The touched nets are routed in a scratch session in
+which every other net is held (``flow/eco/1_patch.tcl``) and copied into
+1.1's DEF (``scripts/eco_splice.py``). Measured on the GDS of 1.1 against
+1.3 (``scripts/gds_layers.py``, signoff-10):
+
+===================  ===========================================================
+masks                in 1.3
+===================  ===========================================================
+M1 to M7             changed (wires of the sixteen nets; on M4 to M7 the pieces
+                     that moving a load took out, and new wire)
+V1 to V6             changed (vias of the sixteen nets)
+V0, M8, M9, V7, V8   held: the same shapes as 1.1
+base layers          held: the same cells in the same places
+===================  ===========================================================
+
+Measured against 1.1's hand-off (handoff-5) in handoff-10 (``make
+handoff-unchanged``): the tile's LEF abstract and pin order are 1.1's byte
+for byte, and the top's abstract has 1.1's size, site and pins. Its
+obstructions differ where the patch's wiring changed
+(``runs/handoff_10_lef_compare.txt``; 1.1's abstract written from the rebuilt
+1.1 top, equal to handoff-5's by digest):
+
+=========  =========  =======  =====  =================================
+layer      in 1.1     removed  added  box of the changes (um)
+=========  =========  =======  =====  =================================
+M3         22,149     5        4      157.3, 191.9 to 193.5, 193.2
+M4         16,249     27       19     171.0, 59.8 to 199.9, 110.3
+M6         11,765     19       14     198.1, 169.5 to 203.7, 202.3
+=========  =========  =======  =====  =================================
+
+Every other obstruction layer is 1.1's. The chip routes nothing over the block
+("Integration notes", "Keep-outs and routing over the block"), and the boxes
+lie well inside the outline, so the changed obstructions change nothing for
+it. The other views change with the patch: the top's GDS,
+netlist, SPEF and Liberty models. The tile's views are 1.1's.
+
+Both checks of the views pass in handoff-10: every hand-off SDC in plain
+OpenSTA is within 0.69 ps of sign-off (the tile's setup at TT), and every
+Liberty model of both levels agrees with flat timing within 3 ps at SS, TT
+and FF, with 1.1's worst rows (the tile -0.97 ps at ``res_sym[93]``, the top
++1.89 ps at ``scan_out[22]``).
 
 Release 1.2: the metal-only change
 ----------------------------------

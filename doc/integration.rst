@@ -40,15 +40,16 @@ Every figure below names its run: signoff-5, the release build of 1.1
 (``make signoff`` from a clean clone of commit 8314e22 with an empty
 ``build/``), handoff-5, the hand-off views of that build and their two checks
 ("Hand-off views"), or release-2, ``signoff run --release`` on its layouts.
-The release build of 1.2, signoff-9 (a clean clone of commit a5ccde6),
-measured every one of them again, supply drop, power, clock arrivals, port
-budgets and pins, and found each equal to signoff-5's, as the earlier builds
-of 1.2 (signoff-6, commit 84d30e9; signoff-7, commit bbd322d) had. Where a figure moved
+The release builds of 1.2, signoff-9 (a clean clone of commit a5ccde6), and
+of 1.3, signoff-10 (a clean clone of commit d8e7f57), measured every one of
+them again, supply drop, power, clock arrivals, port budgets and pins, and
+found each equal to signoff-5's, but that signoff-10's clock report gives one
+tile's earliest arrival 0.1 ps later. Where a figure moved
 from release 1.0, the figure of 1.0 (signoff-4 or handoff-4) stands beside
 it. In signoff-5 the tile signed off and every project check passed. The
 top's sign-off passed 30 checks and failed its record check alone, whose
 recorded figures predated 1.1; the record was renewed on these layouts
-before release-2 ("What was not done"). In signoff-9 and release-6 both
+before release-2 ("What was not done"). In signoff-9 and release-6, and in signoff-10, both
 levels signed off; in the earlier builds of 1.2 (signoff-6 and signoff-7)
 neither level reached SIGNOFF PASS ("What was not done").
 
@@ -371,6 +372,6 @@ What was not done
   on the chain order and the registers (``make frozen-compare``) and on
   sign-off's equivalence of each netlist with the RTL; no pattern was
   simulated on the 1.1 netlists beyond the chain flush.
-* Release 1.2 used one spare gate of the top; no spare flop has been used in
-  a change, so the way a spare flop reaches the clock (specification, "Spare
+* Releases 1.2 and 1.3 used four spare gates of the top; no spare flop has
+  been used in a change, so the way a spare flop reaches the clock (specification, "Spare
   cells") has not been exercised.

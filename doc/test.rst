@@ -241,8 +241,9 @@ all ones     FAIL    the same                                         3.4 s
 ===========  ======  ===============================================  ======
 
 These netlists still arm the detector at the clear, so the release counts a
-slip, as the RTL of release 1.1 does in the bench. The target is meant for
-the routed netlist of the change, which stands in no release build yet.
+slip, as the RTL of release 1.1 does in the bench. On the routed netlists of
+releases 1.2 and 1.3 every start passes (part gatesim of ``make signoff``,
+signoff-9 and signoff-10).
 
 Not done
 --------
@@ -255,12 +256,12 @@ Not done
 - The top's tile chains were flushed through the routed tile netlist. The
   top was placed with the views of the tile then current, which may differ
   from that netlist.
-- The bench vectors now follow the RTL in which the integrator is held while
-  the loop is out of lock. The RTL of release 1.2 fails 11 of the 12 runs
-  with them, at the first output after the loop updates differ (``workload``
-  at cycle 238), so the gate results above hold for the vectors of release
-  1.2 only. No netlist with the hold has been built, so neither target has
-  run on it.
+- The bench vectors follow the RTL of release 1.3, in which the integrator
+  is held while the loop is out of lock. The RTL of release 1.2 fails 11 of
+  the 12 runs with them, at the first output after the loop updates differ
+  (``workload`` at cycle 238). In signoff-10 both targets ran on the routed
+  netlists of 1.3 (the whole block, 16 tiles in gates): ``workload`` and the
+  ``freq`` run pass from all five starts, 0 slips and 2.0 symbols per cycle.
 - The workload on the gates is a zero-delay run with no SDF, so it checks
   function alone. It also passed at a period of 1.5 ns, so it gives no
   evidence about speed. Timing is left to sign-off and flat timing. The

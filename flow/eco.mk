@@ -274,13 +274,37 @@ ECO_PICTURE_LEFS := $(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 doc/img/cpr_top_eco_closeup.png: $(TOP_OUT)/final.def $(ECO_PATCH) scripts/eco_picture.py
 	mkdir -p doc/img
 	python3 scripts/eco_picture.py --def $(TOP_OUT)/final.def --start $(BASE11_TOP)/final.def \
-	    --lef $(ECO_PICTURE_LEFS) --patch $(ECO_PATCH) --out $(TOP_OUT)/eco_closeup.svg
+	    --lef $(ECO_PICTURE_LEFS) --patch $(ECO_PATCH) --no-other-wires --out $(TOP_OUT)/eco_closeup.svg
 	convert $(TOP_OUT)/eco_closeup.svg -resize 800x -colors 64 $@
 
 # HAND-OFF VIEWS THAT RELEASES 1.2 AND 1.3 ARE TO KEEP
-# The LEF abstracts of both levels and the tile's pin order, against release 1.1's hand-off
-# (handoff-5) by digest (eco/1.2/handoff_1_1.sha256); fails if any differs. Run after make
-# handoff. scripts/lef_compare.py tells where two abstracts differ, layer by layer.
+# The tile's LEF abstract and pin order against release 1.1's hand-off (handoff-5) by
+# digest (eco/1.2/handoff_1_1.sha256), and the top's abstract against 1.1's in size, site
+# and pins (scripts/lef_compare.py). The top's obstructions are compared too, layer by
+# layer, and may differ: 1.3's patch changes wiring on M3 to M7, which the abstract covers.
+# 1.1's top abstract is written from the rebuilt 1.1 top (flow/eco/base_lef.tcl) and must
+# equal 1.1's hand-off LEF by digest. The comparison is also run on a copy of the abstract
+# with one pin moved, where it must fail. Run after make handoff.
+BASE11_TOP_LEF := $(BASE11_OUT)/handoff/cpr_top.lef
+
+$(BASE11_TOP_LEF): $(BASE11_OUT)/done.txt flow/eco/base_lef.tcl $(TILE_VIEW_LEF)
+	mkdir -p $(@D)
+	ASAP7_PLATFORM=$(ASAP7_PLATFORM) TILE_VIEWS=$(TILE_VIEWS) BASE_LEF_DEF=$(BASE11_TOP)/final.def BASE_LEF_OUT=$@.tmp \
+	    $(PNR_RUN) flow/eco/base_lef.tcl > $(@D)/lef.log 2>&1 || (tail -20 $(@D)/lef.log; exit 1)
+	test "$$(sha256sum $@.tmp | cut -c1-64)" = "$$(awk '$$2 == "build/handoff/cpr_top.lef" {print $$1}' eco/1.2/handoff_1_1.sha256)" \
+	    || { echo "handoff-unchanged: the rebuilt 1.1 top's abstract differs from 1.1's hand-off LEF" >&2; exit 1; }
+	mv $@.tmp $@
+
 .PHONY: handoff-unchanged
-handoff-unchanged:
-	set -o pipefail; python3 scripts/release_digest.py --check eco/1.2/handoff_1_1.sha256 | tee build/handoff/unchanged.txt
+handoff-unchanged: $(BASE11_TOP_LEF)
+	grep -v ' build/handoff/cpr_top.lef$$' eco/1.2/handoff_1_1.sha256 > build/handoff/unchanged.sha256
+	set -o pipefail; python3 scripts/release_digest.py --check build/handoff/unchanged.sha256 | tee build/handoff/unchanged.txt
+	python3 scripts/lef_compare.py $(BASE11_TOP_LEF) build/handoff/cpr_top.lef > build/handoff/top_lef_compare.txt || true
+	cat build/handoff/top_lef_compare.txt
+	grep -q '^size, site and pins: the same$$' build/handoff/top_lef_compare.txt \
+	    || { echo "handoff-unchanged: the top's abstract differs from 1.1's in size, site or pins" >&2; exit 1; }
+	awk '!done && /^        RECT / && prev ~ /LAYER/ && inpin {sub(/RECT  [0-9.]+/, "RECT  0.5"); done = 1} \
+	    /^  PIN / {inpin = 1} /^  OBS/ {inpin = 0} {prev = $$0; print}' build/handoff/cpr_top.lef > build/handoff/moved_pin.lef
+	@if python3 scripts/lef_compare.py $(BASE11_TOP_LEF) build/handoff/moved_pin.lef | grep -q '^size, site and pins: the same$$'; then \
+	    echo "handoff-unchanged: an abstract with a moved pin passed" >&2; exit 1; \
+	else echo "handoff-unchanged: an abstract with a moved pin fails the comparison, as it must"; fi

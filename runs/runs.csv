@@ -83,3 +83,12 @@ signoff-9,both,2026-12-21,"make signoff from a new clean clone of a5ccde6 with a
 handoff-9,both,2026-12-21,"make handoff and both hand-off checks on signoff-9 in the new clean clone: SDC check PASS within 0.69 ps; Liberty compare PASS on both levels at SS TT and FF (worst 0.97 ps tile and 1.89 ps top); LEF of both levels and the tile's pin order equal 1.1's byte for byte",,,,,,,release_1_2.rst
 release-6,both,2026-12-21,"signoff run --release on each level of signoff-9 in the new clean clone of a5ccde6: tile SIGNOFF PASS (29 passed; frozen 26 of 26) in 790 s and top SIGNOFF PASS (32 passed; levels pass on the tile's release run; frozen 17 of 17; record 18 of 18) in 4947 s, the lock compared; every figure equal to signoff-9's",14.9 (top sign-off),0.0,9.9 (top FF sign-off),0,0 judged (deck; 244 windows),4279.3,release_1_2.rst
 ci-11,both,2026-12-21,.ci/run from a clean clone of 625c392 with an empty HOME: pass in 1370 s,,,,,,,release_1_2.rst
+eco13-1,cpr_top,2026-12-22,"1.3 patch routed on M2 to M3 with no top layer for the detailed router, the lock taken from its register's own inverter by an AND2x2 beside the lock register: a touched net climbed to the Pad layer and the route report's extraction stopped (RCX-0573)",,,,,,,release_1_3.rst
+eco13-2,cpr_top,2026-12-22,"the same patch with the detailed router's top layer at M3: lock path -12.5 ps at SS (flow's timer)",-12.5 (patched path),,,,,,release_1_3.rst
+eco13-3,cpr_top,2026-12-22,"AND2x2 beside the int_clear tree's root, the lock driven over 88 um by a spare BUFx4 after the lock register's own inverter, top layer M3: lock path -43.2 ps",-43.2 (patched path),,,,,,release_1_3.rst
+eco13-4,cpr_top,2026-12-22,"the lock driven by a spare INVx2 from the lock register's QN, top layer M3: lock path +10.2 ps; make eco-checks failed: whole touched nets rerouted below M4, M4 to M7 and V3 to V6 changed",14.3 (flow; patched path +10.2),0.0,8.5 (flow),,,,release_1_3.rst
+eco13-5,cpr_top,2026-12-22,"the same patch with no top layer for the detailed router: net18500 climbed to the Pad layer and the route report stopped (RCX-0573)",,,,,,,release_1_3.rst
+eco13-6,cpr_top,2026-12-22,"global and detailed routing of the touched nets on M2 to M7: make eco-checks pass (M8 M9 V7 V8 held, no new router violation); lock path +25.2 ps; the patch of release 1.3",14.3 (flow; patched path +25.2),0.0,8.5 (flow),0,0 new router violations,4279.3,release_1_3.rst
+signoff-10,both,2026-12-22,"make signoff from a clean clone of d8e7f57 with an empty build: all 24 parts pass; tile SIGNOFF PASS (29 passed; frozen 26 of 26) and top SIGNOFF PASS (32 passed; frozen 9 of 9, levels pass); 79 minutes",14.9 (top sign-off),0.0,9.9 (top FF sign-off),0,0 judged (deck; 244 windows),4279.3,release_1_3.rst
+handoff-10,both,2026-12-22,"make handoff and its checks on signoff-10: SDC check PASS within 0.69 ps; Liberty compare PASS at SS TT and FF (worst 0.97 ps tile and 1.89 ps top); handoff-unchanged failed on the top's LEF by digest (obstructions on M3 M4 M6 changed by the patch), then passed with the top's size, site and pins held to 1.1's abstract and the tile's LEF and pin order by digest",,,,,,,release_1_3.rst
+release-7,both,2026-12-22,"signoff run --release on each level of signoff-10 in the clean clone of d8e7f57: tile SIGNOFF PASS (29 passed; frozen 26 of 26) in 429 s and top SIGNOFF PASS (32 passed; levels pass on the tile's release run; frozen 9 of 9; record 18 of 18) in 2985 s, the lock compared",14.9 (top sign-off),0.0,9.9 (top FF sign-off),0,0 judged (deck; 244 windows),4279.3,release_1_3.rst

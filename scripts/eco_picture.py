@@ -2,8 +2,9 @@
 
 Reads the patched DEF, the LEF files of its cells (for their sizes) and the patch
 (scripts/eco_map.py). Draws a window around the spare cells that the patch uses: every
-cell outline and every signal wire in grey, the wires of the nets that the patch touched
-in colour by layer, and the used spares in white with their names. Writes SVG (--out); the
+cell outline in grey, every other signal wire too unless --no-other-wires is given (a
+window of 200 um holds too many for ImageMagick to draw), the wires of the nets that the
+patch touched in colour by layer, and the used spares in white with their names. Writes SVG (--out); the
 make rule turns it into PNG with ImageMagick.
 """
 
@@ -66,6 +67,7 @@ def main():
     parser.add_argument("--patch", required=True)
     parser.add_argument("--start", help="the start's DEF: wires of the touched nets that it holds are drawn dim")
     parser.add_argument("--margin", type=float, default=20.0, help="um around the used spares")
+    parser.add_argument("--no-other-wires", action="store_true", help="draw only the touched nets' wires")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -118,7 +120,7 @@ def main():
                    f'fill="none" stroke="#505050" stroke-width="1"/>')
     for highlighted in (False, True):
         for net, layer, ax, ay, bx, by, via in wires:
-            if (net in nets) != highlighted:
+            if (net in nets) != highlighted or (args.no_other_wires and not highlighted):
                 continue
             if max(ax, bx) < x0 or min(ax, bx) > x1 or max(ay, by) < y0 or min(ay, by) > y1:
                 continue
