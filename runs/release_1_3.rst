@@ -299,6 +299,7 @@ What failed or was not run
   of both levels and the bench in gates; the patch moved one scan input
   (``u_loop.integrator[8]``) onto the QN that fed it through two buffers,
   and the chain flush and ``make frozen-compare`` pass.
-* CI of 1.3 runs on its landing; ``make function-checks`` passed on the
-  merged tree before the release build (both levels: design, bench,
-  coverage, mutants).
+* ``make function-checks`` passed on the merged tree before the release
+  build (both levels: design, bench, coverage, mutants), and ``.ci/run`` from
+  a clean clone of 6cdefa8 (the documents of 1.3) with an empty ``HOME``
+  passed in 974 s (run ci-12).

@@ -92,3 +92,4 @@ eco13-6,cpr_top,2026-12-22,"global and detailed routing of the touched nets on M
 signoff-10,both,2026-12-22,"make signoff from a clean clone of d8e7f57 with an empty build: all 24 parts pass; tile SIGNOFF PASS (29 passed; frozen 26 of 26) and top SIGNOFF PASS (32 passed; frozen 9 of 9, levels pass); 79 minutes",14.9 (top sign-off),0.0,9.9 (top FF sign-off),0,0 judged (deck; 244 windows),4279.3,release_1_3.rst
 handoff-10,both,2026-12-22,"make handoff and its checks on signoff-10: SDC check PASS within 0.69 ps; Liberty compare PASS at SS TT and FF (worst 0.97 ps tile and 1.89 ps top); handoff-unchanged failed on the top's LEF by digest (obstructions on M3 M4 M6 changed by the patch), then passed with the top's size, site and pins held to 1.1's abstract and the tile's LEF and pin order by digest",,,,,,,release_1_3.rst
 release-7,both,2026-12-22,"signoff run --release on each level of signoff-10 in the clean clone of d8e7f57: tile SIGNOFF PASS (29 passed; frozen 26 of 26) in 429 s and top SIGNOFF PASS (32 passed; levels pass on the tile's release run; frozen 9 of 9; record 18 of 18) in 2985 s, the lock compared",14.9 (top sign-off),0.0,9.9 (top FF sign-off),0,0 judged (deck; 244 windows),4279.3,release_1_3.rst
+ci-12,both,2026-12-22,.ci/run from a clean clone of 6cdefa8 with an empty HOME: pass in 974 s,,,,,,,release_1_3.rst

@@ -174,9 +174,10 @@ Closed:
   sequencer (`make formal`, reference model notes, "Sign-off of the bench").
 * Every design-review finding and second-review case has its test or run
   (`doc/design_review.rst`).
-* CI: `.ci/run` from a clean clone with an empty `HOME` passed in 1,061 s at
-  a5ccde6 (run ci-10) and in 1,370 s at 625c392 (run ci-11); the CI of 1.3
-  runs on its landing.
+* CI: `.ci/run` from a clean clone with an empty `HOME` passed in 974 s at
+  6cdefa8, the documents of 1.3 (run ci-12), after 1,061 s at a5ccde6 (ci-10)
+  and 1,370 s at 625c392 (ci-11) for 1.2; the later commits change the run
+  table and the records only.
 
 Open:
 
@@ -326,7 +327,7 @@ is read where it is installed (`$FLOW_HOME/platforms/asap7`).
 
 | command | what it does |
 |---|---|
-| `make test` | model unit tests, the proofs of `make formal`, the port-reach check's own test, four-state x-check, function sign-off of both levels (design, bench, coverage, mutants), early sign-off of both levels (the top's synthesis reads the rebuilt 1.0 tile's view, so this also rebuilds release 1.0's tile), equivalence and chain flush of the stitched tile; the CI command (`.ci/run`, 17.7 and 22.8 minutes from a clean clone, runs ci-10 and ci-11) |
+| `make test` | model unit tests, the proofs of `make formal`, the port-reach check's own test, four-state x-check, function sign-off of both levels (design, bench, coverage, mutants), early sign-off of both levels (the top's synthesis reads the rebuilt 1.0 tile's view, so this also rebuilds release 1.0's tile), equivalence and chain flush of the stitched tile; the CI command (`.ci/run`, 16.2 minutes from a clean clone, run ci-12; 17.7 and 22.8 in ci-10 and ci-11) |
 | `make signoff` | from an empty `build/`: the rebuilds of release 1.0 and 1.1 (`make base-1.1`, which fails unless 1.1 equals its release build by digest) with 1.0's scan-order check and the start database of the tile's `[frozen]` check (`make frozen-start`), the tile to GDS and its check against 1.1 (`make tile-unchanged`), the changed RTL resynthesised and compared with 1.1's netlist and the spare-cell patch written again (`make eco-patch`), the patched top to GDS with its reports and patched paths, the layout checks against 1.1 (`make eco-checks`), the whole sign-off of the tile and then of the top, then the project's own checks (flat timing with the tile port table, worst-path excerpts, clock insertion and skew across the levels, the IR sum, chain flush of both levels, gate simulation of the workload and of the `int_clear` release on the routed netlists, four-state check, tile checks, utilization, floorplan, port reach, V4 spacing at the tiles' pins (`make pin-cuts`), comparison with 1.1, cell and Vt counts, the spare-cell report); one summary in `build/signoff/summary.txt`; fails when any part fails (79 minutes on four threads in signoff-10, 159 in signoff-9; the top's sign-off took 43 and 83 minutes of them) |
 | `make handoff` | hand-off views of both levels in `build/handoff/` from the layouts that `make signoff` signed off (needs its sign-off runs) |
 | `make handoff-sdc-check`, `make handoff-liberty-compare` | the hand-off SDC in a plain timer against sign-off; each Liberty model against flat timing of its level |
