@@ -335,7 +335,7 @@ is read where it is installed (`$FLOW_HOME/platforms/asap7`).
 | `make base-1.1`, `make base-1.0` | release 1.1 (commit 1b62712) rebuilt in `build/base-1.1/src`, a worktree of its own, and checked against the digests of its release build (`eco/1.2/base_1_1.sha256`); it reads release 1.0 (commit 2ae5f36), which `make base-1.0` rebuilds in `build/base-1.0/src` (together about 10 minutes) |
 | `make eco-synth`, `make eco-compare`, `make eco-patch` | the changed RTL of 1.2 and 1.3 (`eco/1.3/function.patch` on a copy of 1.1's sources) synthesised by 1.1's script; its netlist compared with 1.1's register by register (`scripts/eco_compare.py`); the spare-cell patch written again from them and 1.1's routed top (`scripts/eco_map.py`, which also checks the patched routed netlist against the changed one at every register) and compared with `eco/1.3/spares.patch`; `make eco-function-patch` writes the function patch from the checkout (the generated bench vectors left out) |
 | `make eco-checks`, `make eco-patched-paths` | the patched top against 1.1's: every cell, pin, supply wire and untouched net as in 1.1, wiring changed on M1 to M7 only, no router rule violation that 1.1 lacks, and the masks M8, M9, V7 and V8 held (`scripts/eco_check.py`, `scripts/gds_layers.py`); the slack of every path through a patched net at SS and FF in both modes |
-| `make tile-unchanged`, `make handoff-unchanged` | the tile's netlists, layout and views, and both levels' LEF and the tile's pin order, against release 1.1's by digest |
+| `make tile-unchanged`, `make handoff-unchanged` | the tile's netlists, layout and views, and the tile's LEF and pin order, against release 1.1's by digest; the top's LEF against 1.1's in size, site and pins, with its obstructions compared layer by layer (`scripts/lef_compare.py`) |
 | `make port-reach`, `make pin-cuts`, `make frozen-compare`, `make worst-paths` | the port check on the routed top; V4 spacing at every tile pin in the top's GDS (`scripts/check_pin_cuts.py`); the comparison of both levels' registers and chains with 1.1; the worst-path excerpts of a signed-off build |
 | `make frozen-start` | release 1.1's rebuilt tile DEF written as a database by openroad, the start of the tile's `[frozen]` check, read back and compared with that DEF byte for byte |
 | `make formal` | the proofs behind the top's three surviving mutants (`tests/formal/`) |
