@@ -176,8 +176,8 @@ Closed:
   (`doc/design_review.rst`).
 * CI: `.ci/run` from a clean clone with an empty `HOME` passed in 974 s at
   6cdefa8, the documents of 1.3 (run ci-12), after 1,061 s at a5ccde6 (ci-10)
-  and 1,370 s at 625c392 (ci-11) for 1.2; the later commits change the run
-  table and the records only.
+  and 1,370 s at 625c392 (ci-11) for 1.2; the later commits change documents
+  and the run table only.
 
 Open:
 
