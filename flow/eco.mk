@@ -5,7 +5,7 @@
 # flag is clear (specification, "Phase error and loop filter"). Neither release lays the top
 # out again: release 1.1's routed top is rebuilt from its commit (make base-1.1), and a
 # scripted stage reconnects its spare cells for both changes and routes the nets whose pins
-# changed, on M1 to M3 only. Every layer that 1.2 kept from 1.1 is kept again. The tile is
+# changed on M2 to M7. M8, M9, V7, V8 and every base layer are 1.1's. The tile is
 # not touched; its flow in this checkout is 1.1's and gives 1.1's tile byte for byte, which
 # sign-off's [frozen] check compares.
 #
@@ -118,9 +118,9 @@ eco-patch: $(ECO_OUT)/compare.json
 # THE PATCHED ROUTED TOP
 # flow/eco/1_patch.tcl reads 1.1's routed top as DEF in a scratch session, applies the
 # patch, holds every other net as special wiring and routes the touched nets, adding wire on
-# M2 to M3 only. scripts/eco_splice.py copies the touched nets' items from the scratch DEF
-# into the start DEF, which is then the patched layout (build/top/final.def): every other
-# line is 1.1's. flow/eco/1_database.tcl reads it and writes build/top/final.odb and final.v,
+# the layers of ECO_LAYERS (M2 to M7). scripts/eco_splice.py copies the touched nets' items
+# from the scratch DEF into the start DEF, which is then the patched layout
+# (build/top/final.def): every other line is 1.1's. flow/eco/1_database.tcl reads it and writes build/top/final.odb and final.v,
 # which every later target of the top reads as it read the final stage's.
 ECO_LAYERS := M2-M$(ECO_TOP_LAYER)
 ECO_ENV = ASAP7_PLATFORM=$(ASAP7_PLATFORM) THREADS=$(THREADS) TILE_VIEWS=$(TILE_VIEWS) TOP_OUT=$(TOP_OUT)
@@ -142,9 +142,9 @@ $(TOP_OUT)/final.odb: $(TOP_OUT)/eco.stamp
 
 # CHECKS OF THE PATCHED LAYOUT
 # The DEF against 1.1's: every cell, pin, supply wire and untouched net as it was, and the
-# touched nets' wiring changed on M1 to M3 only (scripts/eco_check.py); the GDS mask by mask
-# (scripts/gds_layers.py), with M4 to M9 and V3 to V8 held; the router's rule violations of
-# the patched layout against the start's. Both the comparison of violations and the splice
+# touched nets' wiring changed on the layers up to ECO_TOP_LAYER only (scripts/eco_check.py);
+# the GDS mask by mask (scripts/gds_layers.py), with the layers of ECO_HELD held; the
+# router's rule violations of the patched layout against the start's. Both the comparison of violations and the splice
 # are also run with a short on a touched net added to the reports, and must fail there.
 ECO_HELD := M8 M9 V7 V8
 eco-checks: $(TOP_OUT)/final.def $(TOP_OUT)/final.gds

@@ -29,10 +29,10 @@ gds = "$top_build/final.gds"
 # asserted (specification, "Resets") and holds the integrator at FREQ_INIT while the lock
 # flag is clear (specification, "Phase error and loop filter"). The layout is 1.1's routed
 # top, rebuilt from its commit, with spare cells reconnected for both releases and the
-# touched nets routed on M1 to M3 (eco/1.3/spares.patch): ports, every base layer (the
+# touched nets routed on M2 to M7 (eco/1.3/spares.patch): ports, every base layer (the
 # same cells in the same places, fill too), pins, their order and the outline stay as in
-# 1.1, and so do M4 to M9 and the vias V3 to V8. Release 1.2 kept the same items, so they
-# are 1.2's as well. The logic item cannot hold, since the function changed: equiv holds
+# 1.1, and so do M8, M9, V7 and V8. Release 1.2 kept these items too, so they are 1.2's as
+# well. The logic item cannot hold, since the function changed: equiv holds
 # the patched netlist to the changed RTL's netlist (files.synth) and rtl to the changed RTL.
 [frozen]
 start = "$base_build/top/final.def"

@@ -44,19 +44,20 @@ its release build by digest, on a rebuild of 1.0.
 
 ## Targets and results
 
-Every figure comes from the release build of 1.3: `make signoff` from a clean
-clone of commit d8e7f57 with an empty `build/` (run signoff-10, record
+Every figure comes from the release build of 1.3: `make signoff` from a
+clean clone of commit d8e7f57 with an empty `build/` (run signoff-10, record
 [runs/release_1_3.rst](runs/release_1_3.rst)), unless its row names another
 run. The figure of release 1.2 (run signoff-9, commit a5ccde6,
 [runs/release_1_2.rst](runs/release_1_2.rst)) stands beside each one that
-moved, and the rows new in 1.3 give 1.2's behaviour where it differs. The RTL
-is that of commit ea5f1f4. The commits after d8e7f57 change documents, two
-model tests (with the function patch, whose RTL part is unchanged), the
-check of the top's LEF in `make handoff-unchanged` and the close-up's
-script; at the last of them `make eco-patch` writes the same spare-cell
-patch, and the layout flow reads nothing else that changed. Run records are in [runs/](runs/), the run table
-in [runs/runs.csv](runs/runs.csv), excerpts of the sign-off reports and the
-worst paths in [signoff/reports/](signoff/reports/).
+moved, and the rows new in 1.3 give 1.2's behaviour where it differs. The
+RTL is that of commit ea5f1f4. The commits after d8e7f57 change documents,
+two model tests (with the function patch, whose RTL part is unchanged), the
+check of the top's LEF in `make handoff-unchanged`, the close-up's script,
+and comments of `flow/eco.mk` and `signoff/cpr_top.toml`; at the last of
+them `make eco-patch` writes the same spare-cell patch, and the layout flow
+reads nothing else that changed. Run records are in [runs/](runs/), the run
+table in [runs/runs.csv](runs/runs.csv), excerpts of the sign-off reports
+and the worst paths in [signoff/reports/](signoff/reports/).
 
 | target | requirement | 1.3 (signoff-10) | 1.2 (signoff-9), where it moved |
 |---|---|---|---|
